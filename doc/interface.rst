@@ -1,0 +1,467 @@
+Interface
+=========
+
+katherine-dtl receives six readout channels on ``rd_clk``, a command stream on
+``core_clk``, and returns one 192-bit result beat per output cycle on
+``core_clk``. This document gives everything that is seen at the ports and in
+the configuration registers, at the default size ``LANES`` = 2. Numbers given
+here are binding for the testbench and the reference model.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``rd_clk``
+     - in
+     - 1
+     -
+     - readout clock, 330 MHz, asynchronous to ``core_clk``
+   * - ``rd_rst_n``
+     - in
+     - 1
+     -
+     - readout reset, active low, asynchronous assertion
+   * - ``rd_valid``
+     - in
+     - 6
+     - ``rd_clk``
+     - bit c: channel c carries a beat in this cycle
+   * - ``rd_sof``
+     - in
+     - 6
+     - ``rd_clk``
+     - bit c: this beat is beat 0 of the first read of a frame
+   * - ``rd_data``
+     - in
+     - 288
+     - ``rd_clk``
+     - channel c in bits ``48c+47:48c``, reading r in bits ``48c+6r+5:48c+6r``
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.4 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``cmd_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - command word valid
+   * - ``cmd_data``
+     - in
+     - 32
+     - ``core_clk``
+     - command word
+   * - ``cmd_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - command word accepted when ``cmd_valid`` and ``cmd_ready`` are both 1
+   * - ``out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - result beat valid
+   * - ``out_sof``
+     - out
+     - 1
+     - ``core_clk``
+     - first result beat of a closed frame
+   * - ``out_data``
+     - out
+     - 192
+     - ``core_clk``
+     - twelve 16-bit results, slot s in bits ``16s+15:16s``
+   * - ``safety_flag``
+     - out
+     - 8
+     - ``core_clk``
+     - one-cycle pulses, one bit per error class
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - holds every clock gate open and bypasses reset synchronizers
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     -
+     - scan chain outputs
+
+``SCAN_CHAINS`` is set in ``dtl_pkg``. The scan outputs are tied low in the RTL
+and are driven by the chains that are stitched after placement.
+
+Readout
+-------
+
+One read of the array is 512 beats per channel. Beat b of a read carries
+pixels 8b to 8b+7 of its channel, and channel c feeds partition c. The array
+sequencer drives all six channels from one state machine, so ``rd_valid`` and
+``rd_sof`` must be equal in all six bits in every ``rd_clk`` cycle. A read
+whose beat 0 carries ``rd_sof`` is the first read of a new frame, and any
+later read without ``rd_sof`` belongs to the same frame. There is no
+back-pressure: a beat is stored whenever any ``rd_valid`` bit is 1.
+
+Beats are counted per read from 0 to 511. After beat 511 the next beat is beat
+0 of the next read. The count restarts at every accepted ``rd_sof``.
+
+Processing of one pixel
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pixel has a state of a last reading ``last`` (6 bits), a sum ``sum`` (21
+bits), the residue of the sum modulo 3 and a fresh bit. For every read of a
+pixel with reading ``r``:
+
+1. ``delta = (r - last) mod 64``.
+2. If the read is the first read of a frame and the partition is not
+   resynchronizing, the closed sum ``sum + delta`` (21 bits, wrapping) goes to
+   the linearizer and ``sum`` becomes 0.
+3. Otherwise ``sum`` becomes ``(sum + delta) mod 2^21``.
+4. ``last`` becomes ``r``.
+
+A fresh pixel (after the clear sweep) stores ``r`` as ``last``, sets ``sum``
+to 0, clears the fresh bit and produces no result. A resynchronizing read
+does the same for every pixel of the read, fresh or not.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+The top drops beats, and sets the framing flags given below, in these cases:
+
+* after the release of either reset, until the clear sweep has ended;
+* after a FIFO overrun;
+* when the six ``rd_valid`` bits, or the six ``rd_sof`` bits, of a stored beat
+  differ;
+* when ``rd_sof`` arrives on a beat whose count is not 0.
+
+From that point every beat is dropped up to the next beat that carries
+``rd_sof`` in all six channels. That read is a resynchronizing read: it
+stores the readings, zeroes every sum and produces no output. The frame
+closed at the following ``rd_sof`` is output normally. A beat whose ``rd_sof``
+bits disagree is dropped. A beat whose ``rd_valid`` bits disagree is delivered
+to the partitions whose bit is 1, as ``beat_empty`` to the others (which leave
+their pixels' state unchanged and emit 0 in their result slots), and is the
+last beat before the drop.
+
+Output
+------
+
+A closing read (the first read of a frame, not resynchronizing) gives one
+16-bit result per pixel. Reads that do not close a frame give no output. For
+beat b of a closing read, four output beats leave in consecutive cycles
+i = 0 to 3, unless the next beat was late, in which case a gap can fall
+between beats of different readout beats, never within one. In cycle i,
+slots 2p and 2p+1 carry partition p's pixels 8b+2i and 8b+2i+1.
+
+``out_sof`` is 1 on the first output beat of every closed frame (beat 0,
+cycle 0). A receiver restarts its pixel count at ``out_sof``. A frame can be
+cut short by a resynchronization, in which case the next ``out_sof`` comes
+after fewer than 2,048 output beats.
+
+Fixed latency
+~~~~~~~~~~~~~
+
+The output beat that carries the last pixel of a readout beat leaves exactly
+``LATENCY`` core cycles after that beat is popped from its crossing FIFO,
+with ``LATENCY`` at most 56 and given in ``dtl_pkg``. The pipeline never
+stalls, so the latency does not depend on traffic, idle gaps or
+configuration writes.
+
+Linearizer
+----------
+
+The linearizer's arithmetic, its fixed-point formats and its error bound are
+in the linearizer chapter. Its inputs per pixel are the closed sum, the
+pixel's dark rate and trim from its calibration word, the trim table entry
+selected by the trim (a and 1/a), and the temperature scale.
+
+Command stream
+--------------
+
+Commands are 32-bit words on a valid/ready stream. A word is accepted in a
+cycle in which ``cmd_valid`` and ``cmd_ready`` are both 1. A packet is a
+header word followed by 0 or 2 payload words. Packets are executed in order.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - opcode
+   * - 27:25
+     - partition: 0 to 5, or 7 for all six
+   * - 24:0
+     - per opcode, below; bits not used must be 0
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Header bits
+     - Payload
+     - Action
+   * - 1
+     - ``CAL_WRITE``
+     - 9:0 word address w
+     - low word, then high word
+     - writes calibration word w
+   * - 2
+     - ``TRIM_WRITE``
+     - 3:0 entry
+     - a, then 1/a
+     - writes the shadow trim table entry
+   * - 3
+     - ``TEMP_WRITE``
+     - 15:0 temperature scale
+     - none
+     - writes the shadow temperature scale
+   * - 4
+     - ``COMMIT``
+     - none (partition field ignored)
+     - none
+     - schedules the load of every shadow copy into the active copy
+
+A header with any other opcode, with partition 6, or with a nonzero unused
+bit is malformed. It raises ``safety_flag[6]`` for one cycle and is
+discarded alone, so the next word is taken as a header.
+
+Calibration words
+~~~~~~~~~~~~~~~~~
+
+A partition holds 1,024 calibration words of four 16-bit fields. Field k
+(bits ``16k+15:16k``) of word w describes pixel ``8*(w >> 1) + (w & 1) + 2k``.
+A field holds the dark rate in bits 10:0 and the trim in bits 14:11. Bit 15
+is ignored on a write, because the partition stores its own parity there.
+
+A calibration word is written into its bank in a cycle that no read uses.
+It takes effect at the pixel's next closing read. A write that reaches the
+bank before the closing read's access to the same word is seen by that
+read, and a later one by the next closing read. Calibration words are not
+double-buffered, so a set written while frames close can be split across
+two frames. The host writes calibration sets with readout stopped, or
+accepts the split.
+
+Trim table and temperature scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has a trim table of 16 entries (a and 1/a, 32 bits each) and a
+temperature scale (16 bits), each with a shadow and an active copy. Writes go
+to the shadow copy. A ``COMMIT`` reaches all six partitions in the same
+cycle. The active copies of all partitions are loaded from their shadow copies
+when the first pixel of the next closing or resynchronizing read reaches the
+lookup stage of its lane, so every pixel of one frame uses the same values,
+including the last pixels of the previous frame that are still in the
+pipeline.
+
+A partition acknowledges a ``COMMIT`` only at that load. Packets are
+executed in order, so every command after a ``COMMIT`` waits for the load,
+and ``cmd_ready`` falls once the configuration pipeline is full. With
+readout stopped, the wait lasts until readout resumes.
+
+Safety flags
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Class
+     - Raised by
+   * - 0
+     - state parity
+     - a state pixel read with wrong parity
+   * - 1
+     - calibration parity
+     - a calibration field read with wrong parity
+   * - 2
+     - residue
+     - a stored sum whose residue modulo 3 differs from the stored residue
+   * - 3
+     - overrun
+     - a beat arriving at a full crossing FIFO
+   * - 4
+     - channel mismatch
+     - a stored beat whose ``rd_valid`` or ``rd_sof`` bits differ
+   * - 5
+     - framing
+     - ``rd_sof`` at a nonzero beat count, and the resynchronization after either reset
+   * - 6
+     - command
+     - a malformed header
+   * - 7
+     - clamp
+     - a closed sum beyond the peak of the dead-time curve (result is full scale)
+
+Each bit is a one-cycle pulse per event. Bits 0, 1, 2 and 7 are the OR of the
+six partitions, each through the same number of registers. A pixel that is
+not processed (dropped beat, fresh pixel) raises nothing.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 32 ``core_clk`` and 8 ``rd_clk`` cycles
+     - everything in the core domain, both sides of every crossing FIFO, the
+       configuration (shadow and active) and the pixel state (by the clear
+       sweep that follows)
+   * - ``rd_rst_n``
+     - 8 ``rd_clk`` and 32 ``core_clk`` cycles
+     - both sides of every crossing FIFO; the core side then resynchronizes
+
+A reset of the core alone stops the command stream (``cmd_ready`` 0) and the
+output (``out_valid`` 0) at once, empties the FIFOs, and after release runs
+the 256-cycle clear sweep, during which ``cmd_ready`` stays 0. The readout is
+then taken up at the next ``rd_sof``.
+
+A reset of ``rd_rst_n`` alone drops beats on the write side from its
+assertion. The core side learns of it through a synchronizer, stops popping
+before either FIFO pointer is cleared, and then clears both pointers. Results
+already popped finish and leave the output. After release the core side
+resynchronizes at the next ``rd_sof``. The configuration, the calibration
+banks and the pixel state are kept, but the frame in progress is lost.
+
+While either reset is asserted or its release is still in its synchronizer,
+no port accepts a transfer. Readout beats are then dropped, ``cmd_ready`` is
+0 during a core reset, and the output is quiet.
+
+Contention
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - calibration write against a read of the same word
+     - the read takes its fixed cycle and the write waits for a free one; the
+       read sees the old word
+   * - ``COMMIT`` against a frame boundary
+     - the load happens at the first pixel of the next closing or
+       resynchronizing read that reaches the lookup stage after the
+       ``COMMIT`` reached the partitions; a ``COMMIT`` after that point waits
+       for the next one
+   * - command during the clear sweep
+     - not accepted (``cmd_ready`` 0)
+   * - readout during a reset or the clear sweep
+     - dropped; the core side resynchronizes
+   * - ``rd_sof`` during a read
+     - framing flag, drop, resynchronizing read at the next ``rd_sof``
+   * - commands and readout at once
+     - both are served; configuration work never stalls the readout
+
+Partition interface
+-------------------
+
+``dtl_partition`` works only on ``core_clk``. Its ports are listed here for
+integration; the top bench does not drive them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, gated inside at the root
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's reset pipeline
+   * - ``wake``
+     - in
+     - 1
+     - one cycle ahead of ``beat_valid``
+   * - ``beat_valid``
+     - in
+     - 1
+     - a beat arrives
+   * - ``beat_sof``
+     - in
+     - 1
+     - beat 0 of the first read of a frame
+   * - ``beat_resync``
+     - in
+     - 1
+     - beat belongs to a resynchronizing read
+   * - ``beat_empty``
+     - in
+     - 1
+     - this partition's channel carried no data in this beat
+   * - ``beat_data``
+     - in
+     - 48
+     - eight readings
+   * - ``cfg_valid``
+     - in
+     - 1
+     - configuration write, held until ``cfg_ack``
+   * - ``cfg_addr``
+     - in
+     - 12
+     - 11:10 kind (0 calibration, 1 trim entry, 2 temperature, 3 commit), 9:0 word or entry
+   * - ``cfg_data``
+     - in
+     - 64
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - one-cycle pulse when the write is done
+   * - ``res_valid``
+     - out
+     - 1
+     - ``res_data`` carries results
+   * - ``res_sof``
+     - out
+     - 1
+     - first result of a closed frame
+   * - ``res_data``
+     - out
+     - ``16*LANES``
+     - lane l in bits ``16l+15:16l``
+   * - ``part_flag``
+     - out
+     - 4
+     - state parity, calibration parity, residue, clamp
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS_PART``
+     - scan chains of the partition
