@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+it and who worked concrete cases through it. A second reading of the plan
+against the requirements added four cases (S1 to S4). Each row gives the
+failing case, its severity, the fix that the specification now carries, and
+the test or run that covers it. Run names refer to the top bench
+(``katherine_dtl_tb``) and the partition bench (``dtl_partition_tb``) as
+listed in the verification chapters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Root clock gates closed while no beat is pending, so reset and the
+       clear sweep get no edge, results after a closing read freeze in a
+       gap, and the top's read side stops its own pointer synchronizer.
+     - high
+     - Every root enable is formed on the free-running clock from the reset
+       pipeline, the sweep, configuration work, a wake one cycle ahead of
+       each beat and a drain counter. The slot grid lives in the ungated pop
+       controller.
+     - top runs ``resets``, ``idle``; partition runs ``sweep``, ``gaps``
+   * - R2
+     - One channel drops a beat (``rd_valid`` 110111) while the six FIFOs
+       share one write pointer, so partition 3 takes another pixel's reading
+       without a flag.
+     - high
+     - Equal bits are required at the interface. Each word stores every
+       channel's valid bit, the pointer advances on their OR, an empty
+       channel skips its state update, and any disagreement raises the
+       channel flag and a resynchronization.
+     - top run ``errors``
+   * - R3
+     - After a reset, the sweep or an overrun the next beat was taken as
+       pixel 0, so every later pixel stored another pixel's reading.
+     - high
+     - Beats are dropped up to the next ``rd_sof`` on which the channels
+       agree. That read is resynchronizing and gives no output.
+     - top runs ``resets``, ``errors``
+   * - R4
+     - y = 0.37 lies above the peak of y = x e^-x, the first Newton step
+       returns 0, and the brightest pixel reads low without a flag.
+     - high
+     - y is clamped below 1/e, the seed lies at or below the root, and a
+       clamped pixel gives full scale and raises the clamp flag.
+     - linearizer unit test; top run ``edges``
+   * - R5
+     - a was used about 27 cycles before 1/a, so a table write during a
+       closing read scaled pixels by a_old/a_new.
+     - medium
+     - a and 1/a form one entry, written by one packet, read by one lookup
+       and carried along. The tables are double-buffered.
+     - top run ``config``
+   * - R6
+     - With lanes taking readings 0 to 3 and 4 to 7, the output order
+       depended on the lane count.
+     - medium
+     - Lane l takes readings l, l+2, l+4 and l+6.
+     - output order check of every top run (run once at one lane, see the
+       verification chapter)
+   * - R7
+     - The SRAM view charges energy on every clock edge, about 3.9 mW per
+       macro when clocked freely.
+     - medium
+     - Each SRAM clock passes its own gate, enabled with the chip enable.
+     - sign-off power and ir checks (not yet run)
+   * - R8
+     - An instance derate replaces the global one, so the SRAM lost its
+       aging, and the fast corner's clock paths went unaged.
+     - medium
+     - The SRAM takes 0.90 early and 1.15 late. At the fast corner the
+       launch clock's aging is setup uncertainty of 5% of the insertion.
+     - sign-off sdc check, early run at each level
+   * - R9
+     - The partition was sized before scan and the SRAM hold buffers, which
+       put the placed partition near 67% before the clock tree.
+     - medium
+     - The core is sized from the scan netlist with those allowances.
+     - floorplan target check on the placed partition
+   * - R10
+     - 21 ps of setup uncertainty is below 3% of 714.3 ps.
+     - medium
+     - 22 ps in the constraints.
+     - sign-off sdc check
+   * - R11
+     - The bank count given for three lanes was wrong.
+     - low
+     - The 3, 3 and 2 split needs eight state and five calibration banks, 78
+       macros. The range of 1 to 2 lanes stands.
+     - the sizing section of the specification
+   * - S1
+     - The output carries no frame start. A frame cut short by a
+       resynchronization shifts a receiver that counts 2,048 beats, and
+       every later frame with it.
+     - high
+     - ``out_sof`` marks the first output beat of every closed frame, and a
+       frame may be cut short.
+     - top runs ``resets``, ``errors``
+   * - S2
+     - A trim table update of many writes is split by an ``rd_sof`` that
+       arrives halfway, so half of the partitions linearize one frame with
+       the new values.
+     - high
+     - ``COMMIT`` loads every shadow copy in all six partitions at one frame
+       boundary, and later commands wait until that load.
+     - top run ``config``
+   * - S3
+     - ``rd_rst_n`` alone clears the core side's pointer synchronizer
+       asynchronously, so some read pointer bits clear and others do not,
+       and a stale entry is popped into running partitions.
+     - high
+     - The core side takes ``rd_rst_n`` through a plain synchronizer, blocks
+       pops, and only then are both pointers cleared.
+     - top run ``resets`` (assertion swept over the core clock phases)
+   * - S4
+     - The active configuration loads when the ``rd_sof`` beat arrives, while
+       the previous one-read frame's last pixels are still in the
+       linearizer, so they use the new values.
+     - medium
+     - Values are looked up at one lane stage, and the active copy switches
+       when the new read's first pixel reaches that stage.
+     - top run ``config``; partition run ``config``
