@@ -1,0 +1,191 @@
+module dtl_lane
+  import dtl_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 pixel_valid,
+  input  logic [1:0]           pixel_index,
+  input  logic                 pixel_closing,
+  input  logic                 pixel_resync,
+  input  logic                 pixel_empty,
+  input  logic [READING_W-1:0] pixel_reading,
+  input  logic [63:0]          state_read_data,
+  input  logic [63:0]          cal_read_data,
+  output logic [3:0]           lookup_trim,
+  input  logic [63:0]          lookup_entry,
+  input  logic [15:0]          temp_scale,
+  output logic                 lin_valid,
+  output logic [SUM_W-1:0]     lin_sum,
+  output logic [31:0]          lin_a,
+  output logic [31:0]          lin_inv_a,
+  output logic [10:0]          lin_dark_rate,
+  output logic [15:0]          lin_temp_scale,
+  output logic [63:0]          write_data,
+  output logic                 state_parity_error,
+  output logic                 cal_parity_error,
+  output logic                 residue_error
+);
+
+  // state pixel fields
+  localparam int LAST_LSB = 0;
+  localparam int SUM_LSB = 6;
+  localparam int RESIDUE_LSB = 27;
+  localparam int FRESH_BIT = 29;
+
+  // calibration field
+  localparam int DARK_LSB = 0;
+  localparam int TRIM_LSB = 11;
+
+  function automatic logic [1:0] mod3_add(input logic [1:0] left, input logic [1:0] right);
+    logic [2:0] total;
+    total = {1'b0, left} + {1'b0, right};
+    if (total >= 3'd3) begin
+      total = total - 3'd3;
+    end
+    return total[1:0];
+  endfunction
+
+  // base-4 digits are congruent to their value modulo 3, so they are reduced in a balanced tree
+  function automatic logic [1:0] mod3(input logic [31:0] value);
+    logic [1:0] node [16];
+    for (int digit = 0; digit < 16; digit++) begin
+      node[digit] = (value[2*digit +: 2] == 2'd3) ? 2'd0 : value[2*digit +: 2];
+    end
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int digit = 0; digit < width; digit++) begin
+        node[digit] = mod3_add(node[2*digit], node[2*digit+1]);
+      end
+    end
+    return node[0];
+  endfunction
+
+  logic [31:0]          stored;
+  logic [READING_W-1:0] stored_last;
+  logic [SUM_W-1:0]     stored_sum;
+  logic [1:0]           stored_residue;
+  logic                 stored_fresh;
+  logic [15:0]          cal_field;
+  logic                 update;
+  logic                 gives_result;
+  logic [READING_W-1:0] delta;
+
+  logic                 u2_valid;
+  logic                 u2_index;
+  logic                 u2_fresh;
+  logic                 u2_restart;
+  logic                 u2_result;
+  logic [READING_W-1:0] u2_reading;
+  logic [SUM_W-1:0]     u2_sum;
+  logic [1:0]           u2_residue;
+  logic [1:0]           u2_sum_mod3;
+  logic [READING_W-1:0] u2_delta;
+  logic [1:0]           u2_delta_mod3;
+  logic [63:0]          u2_entry;
+  logic [15:0]          u2_temp_scale;
+  logic [10:0]          u2_dark_rate;
+
+  logic [SUM_W-1:0]     sum_next;
+  logic                 sum_carry;
+  logic [1:0]           residue_next;
+
+  logic                 u3_valid;
+  logic                 u3_index;
+  logic [30:0]          u3_pixel;
+
+  // unwrap and checks
+  assign stored = pixel_index[0] ? state_read_data[63:32] : state_read_data[31:0];
+  assign stored_last = stored[LAST_LSB +: READING_W];
+  assign stored_sum = stored[SUM_LSB +: SUM_W];
+  assign stored_residue = stored[RESIDUE_LSB +: 2];
+  assign stored_fresh = stored[FRESH_BIT];
+
+  assign update = pixel_valid && !pixel_empty;
+  assign gives_result = pixel_closing && !stored_fresh;
+  assign delta = pixel_reading - stored_last;
+
+  // trim lookup stage
+  assign cal_field = cal_read_data[16*pixel_index +: 16];
+  assign lookup_trim = cal_field[TRIM_LSB +: 4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      u2_valid <= 1'b0;
+      state_parity_error <= 1'b0;
+      cal_parity_error <= 1'b0;
+    end else begin
+      u2_valid <= update;
+      state_parity_error <= update && !stored_fresh && (^stored);
+      cal_parity_error <= update && gives_result && (^cal_field);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      u2_index <= pixel_index[0];
+      u2_fresh <= stored_fresh;
+      u2_restart <= pixel_closing || pixel_resync || stored_fresh;
+      u2_result <= gives_result;
+      u2_reading <= pixel_reading;
+      u2_sum <= stored_sum;
+      u2_residue <= stored_residue;
+      u2_sum_mod3 <= mod3(32'(stored_sum));
+      u2_delta <= delta;
+      u2_delta_mod3 <= mod3(32'(delta));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update && gives_result) begin
+      u2_entry <= lookup_entry;
+      u2_temp_scale <= temp_scale;
+      u2_dark_rate <= cal_field[DARK_LSB +: 11];
+    end
+  end
+
+  // accumulate; a wrap of the sum takes 2^21 = 2 (mod 3) away, so the carry adds 1 to the residue
+  assign {sum_carry, sum_next} = {1'b0, u2_sum} + {{(SUM_W-READING_W+1){1'b0}}, u2_delta};
+  assign residue_next = mod3_add(mod3_add(u2_residue, u2_delta_mod3), {1'b0, sum_carry});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      u3_valid <= 1'b0;
+      lin_valid <= 1'b0;
+      residue_error <= 1'b0;
+    end else begin
+      u3_valid <= u2_valid;
+      lin_valid <= u2_valid && u2_result;
+      residue_error <= u2_valid && !u2_fresh && (u2_sum_mod3 != u2_residue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (u2_valid) begin
+      u3_index <= u2_index;
+      u3_pixel[30:FRESH_BIT] <= '0;
+      u3_pixel[RESIDUE_LSB +: 2] <= u2_restart ? 2'd0 : residue_next;
+      u3_pixel[SUM_LSB +: SUM_W] <= u2_restart ? '0 : sum_next;
+      u3_pixel[LAST_LSB +: READING_W] <= u2_reading;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (u2_valid && u2_result) begin
+      lin_sum <= sum_next;
+      lin_a <= u2_entry[31:0];
+      lin_inv_a <= u2_entry[63:32];
+      lin_dark_rate <= u2_dark_rate;
+      lin_temp_scale <= u2_temp_scale;
+    end
+  end
+
+  // parity generation and write-back word
+  always_ff @(posedge clk) begin
+    if (u3_valid && !u3_index) begin
+      write_data[31:0] <= {^u3_pixel, u3_pixel};
+    end
+    if (u3_valid && u3_index) begin
+      write_data[63:32] <= {^u3_pixel, u3_pixel};
+    end
+  end
+
+endmodule
