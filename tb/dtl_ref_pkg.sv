@@ -174,4 +174,123 @@ package dtl_ref_pkg;
     return (opcode == OP_CAL_WRITE || opcode == OP_TRIM_WRITE) ? 2 : 0;
   endfunction
 
+  // linearizer, bit for bit as in the linearizer chapter
+
+  localparam int A_FRAC = 38;
+  localparam int INV_A_FRAC = 4;
+  localparam int TEMP_FRAC = 12;
+  localparam logic [15:0] FULL_SCALE = 16'hffff;
+
+  typedef struct packed {
+    logic clamp;
+    logic [RESULT_W-1:0] result;
+  } lin_result_t;
+
+  function automatic logic [2:0] leading_zeros(logic [23:0] v);
+    for (int i = 0; i < 7; i++)
+      if (v[23-i])
+        return 3'(i);
+    return 3'd7;
+  endfunction
+
+  function automatic logic [23:0] exp_lookup(int step, logic [23:0] x);
+    longint base;
+    longint delta;
+    longint f;
+    if (step == 0) begin
+      base = longint'(dtl_lin_tables_pkg::EXP0_BASE[x[23:18]]);
+      delta = longint'(dtl_lin_tables_pkg::EXP0_DELTA[x[23:18]]);
+      f = longint'(x[17:6]);
+      return 24'(base + ((delta * f + (1 << 11)) >> 12));
+    end
+    base = longint'(dtl_lin_tables_pkg::EXP1_BASE[x[23:16]]);
+    delta = longint'(dtl_lin_tables_pkg::EXP1_DELTA[x[23:16]]);
+    f = longint'(x[15:0]);
+    return 24'(base + ((delta * f + (1 << 15)) >> 16));
+  endfunction
+
+  function automatic logic [23:0] reciprocal_lookup(int step, logic [23:0] m);
+    longint base;
+    longint delta;
+    longint g;
+    if (step == 0) begin
+      base = longint'(dtl_lin_tables_pkg::REC0_BASE[m[22:17]]);
+      delta = longint'(dtl_lin_tables_pkg::REC0_DELTA[m[22:17]]);
+      g = longint'(m[16:5]);
+      return 24'(base - ((delta * g + (1 << 11)) >> 12));
+    end
+    base = longint'(dtl_lin_tables_pkg::REC1_BASE[m[22:15]]);
+    delta = longint'(dtl_lin_tables_pkg::REC1_DELTA[m[22:15]]);
+    g = longint'(m[14:0]);
+    return 24'(base - ((delta * g + (1 << 14)) >> 15));
+  endfunction
+
+  // x' = u (1 - x) / (1 - u) with u = y e^x
+  function automatic logic [23:0] newton_step(int step, logic [23:0] x, logic [22:0] y);
+    logic [23:0] e;
+    logic [23:0] u;
+    logic [23:0] v;
+    logic [2:0] k;
+    logic [23:0] m;
+    logic [23:0] r;
+    logic [23:0] w;
+    logic [47:0] p;
+    logic [23:0] ps;
+
+    e = exp_lookup(step, x);
+    u = 24'((longint'(y) * longint'(e) + (1 << 21)) >> 22);
+    v = ~u;
+    k = leading_zeros(v);
+    m = v << k;
+    r = reciprocal_lookup(step, m);
+    w = ~x;
+    p = 48'(longint'(u) * longint'(w));
+    ps = 24'(((longint'(p) << k) + (1 << 23)) >> 24);
+    return 24'((longint'(ps) * longint'(r) + (1 << 21)) >> 22);
+  endfunction
+
+  function automatic lin_result_t linearize(sum_t sum, logic [31:0] a, logic [31:0] inv_a,
+                                            logic [10:0] dark_rate, logic [15:0] temp_scale);
+    logic [52:0] product;
+    logic [38:0] y_full;
+    logic [22:0] y;
+    logic [18:0] dark;
+    logic fine;
+    logic [5:0] index;
+    logic [7:0] f;
+    logic [23:0] x;
+    logic [23:0] count;
+    logic signed [24:0] difference;
+    logic signed [20:0] rounded;
+    lin_result_t outcome;
+
+    product = 53'(longint'(sum) * longint'(a));
+    y_full = 39'((product + 53'(1 << 13)) >> 14);
+    y = y_full[22:0];
+    dark = 19'((longint'(dark_rate) * longint'(temp_scale) + (1 << 7)) >> 8);
+
+    // seed
+    fine = y[22:18] == 5'b10111;
+    index = fine ? 6'(46 + int'(y[17:13])) : y[22:17];
+    f = fine ? y[12:5] : y[16:9];
+    x = 24'(longint'(dtl_lin_tables_pkg::SEED_C0[index])
+            + longint'(dtl_lin_tables_pkg::SEED_D[index]) * longint'(f));
+
+    x = newton_step(0, x, y);
+    x = newton_step(1, x, y);
+
+    // count, dark subtraction, saturation
+    count = 24'((longint'(x) * longint'(inv_a[23:0]) + (1 << 23)) >> 24);
+    difference = 25'(signed'({1'b0, count}) - signed'({1'b0, dark}));
+    rounded = 21'((difference + 25'sd8) >>> 4);
+    outcome.clamp = y_full >= 39'(dtl_lin_tables_pkg::Y_MAX);
+    if (outcome.clamp || rounded > 21'sd65535)
+      outcome.result = FULL_SCALE;
+    else if (rounded < 0)
+      outcome.result = '0;
+    else
+      outcome.result = rounded[15:0];
+    return outcome;
+  endfunction
+
 endpackage
