@@ -141,7 +141,7 @@ module dtl_beat_in
     end
   end
 
-  assign commit_point = token_valid[TOKEN_STAGES-2] && token_first[TOKEN_STAGES-2];
+  assign commit_point = token_valid[TOKEN_STAGES-1] && token_first[TOKEN_STAGES-1];
 
   assign pixel_valid = token_valid[TOKEN_STAGES-1];
   assign pixel_index = token_index[TOKEN_STAGES-1];

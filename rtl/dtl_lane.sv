@@ -64,7 +64,9 @@ module dtl_lane
   logic [SUM_W-1:0]     stored_sum;
   logic [1:0]           stored_residue;
   logic                 stored_fresh;
-  logic [15:0]          cal_field;
+  logic [1:0]           half_parity;
+  logic [3:0]           field_parity;
+  logic [14:0]          cal_field;
   logic                 update;
   logic                 gives_result;
   logic [READING_W-1:0] delta;
@@ -77,15 +79,14 @@ module dtl_lane
   logic [READING_W-1:0] u2_reading;
   logic [SUM_W-1:0]     u2_sum;
   logic [1:0]           u2_residue;
-  logic [1:0]           u2_sum_mod3;
   logic [READING_W-1:0] u2_delta;
-  logic [1:0]           u2_delta_mod3;
-  logic [63:0]          u2_entry;
-  logic [15:0]          u2_temp_scale;
+  logic [3:0]           u2_trim;
   logic [10:0]          u2_dark_rate;
 
   logic [SUM_W-1:0]     sum_next;
   logic                 sum_carry;
+  logic [1:0]           sum_mod3;
+  logic [1:0]           delta_mod3;
   logic [1:0]           residue_next;
 
   logic                 u3_valid;
@@ -103,9 +104,17 @@ module dtl_lane
   assign gives_result = pixel_closing && !stored_fresh;
   assign delta = pixel_reading - stored_last;
 
-  // trim lookup stage
-  assign cal_field = cal_read_data[16*pixel_index +: 16];
-  assign lookup_trim = cal_field[TRIM_LSB +: 4];
+  assign cal_field = cal_read_data[16*pixel_index +: 15];
+
+  // parity of every half and field before the select, to keep the select off the xor trees
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      half_parity[half] = ^state_read_data[32*half +: 32];
+    end
+    for (int field = 0; field < 4; field++) begin
+      field_parity[field] = ^cal_read_data[16*field +: 16];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,8 +123,8 @@ module dtl_lane
       cal_parity_error <= 1'b0;
     end else begin
       u2_valid <= update;
-      state_parity_error <= update && !stored_fresh && (^stored);
-      cal_parity_error <= update && gives_result && (^cal_field);
+      state_parity_error <= update && !stored_fresh && half_parity[pixel_index[0]];
+      cal_parity_error <= update && gives_result && field_parity[pixel_index];
     end
   end
 
@@ -128,23 +137,25 @@ module dtl_lane
       u2_reading <= pixel_reading;
       u2_sum <= stored_sum;
       u2_residue <= stored_residue;
-      u2_sum_mod3 <= mod3(32'(stored_sum));
       u2_delta <= delta;
-      u2_delta_mod3 <= mod3(32'(delta));
     end
   end
 
   always_ff @(posedge clk) begin
     if (update && gives_result) begin
-      u2_entry <= lookup_entry;
-      u2_temp_scale <= temp_scale;
+      u2_trim <= cal_field[TRIM_LSB +: 4];
       u2_dark_rate <= cal_field[DARK_LSB +: 11];
     end
   end
 
   // accumulate; a wrap of the sum takes 2^21 = 2 (mod 3) away, so the carry adds 1 to the residue
   assign {sum_carry, sum_next} = {1'b0, u2_sum} + {{(SUM_W-READING_W+1){1'b0}}, u2_delta};
-  assign residue_next = mod3_add(mod3_add(u2_residue, u2_delta_mod3), {1'b0, sum_carry});
+  assign sum_mod3 = mod3(32'(u2_sum));
+  assign delta_mod3 = mod3(32'(u2_delta));
+  assign residue_next = mod3_add(mod3_add(u2_residue, delta_mod3), {1'b0, sum_carry});
+
+  // trim lookup stage
+  assign lookup_trim = u2_trim;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,7 +165,7 @@ module dtl_lane
     end else begin
       u3_valid <= u2_valid;
       lin_valid <= u2_valid && u2_result;
-      residue_error <= u2_valid && !u2_fresh && (u2_sum_mod3 != u2_residue);
+      residue_error <= u2_valid && !u2_fresh && (sum_mod3 != u2_residue);
     end
   end
 
@@ -171,10 +182,10 @@ module dtl_lane
   always_ff @(posedge clk) begin
     if (u2_valid && u2_result) begin
       lin_sum <= sum_next;
-      lin_a <= u2_entry[31:0];
-      lin_inv_a <= u2_entry[63:32];
+      lin_a <= lookup_entry[31:0];
+      lin_inv_a <= lookup_entry[63:32];
       lin_dark_rate <= u2_dark_rate;
-      lin_temp_scale <= u2_temp_scale;
+      lin_temp_scale <= temp_scale;
     end
   end
 
