@@ -31,6 +31,7 @@ package dtl_pkg;
   localparam int PART_LATENCY = 42;
   localparam int TOP_OUT_LATENCY = 3;
   localparam int LATENCY = TOP_IN_LATENCY + PART_LATENCY + TOP_OUT_LATENCY;
+  localparam int LIN_LATENCY = 29;
 
   // configuration kinds on cfg_addr[11:10]
   localparam logic [1:0] CFG_CAL = 2'd0;
