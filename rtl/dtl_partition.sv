@@ -208,6 +208,11 @@ module dtl_partition
     );
 
     assign clamp[lane] = lane_valid[lane] && lin_clamp;
+
+    // PART_LATENCY assumes a linearizer of PART_LATENCY - 10 stages
+    // verilator lint_off TICKCOUNT
+    lin_latency : assert property (@(posedge gclk) disable iff (!core_rst_n) lane_valid[lane] == $past(lin_valid, PART_LATENCY - 10));
+    // verilator lint_on TICKCOUNT
   end
 
   dtl_result_out u_result_out (
