@@ -1,0 +1,81 @@
+# layout of both levels
+# Each stage reads the database that the stage before it saved. A stage's stamp
+# holds its scripts, its constraints and the stamp of the stage before it, so a
+# change reruns the flow from the first stage that it touches.
+OPENROAD ?= openroad -no_init -exit
+PLACE_THREADS := 8
+ABSTRACT_CORNERS := SS TT FF
+ABSTRACT := $(BUILD)/$(PARTITION)/abstract
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+
+.PHONY: floorplan place abstract checks
+
+floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+abstract: $(ABSTRACT)/abstract.done
+
+# The top sees the partition as a macro, through its abstract and the timing
+# view of each corner.
+flow_views_$(PARTITION) :=
+flow_views_$(TOP) := $(ABSTRACT)/abstract.done
+flow_env = FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call synth_netlist,$(1)) SDC=$(call sdc_func,$(1)) \
+  $(if $(flow_views_$(1)),MACRO_LEFS="$(MACRO_LEFS) $(ABSTRACT)/$(PARTITION).lef" \
+    LIBS_SS="$(LIBS_SS) $(ABSTRACT)/$(PARTITION)_SS.lib" LIBS_TT="$(LIBS_TT) $(ABSTRACT)/$(PARTITION)_TT.lib" \
+    LIBS_FF="$(LIBS_FF) $(ABSTRACT)/$(PARTITION)_FF.lib")
+flow_run = $(call flow_env,$(1)) THREADS=$(3) $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+  || { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
+flow_picture = QT_QPA_PLATFORM=offscreen $(call flow_env,$(1)) DEF=$(BUILD)/$(1)/$(2).def IMAGE=$(BUILD)/$(1)/$(2).png \
+  $(OPENROAD) flow/picture.tcl > $(BUILD)/$(1)/$(2).picture.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/$(2).picture.log; exit 1; }
+
+define flow_level
+$(BUILD)/$(1)/floorplan.sha: FORCE $(call synth_netlist,$(1)) $(flow_views_$(1)) | $(KIT_DONE)
+	$$(call stamp,$(call synth_netlist,$(1)) $(call sdc_func,$(1)) $(FLOW_COMMON) flow/$(1)/setup.tcl \
+	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(KIT)/inputs.sha $(if $(flow_views_$(1)),$(ABSTRACT)/abstract.sha),"$(PNR)")
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
+	$$(call flow_run,$(1),floorplan,$(THREADS))
+
+$(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/floorplan.odb
+	$$(call stamp,$(BUILD)/$(1)/floorplan.sha flow/$(1)/place.tcl,$(PLACE_THREADS))
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
+	$$(call flow_run,$(1),place,$(PLACE_THREADS))
+	$$(call flow_picture,$(1),place)
+endef
+$(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
+
+# partition views
+# Each corner's timing view is written in a session of its own, from constraints
+# without the driving cell, which would otherwise be counted into every arc.
+$(ABSTRACT)/abstract.sha: FORCE $(BUILD)/$(PARTITION)/place.odb
+	$(call stamp,$(BUILD)/$(PARTITION)/place.sha flow/$(PARTITION)/abstract.tcl $(call sdc_func,$(PARTITION)),$(ABSTRACT_CORNERS))
+
+$(ABSTRACT)/abstract.done: $(ABSTRACT)/abstract.sha
+	grep -v set_driving_cell $(call sdc_func,$(PARTITION)) > $(ABSTRACT)/$(PARTITION).sdc
+	$(foreach corner,$(ABSTRACT_CORNERS),CORNER=$(corner) $(call flow_env,$(PARTITION)) SDC=$(ABSTRACT)/$(PARTITION).sdc \
+	  THREADS=$(THREADS) $(PNR) flow/$(PARTITION)/abstract.tcl > $(ABSTRACT)/$(corner).log 2>&1 \
+	  || { tail -n 30 $(ABSTRACT)/$(corner).log; exit 1; };)
+	touch $@
+
+# floorplan targets
+# The check holds each placed level to the floorplan and scan targets. Each case
+# in tests/cases is a partition layout that must fail it, with the line that its
+# .expect file gives.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.expect))
+
+checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+	$(foreach level,$(LEVELS),LEVEL=$(level) STAGE=place DEF=$(BUILD)/$(level)/place.def $(call flow_env,$(level)) \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/$(level)/check_floorplan.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(BUILD)/$(level)/check_floorplan.log; exit 1; }; \
+	  tail -n 1 $(BUILD)/$(level)/check_floorplan.log;)
+	@for case in $(FLOORPLAN_CASES); do \
+	  base=$${case%.expect}; \
+	  if LEVEL=$(PARTITION) STAGE=place DEF=$$base.def $(call flow_env,$(PARTITION)) \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/$$(basename $$base).log 2>&1; then \
+	    echo "$$base passed the check, but must fail it"; exit 1; \
+	  fi; \
+	  if ! grep -qF "$$(cat $$case)" $(BUILD)/$$(basename $$base).log; then \
+	    echo "$$base failed without the expected line: $$(cat $$case)"; exit 1; \
+	  fi; \
+	  echo "$$base fails as expected"; \
+	done
