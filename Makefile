@@ -1,0 +1,157 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+THREADS ?= 4
+SYNTH_THREADS ?= 8
+
+PARTITION := dtl_partition
+TOP := katherine_dtl
+LEVELS := $(PARTITION) $(TOP)
+
+.PHONY: all kit synth floorplan place checks clean FORCE
+.DELETE_ON_ERROR:
+.NOTINTERMEDIATE:
+
+all: place
+
+include tools/tools.mk
+
+# content stamps
+# A stamp holds the checksum of a stage's inputs and is rewritten only when that
+# checksum changes, so stages follow content and not file dates. $(1) lists the
+# input files and $(2) the settings that also shape the result.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's/ .*//'; printf '%s\n' $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# kit sources
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_CORNERS := SS TT FF
+KIT_VTS := RVT LVT SLVT
+KIT_CELL_LIBS = $(foreach vt,$(KIT_VTS), \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+KIT_SRAM := fakeram_256x64
+KIT_CELL_LEF_SOURCES := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS_SOURCES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_SOURCES := $(foreach corner,$(KIT_CORNERS),$(call KIT_CELL_LIBS,$(corner))) \
+  $(KIT_LIB_DIR)/$(KIT_SRAM).lib $(PLATFORM_DIR)/lef/$(KIT_SRAM).lef \
+  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/rcx_patterns.rules \
+  $(KIT_CELL_LEF_SOURCES) $(KIT_GDS_SOURCES)
+
+# kit views, for synthesis and flow/flow.mk
+# Every view lands in build/kit. LIBS_SS, LIBS_TT and LIBS_FF list the Liberty
+# files of one corner, RVT first and the SRAM last, since the first file sets
+# the units. The SRAM has a typical view only, which every corner reuses.
+KIT := $(BUILD)/kit
+KIT_DONE := $(KIT)/kit.done
+MAX_TRANSITION_PS := 75
+kit_view = $(KIT)/lib/$(notdir $(patsubst %.gz,%,$(1)))
+LIBS_SS := $(foreach lib,$(call KIT_CELL_LIBS,SS),$(call kit_view,$(lib))) $(KIT)/lib/$(KIT_SRAM).lib
+LIBS_TT := $(foreach lib,$(call KIT_CELL_LIBS,TT),$(call kit_view,$(lib))) $(KIT)/lib/$(KIT_SRAM).lib
+LIBS_FF := $(foreach lib,$(call KIT_CELL_LIBS,FF),$(call kit_view,$(lib))) $(KIT)/lib/$(KIT_SRAM).lib
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach lef,$(KIT_CELL_LEF_SOURCES),$(KIT)/lef/$(notdir $(lef)))
+MACRO_LEFS := $(KIT)/lef/$(KIT_SRAM).lef
+CELL_GDS := $(foreach gds,$(KIT_GDS_SOURCES),$(KIT)/gds/$(notdir $(gds)))
+SRAM_CELLS := $(KIT_SRAM)
+export PLATFORM_DIR LIBS_SS LIBS_TT LIBS_FF TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS
+
+kit: $(KIT_DONE)
+
+# The cell libraries carry 320 ps as their slew limit. It becomes 75 ps, so
+# that repair in synthesis and layout works to the specification's limit.
+# The SRAM view is in ns. The technology LEF gets the sheet resistance of every
+# routing layer from the kit's extraction rules (kilohm per um at the minimum
+# width), because it has none and the grid on M8 and M9 needs it for the drop.
+define KIT_LEF_RESISTANCE
+BEGIN {
+  while ((getline line < rules) > 0) {
+    split(line, field, " ")
+    if (field[1] == "Metal" && field[3] == "RESOVER" && field[4] == "0") {
+      getline line < rules
+      split(line, table, " ")
+      getline line < rules
+      split(line, row, " ")
+      sheet["M" field[2]] = row[4] * table[5] * 1000
+    }
+  }
+}
+/^LAYER / { layer = $$2 }
+{ print }
+/TYPE ROUTING/ && (layer in sheet) && !(layer in written) {
+  printf "  RESISTANCE RPERSQ %.4f ;\n", sheet[layer]
+  written[layer] = 1
+}
+endef
+export KIT_LEF_RESISTANCE
+
+$(KIT)/inputs.sha: FORCE
+	$(call stamp,$(KIT_SOURCES),$(MAX_TRANSITION_PS) "$$KIT_LEF_RESISTANCE")
+
+$(KIT_DONE): $(KIT)/inputs.sha
+	rm -rf $(KIT)/lib $(KIT)/lef $(KIT)/gds
+	mkdir -p $(KIT)/lib $(KIT)/lef $(KIT)/gds
+	for lib in $(foreach corner,$(KIT_CORNERS),$(call KIT_CELL_LIBS,$(corner))); do \
+	  name=$$(basename $$lib .gz); \
+	  gzip -dcf $$lib | sed -E 's/(max_transition[[:space:]]*:[[:space:]]*)[0-9.]+/\1$(MAX_TRANSITION_PS)/' > $(KIT)/lib/$$name || exit 1; \
+	done
+	sed -E 's/(max_transition[[:space:]]*:[[:space:]]*)[0-9.]+/\10.0$(MAX_TRANSITION_PS)/' \
+	  $(KIT_LIB_DIR)/$(KIT_SRAM).lib > $(KIT)/lib/$(KIT_SRAM).lib
+	awk -v rules=$(PLATFORM_DIR)/rcx_patterns.rules "$$KIT_LEF_RESISTANCE" \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(TECH_LEF)
+	test $$(grep -c 'RESISTANCE RPERSQ' $(TECH_LEF)) -eq 9
+	test $$(grep -ho 'max_transition : [0-9.]*' $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) | sort -u | wc -l) -eq 2
+	cp $(KIT_CELL_LEF_SOURCES) $(PLATFORM_DIR)/lef/$(KIT_SRAM).lef $(KIT)/lef/
+	cp $(KIT_GDS_SOURCES) $(KIT)/gds/
+	touch $@
+
+# synthesis
+# Each level reads its RTL list from designs/<level>.json. The top takes the
+# partition as a black box, since the partition is hardened on its own.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+design_field = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join($(2)))' designs/$(1).json)
+rtl_files = $(filter rtl/%,$(call design_field,$(1),design["files"]))
+reset_ports = $(call design_field,$(1),[design["reset"]["port"]] + [reset["port"] for reset in design.get("more_resets") or []])
+SYNTH_BLACKBOXES_$(PARTITION) :=
+SYNTH_BLACKBOXES_$(TOP) := $(PARTITION)
+synth_netlist = $(BUILD)/$(1)/synth.v
+sdc_func = constraints/$(1)_func.sdc
+
+synth: $(foreach level,$(LEVELS),$(call synth_netlist,$(level)))
+
+$(BUILD)/%/synth.sha: FORCE | $(KIT_DONE)
+	$(call stamp,designs/$*.json $(call rtl_files,$*) $(call sdc_func,$*) $(SYNTH_SDC_DIR)/sdc.tcl $(SYNTH_SCRIPT) $(KIT)/inputs.sha,\
+	  "$(SYNTH_DONT_USE)" "$(SYNTH_BLACKBOXES_$*)" "$(SYNTH_SETTINGS)")
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sha
+	rm -rf $(@D)/reports $(@D)/equiv
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL="$(call rtl_files,$*)" \
+	SYNTH_SDC=$(call sdc_func,$*) \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_RESETS="$(call reset_ports,$*)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(call synth_run,$(@D)/synth)
+	cat $(@D)/reports/summary.txt
+
+# layout
+# flow/flow.mk builds floorplan, placement and the later stages from the
+# netlists above, with the kit views, $(PNR) and the stamp macro.
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+floorplan place checks:
+	@echo "flow/flow.mk is missing, so there is no layout flow yet"
+	@exit 1
+endif
+
+-include ci.mk
+
+clean:
+	rm -rf $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,0 +1,173 @@
+if {![info exists constraint_mode]} {
+  set constraint_mode func
+}
+set role slow
+if {[info exists SIGNOFF_ROLE]} {
+  set role $SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+  set role $::env(SIGNOFF_ROLE)
+}
+
+# clocks
+# Scan shift runs both clocks at 10 ns. The launch clock's aging at the fast
+# corner is setup uncertainty of 5% of the 650 ps insertion budget, so that
+# hold there is timed without aging.
+if {$constraint_mode eq "shift"} {
+  set core_period 10000.0
+  set read_period 10000.0
+  set core_setup 300.0
+  set read_setup 300.0
+} else {
+  set core_period 714.0
+  set read_period 3030.0
+  set core_setup 22.0
+  set read_setup 91.0
+}
+set aging 0.0
+if {$role eq "fast"} {
+  set aging [expr {0.05 * 650.0}]
+}
+
+# core_clk
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup [expr {$core_setup + $aging}] [get_clocks core_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
+
+# rd_clk
+create_clock -name rd_clk -period $read_period [get_ports rd_clk]
+set_clock_uncertainty -setup [expr {$read_setup + $aging}] [get_clocks rd_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks rd_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# slew
+set_max_transition 75.0 [current_design]
+set_max_transition -clock_path 45.0 [all_clocks]
+
+# variation and aging
+# Late cell delays carry 5% of variation and 5% of aging. At the fast corner
+# the clock network keeps 5% only, and its aging is in the setup uncertainty.
+if {$role eq "fast"} {
+  set clock_late 1.05
+} else {
+  set clock_late 1.10
+}
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -late -cell_delay -data 1.10
+set_timing_derate -late -cell_delay -clock $clock_late
+
+# sram
+# Its view is typical only, and a derate on the cell replaces the global one,
+# so the late factor holds 10% for the missing corners and 5% of aging.
+set sram [get_lib_cells -quiet */fakeram_256x64]
+if {[llength $sram]} {
+  set_timing_derate -early -cell_delay 0.90 $sram
+  set_timing_derate -late -cell_delay 1.15 $sram
+}
+
+# test pins
+# Functional modes hold test_mode low and leave scan_en free, so that the
+# shift paths through the scan flops are timed and repaired for hold there.
+if {$constraint_mode eq "shift"} {
+  # the chains shift in this mode
+  set_case_analysis 1 [get_ports scan_en]
+  # shift mode holds every clock gate open and bypasses the reset synchronizers
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # test_mode is low in every functional mode
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# idle readout
+if {$constraint_mode eq "idle"} {
+  # the array sequencer sends no beat
+  set_case_analysis 0 [get_ports rd_valid*]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# ports
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set read [at_mean_arrival rd_clk]
+
+# readout
+set readout [get_ports {rd_valid* rd_sof* rd_data*}]
+set_input_delay {*}$read -max 1200.0 $readout
+set_input_delay {*}$read -min 0.0 $readout
+
+# command stream
+set command_in [get_ports {cmd_valid cmd_data*}]
+set_input_delay {*}$core -max 320.0 $command_in
+set_input_delay {*}$core -min 0.0 $command_in
+set_output_delay {*}$core -max 320.0 [get_ports cmd_ready]
+set_output_delay {*}$core -min 0.0 [get_ports cmd_ready]
+
+# result stream
+set result [get_ports {out_valid out_sof out_data*}]
+set_output_delay {*}$core -max 357.0 $result
+set_output_delay {*}$core -min 0.0 $result
+
+# safety flags
+set_output_delay {*}$core -max 390.0 [get_ports safety_flag*]
+set_output_delay {*}$core -min 0.0 [get_ports safety_flag*]
+
+# scan
+# Chains can hold registers of either clock, so the scan ports are timed
+# against both. The tester's side takes 35% of the core period (250 ps).
+set scan_in [get_ports {scan_en scan_in*}]
+set scan_out [get_ports scan_out*]
+set_input_delay {*}$core -max 250.0 $scan_in
+set_input_delay {*}$core -min 0.0 $scan_in
+set_input_delay {*}$read -max 250.0 -add_delay $scan_in
+set_input_delay {*}$read -min 0.0 -add_delay $scan_in
+set_output_delay {*}$core -max 250.0 $scan_out
+set_output_delay {*}$core -min 0.0 $scan_out
+set_output_delay {*}$read -max 250.0 -add_delay $scan_out
+set_output_delay {*}$read -min 0.0 -add_delay $scan_out
+
+# crossings
+# The clocks are asynchronous. Every path between them ends at the first stage
+# of a two-flop synchronizer (Gray pointers, the flush handshake and the
+# overrun toggle) or at the read register of a stored word, which is selected
+# only after the write pointer has passed its synchronizer, two core cycles
+# or more after the word was written. Each path is bounded by one period of
+# the faster clock, without clock latency, which keeps the skew between the
+# bits of a Gray pointer under one core cycle. Hold is not checked, since no
+# edge of one clock is related to an edge of the other.
+set core_sync [get_cells {u_rd_fifo.u_write_ptr_sync.meta_q* u_rd_fifo.u_request_sync.meta_q* u_rd_fifo.u_overrun_sync.meta_q*}]
+set read_sync [get_cells {u_rd_fifo.u_read_ptr_sync.meta_q* u_rd_fifo.u_ack_sync.meta_q*}]
+set words [get_cells u_rd_fifo.word_*]
+set crossing_bound 714.0
+
+# readout domain into the pointer, handshake and overrun synchronizers
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks rd_clk] -to $core_sync
+# no hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks rd_clk] -to $core_sync
+
+# core domain into the pointer and handshake synchronizers
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to $read_sync
+# no hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to $read_sync
+
+# stored words into the read registers
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks rd_clk] -to $words
+# no hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks rd_clk] -to $words
+
+# resets
+# Both reset ports are asserted asynchronously and reach only the reset
+# synchronizers (and their bypass in test mode). The bound of one core period
+# keeps the assertion prompt; release is timed inside each synchronizer.
+set resets [get_ports {core_rst_n rd_rst_n}]
+set_max_delay -ignore_clock_latency $crossing_bound -from $resets
+# an asynchronous input has no hold relation to either clock
+set_false_path -hold -from $resets
+
+unset constraint_mode
