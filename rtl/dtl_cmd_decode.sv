@@ -32,12 +32,15 @@ module dtl_cmd_decode
   logic                   write_sel_q;
   logic                   read_sel_q;
   logic [COUNT_W-1:0]     count_q;
-  logic [COUNT_W-1:0]     count_next;
+  logic [COUNT_W-1:0]     count_kept;
   logic                   ready_q;
   logic                   accept;
   logic                   take;
   logic                   head_valid;
   logic [CMD_W-1:0]       head;
+  logic [3:0]             in_zero;
+  logic [3:0]             entry_zero_q [ENTRIES];
+  logic [3:0]             zero;
 
   logic [3:0]             opcode;
   logic [PART_W-1:0]      part;
@@ -59,10 +62,11 @@ module dtl_cmd_decode
   logic [CFG_ADDR_W-1:0]  hold_addr_q;
   logic [CMD_W-1:0]       low_q;
 
-  // input stage on the free-running clock
+  // input stage on the free-running clock. The late cmd_valid only selects
+  // between precomputed counts.
   assign cmd_ready = ready_q & core_sync_n;
   assign accept = cmd_valid & cmd_ready;
-  assign count_next = count_q + COUNT_W'(accept) - COUNT_W'(take);
+  assign count_kept = count_q - COUNT_W'(take);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -71,23 +75,32 @@ module dtl_cmd_decode
       read_sel_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      count_q <= count_next;
+      count_q <= accept ? count_kept + 1'b1 : count_kept;
       write_sel_q <= write_sel_q ^ accept;
       read_sel_q <= read_sel_q ^ take;
-      ready_q <= !sweep_busy & (count_next < COUNT_W'(ENTRIES));
+      ready_q <= !sweep_busy & (accept ? count_kept < COUNT_W'(ENTRIES - 1) : count_kept < COUNT_W'(ENTRIES));
     end
   end
+
+  // the unused header fields are checked for zero on the way in, in the
+  // groups that the opcodes leave unused
+  assign in_zero[3] = cmd_data[24:16] == '0;
+  assign in_zero[2] = cmd_data[15:10] == '0;
+  assign in_zero[1] = cmd_data[9:4] == '0;
+  assign in_zero[0] = cmd_data[3:0] == '0;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     always_ff @(posedge core_clk) begin
       if (accept && (write_sel_q == 1'(entry))) begin
         entry_q[entry] <= cmd_data;
+        entry_zero_q[entry] <= in_zero;
       end
     end
   end
 
   assign head_valid = count_q != '0;
   assign head = entry_q[read_sel_q];
+  assign zero = entry_zero_q[read_sel_q];
   assign buffer_busy = head_valid;
 
   // header fields
@@ -100,10 +113,10 @@ module dtl_cmd_decode
 
   always_comb begin
     unique case (1'b1)
-      is_cal:    unused_clear = head[24:10] == '0;
-      is_trim:   unused_clear = head[24:4] == '0;
-      is_temp:   unused_clear = head[24:16] == '0;
-      is_commit: unused_clear = head[24:0] == '0;
+      is_cal:    unused_clear = &zero[3:2];
+      is_trim:   unused_clear = &zero[3:1];
+      is_temp:   unused_clear = zero[3];
+      is_commit: unused_clear = &zero;
       default:   unused_clear = 1'b0;
     endcase
   end
@@ -129,13 +142,15 @@ module dtl_cmd_decode
   assign at_header = expect_q == EXPECT_HEADER;
   assign short_op = at_header & header_ok & (is_temp | is_commit);
   assign long_op = at_header & header_ok & (is_cal | is_trim);
-  assign malformed = head_valid & at_header & !header_ok;
+  assign malformed = take & at_header & !header_ok;
 
   assign op_valid = head_valid & (short_op | (expect_q == EXPECT_HIGH));
   assign op_targets = at_header ? header_targets : hold_targets_q;
   assign op_addr = at_header ? header_addr : hold_addr_q;
   assign op_data = at_header ? header_data : {head, low_q};
-  assign take = head_valid & (!op_valid | op_ready);
+  // a header or last payload word waits for a free slot, whether it
+  // completes an operation or not, to keep the decode out of the stall path
+  assign take = head_valid & (op_ready | (expect_q == EXPECT_LOW));
 
   always_ff @(posedge cmd_clk) begin
     if (core_reset) begin

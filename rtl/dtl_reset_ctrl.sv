@@ -24,6 +24,7 @@ module dtl_reset_ctrl
   logic               core_reset_q;
   logic               part_stage_n_q;
   logic [SWEEP_W-1:0] sweep_count_q;
+  logic               sweep_busy_q;
 
   // synchronizers
   dtl_reset_sync u_core_sync (
@@ -65,11 +66,15 @@ module dtl_reset_ctrl
   always_ff @(posedge core_clk) begin
     if (core_reset_q) begin
       sweep_count_q <= SWEEP_W'(SWEEP_WAIT);
-    end else if (sweep_busy) begin
+    end else if (sweep_count_q != '0) begin
       sweep_count_q <= sweep_count_q - 1'b1;
     end
   end
 
-  assign sweep_busy = sweep_count_q != '0;
+  always_ff @(posedge core_clk) begin
+    sweep_busy_q <= core_reset_q | (sweep_count_q != '0);
+  end
+
+  assign sweep_busy = sweep_busy_q;
 
 endmodule

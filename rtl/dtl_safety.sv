@@ -3,7 +3,6 @@ module dtl_safety
 (
   input  logic                              core_clk,
   input  logic                              core_reset,
-  input  logic                              core_sync_n,
   input  logic [PARTITIONS*PART_FLAG_W-1:0] part_flag,
   input  logic                              flag_overrun,
   input  logic                              flag_channel,
@@ -15,7 +14,6 @@ module dtl_safety
   logic [PARTITIONS*PART_FLAG_W-1:0] part_flag_q;
   logic [3:0]                        top_flag_q;
   logic [PART_FLAG_W-1:0]            part_any;
-  logic [FLAG_W-1:0]                 flag_q;
 
   // capture stage, beside the partitions for their flags
   always_ff @(posedge core_clk) begin
@@ -39,19 +37,17 @@ module dtl_safety
   // output register
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      flag_q <= '0;
+      safety_flag <= '0;
     end else begin
-      flag_q[FLAG_STATE_PARITY] <= part_any[0];
-      flag_q[FLAG_CAL_PARITY] <= part_any[1];
-      flag_q[FLAG_RESIDUE] <= part_any[2];
-      flag_q[FLAG_OVERRUN] <= top_flag_q[0];
-      flag_q[FLAG_CHANNEL] <= top_flag_q[1];
-      flag_q[FLAG_FRAMING] <= top_flag_q[2];
-      flag_q[FLAG_COMMAND] <= top_flag_q[3];
-      flag_q[FLAG_CLAMP] <= part_any[3];
+      safety_flag[FLAG_STATE_PARITY] <= part_any[0];
+      safety_flag[FLAG_CAL_PARITY] <= part_any[1];
+      safety_flag[FLAG_RESIDUE] <= part_any[2];
+      safety_flag[FLAG_OVERRUN] <= top_flag_q[0];
+      safety_flag[FLAG_CHANNEL] <= top_flag_q[1];
+      safety_flag[FLAG_FRAMING] <= top_flag_q[2];
+      safety_flag[FLAG_COMMAND] <= top_flag_q[3];
+      safety_flag[FLAG_CLAMP] <= part_any[3];
     end
   end
-
-  assign safety_flag = flag_q & {FLAG_W{core_sync_n}};
 
 endmodule

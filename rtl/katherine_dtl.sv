@@ -237,7 +237,6 @@ module katherine_dtl
   dtl_safety u_safety (
     .core_clk     (core_clk),
     .core_reset   (core_reset),
-    .core_sync_n  (core_sync_n),
     .part_flag    (part_flag),
     .flag_overrun (flag_overrun),
     .flag_channel (flag_channel),
