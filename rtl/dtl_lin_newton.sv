@@ -89,6 +89,8 @@ module dtl_lin_newton
     .OUT_LSB(EXP_FRAC_W),
     .OUT_W(24),
     .ADDEND(1'b1),
+    .ADDEND_LSB(EXP_FRAC_W),
+    .ADDEND_W(24),
     .ROUND((24 + EXP_FRAC_W)'(1) << (EXP_FRAC_W - 1))
   ) u_exp_mul (
     .clk(clk),
@@ -96,7 +98,7 @@ module dtl_lin_newton
     .load_product(stage_valid[2]),
     .a(exp_delta_q),
     .b(exp_frac_q),
-    .addend({exp_base_q, {EXP_FRAC_W{1'b0}}}),
+    .addend(exp_base_q),
     .product(e)
   );
 
@@ -104,6 +106,7 @@ module dtl_lin_newton
   dtl_lin_mul #(
     .A_W(23),
     .B_W(24),
+    .PARTS(4),
     .SUM_W(46),
     .OUT_LSB(22),
     .OUT_W(24),
@@ -114,7 +117,7 @@ module dtl_lin_newton
     .load_product(stage_valid[4]),
     .a(late_y),
     .b(e),
-    .addend('0),
+    .addend(1'b0),
     .product(u)
   );
 
@@ -151,6 +154,7 @@ module dtl_lin_newton
   dtl_lin_mul #(
     .A_W(24),
     .B_W(24),
+    .PARTS(4),
     .SUM_W(48),
     .OUT_LSB(16),
     .OUT_W(32)
@@ -160,7 +164,7 @@ module dtl_lin_newton
     .load_product(stage_valid[6]),
     .a(u),
     .b(w_q[5]),
-    .addend('0),
+    .addend(1'b0),
     .product(p_high)
   );
 
@@ -191,6 +195,8 @@ module dtl_lin_newton
     .OUT_LSB(REC_FRAC_W),
     .OUT_W(24),
     .ADDEND(1'b1),
+    .ADDEND_LSB(REC_FRAC_W),
+    .ADDEND_W(24),
     .NEGATE(1'b1),
     .ROUND((24 + REC_FRAC_W)'((1 << (REC_FRAC_W - 1)) - 1))
   ) u_rec_mul (
@@ -199,7 +205,7 @@ module dtl_lin_newton
     .load_product(stage_valid[8]),
     .a(rec_delta_q),
     .b(rec_frac_q),
-    .addend({rec_base_q, {REC_FRAC_W{1'b0}}}),
+    .addend(rec_base_q),
     .product(r)
   );
 
@@ -223,6 +229,7 @@ module dtl_lin_newton
   dtl_lin_mul #(
     .A_W(24),
     .B_W(24),
+    .PARTS(4),
     .SUM_W(46),
     .OUT_LSB(22),
     .OUT_W(24),
@@ -233,7 +240,7 @@ module dtl_lin_newton
     .load_product(stage_valid[10]),
     .a(ps_q[9]),
     .b(r),
-    .addend('0),
+    .addend(1'b0),
     .product(out_x)
   );
 

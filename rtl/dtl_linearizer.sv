@@ -61,6 +61,7 @@ module dtl_linearizer
   dtl_lin_mul #(
     .A_W(32),
     .B_W(21),
+    .PARTS(4),
     .SUM_W(53),
     .OUT_LSB(14),
     .OUT_W(39),
@@ -71,7 +72,7 @@ module dtl_linearizer
     .load_product(valid_q[1]),
     .a(in_a),
     .b(in_sum),
-    .addend('0),
+    .addend(1'b0),
     .product(y_full)
   );
 
@@ -89,7 +90,7 @@ module dtl_linearizer
     .load_product(valid_q[1]),
     .a(in_temp_scale),
     .b(in_dark_rate),
-    .addend('0),
+    .addend(1'b0),
     .product(dark_q[2])
   );
 
@@ -179,6 +180,7 @@ module dtl_linearizer
   dtl_lin_mul #(
     .A_W(24),
     .B_W(24),
+    .PARTS(4),
     .SUM_W(48),
     .OUT_LSB(24),
     .OUT_W(24),
@@ -189,7 +191,7 @@ module dtl_linearizer
     .load_product(valid_q[STEP2_STAGE+1]),
     .a(x2),
     .b(inv_a_q[STEP2_STAGE]),
-    .addend('0),
+    .addend(1'b0),
     .product(count)
   );
 
