@@ -281,6 +281,44 @@ a >= 2^-20 the largest sum, 2,097,151, always clamps, because S a >= 2. A
 pixel whose count saturates without reaching the threshold gives 65,535 with
 ``out_clamp`` low.
 
+Pipeline
+--------
+
+``dtl_linearizer`` takes one pixel per cycle and never stalls. A pixel whose
+``in_valid`` is sampled at a clock edge appears on ``out_result`` and
+``out_clamp``, with ``out_valid`` asserted, ``LIN_LATENCY`` = 29 edges later
+(``dtl_pkg``). Only the valid bits are reset (synchronously, by ``rst_n``),
+and every data register loads only when its stage holds a pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Work
+   * - 1 to 2
+     - P = S A and the dark count
+   * - 3
+     - clamp compare and seed lookup
+   * - 4
+     - x0
+   * - 5 to 15
+     - first Newton step
+   * - 16 to 26
+     - second Newton step
+   * - 27 to 28
+     - count
+   * - 29
+     - dark subtraction, rounding, saturation
+
+Inside a Newton step, stage 1 reads the e^x table, stages 2 and 3 interpolate
+it, stages 4 and 5 form u, stage 6 normalizes 1 - u, stage 7 reads the 1/m
+table, stages 8 and 9 interpolate it, and stages 10 and 11 form x'. The
+product u (1 - x) is formed in stages 6 and 7 and shifted by k in stage 8.
+Every multiplier takes two stages. The first forms the products of one
+operand with slices of the other, so that no stage holds a full-width
+carry-propagate multiplication, and the second adds them with the addend and
+the rounding constant and keeps only the bits in use.
+
 Error bound
 -----------
 
