@@ -268,7 +268,8 @@ Trim table and temperature scale
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each partition has a trim table of 16 entries (a and 1/a, 32 bits each) and a
-temperature scale (16 bits), each with a shadow and an active copy. Writes go
+temperature scale (16 bits), each with a shadow and an active copy. Bits 31:24
+of 1/a are ignored and should be written as 0. Writes go
 to the shadow copy. A ``COMMIT`` reaches all six partitions in the same
 cycle. The active copies of all partitions are loaded from their shadow copies
 when the first pixel of the next closing or resynchronizing read reaches the
@@ -313,7 +314,8 @@ Safety flags
      - a malformed header
    * - 7
      - clamp
-     - a closed sum beyond the peak of the dead-time curve (result is full scale)
+     - a closed sum at or above the clamp threshold, 2^-16 below the peak of
+       the dead-time curve (result is full scale)
 
 Each bit is a one-cycle pulse per event. Bits 0, 1, 2 and 7 are the OR of the
 six partitions, each through the same number of registers. A pixel that is
