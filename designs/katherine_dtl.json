@@ -6,6 +6,7 @@
     "rtl/dtl_clock_gate.sv",
     "rtl/dtl_sram.sv",
     "rtl/dtl_lin_mul.sv",
+    "rtl/dtl_lin_newton.sv",
     "rtl/dtl_linearizer.sv",
     "rtl/dtl_beat_in.sv",
     "rtl/dtl_state_banks.sv",
