@@ -43,7 +43,7 @@ module dtl_rd_fifo
 
   logic                         request_q;
   logic                         done_q;
-  logic                         run_q;
+  logic                         release_q;
   logic                         ack_sync;
   logic                         flush_clear;
 
@@ -64,8 +64,8 @@ module dtl_rd_fifo
   logic [WORD_W-1:0]            word_q [PARTITIONS];
   logic                         word_gap_q;
 
-  // input register, closed from the reset's assertion
-  assign accept = (|rd_valid) & write_rst_n & run_q;
+  // input register, closed from the reset's assertion until the flush is done
+  assign accept = (|rd_valid) & write_rst_n & (!request_q | done_q);
 
   always_ff @(posedge rd_clk) begin
     in_valid_q <= accept;
@@ -137,11 +137,13 @@ module dtl_rd_fifo
   // flush handshake, write side. The write pointer is cleared only while the
   // core side acknowledges that it has stopped popping, and the request is
   // held one cycle past the clear so that the core side sees the cleared
-  // pointer before it resumes.
+  // pointer before it resumes. A new request waits until the acknowledge of
+  // the last one has fallen, so that a late acknowledge is never taken for
+  // an answer.
   always_ff @(posedge rd_clk) begin
-    request_q <= !write_rst_n | (request_q & !done_q);
+    request_q <= (!write_rst_n & !release_q) | (request_q & !done_q);
     done_q <= request_q & ack_sync;
-    run_q <= write_rst_n & !request_q & !ack_sync;
+    release_q <= (request_q & done_q & write_rst_n) | (release_q & ack_sync);
   end
 
   assign flush_clear = request_q & ack_sync;
@@ -177,9 +179,10 @@ module dtl_rd_fifo
     .q   (overrun_sync)
   );
 
-  // flush handshake, core side
+  // flush handshake, core side. The acknowledge is held low in a core reset,
+  // so that the write side always sees it fall between two requests.
   always_ff @(posedge core_clk) begin
-    ack_q <= request_sync;
+    ack_q <= request_sync & !core_reset;
   end
 
   assign flushing = request_sync | ack_q;
