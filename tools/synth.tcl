@@ -55,7 +55,41 @@ read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 synthesize -effort $env(SYNTH_EFFORT) -stages $equiv/in/stages
 write_netlist $out/synth.v
 write_register_record $reports/registers.tsv
+
+# equivalence job
+# The checker refuses paths through links, and build is one, so the job
+# names the real folders. Its inputs lie one folder below it.
+write_hints $equiv/in/hints
 write_reference -findings $reports/reference_findings.txt $equiv/in/reference.v
+file copy -force $out/synth.v $equiv/in/synth.v
+set libraries {}
+foreach lib $env(SYNTH_REAL_LIBS) {
+  lappend libraries '$lib'
+}
+set clocks {}
+foreach clock [get_clocks *] {
+  lappend clocks [get_full_name $clock]
+}
+set job [open $equiv/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/reference.v', 'in/reference.v.boxes'\]"
+puts $job "  - \['in/synth.v', 'in/reference.v.boxes'\]"
+puts $job "verilog_design1_top: $top"
+puts $job "verilog_design2_top: $top"
+puts $job "liberty_files: \[[join $libraries {, }]\]"
+puts $job "mode: replace"
+puts $job "golden_x: dont_care"
+puts $job "coarse_cells: true"
+puts $job "clock: \[[join $clocks {, }]\]"
+if {[llength $clocks] > 1} {
+  puts $job "control_rule: off"
+}
+puts $job "hints: \[in/hints\]"
+puts $job "threads: 4"
+puts $job "budget_wall_s: 3600"
+puts $job "report_json: report.json"
+puts $job "log_file: equiv.log"
+close $job
 
 # reports
 report_results > $reports/results.rpt
@@ -113,5 +147,5 @@ puts $summary "flops $flops"
 puts $summary "clock_gates $gates"
 puts $summary [format "gated_flops_pct %.1f" [expr {$flops ? 100.0 * $gated_flops / $flops : 0}]]
 puts $summary [format "slvt_pct %.1f" [expr {$total ? 100.0 * $slvt / $total : 0}]]
-puts $summary [format "worst_slack_ps %.1f" [worst_slack -max]]
+puts $summary [format "ideal_slack_ps %.1f" [worst_slack -max]]
 close $summary
