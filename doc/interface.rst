@@ -338,7 +338,7 @@ Both resets are asserted asynchronously and released synchronously.
        configuration (shadow and active) and the pixel state (by the clear
        sweep that follows)
    * - ``rd_rst_n``
-     - 8 ``rd_clk`` and 32 ``core_clk`` cycles
+     - 12 ``rd_clk`` and 32 ``core_clk`` cycles
      - both sides of every crossing FIFO; the core side then resynchronizes
 
 A reset of the core alone stops the command stream (``cmd_ready`` 0) and the
