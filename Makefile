@@ -22,7 +22,9 @@ include tools/tools.mk
 # input files and $(2) the settings that also shape the result.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's/ .*//'; printf '%s\n' $(2); } | sha256sum > $@.new
+	@sha256sum $(1) > $@.files
+	@{ sed 's/ .*//' $@.files; printf '%s\n' $(2); } | sha256sum > $@.new
+	@rm $@.files
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -99,14 +101,17 @@ $(KIT_DONE): $(KIT)/inputs.sha
 	mkdir -p $(KIT)/lib $(KIT)/lef $(KIT)/gds
 	for lib in $(foreach corner,$(KIT_CORNERS),$(call KIT_CELL_LIBS,$(corner))); do \
 	  name=$$(basename $$lib .gz); \
-	  gzip -dcf $$lib | sed -E 's/(max_transition[[:space:]]*:[[:space:]]*)[0-9.]+/\1$(MAX_TRANSITION_PS)/' > $(KIT)/lib/$$name || exit 1; \
+	  gzip -dcf $$lib > $(KIT)/lib/$$name.source || exit 1; \
+	  sed -E 's/(max_transition[[:space:]]*:[[:space:]]*)[0-9.]+/\1$(MAX_TRANSITION_PS)/' \
+	    $(KIT)/lib/$$name.source > $(KIT)/lib/$$name || exit 1; \
+	  rm $(KIT)/lib/$$name.source; \
 	done
 	sed -E 's/(max_transition[[:space:]]*:[[:space:]]*)[0-9.]+/\10.0$(MAX_TRANSITION_PS)/' \
 	  $(KIT_LIB_DIR)/$(KIT_SRAM).lib > $(KIT)/lib/$(KIT_SRAM).lib
 	awk -v rules=$(PLATFORM_DIR)/rcx_patterns.rules "$$KIT_LEF_RESISTANCE" \
 	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(TECH_LEF)
 	test $$(grep -c 'RESISTANCE RPERSQ' $(TECH_LEF)) -eq 9
-	test $$(grep -ho 'max_transition : [0-9.]*' $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) | sort -u | wc -l) -eq 2
+	! grep -hE 'max_transition[[:space:]]*:' $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) | grep -vE ':[[:space:]]*(75|0\.075);'
 	cp $(KIT_CELL_LEF_SOURCES) $(PLATFORM_DIR)/lef/$(KIT_SRAM).lef $(KIT)/lef/
 	cp $(KIT_GDS_SOURCES) $(KIT)/gds/
 	touch $@
