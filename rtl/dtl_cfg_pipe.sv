@@ -4,6 +4,7 @@ module dtl_cfg_pipe
   input  logic                  cmd_clk,
   input  logic                  core_reset,
   input  logic                  op_valid,
+  input  logic                  op_offered,
   input  logic [PARTITIONS-1:0] op_targets,
   input  logic [CFG_ADDR_W-1:0] op_addr,
   input  logic [CFG_DATA_W-1:0] op_data,
@@ -21,27 +22,24 @@ module dtl_cfg_pipe
   logic [CFG_DATA_W-1:0] pending_data_q;
   logic                  issue_idle;
   logic                  issue;
-  logic                  load;
 
   assign issue_idle = cfg_valid == '0;
   assign issue = pending_valid_q & issue_idle;
   assign op_ready = !pending_valid_q | issue_idle;
-  assign load = op_valid & op_ready;
   assign busy = pending_valid_q | !issue_idle;
 
-  // pending operation
+  // pending operation. The fields load on any offered word while the slot is
+  // free, and the valid bit tells whether they form an operation.
   always_ff @(posedge cmd_clk) begin
     if (core_reset) begin
       pending_valid_q <= 1'b0;
-    end else if (load) begin
-      pending_valid_q <= 1'b1;
-    end else if (issue) begin
-      pending_valid_q <= 1'b0;
+    end else if (op_ready) begin
+      pending_valid_q <= op_valid;
     end
   end
 
   always_ff @(posedge cmd_clk) begin
-    if (load) begin
+    if (op_ready & op_offered) begin
       pending_targets_q <= op_targets;
       pending_addr_q <= op_addr;
       pending_data_q <= op_data;

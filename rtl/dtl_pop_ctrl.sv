@@ -30,6 +30,7 @@ module dtl_pop_ctrl
   localparam int DRAIN_W = $clog2(LATENCY + 1);
 
   logic [PHASE_W-1:0] phase_q;
+  logic               pop_slot_q;
   logic               pop_q;
   logic               pop_q2;
   logic               pop_q3;
@@ -62,7 +63,17 @@ module dtl_pop_ctrl
     end
   end
 
-  assign pop = (phase_q == '0) & pop_ready;
+  // the pop is decided in the last cycle of a slot and made in the first
+  // cycle of the next, so that it leaves a register for its wide fanout
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      pop_slot_q <= 1'b0;
+    end else begin
+      pop_slot_q <= (phase_q == PHASE_W'(SLOT_CYCLES - 1)) & pop_ready;
+    end
+  end
+
+  assign pop = pop_slot_q;
 
   // a popped word stays in the fifo output register for a whole slot
   for (genvar back = 1; back < SLOT_CYCLES; back++) begin : g_spacing

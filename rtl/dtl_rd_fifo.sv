@@ -231,10 +231,22 @@ module dtl_rd_fifo
 
   assign word_gap = word_gap_q;
 
+  // each fifo reads with its own copy of the read address, kept beside its
+  // storage, so that the select fans out locally and not across the strip
   for (genvar chan = 0; chan < PARTITIONS; chan++) begin : g_read
+    logic [ADDR_W-1:0] read_addr_q;
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset | request_sync) begin
+        read_addr_q <= '0;
+      end else if (pop) begin
+        read_addr_q <= read_addr_q + 1'b1;
+      end
+    end
+
     always_ff @(posedge read_clk) begin
       if (pop) begin
-        word_q[chan] <= storage_q[chan][read_bin_q[ADDR_W-1:0]];
+        word_q[chan] <= storage_q[chan][read_addr_q];
       end
     end
 

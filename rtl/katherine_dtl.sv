@@ -57,11 +57,12 @@ module katherine_dtl
   logic                              flag_framing;
 
   logic                              op_valid;
+  logic                              op_offered;
   logic                              op_ready;
   logic [PARTITIONS-1:0]             op_targets;
   logic [CFG_ADDR_W-1:0]             op_addr;
   logic [CFG_DATA_W-1:0]             op_data;
-  logic                              buffer_busy;
+  logic                              decode_busy;
   logic                              cfg_busy;
   logic                              malformed;
   logic [PARTITIONS-1:0]             cfg_valid;
@@ -106,7 +107,7 @@ module katherine_dtl
     .gclk      (merge_clk)
   );
 
-  assign cmd_enable = core_reset | buffer_busy | cfg_busy;
+  assign cmd_enable = core_reset | decode_busy | cfg_busy;
 
   dtl_clock_gate u_cmd_gate (
     .clk       (core_clk),
@@ -167,16 +168,18 @@ module katherine_dtl
     .cmd_clk     (cmd_clk),
     .core_reset  (core_reset),
     .core_sync_n (core_sync_n),
+    .test_mode   (test_mode),
     .sweep_busy  (sweep_busy),
     .cmd_valid   (cmd_valid),
     .cmd_data    (cmd_data),
     .cmd_ready   (cmd_ready),
     .op_ready    (op_ready),
     .op_valid    (op_valid),
+    .op_offered  (op_offered),
     .op_targets  (op_targets),
     .op_addr     (op_addr),
     .op_data     (op_data),
-    .buffer_busy (buffer_busy),
+    .decode_busy (decode_busy),
     .malformed   (malformed)
   );
 
@@ -184,6 +187,7 @@ module katherine_dtl
     .cmd_clk    (cmd_clk),
     .core_reset (core_reset),
     .op_valid   (op_valid),
+    .op_offered (op_offered),
     .op_targets (op_targets),
     .op_addr    (op_addr),
     .op_data    (op_data),
