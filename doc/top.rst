@@ -90,14 +90,15 @@ write until the read pointer that frees it has passed back:
    * - write pointer to the second synchronizer flop, with one late
        resolution
      - 3 core cycles
-   * - wait for the slot start, and one slot behind an earlier word
-     - 7 core cycles
-   * - pop register
+   * - wait for the pop decision in the last cycle of a slot, and one slot
+       behind an earlier word
+     - 8 core cycles
+   * - pop cycle
      - 1 core cycle
    * - read pointer to the second synchronizer flop, with one late resolution
      - 3 ``rd_clk`` cycles
    * - total
-     - 16.9 ns, 5.6 ``rd_clk`` cycles
+     - 17.7 ns, 5.8 ``rd_clk`` cycles
 
 A write therefore finds at most five words in use, and depth 8 keeps two
 words spare at the worst case. The simulation of sustained readout shows at
@@ -115,7 +116,9 @@ not full. The FIFO is empty when the read pointer equals the synchronized
 write pointer, and full when the write pointer equals the synchronized read
 pointer with its two upper bits inverted. The read registers (``word_q``,
 ``word_gap_q``) take the word at the read address when a pop is made, on the
-gated read clock.
+gated read clock. Each FIFO reads with its own copy of the read address,
+which follows the central pointer and sits beside its storage, so that the
+word select fans out within the FIFO and not across the strip.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +164,7 @@ A beat that finds the FIFO full is dropped. The write side then toggles the
 overrun bit, which raises ``safety_flag[3]`` five or six core cycles later,
 and sets the gap bit of the next word that it stores. The words ahead of the
 gap are still in order and may carry the next ``rd_sof``, so the core side
-acts on the gap only when it pops the marked word: that word counts as the
+acts on the gap only when it pops the marked word, which then counts as the
 first word after a loss (see Framing). Overrun cannot occur at the specified
 clocks and two lanes.
 
@@ -169,11 +172,14 @@ Pop grid and distribution
 -------------------------
 
 A phase counter on the ungated ``core_clk`` divides time into slots of
-``SLOT_CYCLES`` cycles from the core reset on. A pop is made in the first
-cycle of a slot when the FIFO is not empty, no flush is in progress and the
-write side has completed a flush since the last core reset. Pops are
-therefore at least one slot apart, which an assertion in ``dtl_pop_ctrl``
-checks, and the read registers hold a popped word for the whole slot.
+``SLOT_CYCLES`` cycles from the core reset on. In the last cycle of a slot
+the pop controller registers whether the FIFO is not empty, no flush is in
+progress and the write side has completed a flush since the last core reset,
+and the pop is made from that register in the first cycle of the next slot.
+The pop thus drives its wide fanout (read registers, pointers, gate enables)
+from a flop. Pops are at least one slot apart, which an assertion in
+``dtl_pop_ctrl`` checks, and the read registers hold a popped word for the
+whole slot.
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +188,8 @@ checks, and the read registers hold a popped word for the whole slot.
      - Step
      - Register
    * - 0
-     - pop, read address to the six FIFOs
-     - read registers ``word_q``, read pointer
+     - pop, each FIFO selects the word at its address copy
+     - read registers ``word_q``, read pointer and address copies
    * - 1
      - framing of the popped word in the middle of the strip
      - beat decision (``deliver_q``, ``sof_q``, ``resync_q``) in the middle,
@@ -306,9 +312,9 @@ A core reset alone stops ``cmd_ready``, ``out_valid`` and ``out_sof`` at its
 assertion, and the readout input register closes. ``core_reset`` is 1 from
 the first ``core_clk`` edge after the assertion, which opens every root gate,
 so the top's registers take the reset at the second edge and the partitions
-at the third. After the release the sweep counter waits
-289 cycles, the partitions' 256-cycle clear sweep plus a margin of 32 cycles
-for the reset pipeline and the partitions' own input registers. During the
+at the third. After the release the sweep counter waits 289 cycles, the
+partitions' 256-cycle clear sweep plus a margin of 32 cycles for the reset
+pipeline and the partitions' own input registers. During the
 wait ``cmd_ready`` is 0 and every beat is dropped. ``cmd_ready`` rises at the
 293rd ``core_clk`` edge after the release of ``core_rst_n`` (the 294th if the
 release falls into the synchronizer's resolution window), and readout is then
@@ -355,22 +361,24 @@ readout input register may reopen a few edges later than stated above.
 Command decoder
 ---------------
 
-Command words enter a two-word buffer on the ungated clock, which also
-checks each word's unused header fields for zero on the way in. ``cmd_ready``
-is a register: it is 1 when the buffer will have room for one more word
-after the current cycle, and 0 in the core reset and the sweep wait.
-``cmd_valid`` only selects between the two precomputed buffer counts,
-because it arrives late.
+Command words enter a two-word buffer on the ungated clock. Each entry has
+its own clock gate, opened by the accepted word, because ``cmd_valid``
+arrives too late for synthesis to gate the entries from an enable. The
+unused header fields are checked for zero in four groups on the way in.
+``cmd_ready`` is a register: it is 1 when the buffer will have room for one
+more word after the current cycle, and 0 in the core reset and the sweep
+wait. ``cmd_valid`` only selects between the two precomputed buffer counts.
 
-The decoder takes the head word on the gated command clock. A header is
-checked as the Interface chapter, Command stream, gives, with the partition
-field of a ``COMMIT`` ignored for every value including 6. A malformed header
-is taken alone and raises ``safety_flag[6]`` for one cycle. A valid header
-with payload is held while its two payload words arrive. A header without
-payload, or the last payload word, completes an operation. A header and the
-last payload word wait in the buffer while the configuration pipeline has no
-room, whether they complete an operation or not, so the buffer fills and
-``cmd_ready`` falls.
+On the gated command clock the oldest word is decoded into a head register,
+with its header check, target mask and ``cfg_addr``, and the packet is
+assembled from that register. A header is checked as the Interface chapter,
+Command stream, gives, with the partition field of a ``COMMIT`` ignored for
+every value including 6. A malformed header is taken alone and raises
+``safety_flag[6]`` for one cycle. A valid header with payload is held while
+its two payload words arrive. A header without payload, or the last payload
+word, completes an operation. A header and the last payload word wait in the
+head register while the configuration pipeline has no room, whether they
+complete an operation or not, so the buffer fills and ``cmd_ready`` falls.
 
 Configuration pipeline
 ----------------------
@@ -380,10 +388,12 @@ The target mask is the partition's bit, all six for partition field 7, and
 all six for ``COMMIT``. Payload word 1 goes to ``cfg_data[31:0]`` and word 2
 to ``cfg_data[63:32]``, and the temperature scale to ``cfg_data[15:0]``.
 
-The pipeline holds one pending and one issued operation. An operation is
-issued when no ``cfg_valid`` bit is 1: its targets' ``cfg_valid`` bits rise
-in the same cycle, with ``cfg_addr`` and ``cfg_data`` held until the last of
-them has been acknowledged. Each bit falls in the cycle after its partition's
+The pipeline holds one pending and one issued operation. The pending fields
+load from every word that may complete an operation while the slot is free,
+ahead of the header check, and the pending valid bit records whether they
+form one. An operation is issued when no ``cfg_valid`` bit is 1. Its
+targets' ``cfg_valid`` bits rise in the same cycle, and ``cfg_addr`` and
+``cfg_data`` are held until the last of them has been acknowledged. Each bit falls in the cycle after its partition's
 ``cfg_ack``. A ``COMMIT`` reaches all six partitions in the same cycle and is
 acknowledged at the load of the active copies, so every later operation
 waits for that load, and with readout stopped the buffer and the pipeline
@@ -448,14 +458,16 @@ the gate for the edge at the end of the cycle in which it is 1.
      - capture and output registers of the merge
      - core reset, or a drain counter that every pop loads with ``LATENCY``
    * - ``u_cmd_gate``
-     - decoder, pending and issued operation
-     - core reset, a word in the buffer, or an operation pending or issued
+     - decoder head and assembly, pending and issued operation
+     - core reset, a word in the buffer or the head register, or an operation
+       pending or issued
 
 The slot grid, the pointer synchronizers, the empty compare, the framing
 stage, the command buffer and the safety collector stay on the ungated clock.
 Storage loads through enables, which synthesis turns into further clock
-gates. In a synthesis of the top alone, 3,738 of its 3,854 flops (97%) are
-behind a gate.
+gates, and the command buffer entries have gates of their own. In a
+synthesis of the top alone, 3,810 of its 3,927 flops (97%) are behind a
+gate.
 
 Latency
 -------
