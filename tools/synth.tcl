@@ -1,7 +1,7 @@
 set top $env(SYNTH_TOP)
 set out $env(SYNTH_OUT)
-set reports $out/reports
-set equiv $out/equiv
+set reports $out/synth/reports
+set equiv $out/synth/equiv
 file mkdir $reports $equiv/in
 
 set_thread_count $env(SYNTH_THREADS)
