@@ -136,14 +136,15 @@ $(BUILD)/%/synth.sha: FORCE | $(KIT_DONE)
 	  "$(SYNTH_DONT_USE)" "$(SYNTH_BLACKBOXES_$*)" "$(SYNTH_SETTINGS)")
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sha
-	rm -rf $(@D)/reports $(@D)/equiv
+	rm -rf $(@D)/synth
+	mkdir -p $(@D)/synth
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL="$(call rtl_files,$*)" \
 	SYNTH_SDC=$(call sdc_func,$*) \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_RESETS="$(call reset_ports,$*)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
-	  $(call synth_run,$(@D)/synth)
-	cat $(@D)/reports/summary.txt
+	  $(call synth_run,$(@D)/synth/synth)
+	cat $(@D)/synth/reports/summary.txt
 
 # layout
 # flow/flow.mk builds floorplan, placement and the later stages from the
