@@ -244,8 +244,8 @@ header word followed by 0 or 2 payload words. Packets are executed in order.
      - none
      - schedules the load of every shadow copy into the active copy
 
-A header with any other opcode, with partition 6, or with a nonzero unused
-bit is malformed. It raises ``safety_flag[6]`` for one cycle and is
+A header with any other opcode, with partition 6 (except ``COMMIT``, whose
+partition field is ignored), or with a nonzero unused bit is malformed. It raises ``safety_flag[6]`` for one cycle and is
 discarded alone, so the next word is taken as a header.
 
 Calibration words
@@ -343,8 +343,11 @@ Both resets are asserted asynchronously and released synchronously.
 
 A reset of the core alone stops the command stream (``cmd_ready`` 0) and the
 output (``out_valid`` 0) at once, empties the FIFOs, and after release runs
-the 256-cycle clear sweep, during which ``cmd_ready`` stays 0. The readout is
-then taken up at the next ``rd_sof``.
+the 256-cycle clear sweep. A partition ends its sweep within 288 cycles of the
+release at its own reset port. The top holds ``cmd_ready`` at 0 and drops
+beats until 293 ``core_clk`` edges after the release of ``core_rst_n``, which
+covers the reset pipeline and every sweep. The readout is then taken up at the
+next ``rd_sof``.
 
 A reset of ``rd_rst_n`` alone drops beats on the write side from its
 assertion. The core side learns of it through a synchronizer, stops popping
@@ -406,7 +409,8 @@ integration; the top bench does not drive them.
    * - ``wake``
      - in
      - 1
-     - one cycle ahead of ``beat_valid``
+     - 1 one cycle ahead of every ``beat_valid``; it can also come without a
+       beat, when the top drops the beat after the pop
    * - ``beat_valid``
      - in
      - 1
@@ -458,7 +462,7 @@ integration; the top bench does not drive them.
    * - ``part_flag``
      - out
      - 4
-     - state parity, calibration parity, residue, clamp
+     - bit 0 state parity, 1 calibration parity, 2 residue, 3 clamp
    * - ``scan_en``, ``test_mode``
      - in
      - 1
