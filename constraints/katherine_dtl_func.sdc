@@ -162,9 +162,10 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks rd_clk] -t
 set_false_path -hold -from [get_clocks rd_clk] -to $words
 
 # resets
-# Both reset ports are asserted asynchronously and reach only the reset
-# synchronizers (and their bypass in test mode). The bound of one core period
-# keeps the assertion prompt; release is timed inside each synchronizer.
+# Both reset ports are asserted asynchronously and reach only the clear pins
+# of the reset synchronizers and their bypass in test mode. The bound of one
+# core period also holds the assertion that passes through those clears to
+# the logic that they reset. Release is timed inside each synchronizer.
 set resets [get_ports {core_rst_n rd_rst_n}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $resets
 # an asynchronous input has no hold relation to either clock

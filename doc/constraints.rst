@@ -217,8 +217,10 @@ the other.
      - a word is read only after the write pointer that covers it has passed
        its synchronizer, two core cycles or more after it was written
    * - ``core_rst_n``, ``rd_rst_n``
-     - their reset synchronizers, and the bypass in test mode
-     - asynchronous assertion; release is timed inside each synchronizer
+     - the clear pins of their reset synchronizers, and what the assertion
+       reaches through those clears and the test-mode bypass
+     - the assertion is asynchronous, and the release is timed inside each
+       synchronizer
 
 The partition has one clock and no exceptions. Case analysis on the test and
 readout pins is the only other constraint that removes paths.
