@@ -96,7 +96,7 @@ report_results > $reports/results.rpt
 report_cell_usage > $reports/cell_usage.rpt
 report_checks -path_count 20 > $reports/paths.rpt
 report_check_types -violators > $reports/electrical.rpt
-report_estimate > $reports/estimate.rpt
+report_estimate -path_count 4 > $reports/estimate.rpt
 
 # cell counts
 set total 0
