@@ -95,12 +95,12 @@ set_load 4.0 [all_outputs]
 # ports
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set read [at_mean_arrival rd_clk]
+set rd [at_mean_arrival rd_clk]
 
 # readout
 set readout [get_ports {rd_valid* rd_sof* rd_data*}]
-set_input_delay {*}$read -max 1200.0 $readout
-set_input_delay {*}$read -min 0.0 $readout
+set_input_delay {*}$rd -max 1200.0 $readout
+set_input_delay {*}$rd -min 0.0 $readout
 
 # command stream
 set command_in [get_ports {cmd_valid cmd_data*}]
@@ -125,12 +125,12 @@ set scan_in [get_ports {scan_en scan_in*}]
 set scan_out [get_ports scan_out*]
 set_input_delay {*}$core -max 250.0 $scan_in
 set_input_delay {*}$core -min 0.0 $scan_in
-set_input_delay {*}$read -max 250.0 -add_delay $scan_in
-set_input_delay {*}$read -min 0.0 -add_delay $scan_in
+set_input_delay {*}$rd -max 250.0 -add_delay $scan_in
+set_input_delay {*}$rd -min 0.0 -add_delay $scan_in
 set_output_delay {*}$core -max 250.0 $scan_out
 set_output_delay {*}$core -min 0.0 $scan_out
-set_output_delay {*}$read -max 250.0 -add_delay $scan_out
-set_output_delay {*}$read -min 0.0 -add_delay $scan_out
+set_output_delay {*}$rd -max 250.0 -add_delay $scan_out
+set_output_delay {*}$rd -min 0.0 -add_delay $scan_out
 
 # crossings
 # The clocks are asynchronous. Every path between them ends at the first stage
