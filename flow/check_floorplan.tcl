@@ -35,19 +35,19 @@ set die_width [expr {[$die dx] / $unit}]
 set die_height [expr {[$die dy] / $unit}]
 
 # targets
-# Outline and utilization follow the specification's floorplan. Utilization is of standard
-# cells, taps and macros over the core. A placed design must leave room for the clock tree,
-# the hold buffers and repair, which bring the routed partition to its 63%.
+# Outlines are those that the floorplan chapter derives, within 3%. Utilization is of standard
+# cells, taps and macros over the core. A placed partition must leave room for the clock tree,
+# the hold buffers and repair, which bring the routed partition to its 63%. The top has no
+# utilization target.
 set targets {
   dtl_partition {
-    width {90 102} height {262 278}
-    utilization {place {52 61} route {61 65}}
+    width {111.0 117.9} height {307.2 326.2}
+    utilization {place {56 62} route {61.5 64.5}}
     signal_layer M6 supply_layer M6 supply_pins M6 keepout 1.08
   }
   katherine_dtl {
-    width {620 660} height {300 340}
-    utilization {place {0 100} route {0 100}}
-    signal_layer M7 supply_layer M9 supply_pins none keepout 0
+    width {723.3 768.0} height {354.3 376.3}
+    signal_layer M7 supply_layer M9 supply_pins none keepout 0.27
   }
 }
 set target [dict get $targets $level]
@@ -82,35 +82,39 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] / $unit * [$core dy] / $unit)}]
-lassign [dict get $target utilization $stage] low high
-verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
-  "[format %.2f $utilization]% at $stage, target $low to $high"
+if {[dict exists $target utilization]} {
+  lassign [dict get $target utilization $stage] low high
+  verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
+    "[format %.2f $utilization]% at $stage, target $low to $high"
+}
 
 # keep-outs
-set keepout [expr {round([dict get $target keepout] * $unit) - 1}]
-set cell_boxes {}
-foreach cell $cells {
-  set box [$cell getBBox]
-  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$cell getName]]
-}
-set intruders 0
-foreach macro $macros {
-  set box [$macro getBBox]
-  set x0 [expr {[$box xMin] - $keepout}]
-  set y0 [expr {[$box yMin] - $keepout}]
-  set x1 [expr {[$box xMax] + $keepout}]
-  set y1 [expr {[$box yMax] + $keepout}]
-  foreach cell_box $cell_boxes {
-    lassign $cell_box cx0 cy0 cx1 cy1 name
-    if {$cx1 > $x0 && $cx0 < $x1 && $cy1 > $y0 && $cy0 < $y1} {
-      incr intruders
-      if {$intruders <= 10} {
-        puts "  $name lies within the keep-out of [$macro getName]"
+if {[dict exists $target keepout]} {
+  set keepout [expr {round([dict get $target keepout] * $unit) - 1}]
+  set cell_boxes {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$cell getName]]
+  }
+  set intruders 0
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] - $keepout}]
+    set y0 [expr {[$box yMin] - $keepout}]
+    set x1 [expr {[$box xMax] + $keepout}]
+    set y1 [expr {[$box yMax] + $keepout}]
+    foreach cell_box $cell_boxes {
+      lassign $cell_box cx0 cy0 cx1 cy1 name
+      if {$cx1 > $x0 && $cx0 < $x1 && $cy1 > $y0 && $cy0 < $y1} {
+        incr intruders
+        if {$intruders <= 10} {
+          puts "  $name lies within the keep-out of [$macro getName]"
+        }
       }
     }
   }
+  verdict [expr {$intruders == 0}] keep-out "$intruders cells within [dict get $target keepout] um of a macro"
 }
-verdict [expr {$intruders == 0}] keep-out "$intruders cells within [dict get $target keepout] um of a macro"
 
 # sram columns
 # Lane 0 fills the west column mirrored, lane 1 the east column unmirrored, each with its

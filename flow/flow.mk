@@ -5,13 +5,16 @@
 OPENROAD ?= openroad -no_init -exit
 PLACE_THREADS := 8
 ABSTRACT_CORNERS := SS TT FF
+abstract_role_SS := slow
+abstract_role_TT := typical
+abstract_role_FF := fast
 ABSTRACT := $(BUILD)/$(PARTITION)/abstract
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 .PHONY: floorplan place abstract checks
 
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
-place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.png)
 abstract: $(ABSTRACT)/abstract.done
 
 # The top sees the partition as a macro, through its abstract and the timing
@@ -40,6 +43,8 @@ $(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/floorplan.odb
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
 	$$(call flow_run,$(1),place,$(PLACE_THREADS))
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb
 	$$(call flow_picture,$(1),place)
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
@@ -48,11 +53,13 @@ $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
 # Each corner's timing view is written in a session of its own, from constraints
 # without the driving cell, which would otherwise be counted into every arc.
 $(ABSTRACT)/abstract.sha: FORCE $(BUILD)/$(PARTITION)/place.odb
-	$(call stamp,$(BUILD)/$(PARTITION)/place.sha flow/$(PARTITION)/abstract.tcl $(call sdc_func,$(PARTITION)),$(ABSTRACT_CORNERS))
+	$(call stamp,$(BUILD)/$(PARTITION)/place.sha flow/$(PARTITION)/abstract.tcl $(call sdc_func,$(PARTITION)),\
+	  $(foreach corner,$(ABSTRACT_CORNERS),$(corner)=$(abstract_role_$(corner))))
 
 $(ABSTRACT)/abstract.done: $(ABSTRACT)/abstract.sha
 	grep -v set_driving_cell $(call sdc_func,$(PARTITION)) > $(ABSTRACT)/$(PARTITION).sdc
-	$(foreach corner,$(ABSTRACT_CORNERS),CORNER=$(corner) $(call flow_env,$(PARTITION)) SDC=$(ABSTRACT)/$(PARTITION).sdc \
+	$(foreach corner,$(ABSTRACT_CORNERS),CORNER=$(corner) SIGNOFF_ROLE=$(abstract_role_$(corner)) \
+	  $(call flow_env,$(PARTITION)) SDC=$(ABSTRACT)/$(PARTITION).sdc \
 	  THREADS=$(THREADS) $(PNR) flow/$(PARTITION)/abstract.tcl > $(ABSTRACT)/$(corner).log 2>&1 \
 	  || { tail -n 30 $(ABSTRACT)/$(corner).log; exit 1; };)
 	touch $@
@@ -64,7 +71,7 @@ $(ABSTRACT)/abstract.done: $(ABSTRACT)/abstract.sha
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.expect))
 
 checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
-	$(foreach level,$(LEVELS),LEVEL=$(level) STAGE=place DEF=$(BUILD)/$(level)/place.def $(call flow_env,$(level)) \
+	@$(foreach level,$(LEVELS),LEVEL=$(level) STAGE=place DEF=$(BUILD)/$(level)/place.def $(call flow_env,$(level)) \
 	  $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/$(level)/check_floorplan.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(BUILD)/$(level)/check_floorplan.log; exit 1; }; \
 	  tail -n 1 $(BUILD)/$(level)/check_floorplan.log;)

@@ -5,21 +5,12 @@ source [file join $::env(FLOW_DIR) common pins.tcl]
 set block [ord::get_db_block]
 
 # outline
-# The core stops 1.08 um inside the die, so that no strap or rail reaches the edge and turns
-# into a supply pin. The top is fed at its bumps only.
-set width 640.224
-set height 319.95
-set margin 1.08
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
-  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-source [file join $::env(PLATFORM_DIR) openRoad make_tracks.tcl]
-
-# partitions
-# One row in channel order from the west, 8.64 um apart, above a 24.3 um strip for the
-# crossing FIFOs. Origins sit on 0.432 um, a multiple of the site and of the M5 pitch, so the
-# partitions' pins land on the top's tracks.
-set channel 8.64
-set south_strip 24.3
+# The six partitions stand in one row in channel order from the west, 8.64 um apart, between
+# a 24.3 um strip in the south for the crossing FIFOs and one in the north for the command,
+# configuration, merge and safety logic. The outline follows from the partition's size. The
+# core stops 1.08 um inside the die, so that no strap or rail reaches the edge and turns into
+# a supply pin, since the top is fed at its bumps only. Partition origins sit on 0.432 um, a
+# multiple of the site and of the M5 pitch, so the partitions' pins land on the top's tracks.
 set partitions {}
 foreach inst [instances_of dtl_partition] {
   if {![regexp {part\[?([0-9]+)} [string map {\\ ""} [$inst getName]] -> index]} {
@@ -30,11 +21,21 @@ foreach inst [instances_of dtl_partition] {
 set master [[dict get $partitions 0] getMaster]
 set partition_width [expr {[$master getWidth] / double([$block getDbUnitsPerMicron])}]
 set partition_height [expr {[$master getHeight] / double([$block getDbUnitsPerMicron])}]
-set row_width [expr {6 * $partition_width + 5 * $channel}]
-set row_west [expr {0.432 * round(($width - $row_width) / 2 / 0.432)}]
+set channel 8.64
+set side 7.776
+set south_strip 24.3
+set north_strip 24.3
+set margin 1.08
+set width [expr {2 * $side + 6 * $partition_width + 5 * $channel}]
+set height [expr {$south_strip + $partition_height + $north_strip}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source [file join $::env(PLATFORM_DIR) openRoad make_tracks.tcl]
+
+# partitions
 foreach index [lsort -integer [dict keys $partitions]] {
   set inst [dict get $partitions $index]
-  set x [expr {$row_west + $index * ($partition_width + $channel)}]
+  set x [expr {$side + $index * ($partition_width + $channel)}]
   $inst setOrient R0
   $inst setLocation [microns $x] [microns $south_strip]
   $inst setPlacementStatus FIRM
@@ -71,7 +72,7 @@ set middle_west [expr {[dict get $partition_x 2] + $partition_width / 2 + 2}]
 set middle_east [expr {[dict get $partition_x 3] + $partition_width / 2 - 2}]
 place_pin_row {rd_clk rd_rst_n} south [expr {$width / 2 - 2}] [expr {$width / 2 + 2}] M5
 place_pin_row [concat out_valid out_sof [bits safety_flag 0 7] core_rst_n] north $middle_west [expr {$width / 2 - 1}] M5
-place_pin_row core_clk north [expr {$width / 2 - 0.1}] [expr {$width / 2 + 0.1}] M5
+place_pin_row core_clk north [expr {$width / 2 - 0.6}] [expr {$width / 2 + 0.6}] M5
 place_pin_row [concat cmd_valid cmd_ready [bits cmd_data 0 31]] north [expr {$width / 2 + 1}] $middle_east M5
 place_pin_row [concat scan_en test_mode [bits scan_in 0 7]] west [expr {$height / 2 - 10}] [expr {$height / 2 + 10}] M4
 place_pin_row [bits scan_out 0 7] east [expr {$height / 2 - 10}] [expr {$height / 2 + 10}] M4

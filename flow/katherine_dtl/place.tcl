@@ -13,6 +13,13 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# timing repair
+# Placement alone leaves the multiplier stages and the bank select over the period, so setup
+# is repaired here, against the same constraints that the later stages use. SLVT stays
+# closed, because repair takes it for every swap and passes the quarter of the cells that the
+# specification allows. The later stages keep that headroom.
+repair_timing -setup -setup_margin 0
+
 # legalization
 detailed_placement
 check_placement -verbose
