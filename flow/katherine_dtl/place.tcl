@@ -14,10 +14,9 @@ buffer_ports -inputs -outputs
 repair_design
 
 # timing repair
-# Placement alone leaves the multiplier stages and the bank select over the period, so setup
-# is repaired here, against the same constraints that the later stages use. SLVT stays
-# closed, because repair takes it for every swap and passes the quarter of the cells that the
-# specification allows. The later stages keep that headroom.
+# Paths between the middle of the strips and the outer partitions are long, so setup is
+# repaired here, against the same constraints that the later stages use. SLVT stays closed,
+# as in the partition, to keep its quarter of the cells for the later stages.
 repair_timing -setup -setup_margin 0
 
 # legalization
