@@ -21,3 +21,17 @@ sdc = ["constraints/dtl_partition_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
+
+# partition ports face registers of the top a short wire away
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; test_mode opens every clock gate for shift"

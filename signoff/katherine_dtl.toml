@@ -27,3 +27,61 @@ name = "dtl_partition"
 lef = "build/dtl_partition/dtl_partition.lef"
 gds = "build/dtl_partition/final.gds"
 lib = { slow = "build/dtl_partition/dtl_partition_SS.lib", typical = "build/dtl_partition/dtl_partition_TT.lib", fast = "build/dtl_partition/dtl_partition_FF.lib" }
+
+# scan ports in functional modes
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "idle"]
+input_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "idle"]
+input_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "idle"]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# shift mode, clocks, resets and test_mode
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rd_fifo.write_gray_q*", "u_rd_fifo.read_gray_q*", "u_rd_fifo.request_q", "u_rd_fifo.ack_q", "u_rd_fifo.overrun_toggle_q"]
+reason = "Gray-coded FIFO pointers, the flush request and acknowledge, and the overrun toggle, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rd_fifo.storage_q*", "u_rd_fifo.gap_q*"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rd_rst_n"]
+modes = ["func", "idle"]
+reason = "both resets assert asynchronously and release through reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rd_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; test_mode opens every clock gate for shift"
