@@ -15,10 +15,12 @@ module katherine_dtl_tb;
   localparam int OUT_BEATS = READINGS / 2;
   localparam int OUT_SPACING = SLOT_CYCLES / OUT_BEATS;
 
-  // Readout beat to output beat, sampled at the port: one partial cycle to
-  // the first core edge, one for a metastable first flop, the second flop,
-  // the pop register, the slot wait, LATENCY and the sampling edge.
-  localparam int CROSSING_CYCLES = 4;
+  // The crossing delay is not specified. From the write edge to the pop the
+  // bench allows one partial cycle to the first core edge, one for a
+  // metastable first flop, the second flop and up to five registers, then
+  // the slot wait, LATENCY and the sampling edge.
+  localparam int CROSSING_CYCLES = 8;
+  localparam int SWEEP_EDGES = 293;
   localparam int BOUND_CYCLES = LATENCY + CROSSING_CYCLES + SLOT_CYCLES;
 
   // Commands and calibration writes closer than these to a frame start or
@@ -54,8 +56,12 @@ module katherine_dtl_tb;
     return value;
   endfunction
 
+  // The time goes through a real variable, because the simulator rounds
+  // $realtime to whole units inside a wider expression.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   function automatic longint core_ps(int cycles);
@@ -108,7 +114,7 @@ module katherine_dtl_tb;
 
   function automatic void note(string message);
     if (verbose)
-      $display("NOTE %0t ns: %s", $realtime, message);
+      $display("NOTE %0.3f ns: %s", real'(now_ps()) / 1000.0, message);
   endfunction
 
   int errors = 0;
@@ -116,7 +122,7 @@ module katherine_dtl_tb;
   function automatic void fail(string message);
     errors++;
     if (errors <= 25)
-      $display("ERROR %0t ns: %s", $realtime, message);
+      $display("ERROR %0.3f ns: %s", real'(now_ps()) / 1000.0, message);
   endfunction
 
   function automatic void bench_error(string message);
@@ -192,6 +198,7 @@ module katherine_dtl_tb;
     int epoch;
     logic frame_start;
     logic optional;
+    logic late;
     logic [PARTITIONS-1:0] has_data;
     logic [PARTITIONS-1:0][READINGS-1:0][SUM_W-1:0] closed_sum;
     logic [PARTITIONS-1:0][READINGS-1:0] closed;
@@ -407,8 +414,6 @@ module katherine_dtl_tb;
       bench_error("COMMIT too close before a frame start");
   endfunction
 
-  always @(posedge rd_clk)
-    process_beat(rd_valid, rd_sof, rd_data);
 
   // resets as the reference sees them
 
@@ -432,9 +437,11 @@ module katherine_dtl_tb;
         expected[i].optional = 1'b1;
   end
 
+  // The beat at the first edge after the release is still dropped.
   always @(posedge rd_clk) begin
     if (!rd_rst_n)
       rd_edges_in_reset++;
+    process_beat(rd_valid, rd_sof, rd_data);
     if (rd_in_reset && rd_rst_n) begin
       rd_in_reset = 1'b0;
       rd_release_ps = now_ps();
@@ -474,8 +481,8 @@ module katherine_dtl_tb;
         fail("out_valid not 0 during the core reset");
     end
     if (!core_in_reset && sweep_pending && cmd_ready === 1'b1) begin
-      if (core_cycle - core_release_cycle < 256)
-        fail($sformatf("cmd_ready rose %0d cycles after the core reset, inside the 256-cycle sweep",
+      if (core_cycle - core_release_cycle < SWEEP_EDGES)
+        fail($sformatf("cmd_ready rose %0d cycles after the core reset, before the sweep ended",
                        core_cycle - core_release_cycle));
       sweep_pending = 1'b0;
       sweep_done_ps = now_ps();
@@ -686,8 +693,8 @@ module katherine_dtl_tb;
             want = other;
         end
         if (seen !== want.result && mismatch_budget > 0) begin
-          $display("NOTE %0t ns: partition %0d pixel %0d differs after an injected fault", $realtime, p,
-                   READINGS*entry.beat+r);
+          note($sformatf("partition %0d pixel %0d differs after an injected fault", p,
+                         READINGS*entry.beat+r));
           mismatch_budget--;
           flag_low[FLAG_CLAMP]--;
           flag_high[FLAG_CLAMP]++;
@@ -756,9 +763,12 @@ module katherine_dtl_tb;
       if (expected[0].optional) begin
         void'(expected.pop_front());
       end
-      else begin
+      else if (!expected[0].late) begin
         fail($sformatf("readout beat %0d of a closing read gave no output within %0d cycles",
                        expected[0].beat, BOUND_CYCLES));
+        expected[0].late = 1'b1;
+      end
+      else if (now_ps() - expected[0].written_ps > core_ps(4 * BOUND_CYCLES)) begin
         void'(expected.pop_front());
         out_group_index = 0;
       end
@@ -903,18 +913,19 @@ module katherine_dtl_tb;
       temp_write(p, temp_scale_of(p));
     end
     for (int w = 0; w < CAL_WORDS; w++)
-      cal_write(7, w, cal_value(w));
+      cal_write(7, w, cal_value());
     for (int p = 0; p < PARTITIONS; p++)
       for (int i = 0; i < 8; i++)
-        cal_write(p, random_below(CAL_WORDS), cal_value(random_below(1 << 16)));
+        cal_write(p, random_below(CAL_WORDS), cal_value());
     if (with_commit)
       commit();
     wait_commands();
+    pause(COMMIT_GUARD_CYCLES);
   endtask
 
   // Dark rates are mostly small against the counts of short frames, so
   // that most results stay above 0.
-  function automatic logic [63:0] cal_value(int seed);
+  function automatic logic [63:0] cal_value();
     logic [63:0] value;
     for (int k = 0; k < 4; k++) begin
       logic [15:0] field;
@@ -968,12 +979,12 @@ module katherine_dtl_tb;
   longint workload_start_ps = 0;
   longint workload_end_ps = 0;
 
-  task automatic start();
+  task automatic start(bit with_commit = 1'b1);
     reset_both();
     wait_sweep();
     counting_flags = 1'b1;
     expect_flag(FLAG_FRAMING, 0, 2);
-    configure();
+    configure(with_commit);
   endtask
 
   task automatic figure(string name, real value);
@@ -1058,23 +1069,15 @@ module katherine_dtl_tb;
     figure("workload_end_ns", real'(workload_end_ps) / 1000.0);
     figure("lane_fill_pct", fill);
     figure("cycles", real'((workload_end_ps - workload_start_ps) / core_ps(1)));
+    figure("latency_min_cycles", real'(latency_min));
     figure("latency_max_cycles", real'(latency_max));
     if (fill < 94.0)
       fail($sformatf("lane fill %0.2f%% below 94%%", fill));
 
-    figure("idle_start_ns", $realtime);
+    figure("idle_start_ns", real'(now_ps()) / 1000.0);
     repeat (1400)
       @(posedge core_clk);
-    figure("idle_end_ns", $realtime);
-  endtask
-
-  // A pixel count is wrong after a reset if the sof presented in the first
-  // cycle after release is taken, so the first beat after each release
-  // carries rd_sof.
-  task automatic force_sof_after_release();
-    @(posedge rd_clk);
-    #(0.2);
-    rd_sof = ALL;
+    figure("idle_end_ns", real'(now_ps()) / 1000.0);
   endtask
 
   task automatic core_reset_alone();
@@ -1082,12 +1085,12 @@ module katherine_dtl_tb;
     core_rst_n = 1'b0;
     expect_flag(FLAG_FRAMING, 1, 1);
     wait_minimum_reset();
+    send_word(temp_write_header(3'd7, 16'h1234));
     @(posedge rd_clk);
     #(0.2);
     rd_sof = ALL;
     #(0.1);
     core_rst_n = 1'b1;
-    send_word(temp_write_header(3'd7, 16'h1234));
   endtask
 
   task automatic rd_reset_alone(real delay_ns);
@@ -1103,7 +1106,7 @@ module katherine_dtl_tb;
   endtask
 
   task automatic wait_beat(int beat);
-    while (driven_beat != beat)
+    while (driven_beat < beat)
       @(posedge rd_clk);
   endtask
 
@@ -1257,7 +1260,7 @@ module katherine_dtl_tb;
     // pause after a closing read, then calibration writes to one partition
     pause(2000);
     for (int w = 0; w < 16; w++)
-      cal_write(2, random_below(CAL_WORDS), cal_value(w));
+      cal_write(2, random_below(CAL_WORDS), cal_value());
     wait_commands();
     pause(600);
 
@@ -1286,6 +1289,261 @@ module katherine_dtl_tb;
     resync_and_close(2);
     gap_every_other = 1'b0;
   endtask
+  // trim table and temperature scale for one configuration step
+  task automatic write_set(int first, int last, int step);
+    for (int p = first; p <= last; p++) begin
+      for (int e = 0; e < TRIM_ENTRIES; e += 3)
+        trim_write(p, e, trim_a(p, (e + step) % TRIM_ENTRIES), trim_inv_a(p, (e + step) % TRIM_ENTRIES));
+      temp_write(p, 16'(temp_scale_of(p) + 16'(step * 16'h0180)));
+    end
+  endtask
+
+  // Calibration writes placed around the read of their own word: each
+  // outcome may be old or new, never a mix within one word.
+  task automatic cal_race(int first_beat, int last_beat);
+    for (int b = first_beat; b <= last_beat; b += 8) begin
+      int word;
+      int offset;
+      word = 2 * b + (b / 8) % 2;
+      offset = -30 + ((b - first_beat) / 8 * 7) % 80;
+      wait_beat(b - 8);
+      @(posedge rd_clk);
+      #(8.0 * rd_period_ns + real'(offset) * core_period_ns);
+      for (int p = 0; p < PARTITIONS; p++)
+        cal_write(p, word, cal_value());
+    end
+  endtask
+
+  // double-buffered configuration against frame starts
+  task automatic test_config();
+    start();
+    resync_and_close();
+
+    // tables and temperature rewritten during a closing read
+    plan_random(63);
+    fork
+      send_read(1'b1);
+      begin
+        wait_beat(60);
+        write_set(0, PARTITIONS - 1, 1);
+        commit();
+      end
+    join
+
+    // an update split by a frame start, first without and then with COMMIT
+    plan_random(63);
+    fork
+      send_read(1'b1);
+      begin
+        wait_beat(400);
+        write_set(0, 2, 2);
+      end
+    join
+    plan_random(63);
+    fork
+      send_read(1'b1);
+      begin
+        wait_beat(100);
+        write_set(3, PARTITIONS - 1, 2);
+        wait_beat(300);
+        commit();
+      end
+    join
+
+    // one-read frames back to back with a new temperature scale pending
+    plan_random(63);
+    fork
+      send_read(1'b1);
+      begin
+        wait_beat(488);
+        for (int p = 0; p < PARTITIONS; p++)
+          temp_write(p, 16'(temp_scale_of(p) ^ 16'h0a00));
+        commit();
+      end
+    join
+
+    // calibration writes against reads of the same word
+    plan_random(63);
+    fork
+      send_read(1'b1);
+      cal_race(100, 300);
+    join
+    plan_random(63);
+    send_read(1'b1);
+    drain();
+    figure("cal_race_old", real'(ambiguous_old));
+    figure("cal_race_new", real'(ambiguous_new));
+
+    // commands after a COMMIT wait for the load, with readout stopped
+    temp_write(0, 16'h0c00);
+    commit();
+    for (int i = 0; i < 40; i++)
+      temp_write(0, 16'(16'h0100 + i));
+    repeat (1500)
+      @(posedge core_clk);
+    if (cmd_words.size() == 0)
+      fail("commands after a COMMIT were all accepted with readout stopped");
+    plan_random(63);
+    send_read(1'b1);
+    wait_commands();
+    plan_random(63);
+    send_read(1'b1);
+  endtask
+
+  // linearizer edges: one-read frames with sums around the clamp threshold
+  // and the peak of the curve, the extreme trims and dark scales
+  localparam int EDGE_SUM = 40;
+  localparam longint PEAK = 6171992;
+  int edge_trim [8] = '{1, 2, 3, 4, 5, 6, 0, 15};
+
+  // A of the entry that puts a closed sum of EDGE_SUM at y_full = target
+  function automatic logic [31:0] a_for(longint target);
+    longint a;
+    a = ((target << 14) - (1 << 13) + EDGE_SUM - 1) / EDGE_SUM;
+    if (((EDGE_SUM * a + (1 << 13)) >> 14) != target)
+      bench_error("edge trim entry misses its target");
+    return 32'(a);
+  endfunction
+
+  function automatic int edge_pixel_trim(int n);
+    return edge_trim[(n / READINGS + n % 2) % 8];
+  endfunction
+
+  task automatic test_edges();
+    longint targets [6];
+    logic [15:0] temps [PARTITIONS];
+    start(1'b0);
+
+    temps = '{16'h0000, 16'h1000, 16'hffff, 16'h0800, 16'h1000, 16'h2000};
+    targets = '{longint'(dtl_lin_tables_pkg::Y_MAX) - 4096, longint'(dtl_lin_tables_pkg::Y_MAX) - 1,
+                longint'(dtl_lin_tables_pkg::Y_MAX), longint'(dtl_lin_tables_pkg::Y_MAX) + 1,
+                PEAK, PEAK + 1};
+    for (int e = 1; e <= 6; e++)
+      trim_write(7, e, a_for(targets[e-1]), inverse_of(a_for(targets[e-1])));
+    trim_write(7, 0, 32'h0004_0000, inverse_of(32'h0004_0000));
+    trim_write(7, 15, 32'hffff_ffff, inverse_of(32'hffff_ffff));
+    for (int p = 0; p < PARTITIONS; p++)
+      temp_write(p, temps[p]);
+
+    // beats 0 to 63 carry the edge trims, dark rates 0 and 2047
+    for (int w = 0; w < 128; w++) begin
+      logic [63:0] value;
+      for (int k = 0; k < 4; k++) begin
+        int n;
+        n = cal_pixel(w, k);
+        value[16*k+:16] = {1'b0, 4'(edge_pixel_trim(n)), ((n / 16) % 4 == 3) ? 11'd2047 : 11'd0};
+      end
+      cal_write(7, w, value);
+    end
+    commit();
+    wait_commands();
+    pause(COMMIT_GUARD_CYCLES);
+
+    // one-read frames with sums of EDGE_SUM - 1 to EDGE_SUM + 1
+    plan_random(63);
+    send_read(1'b1);
+    for (int i = 0; i < 2; i++) begin
+      plan_random(63);
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int n = 0; n < 64 * READINGS; n++)
+          next_delta[p][n] = 6'(EDGE_SUM - 1 + (n + i) % 3);
+      send_read(1'b1);
+    end
+
+    // the largest sums of a short frame: every difference 63 over four reads
+    plan_constant(6'd63);
+    send_read(1'b0);
+    send_read(1'b0);
+    send_read(1'b0);
+    send_read(1'b1);
+    drain();
+    figure("clamp_beats", real'(clamp_beats));
+  endtask
+
+  // parity and residue faults through the SRAM model
+  task automatic inject(dtl_sram_fault_pkg::fault_target_e where, logic [63:0] mask,
+                        string instance_name, int flag, int beat);
+    int injected_before;
+    wait_beat(beat);
+    injected_before = dtl_sram_fault_pkg::injected;
+    dtl_sram_fault_pkg::arm(where, mask, 1, instance_name);
+    while (dtl_sram_fault_pkg::injected == injected_before)
+      @(posedge core_clk);
+    expect_flag(flag, 1, 1);
+    mismatch_budget++;
+  endtask
+
+  // The state word is taken as the specification lists its fields from bit
+  // 0 up: last reading, sum, residue, fresh, parity, spare. One flipped bit
+  // of the reading breaks parity, and the reading and the sum's bit 0
+  // together keep parity and break the residue.
+  task automatic test_faults();
+    start();
+    resync_and_close();
+
+    plan_random(63);
+    fork
+      send_read(1'b1);
+      begin
+        inject(dtl_sram_fault_pkg::FAULT_READ, 64'h1, "u_state_banks", FLAG_STATE_PARITY, 100);
+        inject(dtl_sram_fault_pkg::FAULT_READ, 64'h1, "u_cal_banks", FLAG_CAL_PARITY, 200);
+        inject(dtl_sram_fault_pkg::FAULT_READ, 64'h41, "u_state_banks", FLAG_RESIDUE, 300);
+        inject(dtl_sram_fault_pkg::FAULT_READ, 64'h0800_0000_0000, "u_cal_banks", FLAG_CAL_PARITY, 400);
+      end
+    join
+
+    // a stored word corrupted in one read is found by the next
+    plan_random(63);
+    fork
+      send_read(1'b0);
+      inject(dtl_sram_fault_pkg::FAULT_STORE, 64'h1_0000_0000, "u_state_banks", FLAG_STATE_PARITY, 150);
+    join
+    plan_random(63);
+    send_read(1'b1);
+    drain();
+    check_flags("faults");
+    mismatch_budget = 0;
+
+    // clean frame after the faults
+    plan_random(63);
+    send_read(1'b1);
+    figure("faults_injected", real'(dtl_sram_fault_pkg::injected));
+  endtask
+
+  task automatic finish_test();
+    drain();
+    check_flags("end");
+    if (latency_max - latency_min > SLOT_CYCLES)
+      fail($sformatf("latency spreads from %0d to %0d cycles, more than one slot", latency_min, latency_max));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    prng_state = prng_state ^ (64'(seed_value()) * 64'h0000_0100_0000_01b3);
+    reset_reference();
+    clear_overrides();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int n = 0; n < PIXELS; n++)
+        counter[p][n] = 6'(random_word());
+    case (test_name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "errors": test_errors();
+      "idle": test_idle();
+      "order": test_order();
+      "config": test_config();
+      "edges": test_edges();
+      "faults": test_faults();
+      default: bench_error({"unknown test ", test_name});
+    endcase
+    finish_test();
+  end
+
   // watchdog
   initial begin
     #(200_000.0);

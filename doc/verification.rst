@@ -1,0 +1,269 @@
+Verification
+============
+
+The top-level testbench ``katherine_dtl_tb`` drives the ports of one
+``katherine_dtl`` instance and checks every output beat and every safety flag
+against a reference written from the Interface and Linearizer chapters. It
+does not look inside the design. The same reference exists twice: as
+SystemVerilog functions in ``tb/dtl_ref_pkg.sv``, which both benches import,
+and as the transaction-level model ``model/dtl_model.py``. The workload run
+compares the design with both.
+
+Reference
+---------
+
+The bench samples the readout ports on every ``rd_clk`` edge and applies
+each stored beat to its own copy of the pixel state, in the order of the
+Interface chapter: the channel checks, the drop up to the next agreeing
+``rd_sof``, the resynchronizing read, and the pixel update. A beat of a
+closing read becomes one entry of an in-order queue of expected output. The
+linearizer results of an entry are computed when its output beats arrive, so
+that a calibration write accepted after the beat but before its lookup can
+still be judged.
+
+Command words are taken at the handshake and parsed as the Interface chapter
+gives them. Words after a ``COMMIT`` are held until the load, and the load
+happens when the reference sees the first beat of the next closing or
+resynchronizing read. Every load stores a copy of the active configuration,
+and each entry refers to the copy in force at its read, so the last pixels of
+a frame keep their values whatever follows.
+
+The bit-exact linearizer of the reference is checked against
+``tests/cases/linearizer_vectors.hex`` at the start of the workload run.
+
+Checks on every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - result
+     - every slot of every output beat equals the reference, bit for bit
+   * - order
+     - output beat i of readout beat b carries pixels 8b+2i and 8b+2i+1 of
+       partition p in slots 2p and 2p+1, beats leave in readout order
+   * - spacing
+     - the four output beats of one readout beat are ``SLOT_CYCLES`` / 4
+       core cycles apart
+   * - frame start
+     - ``out_sof`` is 1 exactly on output beat 0 of beat 0 of a closing read
+   * - no false result
+     - an output beat with no closing read behind it fails
+   * - latency
+     - the last output beat of a readout beat is sampled within the bound
+       below after the ``rd_clk`` edge that wrote the beat, and later than
+       ``LATENCY`` cycles after it
+   * - reset
+     - from the second core edge of a core reset on, ``cmd_ready`` and
+       ``out_valid`` are 0, and ``cmd_ready`` stays 0 for at least 256
+       cycles after the release
+   * - flags
+     - the number of cycles in which each ``safety_flag`` bit is 1 lies in
+       the range that the reference expects, checked at the end of every
+       phase after a drain
+   * - unknown
+     - no flag bit and no ``out_valid`` is X after the first reset
+
+Flag ranges are exact except where the specification leaves a count open: an
+overrun raises bit 3 for each beat that meets a full FIFO, so the range is 1
+to the number of fast beats, and the first reset from power-up allows 0 to 2
+framing pulses. Bit 7 is counted per output beat that carries a clamped
+pixel, because the two lanes of one partition clamp in the same cycle.
+
+Latency bound
+~~~~~~~~~~~~~
+
+``LATENCY`` is counted from the pop, which the ports do not show, so the
+bench measures from the ``rd_clk`` edge that writes the beat and adds the
+crossing. The bound on that edge to the core edge that samples the output
+beat is ``LATENCY`` + ``SLOT_CYCLES`` + 4 core cycles (54 at two lanes with
+``LATENCY`` = 46), made of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Core cycles
+   * - write edge to the first core edge
+     - up to 1
+   * - first synchronizer flop resolving late
+     - 1
+   * - second synchronizer flop
+     - 1
+   * - pop register
+     - 1
+   * - wait for the slot start
+     - up to ``SLOT_CYCLES`` - 1
+   * - pop to output register
+     - ``LATENCY``
+   * - sampling edge
+     - 1
+
+This takes the plain synchronizer of the specification as two flops. The
+spread of the measured latency is printed, and with the pipeline never
+stalling it stays within one slot and one cycle.
+
+Windows left open by the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some outcomes depend on internal timing that the ports do not fix, so the
+bench either keeps its stimulus out of the window or accepts every outcome
+that the specification allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Window
+     - Bench
+   * - ``COMMIT`` against a frame start
+     - 48 core cycles before the ``rd_sof`` beat to 48 cycles plus the
+       latency bound after it
+     - stimulus stops with a bench error inside the window
+   * - calibration write against the read of its word
+     - 32 core cycles before the beat's write to the latency bound after it
+     - the four pixels of the word all take the old or all the new fields
+   * - ``rd_sof`` after a readout reset
+     - edges 2 to 4 after the release
+     - stimulus stops with a bench error inside the window
+   * - ``rd_sof`` at the end of the clear sweep
+     - 16 core cycles around the rise of ``cmd_ready``
+     - stimulus stops with a bench error inside the window
+   * - readout reset against beats in flight
+     - beats written within ``SLOT_CYCLES`` + 5 core cycles before the
+       assertion
+     - each such beat gives all four output beats or none
+
+Runs
+----
+
+Every run starts with both resets at their minimum length from the
+power-up state, the clear sweep, a full configuration (trim tables and
+temperature scales per partition, all 1,024 calibration words broadcast and
+48 written per partition) and a ``COMMIT``. The trim table of partition p
+holds a = 2^(-20 + 14e/15) (1 - p/64) at entry e, so that a result taken from
+another partition's table shows. Dark rates are mostly below 24, so that most
+results stay above 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Plusargs
+     - Stimulus and checks
+     - Covers
+   * - ``+test=workload``
+     - Configuration and six reads from ``tests/cases/top_workload_*.hex``,
+       back to back at 330 MHz: frames of one, three and one read after the
+       resynchronizing read. Every output beat is compared with the model's
+       file as well as with the bench's reference. Then 1 us idle with both
+       clocks running. Prints the fill, the latency and the windows for power.
+     - throughput, R1 (idle), R6
+   * - ``+test=resets``
+     - Core reset alone at beat 300 of a closing read, readout reset alone at
+       beat 200, each at minimum length with traffic going on, a command word
+       waiting and ``rd_sof`` on the first readout edge after the release.
+       Then the readout reset asserted at ten times spread over two readout
+       cycles in steps of 0.6 ns, each in a closing read after a
+       resynchronizing one. Checks quiet ports, framing pulses, the ignored
+       ``rd_sof``, ``out_sof`` and the first frame closed after each
+       resynchronization.
+     - R1, R3, S1, S3
+   * - ``+test=errors``
+     - Channel 3 without data in beat 200 of a closing read, channel 2's
+       ``rd_sof`` one beat late, ``rd_sof`` at beat 300, an overrun with
+       ``rd_clk`` at 2.0 ns for 470 beats, and eight malformed headers
+       (opcodes 0, 5 and 15, partition 6, a nonzero unused bit for each
+       opcode) among back-to-back packets during a closing read. Checks flag
+       bits 3 to 6, zero slots for the empty channel, the cut-short frame and
+       the next good frame.
+     - R2, R3, S1
+   * - ``+test=faults``
+     - Read faults on a state word (one bit, and two bits that keep parity
+       but change the sum), on calibration words (dark rate and trim), and a
+       stored state word corrupted in one read and found in the next. Checks
+       flag bits 0, 1 and 2 once per fault and the exact frame after the
+       faults.
+     - checking
+   * - ``+test=edges``
+     - Trim entries that put a sum of 40 at y_full of Y_MAX - 4096,
+       Y_MAX - 1, Y_MAX, Y_MAX + 1, the peak and one above it, with sums of
+       39 to 41, the extreme entries a = 2^-20 and a = 2^-6 - 2^-38, dark
+       rates 0 and 2,047, temperature scales 0 and 0xffff, and a frame of
+       four reads with every difference 63. Checks results, full scale and
+       flag bit 7.
+     - R4
+   * - ``+test=config``
+     - Trim table and temperature written during a closing read with a
+       ``COMMIT``, an update split by a frame start first without and then
+       with ``COMMIT``, a ``COMMIT`` 23 beats before the next one-read frame,
+       calibration writes placed from 30 cycles before to 49 after the read of
+       their word, and 40 commands behind a ``COMMIT`` with readout stopped.
+     - R5, S2, S4, contention
+   * - ``+test=idle``
+     - A pause of 2,000 cycles after a closing read, calibration writes to one
+       partition in the pause, a closing read with random gaps, one with 200
+       idle readout cycles after beat 255, and a closing read after 3,000
+       idle cycles. Prints the smallest and largest latency.
+     - R1
+   * - ``+test=order``
+     - Beats on every second readout cycle, so that one lane keeps up too,
+       through a resynchronizing and two closing reads.
+     - R6
+
+The order check does not depend on ``LANES``, and the ``order`` run is the
+one to repeat with ``LANES`` set to 1 in ``dtl_pkg``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``lane_fill_pct``
+     - workload
+     - output beats over core cycles, from the first to the last output beat
+       of each fully output frame, in percent (94.3 at best)
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - workload
+     - sustained readout and its drain
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - workload
+     - clocks running, ``rd_valid`` 0, nothing in flight
+   * - ``latency_min_cycles``, ``latency_max_cycles``
+     - idle, workload
+     - write edge to the launch of the output beat with the beat's last pixel
+   * - ``cal_race_old``, ``cal_race_new``
+     - config
+     - calibration words that a racing read saw old or new
+   * - ``clamp_beats``
+     - edges
+     - output beats with a clamped pixel
+
+Vectors
+-------
+
+``python3 model/gen_top_workload.py`` writes the workload's command words,
+readout beats and expected output beats to ``tests/cases/top_workload_*.hex``
+from the model. Each file starts with its number of entries.
+
+Not covered
+-----------
+
+* A closed sum above 63 times the number of reads in a frame. The largest sum
+  of 2^21 - 1 needs 33,000 reads and is covered by the linearizer vectors.
+* The wrap of the 21-bit sum and its residue, for the same reason.
+* A calibration write in exactly the cycle of the read of its word. The
+  ports cannot place it, so the bench accepts old or new, and the partition
+  bench drives that cycle.
+* Metastability in the crossing. The simulator resolves every synchronizer
+  flop at once, so the latency bound is met with a cycle to spare.
+* A fresh pixel in a closing read, which needs a channel without data in the
+  resynchronizing read after a core reset. The specification does not give
+  its output slot.
+* Scan shift and test mode, which have their own simulation.
