@@ -14,7 +14,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 .PHONY: floorplan place abstract checks
 
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
-place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.png)
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.png) $(BUILD)/$(TOP)/bumps.toml
 abstract: $(ABSTRACT)/abstract.done
 
 # The top sees the partition as a macro, through its abstract and the timing
@@ -48,6 +48,12 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb
 	$$(call flow_picture,$(1),place)
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
+
+# bump feed points
+# The sign-off drop analysis feeds the top at these points on its M9 straps.
+$(BUILD)/$(TOP)/bumps.toml: $(BUILD)/$(TOP)/place.odb flow/$(TOP)/bumps.tcl
+	$(call flow_env,$(TOP)) DEF=$(BUILD)/$(TOP)/place.def BUMPS=$@ $(OPENROAD) flow/$(TOP)/bumps.tcl \
+	  > $(BUILD)/$(TOP)/bumps.log 2>&1 || { tail -n 30 $(BUILD)/$(TOP)/bumps.log; exit 1; }
 
 # partition views
 # Each corner's timing view is written in a session of its own, from constraints
