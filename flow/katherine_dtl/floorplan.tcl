@@ -43,11 +43,10 @@ foreach index [lsort -integer [dict keys $partitions]] {
 }
 
 # keep-outs and taps
-# Rows are cut across the channels and beside the outer partitions, so the channels carry
-# wires only and no row is left too short for a tap. North and south of the partitions
-# the keep-out is one row.
+# Rows stay in the channels, 0.54 um clear of the partitions, because signals between the
+# two strips cross 317 um and need repeaters on the way. Every row segment ends in taps.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $channel -halo_width_y 0.27
+  -halo_width_x 0.54 -halo_width_y 0.27
 
 source [file join $::env(FLOW_DIR) katherine_dtl pdn.tcl]
 

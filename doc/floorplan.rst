@@ -1,0 +1,349 @@
+Floorplan
+=========
+
+katherine-dtl is placed as six copies of the hardened partition ``dtl_partition``
+in one row, with the crossing FIFOs in a strip to the south and the command,
+configuration, merge and safety logic in a strip to the north. Beats flow from
+the readout pins on the south edge through each partition to the output pins on
+the north edge, so no data path turns back. The scripts that build both levels
+are in ``flow/``, and every size below is set there.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The partition is 114.48 by 316.71 um, with a core of 113.40 by 316.71 um that
+stops 0.54 um short of the west and east edges. The core is sized from the scan
+netlist so that the routed partition reaches 63% utilization, counted as
+standard cells, taps and macros over the core.
+
+.. list-table:: Partition area
+   :header-rows: 1
+
+   * - Item
+     - Area (um²)
+     - Source
+   * - standard cells of the synthesized netlist
+     - 10,050
+     - synthesis, 72,503 cells and 12,096 flops
+   * - scan flops, taps and end caps
+     - 1,176
+     - floorplan stage, 11,226 in all
+   * - port buffers, electrical and setup repair
+     - 2,166
+     - placement stage, 13,392 in all
+   * - clock tree
+     - 200
+     - estimate, one buffer for about 20 flops
+   * - hold buffers at the SRAM inputs
+     - 324
+     - 12 SRAMs, 74 inputs each, five BUFx2 an input
+   * - other hold buffers and repair after routing
+     - 400
+     - estimate, 3% of the placed cells
+   * - twelve SRAMs
+     - 8,427
+     - 16.72 by 42 um each
+   * - total at routing
+     - 22,743
+     -
+   * - core at 63%
+     - 36,100
+     - chosen 35,915 (113.40 by 316.71 um)
+
+The height is set by the top, which must come out near 2:1 with six partitions
+side by side. With a core of about 36,000 um² and the top's strips and channels
+added, a partition of about 113 by 317 um gives a top of 746 by 365 um.
+
+SRAM columns
+~~~~~~~~~~~~
+
+The twelve ``fakeram_256x64`` macros stand in two columns against the west and
+east edges of the core. Lane 0's banks form the west column and lane 1's the
+east column. The four state banks of a lane are stacked from the south at a
+pitch of 43.2 um, beside the beat input and the lane logic, and the two
+calibration banks from the north, beside the linearizer. Every macro has its
+pins on its west edge, so the west column is mirrored (``MY``) and the east
+column is not (``R0``), and all pins face the logic in the middle. Macro
+origins are on multiples of 0.048 um, which puts every pin on an M4 track.
+
+.. list-table:: SRAM places (origin y in um)
+   :header-rows: 1
+
+   * - Bank
+     - Lane 0 (x = 0.54, MY)
+     - Lane 1 (x = 97.22, R0)
+   * - state 0 to 3
+     - 6.0, 49.2, 92.4, 135.6
+     - 6.0, 49.2, 92.4, 135.6
+   * - calibration 0 and 1
+     - 225.504, 268.704
+     - 225.504, 268.704
+
+The macros are found by their master and placed by the lane and bank in their
+instance names, so the script holds no instance list.
+
+Keep-outs and taps
+~~~~~~~~~~~~~~~~~~
+
+Rows are cut 1.08 um around every macro. This removes the rows in the 1.2 um
+gaps between stacked banks, so each group of banks is one keep-out, and no row
+shorter than the core's width remains beside a macro. Taps stand every 25 um in
+each row and at both ends of every row segment (``TAPCELL_ASAP7_75t_R``), which
+keeps every cell within the kit's 30 um of a tap.
+
+Pins
+~~~~
+
+Signal pins are on M5, 0.024 by 0.24 um, on free M5 tracks between the supply
+straps, in list order from west to east.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Edge
+     - Span (x in um)
+     - Pins, west to east
+   * - north
+     - 18.34 to 45.24
+     - ``cfg_valid``, ``cfg_ack``, ``cfg_addr``, ``cfg_data``
+   * - north
+     - 46.24 to 56.24
+     - ``res_valid``, ``res_sof``, ``res_data[15:0]`` (lane 0)
+   * - north
+     - centre, within 0.6
+     - ``core_clk``
+   * - north
+     - 58.24 to 68.24
+     - ``res_data[31:16]`` (lane 1), ``part_flag``
+   * - north
+     - 69.24 to 96.14
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - south
+     - 37.24 to 53.24
+     - ``beat_data`` of readings 0, 2, 4 and 6 (lane 0)
+   * - south
+     - 54.24 to 60.24
+     - ``core_rst_n``, ``wake``, ``beat_valid``, ``beat_sof``, ``beat_resync``, ``beat_empty``
+   * - south
+     - 61.24 to 77.24
+     - ``beat_data`` of readings 1, 3, 5 and 7 (lane 1)
+
+Layers
+~~~~~~
+
+Signals route on M2 to M6, with M1 for cell pins. The abstract blocks M1 to M6
+over the whole partition, so the top crosses it on M7 only.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The top is 745.63 by 365.31 um (2.04:1), with its core 1.08 um inside the die.
+The partitions stand in one row in channel order, channel 0 at the west, from
+x = 7.776 um at a pitch of 123.12 um, which leaves plain channels of 8.64 um
+between them. Their origins are multiples of 0.432 um, a multiple of both the
+site width and the M5 pitch, so their pins fall on the top's tracks. A south
+strip of 24.3 um holds the crossing FIFOs, and a north strip of 24.3 um holds
+the command decoder, the configuration pipeline, the merge with its output
+registers and the safety collector.
+
+Rows are cut 0.54 um beside every partition and 0.27 um above and below them.
+The rows left in the channels hold no logic of their own, only the repeaters
+that signals between the two strips need on their 317 um across the partitions.
+Every row segment, the short ones in the channels too, ends in taps. The FIFO
+storage of channel c and the output registers of slots 2c and 2c+1 are placed
+under and over partition c by the placer, pulled there by their pins.
+
+Pins
+~~~~
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Pins
+   * - south
+     - under partition c, 10 um in from its sides
+     - ``rd_valid[c]``, ``rd_sof[c]``, ``rd_data[48c+47:48c]``
+   * - south
+     - centre
+     - ``rd_clk``, ``rd_rst_n``
+   * - north
+     - over partition p (its west half for p = 2, east half for p = 3)
+     - ``out_data[32p+31:32p]``, in slot order from the west
+   * - north
+     - centre, west of the clock
+     - ``out_valid``, ``out_sof``, ``safety_flag``, ``core_rst_n``
+   * - north
+     - centre
+     - ``core_clk``
+   * - north
+     - centre, east of the clock
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+   * - west
+     - middle, on M4
+     - ``scan_en``, ``test_mode``, ``scan_in``
+   * - east
+     - middle, on M4
+     - ``scan_out``
+
+North and south pins are on M5, west and east pins on M4.
+
+Layers
+~~~~~~
+
+Signals route on M2 to M7, and only M7 is free over the partitions. M8 and M9
+carry the supply mesh alone.
+
+Power grid
+----------
+
+Partition
+~~~~~~~~~
+
+.. list-table:: Partition grid
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch of a pair (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.27
+   * - M5
+     - straps, north to south
+     - 0.12, 0.072 apart
+     - 2.16
+   * - M6
+     - straps, west to east, and the supply pins
+     - 0.288, 0.096 apart
+     - 4.32
+
+The SRAMs' supply pins are M4 bars across their full width, reached by the M5
+straps that pass over them. The partition's supply pins are its M6 straps over
+the whole width. The drop budget of the partition is 0.75% (4.7 mV). At about
+4 A/mm² the M5 straps carry some 40 uA a segment between M6 straps, a drop well
+under 1 mV, so the budget goes almost entirely to the M1 and M2 rails and the
+vias.
+
+Top
+~~~
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch of a pair (um)
+   * - M1, M2
+     - rails in the strips
+     - 0.018
+     - 0.27
+   * - M5
+     - straps in the strips, joined to M8 by stacked vias
+     - 0.12, 0.072 apart
+     - 2.16
+   * - M7
+     - straps over each partition, from its M6 pins to M8
+     - 0.544
+     - 8.0
+   * - M8
+     - mesh, west to east
+     - 1.6, 2.4 apart
+     - 8.0
+   * - M9
+     - mesh, north to south
+     - 1.6, 2.4 apart
+     - 8.0
+
+Vias between M6 and M7 are cut at a pitch of 0.078 um and between M8 and M9 at
+0.114 um, because the default arrays break the cut spacing of the kit's rule
+deck.
+
+Bumps
+~~~~~
+
+The top is fed at a regular bump array of 18 by 9 bumps at a 40 um pitch,
+centred on the die (first bump at x = 32.816, y = 22.655 um). VDD and VSS
+alternate like a checkerboard, so each bump's nearest neighbours along both
+axes are of the other rail. Each pad is 16 um wide and covers two M9 straps of
+its own rail. The drop analysis feeds each bump at three points on each of
+those straps, 6 um apart; ``flow/katherine_dtl/bumps.tcl`` writes these points
+from the placed top.
+
+The top's drop budget is 1.75% (11 mV). With about 0.65 A over 0.27 mm², each
+bump carries about 8 mA. The two mesh layers, each 20% covered by one rail at
+about 0.35 ohm a square, act as a sheet of about 0.9 ohm a square, which gives
+about 2 mV from a bump to the middle between bumps of its rail, well within the
+budget.
+
+Scan
+----
+
+After the floorplan, every flop with a scan twin is swapped for it by an odb
+script, ``DFFHQNx1`` to ``x3`` for ``SDFHx1`` to ``x3``, so the swap is in
+before placement and placed timing includes the scan flops. ``SE`` is joined
+to ``scan_en``, and ``SI`` is left open until the chains are stitched. The scan
+flops have ``QN`` only, so chains invert at every flop. Flops with an
+asynchronous reset, which only the reset synchronizers use, have no scan twin
+and stay unscanned.
+
+.. list-table:: Scan flops
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Scan flops
+   * - ``dtl_partition``
+     - 12,096
+     - 12,096
+   * - ``katherine_dtl``
+     - 3,927
+     - 3,923
+
+Floorplan check
+---------------
+
+``make checks`` runs ``flow/check_floorplan.tcl`` on each placed level. It
+fails on a missing or unreadable input and on any of these:
+
+.. list-table:: Floorplan targets
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - outline
+     - 111.0 to 117.9 by 307.2 to 326.2 um
+     - 723.3 to 768.0 by 354.3 to 376.3 um, 1.8 to 2.2:1
+   * - placed utilization
+     - 56% to 62% (61.5% to 64.5% routed)
+     -
+   * - keep-out around macros
+     - 1.08 um
+     - 0.27 um
+   * - macros
+     - columns, orientation and bank order as above
+     - six partitions in channel order, channels up to 10 um
+   * - pin edges and order
+     - as above, ``core_clk`` within 1 um of the centre
+     - as above, ``rd_*`` by channel and ``out_data`` by slot
+   * - layers
+     - signals up to M6, supply pins on M6 only
+     - signals up to M7, supply up to M9, no supply pins
+   * - scan
+     - every flop without an asynchronous reset
+     - every flop without an asynchronous reset
+
+The layouts in ``tests/cases`` must fail the check, each with the line in its
+``.expect`` file: a partition with ``beat_valid`` moved to the north edge, the
+same layout cut off in its pins, and a layout that is missing.
