@@ -153,8 +153,8 @@ the command decoder, the configuration pipeline, the merge with its output
 registers and the safety collector.
 
 Rows are cut 0.54 um beside every partition and 0.27 um above and below them.
-The rows left in the channels hold no logic of their own, only the repeaters
-that signals between the two strips need on their 317 um across the partitions.
+The rows left in the channels give room to the repeaters that signals between
+the two strips need on their 317 um across the partitions.
 Every row segment, the short ones in the channels too, ends in taps. The FIFO
 storage of channel c and the output registers of slots 2c and 2c+1 are placed
 under and over partition c by the placer, pulled there by their pins.
