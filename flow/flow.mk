@@ -8,7 +8,7 @@ ABSTRACT_CORNERS := SS TT FF
 abstract_role_SS := slow
 abstract_role_TT := typical
 abstract_role_FF := fast
-ABSTRACT := $(BUILD)/$(PARTITION)/abstract
+ABSTRACT := $(BUILD)/$(PARTITION)
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 .PHONY: floorplan place abstract checks
@@ -63,11 +63,11 @@ $(ABSTRACT)/abstract.sha: FORCE $(BUILD)/$(PARTITION)/place.odb
 	  $(foreach corner,$(ABSTRACT_CORNERS),$(corner)=$(abstract_role_$(corner))))
 
 $(ABSTRACT)/abstract.done: $(ABSTRACT)/abstract.sha
-	grep -v set_driving_cell $(call sdc_func,$(PARTITION)) > $(ABSTRACT)/$(PARTITION).sdc
+	grep -v set_driving_cell $(call sdc_func,$(PARTITION)) > $(ABSTRACT)/abstract.sdc
 	$(foreach corner,$(ABSTRACT_CORNERS),CORNER=$(corner) SIGNOFF_ROLE=$(abstract_role_$(corner)) \
-	  $(call flow_env,$(PARTITION)) SDC=$(ABSTRACT)/$(PARTITION).sdc \
-	  THREADS=$(THREADS) $(PNR) flow/$(PARTITION)/abstract.tcl > $(ABSTRACT)/$(corner).log 2>&1 \
-	  || { tail -n 30 $(ABSTRACT)/$(corner).log; exit 1; };)
+	  $(call flow_env,$(PARTITION)) SDC=$(ABSTRACT)/abstract.sdc \
+	  THREADS=$(THREADS) $(PNR) flow/$(PARTITION)/abstract.tcl > $(ABSTRACT)/abstract_$(corner).log 2>&1 \
+	  || { tail -n 30 $(ABSTRACT)/abstract_$(corner).log; exit 1; };)
 	touch $@
 
 # floorplan targets

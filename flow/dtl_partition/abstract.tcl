@@ -4,7 +4,7 @@ source [file join $::env(FLOW_DIR) dtl_partition setup.tcl]
 
 estimate_parasitics -placement
 write_timing_model -library_name dtl_partition_$::env(CORNER) -cell_name dtl_partition \
-  [file join $::env(BUILD_DIR) abstract dtl_partition_$::env(CORNER).lib]
+  [file join $::env(BUILD_DIR) dtl_partition_$::env(CORNER).lib]
 if {$::env(CORNER) eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers [file join $::env(BUILD_DIR) abstract dtl_partition.lef]
+  write_abstract_lef -bloat_occupied_layers [file join $::env(BUILD_DIR) dtl_partition.lef]
 }
