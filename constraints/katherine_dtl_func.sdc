@@ -70,14 +70,16 @@ if {[llength $sram]} {
 }
 
 # test pins
-# Functional modes hold test_mode low and leave scan_en free, so that the
-# shift paths through the scan flops are timed and repaired for hold there.
+# Functional modes hold scan_en and test_mode low. Shift paths through the
+# scan flops are timed in the shift mode, at 10 ns.
 if {$constraint_mode eq "shift"} {
   # the chains shift in this mode
   set_case_analysis 1 [get_ports scan_en]
   # shift mode holds every clock gate open and bypasses the reset synchronizers
   set_case_analysis 1 [get_ports test_mode]
 } else {
+  # the chains hold their data in every functional mode
+  set_case_analysis 0 [get_ports scan_en]
   # test_mode is low in every functional mode
   set_case_analysis 0 [get_ports test_mode]
 }
