@@ -79,6 +79,31 @@ banks, 78 macros per instance against 72, with lanes of unequal length.
 One lane halves the slot rate, so the FIFO would overrun at full readout and
 the array would have to halve its frame rate.
 
+The first synthesis at the slow corner counted both sizes. ``LANES`` = 2 is
+kept, although one lane lies nearer the estimate of 48,000 cells, because one
+lane cannot take the readout at 330 MHz and the sustained fill of at least 94%
+is a target of the specification. The linearizer is the largest unit, at about
+32,000 cells a lane, mostly its pipelined multipliers and their registers.
+
+.. list-table:: Partition size at the first synthesis
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Flops
+     - Clock gates
+   * - 1
+     - 36,154
+     - 7,064
+     - 1,203
+   * - 2 (kept)
+     - 72,503
+     - 12,096
+     - 2,064
+
+The top holds about 8,100 cells, so the instance comes to about 443,000 cells
+with 72 SRAMs, above the first estimate of 310,000.
+
 Memories
 --------
 
@@ -188,15 +213,16 @@ alone are given in the Interface chapter.
 Floorplan
 ---------
 
-The partition is about 96 by 270 um, sized from the scan netlist so that the
-routed partition is at 63% utilization. Its twelve SRAMs stand in two
+The partition is 114.48 by 316.71 um, sized from the scan netlist so that the
+routed partition is at 63% utilization. It is larger than the first estimate of
+96 by 270 um because the partition has 72,503 cells rather than 48,000. Its twelve SRAMs stand in two
 columns, lane 0's on the west edge and lane 1's on the east, state banks in
 the southern four places and calibration banks in the northern two, pins
 facing the logic between them. Beats enter at the south edge and results
 leave at the north. The partition routes on M1 to M6, with supply straps on
 M5 and M6.
 
-The top is about 640 by 320 um, near 2:1. The six partitions stand in one
+The top is 745.63 by 365.31 um (2.04:1). The six partitions stand in one
 row in channel order with channels of at most 10 um between them. A southern
 strip holds the FIFO storage under each partition and the shared pointers in
 the middle, and a northern strip the command decoder, the configuration
