@@ -1,0 +1,1076 @@
+module dtl_partition_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dtl_pkg::*;
+  import dtl_ref_pkg::*;
+  import dtl_sram_fault_pkg::*;
+
+  localparam int PIXELS = PIXELS_PER_PARTITION;
+  localparam int CAL_WORDS = PIXELS / 4;
+  localparam int FIELDS = 4;
+  localparam int TRIM_ENTRIES = 16;
+  localparam int RESET_CYCLES = 32;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int DRAIN_CYCLES = PART_LATENCY + 8;
+  localparam int COMMIT_WINDOW = PART_LATENCY - SLOT_CYCLES;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int ERROR_PRINT_LIMIT = 30;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n;
+  logic wake;
+  logic beat_valid;
+  logic beat_sof;
+  logic beat_resync;
+  logic beat_empty;
+  logic [BEAT_W-1:0] beat_data;
+  logic cfg_valid;
+  logic [CFG_ADDR_W-1:0] cfg_addr;
+  logic [CFG_DATA_W-1:0] cfg_data;
+  logic cfg_ack;
+  logic res_valid;
+  logic res_sof;
+  logic [LANES*RESULT_W-1:0] res_data;
+  logic [PART_FLAG_W-1:0] part_flag;
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_CHAINS_PART-1:0] scan_in;
+  logic [SCAN_CHAINS_PART-1:0] scan_out;
+
+  dtl_partition dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .wake        (wake),
+    .beat_valid  (beat_valid),
+    .beat_sof    (beat_sof),
+    .beat_resync (beat_resync),
+    .beat_empty  (beat_empty),
+    .beat_data   (beat_data),
+    .cfg_valid   (cfg_valid),
+    .cfg_addr    (cfg_addr),
+    .cfg_data    (cfg_data),
+    .cfg_ack     (cfg_ack),
+    .res_valid   (res_valid),
+    .res_sof     (res_sof),
+    .res_data    (res_data),
+    .part_flag   (part_flag),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // clock and cycle count
+  real period_ns = 0.714;
+  int cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  // The cycle number changes on the falling edge. A process that wakes on a
+  // rising edge sees the number of the cycle that starts there, and one that
+  // wakes on the falling edge sees the number of the cycle that it drives.
+  always @(negedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // errors
+  int errors = 0;
+  bit debug = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_PRINT_LIMIT)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("cycle %0d: %s", cycle, message);
+  endfunction
+
+  // random numbers, independent of the simulator's generator
+  logic [63:0] random_state = 64'h9e3779b97f4a7c15;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // pixel state of the specification
+  pixel_state_t pixel_state [PIXELS];
+  bit pixel_known [PIXELS];
+  logic [READING_W-1:0] counter [PIXELS];
+  logic [READING_W-1:0] pixel_rate [PIXELS];
+
+  // calibration words as written, with the last write kept for reads that meet it
+  logic [63:0] cal_value [CAL_WORDS];
+  logic [63:0] cal_previous [CAL_WORDS];
+  int cal_ack_cycle [CAL_WORDS];
+  logic [FIELDS-1:0] cal_bad [CAL_WORDS];
+
+  // trim table and temperature scale
+  typedef struct packed {
+    logic [TRIM_ENTRIES-1:0][31:0] a;
+    logic [TRIM_ENTRIES-1:0][31:0] inv_a;
+    logic [15:0] temp_scale;
+  } config_t;
+
+  config_t shadow;
+  config_t active;
+  config_t read_config [int];
+
+  // readout position
+  int read_id = 0;
+  int beat_index = 0;
+  bit read_closing = 1'b0;
+  bit read_started = 1'b0;
+  int last_beat_cycle = -1000;
+  int grid_phase = 0;
+  int frame_start_cycle [int];
+
+  // results and flags due
+  typedef struct packed {
+    logic sof;
+    logic empty;
+    logic [31:0] read;
+    logic [31:0] beat_cycle;
+    logic [LANES-1:0] known;
+    logic [LANES-1:0][15:0] pixel;
+    logic [LANES-1:0][SUM_W-1:0] closed_sum;
+  } result_due_t;
+
+  result_due_t results_due [int];
+  int reset_cycle = 0;
+  int release_cycle = 32'h7fff_ffff;
+  int quiet_until = 32'h7fff_ffff;
+  int results_checked = 0;
+  int lanes_compared = 0;
+  int clamp_cycles_due = 0;
+  int clamp_cycles_unsure = 0;
+  int flag_cycles [PART_FLAG_W];
+  int clamps_seen = 0;
+
+  // configuration requests
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [9:0] index;
+    logic [63:0] data;
+    logic [31:0] earliest;
+  } cfg_request_t;
+
+  cfg_request_t cfg_queue [$];
+  bit cfg_busy = 1'b0;
+  int cfg_acks = 0;
+  bit commit_pending = 1'b0;
+  int commit_presented = 0;
+  int commits_done = 0;
+  config_t commit_values;
+
+  // linearizer of the specification
+
+  function automatic void expected_pixel(int read, logic [SUM_W-1:0] closed_sum, logic [15:0] field,
+                                         output logic [15:0] result, output bit clamp);
+    config_t values;
+    logic [3:0] trim;
+    logic [10:0] dark_rate;
+    values = read_config.exists(read) ? read_config[read] : active;
+    dark_rate = field[10:0];
+    trim = field[14:11];
+    {clamp, result} = linearize(closed_sum, values.a[trim], values.inv_a[trim], dark_rate,
+                                values.temp_scale);
+  endfunction
+
+  // calibration field seen by a read that arrived in cycle beat_cycle
+  function automatic logic [15:0] cal_field_at(int word, int field, int beat_cycle, bit newer);
+    logic [63:0] value;
+    if (cal_ack_cycle[word] < beat_cycle || newer)
+      value = cal_value[word];
+    else
+      value = cal_previous[word];
+    return value[16*field +: 16];
+  endfunction
+
+  // result checks
+
+  // The cycle in which core_rst_n falls is not judged. From the next one the
+  // outputs are quiet until the clear sweep has ended.
+  always @(posedge core_clk) begin
+    int checked;
+    checked = cycle - 1;
+    if (checked <= 0 || checked == reset_cycle) begin
+      results_due.delete(checked);
+    end
+    else if (checked > reset_cycle && checked < quiet_until) begin
+      if (res_valid !== 1'b0)
+        fail("res_valid during reset or clear sweep");
+      if (part_flag !== '0)
+        fail($sformatf("part_flag %b during reset or clear sweep", part_flag));
+      if (checked < release_cycle && cfg_ack !== 1'b0)
+        fail("cfg_ack during reset");
+    end
+    else begin
+      check_result(checked);
+      for (int bit_index = 0; bit_index < PART_FLAG_W; bit_index++) begin
+        if (part_flag[bit_index] === 1'b1) begin
+          flag_cycles[bit_index]++;
+          if (debug && bit_index < 3)
+            note($sformatf("part_flag[%0d] in cycle %0d", bit_index, checked));
+        end
+        else if (part_flag[bit_index] !== 1'b0)
+          fail("part_flag unknown");
+      end
+    end
+  end
+
+  function automatic void check_result(int checked);
+    result_due_t due;
+    bit clamp_any;
+    bit clamp_unsure;
+    if (!results_due.exists(checked)) begin
+      if (res_valid !== 1'b0)
+        fail($sformatf("res_valid %b with no result due, res_data %h", res_valid, res_data));
+      return;
+    end
+    due = results_due[checked];
+    results_due.delete(checked);
+    results_checked++;
+    if (res_valid !== 1'b1) begin
+      fail($sformatf("result of the beat in cycle %0d missing", due.beat_cycle));
+      return;
+    end
+    if (res_sof !== due.sof)
+      fail($sformatf("res_sof %b, expected %b (beat in cycle %0d)", res_sof, due.sof, due.beat_cycle));
+    clamp_any = 1'b0;
+    clamp_unsure = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [15:0] seen;
+      seen = res_data[RESULT_W*lane +: RESULT_W];
+      if (due.empty) begin
+        if (seen !== 16'd0)
+          fail($sformatf("lane %0d gave %0d for an empty beat", lane, seen));
+      end
+      else if (!due.known[lane]) begin
+        clamp_unsure = 1'b1;
+      end
+      else begin
+        int pixel;
+        int word;
+        int field;
+        logic [15:0] result_old;
+        logic [15:0] result_new;
+        bit clamp_old;
+        bit clamp_new;
+        pixel = int'(due.pixel[lane]);
+        word = cal_word_of(pixel);
+        field = cal_field_of(pixel);
+        if (cal_bad[word][field]) begin
+          clamp_unsure = 1'b1;
+          continue;
+        end
+        expected_pixel(int'(due.read), due.closed_sum[lane],
+                       cal_field_at(word, field, int'(due.beat_cycle), 1'b0), result_old, clamp_old);
+        expected_pixel(int'(due.read), due.closed_sum[lane],
+                       cal_field_at(word, field, int'(due.beat_cycle), 1'b1), result_new, clamp_new);
+        lanes_compared++;
+        if (seen === result_old)
+          clamp_any |= clamp_old;
+        else if (seen === result_new)
+          clamp_any |= clamp_new;
+        else
+          fail($sformatf("pixel %0d: result %0d, expected %0d (sum %0d, beat in cycle %0d)",
+                         pixel, seen, result_old, due.closed_sum[lane], due.beat_cycle));
+        if (clamp_old != clamp_new)
+          clamp_unsure = 1'b1;
+      end
+    end
+    if (clamp_unsure)
+      clamp_cycles_unsure++;
+    else if (clamp_any)
+      clamp_cycles_due++;
+  endfunction
+
+  // flags are compared once nothing is in flight
+  function automatic void check_flags(string phase, int state_low, int state_high, int cal_low, int cal_high,
+                                      int residue_low, int residue_high);
+    if (flag_cycles[0] < state_low || flag_cycles[0] > state_high)
+      fail($sformatf("%s: %0d state parity pulses, expected %0d to %0d", phase, flag_cycles[0], state_low, state_high));
+    if (flag_cycles[1] < cal_low || flag_cycles[1] > cal_high)
+      fail($sformatf("%s: %0d calibration parity pulses, expected %0d to %0d", phase, flag_cycles[1], cal_low, cal_high));
+    if (flag_cycles[2] < residue_low || flag_cycles[2] > residue_high)
+      fail($sformatf("%s: %0d residue pulses, expected %0d to %0d", phase, flag_cycles[2], residue_low, residue_high));
+    if (flag_cycles[3] < clamp_cycles_due || flag_cycles[3] > clamp_cycles_due + clamp_cycles_unsure)
+      fail($sformatf("%s: %0d clamp pulses, expected %0d to %0d", phase, flag_cycles[3], clamp_cycles_due,
+                     clamp_cycles_due + clamp_cycles_unsure));
+    clamps_seen += flag_cycles[3];
+    for (int bit_index = 0; bit_index < PART_FLAG_W; bit_index++)
+      flag_cycles[bit_index] = 0;
+    clamp_cycles_due = 0;
+    clamp_cycles_unsure = 0;
+  endfunction
+
+  function automatic void check_no_flags(string phase);
+    check_flags(phase, 0, 0, 0, 0, 0, 0);
+  endfunction
+
+  // configuration driver
+
+  // Inputs change on the falling edge, away from the rising edge of the
+  // partition's gated clock. A request is presented from the first cycle after
+  // a reset, held through the cycle of its acknowledge and withdrawn when a
+  // reset begins.
+  cfg_request_t cfg_current;
+
+  initial begin
+    cfg_valid = 1'b0;
+    cfg_addr = '0;
+    cfg_data = '0;
+    forever begin
+      @(negedge core_clk);
+      if (cycle < release_cycle) begin
+        cfg_busy = 1'b0;
+      end
+      else if (cycle != reset_cycle && cfg_ack === 1'b1) begin
+        if (!cfg_busy)
+          fail("cfg_ack without a request");
+        else
+          cfg_done(cfg_current, cycle);
+        cfg_busy = 1'b0;
+        continue;
+      end
+      if (!cfg_busy && cycle >= release_cycle && cfg_queue.size() != 0 && cycle >= int'(cfg_queue[0].earliest)) begin
+        cfg_current = cfg_queue.pop_front();
+        cfg_busy = 1'b1;
+        cfg_valid <= 1'b1;
+        cfg_addr <= {cfg_current.kind, cfg_current.index};
+        cfg_data <= cfg_current.data;
+        if (cfg_current.kind == CFG_COMMIT) begin
+          if (debug)
+            note("commit presented");
+          commit_pending = 1'b1;
+          commit_presented = cycle;
+          commit_values = shadow;
+        end
+      end
+      else if (!cfg_busy) begin
+        cfg_valid <= 1'b0;
+        cfg_addr <= {random32()[1:0], 10'(random32())};
+        cfg_data <= {random32(), random32()};
+      end
+    end
+  end
+
+  function automatic void cfg_done(cfg_request_t request, int ack_cycle);
+    int word;
+    cfg_acks++;
+    case (request.kind)
+      CFG_CAL: begin
+        word = int'(request.index);
+        cal_previous[word] = cal_value[word];
+        cal_value[word] = request.data;
+        cal_ack_cycle[word] = ack_cycle;
+        cal_bad[word] = '0;
+      end
+      CFG_TRIM: begin
+        shadow.a[request.index[3:0]] = request.data[31:0];
+        shadow.inv_a[request.index[3:0]] = request.data[63:32];
+      end
+      CFG_TEMP: begin
+        shadow.temp_scale = request.data[15:0];
+      end
+      default: begin
+        commit_done(ack_cycle);
+      end
+    endcase
+  endfunction
+
+  // A commit loads at the first pixel of a closing or resynchronizing read.
+  // It must take the first such read that arrives after it, and may take one
+  // that arrived up to a pipeline depth before it.
+  function automatic void commit_done(int ack_cycle);
+    int read;
+    int start;
+    read = -1;
+    start = -1;
+    foreach (frame_start_cycle[candidate]) begin
+      if (frame_start_cycle[candidate] <= ack_cycle && frame_start_cycle[candidate] > start) begin
+        read = candidate;
+        start = frame_start_cycle[candidate];
+      end
+    end
+    commit_pending = 1'b0;
+    commits_done++;
+    if (read < 0) begin
+      fail("commit acknowledged with no frame start");
+      return;
+    end
+    if (ack_cycle - start > COMMIT_WINDOW)
+      fail($sformatf("commit acknowledged %0d cycles after its frame start", ack_cycle - start));
+    if (commit_presented > start + PART_LATENCY)
+      fail("commit acknowledged at a frame start that it missed");
+    foreach (frame_start_cycle[other]) begin
+      if (frame_start_cycle[other] >= commit_presented && frame_start_cycle[other] < start)
+        fail($sformatf("commit waited past the frame start in cycle %0d", frame_start_cycle[other]));
+    end
+    active = commit_values;
+    read_config[read] = active;
+  endfunction
+
+  function automatic void queue_cfg(logic [1:0] kind, int index, logic [63:0] data, int earliest = 0);
+    cfg_request_t request;
+    request.kind = kind;
+    request.index = 10'(index);
+    request.data = data;
+    request.earliest = 32'(earliest);
+    cfg_queue.push_back(request);
+  endfunction
+
+  function automatic logic [63:0] cal_word(int word);
+    logic [63:0] value;
+    for (int field = 0; field < FIELDS; field++) begin
+      value[16*field +: 16] = {random32()[0], 4'(random_below(TRIM_ENTRIES)), 11'(random_below(2048))};
+      if (chance(70))
+        value[16*field +: 11] = 11'(random_below(64));
+    end
+    return value;
+  endfunction
+
+  function automatic logic [63:0] trim_entry(longint a_word);
+    longint inv_a_word;
+    inv_a_word = ((64'd1 << 42) + a_word / 2) / a_word;
+    if (inv_a_word > 64'hffffff)
+      inv_a_word = 64'hffffff;
+    return {32'(inv_a_word), 32'(a_word)};
+  endfunction
+
+  // Trims span a dead time per count from 2^-6 down to 2^-11, so that sums of
+  // a few reads fall on either side of the peak of the curve.
+  function automatic logic [63:0] random_trim();
+    longint a_word;
+    a_word = longint'(random_range(32'h0800_0000, 32'h7fff_ffff)) << random_below(6);
+    if (a_word > 64'hffff_ffff)
+      a_word = 64'hffff_ffff;
+    return trim_entry(a_word);
+  endfunction
+
+  task automatic wait_cfg_idle();
+    while (cfg_queue.size() != 0 || cfg_busy)
+      step();
+  endtask
+
+  // readout driver
+
+  task automatic step();
+    @(negedge core_clk);
+    wake <= 1'b0;
+    beat_valid <= 1'b0;
+    beat_sof <= 1'b0;
+    beat_resync <= 1'b0;
+    beat_empty <= 1'b0;
+    beat_data <= {random32()[15:0], random32()};
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles)
+      step();
+  endtask
+
+  function automatic logic [BEAT_W-1:0] next_readings(int beat);
+    logic [BEAT_W-1:0] data;
+    for (int reading = 0; reading < READINGS; reading++) begin
+      int pixel;
+      int delta;
+      pixel = READINGS * beat + reading;
+      delta = int'(pixel_rate[pixel]) + random_range(-3, 3);
+      if (delta < 0)
+        delta = 0;
+      if (delta > 63)
+        delta = 63;
+      counter[pixel] = counter[pixel] + READING_W'(delta);
+      data[READING_W*reading +: READING_W] = counter[pixel];
+    end
+    return data;
+  endfunction
+
+  // Sends one beat on the slot grid, at least gap cycles after the last one.
+  task automatic send_beat(bit sof, bit resync, bit empty, logic [BEAT_W-1:0] data, int gap = 0);
+    int target;
+    target = last_beat_cycle + SLOT_CYCLES + gap;
+    if (target < cycle + 1)
+      target = cycle + 1;
+    while ((target - grid_phase) % SLOT_CYCLES != 0)
+      target++;
+    while (cycle < target - 1)
+      step();
+    wake <= 1'b1;
+    step();
+    beat_valid <= 1'b1;
+    beat_sof <= sof;
+    beat_resync <= resync;
+    beat_empty <= empty;
+    beat_data <= data;
+    beat_due(cycle, sof, resync, empty, data);
+    if (debug && (sof || beat_index % 128 == 1))
+      note($sformatf("beat %0d of read %0d sof %b resync %b empty %b closing %b", beat_index - 1, read_id, sof, resync, empty, read_closing));
+    last_beat_cycle = cycle;
+    step();
+  endtask
+
+  // Applies one beat to the model and lists the results that it owes.
+  function automatic void beat_due(int arrival, bit sof, bit resync, bit empty, logic [BEAT_W-1:0] data);
+    result_due_t due [SLOT_CYCLES];
+    bit fresh_seen;
+    bit closing;
+    if (sof) begin
+      read_id++;
+      beat_index = 0;
+      read_closing = !resync;
+      read_started = 1'b1;
+      frame_start_cycle[read_id] = arrival;
+      read_config[read_id] = active;
+    end
+    else if (beat_index == BEATS_PER_READ) begin
+      read_id++;
+      beat_index = 0;
+      read_closing = 1'b0;
+    end
+    closing = read_closing && !resync;
+    fresh_seen = 1'b0;
+    for (int i = 0; i < SLOT_CYCLES; i++) begin
+      due[i] = '0;
+      due[i].sof = sof && closing && i == 0;
+      due[i].empty = empty;
+      due[i].read = 32'(read_id);
+      due[i].beat_cycle = 32'(arrival);
+    end
+    for (int reading = 0; reading < READINGS; reading++) begin
+      int pixel;
+      int lane;
+      int slot_cycle;
+      pixel_update_t update;
+      pixel = READINGS * beat_index + reading;
+      lane = reading % LANES;
+      slot_cycle = reading / LANES;
+      due[slot_cycle].pixel[lane] = 16'(pixel);
+      due[slot_cycle].known[lane] = pixel_known[pixel];
+      if (empty)
+        continue;
+      if (pixel_state[pixel].fresh)
+        fresh_seen = 1'b1;
+      update = pixel_update(pixel_state[pixel], data[READING_W*reading +: READING_W], closing, resync);
+      due[slot_cycle].closed_sum[lane] = update.closed_sum;
+      pixel_state[pixel] = update.state;
+      if (resync || !pixel_known[pixel] && pixel_state[pixel].fresh)
+        pixel_known[pixel] = 1'b1;
+    end
+    beat_index++;
+    if (closing && !(fresh_seen && !empty)) begin
+      for (int i = 0; i < SLOT_CYCLES; i++)
+        results_due[arrival + PART_LATENCY - (SLOT_CYCLES - 1) + i] = due[i];
+    end
+  endfunction
+
+  // one read of the array
+  typedef enum int {
+    READ_CLOSING,
+    READ_ACCUMULATE,
+    READ_RESYNC
+  } read_kind_e;
+
+  task automatic send_read(read_kind_e kind, int beats = BEATS_PER_READ, int gap_percent = 0,
+                           int gap_max = 0, int empty_percent = 0, bit first_empty = 1'b0);
+    for (int beat = 0; beat < beats; beat++) begin
+      int gap;
+      bit sof;
+      bit resync;
+      bit empty;
+      gap = chance(gap_percent) ? SLOT_CYCLES * random_range(1, gap_max) : 0;
+      sof = (beat == 0) && (kind != READ_ACCUMULATE);
+      resync = (kind == READ_RESYNC);
+      empty = chance(empty_percent) || (beat == 0 && first_empty);
+      send_beat(sof, resync, empty, next_readings(beat), gap);
+    end
+  endtask
+
+  task automatic drain();
+    idle(DRAIN_CYCLES);
+    if (results_due.size() != 0)
+      fail($sformatf("%0d results still due after the drain", results_due.size()));
+  endtask
+
+  // reset and clear sweep
+
+  function automatic void clear_model();
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      pixel_state[pixel] = fresh_pixel();
+      pixel_known[pixel] = 1'b1;
+    end
+    for (int word = 0; word < CAL_WORDS; word++) begin
+      cal_value[word] = '0;
+      cal_previous[word] = '0;
+      cal_ack_cycle[word] = -1;
+      cal_bad[word] = '0;
+    end
+    shadow = '0;
+    active = '0;
+    read_config.delete();
+    frame_start_cycle.delete();
+    results_due.delete();
+    read_started = 1'b0;
+    read_closing = 1'b0;
+    beat_index = 0;
+    commit_pending = 1'b0;
+    cfg_queue.delete();
+  endfunction
+
+  // Holds the reset for its minimum length. The clear sweep then runs from the
+  // first cycle with core_rst_n high, and the first beat may arrive 256
+  // cycles later.
+  task automatic reset_partition(bit wait_sweep = 1'b1, bit cfg_at_release = 1'b0, bit exact_grid = 1'b0);
+    reset_cycle = cycle;
+    if (debug)
+      note("core_rst_n low");
+    release_cycle = 32'h7fff_ffff;
+    quiet_until = 32'h7fff_ffff;
+    core_rst_n <= 1'b0;
+    step();
+    clear_model();
+    repeat (RESET_CYCLES - 2)
+      step();
+    release_cycle = cycle + 1;
+    if (cfg_at_release)
+      release_configuration();
+    step();
+    core_rst_n <= 1'b1;
+    for (int bit_index = 0; bit_index < PART_FLAG_W; bit_index++)
+      flag_cycles[bit_index] = 0;
+    clamp_cycles_due = 0;
+    clamp_cycles_unsure = 0;
+    quiet_until = cycle + SWEEP_CYCLES;
+    last_beat_cycle = cycle + SWEEP_CYCLES - SLOT_CYCLES;
+    grid_phase = (cycle + SWEEP_CYCLES + (exact_grid ? 0 : random_below(SLOT_CYCLES))) % SLOT_CYCLES;
+    if (wait_sweep)
+      idle(SWEEP_CYCLES);
+  endtask
+
+  // requests waiting at the end of a reset
+  function automatic void release_configuration();
+    for (int entry = 0; entry < TRIM_ENTRIES; entry++)
+      queue_cfg(CFG_TRIM, entry, random_trim());
+    for (int word = 0; word < 8; word++)
+      queue_cfg(CFG_CAL, random_below(CAL_WORDS), cal_word(0));
+    queue_cfg(CFG_TEMP, 0, 64'(random_range(0, 65535)));
+    queue_cfg(CFG_COMMIT, 0, '0);
+  endfunction
+
+  // configuration of a whole partition
+  task automatic load_calibration(bit stopped = 1'b1);
+    for (int word = 0; word < CAL_WORDS; word++)
+      queue_cfg(CFG_CAL, word, cal_word(word));
+    if (stopped)
+      wait_cfg_idle();
+  endtask
+
+  task automatic load_trims();
+    for (int entry = 0; entry < TRIM_ENTRIES; entry++)
+      queue_cfg(CFG_TRIM, entry, random_trim());
+    queue_cfg(CFG_TEMP, 0, 64'(random_range(0, 3 * 4096)));
+    queue_cfg(CFG_COMMIT, 0, '0);
+  endtask
+
+  function automatic void random_rates(int zero_percent = 5);
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      pixel_rate[pixel] = READING_W'(random_below(64));
+      if (chance(zero_percent))
+        pixel_rate[pixel] = '0;
+      counter[pixel] = READING_W'(random_below(64));
+    end
+  endfunction
+
+  // tests
+
+  task automatic start_frames();
+    random_rates();
+    load_calibration();
+    load_trims();
+    send_read(READ_RESYNC);
+    send_read(READ_ACCUMULATE);
+  endtask
+
+  task automatic test_workload();
+    int first_beat;
+    int beats_sent;
+    start_frames();
+    first_beat = last_beat_cycle + SLOT_CYCLES;
+    beats_sent = 0;
+    for (int frame = 0; frame < 3; frame++) begin
+      send_read(READ_CLOSING);
+      send_read(READ_ACCUMULATE);
+      beats_sent += 2 * BEATS_PER_READ;
+    end
+    $display("FIGURE lane_fill_pct %0.1f",
+             100.0 * real'(beats_sent) * SLOT_CYCLES / real'(last_beat_cycle + SLOT_CYCLES - first_beat));
+    drain();
+    check_no_flags("workload");
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    idle(2000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+  endtask
+
+  // A partition reset stops the results at once. The clear sweep follows, a
+  // write can be presented in its first cycle and a beat in the first cycle
+  // after it, and the first read after it only stores the readings.
+  task automatic test_sweep();
+    int stop_beat;
+
+    // traffic, then a reset in the middle of a closing read
+    start_frames();
+    stop_beat = random_range(60, 400);
+    send_read(READ_CLOSING, stop_beat);
+    idle(random_below(PART_LATENCY));
+    queue_cfg(CFG_CAL, random_below(CAL_WORDS), cal_word(0));
+    step();
+    reset_partition(.wait_sweep(1'b0), .cfg_at_release(1'b1), .exact_grid(1'b1));
+    random_rates();
+
+    // first read after the sweep stores, the next one closes
+    send_read(READ_CLOSING);
+    send_read(READ_CLOSING);
+    send_read(READ_ACCUMULATE, 100);
+    drain();
+    check_no_flags("first frames after the sweep");
+
+    // a reset during the clear sweep restarts it
+    reset_partition(.wait_sweep(1'b0));
+    idle(random_range(1, SWEEP_CYCLES - 1));
+    reset_partition(.wait_sweep(1'b0), .exact_grid(1'b1));
+    queue_cfg(CFG_CAL, 0, cal_word(0), cycle + SWEEP_CYCLES);
+    queue_cfg(CFG_TRIM, 0, random_trim(), cycle + SWEEP_CYCLES);
+
+    // the configuration is cleared, so results fall to zero
+    send_read(READ_RESYNC);
+    send_read(READ_ACCUMULATE);
+    send_read(READ_CLOSING);
+    drain();
+    check_no_flags("frames with a cleared configuration");
+
+    // configuration restored
+    load_calibration();
+    load_trims();
+    send_read(READ_CLOSING);
+    send_read(READ_CLOSING, 64);
+    drain();
+    check_no_flags("frames after a new configuration");
+  endtask
+
+  // Reads cut short by a resynchronization, reads whose channel carried no
+  // data, and frames of one to three reads.
+  task automatic test_resync();
+    start_frames();
+    send_read(READ_CLOSING);
+    send_read(READ_ACCUMULATE, random_range(20, 400));
+    send_read(READ_RESYNC, BEATS_PER_READ, 0, 0, 10);
+    send_read(READ_ACCUMULATE, BEATS_PER_READ, 0, 0, 10);
+    send_read(READ_CLOSING, BEATS_PER_READ, 0, 0, 10);
+    send_read(READ_CLOSING, random_range(20, 400), 0, 0, 10);
+    send_read(READ_RESYNC, random_range(20, 400));
+    send_read(READ_RESYNC);
+    send_read(READ_CLOSING);
+    send_read(READ_CLOSING, BEATS_PER_READ, 0, 0, 10, 1'b1);
+    send_read(READ_ACCUMULATE, BEATS_PER_READ, 0, 0, 10);
+    send_read(READ_CLOSING, BEATS_PER_READ, 0, 0, 30);
+    drain();
+    check_no_flags("resynchronizing and empty reads");
+  endtask
+
+  // first cycle of the next beat, with no gap
+  function automatic int next_slot();
+    int target;
+    target = last_beat_cycle + SLOT_CYCLES;
+    if (target < cycle + 1)
+      target = cycle + 1;
+    while ((target - grid_phase) % SLOT_CYCLES != 0)
+      target++;
+    return target;
+  endfunction
+
+  task automatic test_config();
+    int first;
+    int beat;
+    int word;
+    config_t values_before;
+
+    start_frames();
+
+    // calibration writes in free cycles of an accumulating and a closing read
+    word = random_below(CAL_WORDS);
+    first = next_slot();
+    for (int write = 0; write < 64; write++)
+      queue_cfg(CFG_CAL, (word + 7 * write) % CAL_WORDS, cal_word(0), first + 32 * write);
+    send_read(READ_ACCUMULATE);
+    first = next_slot();
+    for (int write = 64; write < 128; write++)
+      queue_cfg(CFG_CAL, (word + 7 * write) % CAL_WORDS, cal_word(0), first + 32 * write);
+    send_read(READ_CLOSING);
+    send_read(READ_ACCUMULATE);
+
+    // calibration writes that meet the closing read of their own word
+    wait_cfg_idle();
+    first = next_slot();
+    for (int write = 0; write < 24; write++) begin
+      beat = 8 + 20 * write;
+      queue_cfg(CFG_CAL, 2 * beat + write % 2, cal_word(0),
+                first + SLOT_CYCLES * beat + random_range(-2, 6));
+    end
+    send_read(READ_CLOSING);
+    send_read(READ_CLOSING);
+    drain();
+    check_no_flags("calibration writes");
+
+    // trim and temperature writes during a closing read stay in the shadow copy
+    values_before = active;
+    first = next_slot();
+    for (int entry = 0; entry < TRIM_ENTRIES; entry++)
+      queue_cfg(CFG_TRIM, entry, random_trim(), first + 40 * entry);
+    queue_cfg(CFG_TEMP, 0, 64'(random_range(0, 65535)), first + 700);
+    send_read(READ_CLOSING);
+    send_read(READ_CLOSING);
+    if (active != values_before)
+      fail("shadow writes reached the active copy without a commit");
+
+    // a commit in a closing read waits for the next frame start
+    first = next_slot();
+    queue_cfg(CFG_COMMIT, 0, '0, first + SLOT_CYCLES * random_range(8, 500));
+    send_read(READ_CLOSING);
+    if (commit_pending !== 1'b1)
+      fail("commit acknowledged in the middle of a read");
+    send_read(READ_CLOSING);
+    if (commit_pending !== 1'b0 || active == values_before)
+      fail("commit not loaded at the frame start");
+
+    // a commit with the readout stopped waits for the readout
+    drain();
+    queue_cfg(CFG_TRIM, random_below(TRIM_ENTRIES), random_trim());
+    queue_cfg(CFG_TEMP, 0, 64'(random_range(0, 65535)));
+    queue_cfg(CFG_COMMIT, 0, '0);
+    idle(600);
+    if (commit_pending !== 1'b1)
+      fail("commit acknowledged with the readout stopped");
+    send_read(READ_RESYNC);
+    send_read(READ_CLOSING);
+
+    // commits around frame starts of back-to-back one-read frames
+    for (int frame = 0; frame < 4; frame++) begin
+      first = next_slot();
+      queue_cfg(CFG_TRIM, random_below(TRIM_ENTRIES), random_trim(), first - 200);
+      queue_cfg(CFG_COMMIT, 0, '0, first + random_range(-6, 6) + (frame == 3 ? PART_LATENCY : 0));
+      send_read(READ_CLOSING);
+    end
+    send_read(READ_CLOSING);
+    drain();
+    check_no_flags("commits");
+  endtask
+
+  // field positions of a state pixel, used only to aim faults
+  localparam int STATE_SUM_LSB = 6;
+  localparam int STATE_FRESH_BIT = 29;
+  localparam int STATE_PIXEL_W = 32;
+
+  task automatic test_faults();
+    int injections;
+    int fresh_hits;
+    int words [3];
+
+    start_frames();
+
+    // one read fault at every bit of a state word, each on another word
+    injections = 0;
+    fresh_hits = 0;
+    for (int beat = 0; beat < BEATS_PER_READ; beat++) begin
+      if (beat >= 8 && beat % 4 == 0 && injections < 2 * STATE_PIXEL_W) begin
+        arm(FAULT_READ, 64'd1 << injections);
+        if (injections % STATE_PIXEL_W == STATE_FRESH_BIT)
+          fresh_hits++;
+        injections++;
+      end
+      send_beat(1'b0, 1'b0, 1'b0, next_readings(beat));
+    end
+    drain();
+    if (armed)
+      fail("read fault not taken");
+    mark_state_unknown();
+    check_flags("state read faults", injections - fresh_hits, injections - fresh_hits, 0, 0, 0,
+                injections);
+
+    // stored faults show at the next read of their word
+    for (int beat = 0; beat < BEATS_PER_READ; beat++) begin
+      if (beat >= 8 && beat % 32 == 0)
+        arm(FAULT_STORE, 64'd1 << stored_fault_bit());
+      send_beat(1'b1 && beat == 0, 1'b1, 1'b0, next_readings(beat));
+    end
+    drain();
+    check_flags("resynchronizing read after the faults", 0, 2 * STATE_PIXEL_W, 0, 0, 0, 2 * STATE_PIXEL_W);
+    send_read(READ_ACCUMULATE);
+    drain();
+    check_flags("stored state faults", 15, 15, 0, 0, 0, 15);
+    mark_state_unknown();
+    send_read(READ_RESYNC);
+    drain();
+    check_flags("resynchronizing read after the stored faults", 0, 15, 0, 0, 0, 15);
+
+    // residue: a sum bit and a reading bit flipped together keep the parity
+    send_read(READ_ACCUMULATE);
+    for (int beat = 0; beat < BEATS_PER_READ; beat++) begin
+      if (beat >= 8 && beat % 64 == 0)
+        arm(FAULT_READ, (64'd1 << (STATE_SUM_LSB + random_below(SUM_W))) | 64'd1);
+      send_beat(1'b0, 1'b0, 1'b0, next_readings(beat));
+    end
+    drain();
+    check_flags("residue faults", 0, 0, 0, 0, 7, 7);
+    mark_state_unknown();
+    send_read(READ_RESYNC);
+    drain();
+    check_flags("resynchronizing read after the residue faults", 0, 0, 0, 0, 7, 7);
+
+    // calibration words corrupted as they are written
+    for (int i = 0; i < 3; i++) begin
+      words[i] = 2 * (160 * i + random_below(150)) + random_below(2);
+      arm(FAULT_STORE, 64'd1 << random_below(64));
+      queue_cfg(CFG_CAL, words[i], cal_word(0));
+      wait_cfg_idle();
+      idle(4);
+      if (armed)
+        fail("calibration store fault not taken");
+      cal_bad[words[i]] = '1;
+    end
+    send_read(READ_ACCUMULATE);
+    send_read(READ_CLOSING);
+    drain();
+    check_flags("calibration faults", 0, 0, 3, 3, 0, 0);
+
+    // rewritten words are clean again
+    for (int i = 0; i < 3; i++)
+      queue_cfg(CFG_CAL, words[i], cal_word(0));
+    wait_cfg_idle();
+    send_read(READ_ACCUMULATE);
+    send_read(READ_CLOSING);
+    drain();
+    check_no_flags("after the faults");
+  endtask
+
+  // A flipped fresh bit makes the pixel fresh, and a fresh pixel raises nothing.
+  function automatic int stored_fault_bit();
+    int bit_index;
+    bit_index = random_range(STATE_SUM_LSB, STATE_PIXEL_W - 2);
+    if (bit_index >= STATE_FRESH_BIT)
+      bit_index++;
+    return bit_index + STATE_PIXEL_W * random_below(2);
+  endfunction
+
+  function automatic void mark_state_unknown();
+    for (int pixel = 0; pixel < PIXELS; pixel++)
+      pixel_known[pixel] = 1'b0;
+  endfunction
+
+  task automatic test_edges();
+  endtask
+
+  // Gaps between beats never hold results back, and configuration work in a
+  // gap keeps the pipeline moving.
+  task automatic test_gaps();
+    start_frames();
+    send_read(READ_ACCUMULATE, BEATS_PER_READ, 30, 12);
+    send_read(READ_CLOSING, BEATS_PER_READ, 20, 40);
+    idle(random_range(100, 300));
+    send_read(READ_ACCUMULATE, BEATS_PER_READ, 5, 100);
+    send_read(READ_CLOSING, 1);
+    idle(PART_LATENCY + random_range(0, 100));
+    send_read(READ_ACCUMULATE, BEATS_PER_READ - 1, 10, 3);
+    for (int beat = 0; beat < 40; beat++)
+      queue_cfg(CFG_CAL, random_below(CAL_WORDS), cal_word(0), next_slot() + 200);
+    send_read(READ_CLOSING, BEATS_PER_READ, 50, 2);
+    send_read(READ_RESYNC, BEATS_PER_READ, 10, 20);
+    send_read(READ_CLOSING, BEATS_PER_READ, 2, 200);
+    drain();
+    check_no_flags("gaps");
+  endtask
+
+  // main sequence
+  string test_name = "workload";
+  int seed = 1;
+
+  initial begin
+    core_rst_n = 1'b0;
+    wake = 1'b0;
+    beat_valid = 1'b0;
+    beat_sof = 1'b0;
+    beat_resync = 1'b0;
+    beat_empty = 1'b0;
+    beat_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    for (int bit_index = 0; bit_index < PART_FLAG_W; bit_index++)
+      flag_cycles[bit_index] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    random_state = random_state ^ (64'(seed) * 64'h2545f4914f6cdd1d);
+    repeat (4)
+      void'(random32());
+    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    step();
+    reset_partition();
+    case (test_name)
+      "workload": test_workload();
+      "sweep": test_sweep();
+      "resync": test_resync();
+      "config": test_config();
+      "faults": test_faults();
+      "edges": test_edges();
+      "gaps": test_gaps();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    if (cfg_busy || cfg_queue.size() != 0)
+      fail("configuration requests left over");
+    $display("FIGURE cycles %0d", cycle);
+    $display("results %0d, lanes compared %0d, clamp pulses %0d, configuration writes %0d, commits %0d",
+             results_checked, lanes_compared, clamps_seen, cfg_acks, commits_done);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(WATCHDOG_CYCLES * 1.0);
+    $display("ERROR: watchdog at cycle %0d", cycle);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
