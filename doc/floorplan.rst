@@ -31,9 +31,9 @@ standard cells, taps and macros over the core.
    * - scan flops, taps and end caps
      - 1,176
      - floorplan stage, 11,226 in all
-   * - port buffers, electrical and setup repair
-     - 2,166
-     - placement stage, 13,392 in all
+   * - port buffers, test pin trees, electrical and setup repair
+     - 1,941
+     - placement stage, 13,167 in all
    * - clock tree
      - 200
      - estimate, one buffer for about 20 flops
@@ -47,10 +47,10 @@ standard cells, taps and macros over the core.
      - 8,427
      - 16.72 by 42 um each
    * - total at routing
-     - 22,743
+     - 22,518
      -
    * - core at 63%
-     - 36,100
+     - 35,743
      - chosen 35,915 (113.40 by 316.71 um)
 
 The height is set by the top, which must come out near 2:1 with six partitions
@@ -297,18 +297,55 @@ flops have ``QN`` only, so chains invert at every flop. Flops with an
 asynchronous reset, which only the reset synchronizers use, have no scan twin
 and stay unscanned.
 
-.. list-table:: Scan flops
+The same script joins the test enable (``SE``) of every clock gate to
+``test_mode``, so that test mode holds every gate open. Synthesis ties the
+enable of the gates that it infers to a tie cell, which is removed when no
+other pin is left on it. In both levels that tie cell also drives constant
+data pins and stays.
+
+The constraints hold ``scan_en`` and ``test_mode`` constant in every mode, so
+neither port buffering nor timing repair builds a tree for them. After global
+placement each gets a buffer tree of its own: the loads are grouped by
+location, 16 to a ``BUFx4f``, the buffers 8 to a buffer above them, and a root
+buffer stands beside the port. Electrical repair then runs on the trees with
+the case analysis lifted, which holds them to the 75 ps slew limit, and the
+trees are marked so that timing repair leaves them as they are. Only the shift
+cycle of 10 ns bounds their delay.
+
+.. list-table:: Test pin trees, placed
+   :header-rows: 1
+
+   * - Level
+     - Port
+     - Buffers
+     - Levels
+     - Insertion at SS (ps)
+   * - ``dtl_partition``
+     - ``scan_en``
+     - 890
+     - 5
+     - 255
+   * - ``dtl_partition``
+     - ``test_mode``
+     - 150
+     - 4
+     -
+
+.. list-table:: Scan flops and clock gates
    :header-rows: 1
 
    * - Level
      - Flops
      - Scan flops
+     - Clock gates
    * - ``dtl_partition``
      - 12,096
      - 12,096
+     - 2,064
    * - ``katherine_dtl``
      - 3,927
      - 3,923
+     - 551
 
 Floorplan check
 ---------------
@@ -343,7 +380,11 @@ fails on a missing or unreadable input and on any of these:
    * - scan
      - every flop without an asynchronous reset
      - every flop without an asynchronous reset
+   * - clock gates
+     - every test enable driven from ``test_mode`` through buffers alone
+     - the same
 
 The layouts in ``tests/cases`` must fail the check, each with the line in its
 ``.expect`` file: a partition with ``beat_valid`` moved to the north edge, the
-same layout cut off in its pins, and a layout that is missing.
+same layout cut off in its pins, a partition with one clock gate's test enable
+on a tie cell, and a layout that is missing.

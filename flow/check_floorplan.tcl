@@ -329,6 +329,40 @@ foreach cell $cells {
 verdict [expr {$flops > 0 && [llength $plain] == 0}] scan \
   "$scan of $flops flops are scan flops ([format %.1f [expr {$flops ? 100.0 * $scan / $flops : 0}]]%), [llength $plain] without a reason"
 
+# clock gates
+# Test mode holds every clock gate open, so the test enable of each gate must come from the
+# test_mode port through buffers alone.
+set gates 0
+set opened 0
+foreach cell $cells {
+  if {![string match ICG* [[$cell getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set net [[$cell findITerm SE] getNet]
+  set source {}
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]]} {
+      set source [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$source eq "test_mode"} {
+    incr opened
+  }
+}
+verdict [expr {$gates > 0 && $opened == $gates}] scan "$opened of $gates clock gates take their test enable from test_mode"
+
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
   exit 1

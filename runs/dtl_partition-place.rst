@@ -1,97 +1,107 @@
 Partition placement
 ===================
 
-The partition was floorplanned at 114.48 by 316.71 um from its first full
-synthesis (72,503 cells, 12,096 flops) and placed with timing-driven global
-placement, port buffering, electrical repair, setup repair and legalization,
-at the slow corner with the functional constraints, their OCV, aging and
-uncertainty included. SLVT was closed to repair.
+The partition is placed on its floorplan of 114.48 by 316.71 um from the
+synthesized netlist of 72,503 cells and 12,096 flops, with timing-driven global
+placement, port buffering, electrical repair, setup repair and legalization.
+Timing is at the slow corner with the functional constraints, their OCV, aging
+and uncertainty included, and with the scan flops and clock gates in. SLVT is
+closed to repair, so every SLVT cell comes from synthesis.
+
+.. image:: dtl_partition-place.png
+   :width: 200
+
+Results
+-------
 
 .. list-table:: Placed partition
    :header-rows: 1
 
    * - Figure
-     - Value
+     - First placement
+     - ``scan_en`` held at 0
+     - Test pin trees (kept)
    * - WNS (SS, func)
      - -43.2 ps
+     - -0.8 ps
+     - +1.9 ps
    * - TNS (SS, func)
      - -13,418 ps
-   * - utilization (cells, taps and SRAMs over the core)
-     - 60.75%
+     - -0.8 ps
+     - 0
+   * - failing endpoints before setup repair
+     - 11,352
+     - 162
+     - 174
    * - standard cell area
      - 13,392 um²
-   * - scan flops
-     - 12,096 of 12,096
+     - 13,205 um²
+     - 13,167 um²
+   * - utilization (cells, taps and SRAMs over the core)
+     - 60.75%
+     - 60.23%
+     - 60.13%
+   * - SLVT cells
+     -
+     - 1,515 (1.5%)
+     - 1,484 (1.5%)
+   * - worst slew on the test pin nets, case analysis lifted
+     -
+     - 227 ps
+     - within 75 ps
    * - floorplan check
-     - 36 passed, 0 failed
+     - 36 passed
+     -
+     - 37 passed
 
-Worst path
-----------
+The goal at placement is a WNS no worse than -36 ps, 5% of the period. The
+partition meets it with 1.9 ps to spare and no SLVT from repair. The early
+sign-off run on the placed layout passes lock, placement, exceptions,
+constrained and sdc.
+
+Worst paths
+-----------
 
 ::
 
-  Startpoint: g_lane[0].u_lane.lin_a[21]$_DFFE_PP_
-  Endpoint: g_lane[0].u_linearizer.u_y_mul.g_part[1].part_q[37]$_DFFE_PP_
-    11    8.5   31.9   39.6  187.7 ^ load_slew33465/Y (BUFx4f_ASAP7_75t_L)
-     1    0.6   32.0   50.5  292.5 v _108276_/SN (FAx1_ASAP7_75t_L)
-     1    0.6   33.6   51.3  372.9 v _108278_/SN (FAx1_ASAP7_75t_L)
-     ...
-                              693.0   data arrival time
-                              649.8   data required time
-                              -43.2   slack (VIOLATED)
+  Startpoint: g_lane[0].u_linearizer.u_dark_mul.g_part[0].part_q[8]$_DFFE_PP_
+  Endpoint: g_lane[0].u_linearizer.u_dark_mul.product[12]$_DFFE_PP_
+     2    1.8   43.8   87.4   87.4 ^ ...part_q[8]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+     1    0.7   47.2   26.7  257.0 ^ _107413_/CON (FAx1_ASAP7_75t_L)
+     1    0.6   12.1   42.2  659.9 v _107439_/Y (XNOR2x2_ASAP7_75t_L)
+                             659.9   data arrival time
+                             661.9   data required time
+                               1.9   slack (MET)
 
-The next paths are alike: partial products of the y and Newton-step
-multipliers, fed from operand registers with a fanout of 7 to 16. They are
-gate delay with almost no wire, 20 cells deep in LVT and RVT.
+The twenty worst endpoints all lie in the second stage of a linearizer
+multiplier (dark rate, reciprocal, ``x``, ``u`` and ``p`` products) and have
+1.9 to 6.5 ps of slack. They are a chain of about ten full adders with short
+wires, so more setup margin there has to come from SLVT on a few cells after
+the clock tree, not from placement.
 
-Cause
------
+Cause and fix
+-------------
 
-Two things hold the figure above the goal of -36 ps. The multiplier stages
-have no margin left once the scan flops are in, and repair can only mend them
-with SLVT. Repair also starts from 11,352 failing endpoints, almost all of
-them ``scan_en`` to the ``SE`` pins of every flop, because the functional
-constraints time ``scan_en`` at the core clock with a 250 ps input budget.
-Those paths take most of the repair and nearly all of the TNS.
+In the first placement the functional constraints timed ``scan_en`` at the
+core clock, and 11,352 scan-enable endpoints took most of the repair. The
+functional modes now hold ``scan_en`` at 0, and that alone took the partition
+to -0.8 ps.
 
-.. list-table:: Trials on the same floorplan
-   :header-rows: 1
+With ``scan_en`` and ``test_mode`` constant in every mode, no repair builds
+a proper tree for them. Placement left ``scan_en`` as a chain of up to 27
+buffers, and with the case analysis lifted its slew reached 227 ps at the
+``SE`` pins. In the kept run each of the two pins gets a tree of its own after
+global placement (groups of 16 loads, 8 buffers a level above them, a root at
+the port), repaired for slew with the case analysis lifted and then held from
+timing repair. A first try without that hold let timing repair take the trees
+apart again (-9.0 ps, and the same slew faults). The ``scan_en`` tree has 890
+buffers in five levels and an insertion of about 255 ps at SS.
 
-   * - Trial
-     - WNS (ps)
-     - TNS (ps)
-     - SLVT instances
-   * - repair without SLVT (kept)
-     - -43.2
-     - -13,418
-     - 1,316
-   * - a second repair pass
-     - -43.2
-     - -13,418
-     - 1,316
-   * - a second pass with SLVT open
-     - +3.4
-     - 0
-     - 22,611 (22%)
-   * - ``scan_en`` setup left out of the functional constraints
-     - -4.4
-     - -25
-     - 1,476
+The floorplan stage now joins the test enable of every clock gate to
+``test_mode``, 2,051 gates that synthesis had tied low and 13 that the RTL
+already joined. The tie cell stays, because it also drives 16 constant data
+pins. The floorplan check traces each gate's test enable back to
+``test_mode`` and fails on a new case with one gate on a tie cell.
 
-Opening SLVT meets the goal, but repair then spends 22% of the cells on it,
-most of them on the ``scan_en`` paths, and leaves almost nothing of the
-specification's quarter for the clock tree, hold and routed repair. It was not
-kept. A buffer tree of its own for ``scan_en``, built from
-the placed flops, did not help at the 250 ps budget: the tree's upper levels
-cross the whole partition, and repair then stalled on the untouchable tree.
-
-Fix
----
-
-The functional constraints should stop timing ``scan_en`` at the core clock,
-since it is held at 0 in functional operation and shift mode times it at
-10 ns. With that alone the placed partition reaches -4.4 ps. The multiplier
-stages then need either a few SLVT swaps in the later repair or a shallower
-partial-product stage in synthesis.
-
-Not checked at this stage: hold, clock tree, routing, and the drop.
+Not checked at this stage: hold, the clock tree, routing, the drop and the scan
+chains, which are not yet stitched.

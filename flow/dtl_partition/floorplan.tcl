@@ -83,6 +83,7 @@ place_pin_row $odd south [expr {$centre + 4}] [expr {$centre + 20}] M5
 
 # scan
 puts "scan flops swapped: [swap_scan_flops scan_en]"
+puts "clock gates on test_mode: [connect_gate_test_enable test_mode]"
 read_sdc $::env(SDC)
 
 report_stage floorplan

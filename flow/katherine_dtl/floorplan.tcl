@@ -78,6 +78,7 @@ place_pin_row [bits scan_out 0 7] east [expr {$height / 2 - 10}] [expr {$height 
 
 # scan
 puts "scan flops swapped: [swap_scan_flops scan_en]"
+puts "clock gates on test_mode: [connect_gate_test_enable test_mode]"
 read_sdc $::env(SDC)
 
 report_stage floorplan
