@@ -57,8 +57,8 @@ Checks on every run
        ``LATENCY`` cycles after it
    * - reset
      - from the second core edge of a core reset on, ``cmd_ready`` and
-       ``out_valid`` are 0, and ``cmd_ready`` stays 0 for at least 256
-       cycles after the release
+       ``out_valid`` are 0, and ``cmd_ready`` stays 0 for at least 293
+       core edges after the release
    * - flags
      - the number of cycles in which each ``safety_flag`` bit is 1 lies in
        the range that the reference expects, checked at the end of every
@@ -77,9 +77,11 @@ Latency bound
 
 ``LATENCY`` is counted from the pop, which the ports do not show, so the
 bench measures from the ``rd_clk`` edge that writes the beat and adds the
-crossing. The bound on that edge to the core edge that samples the output
-beat is ``LATENCY`` + ``SLOT_CYCLES`` + 4 core cycles (54 at two lanes with
-``LATENCY`` = 46), made of:
+crossing. The specification does not give the crossing delay. The bench
+allows a two-flop pointer synchronizer and up to five registers between it
+and the pop, so the bound from the write edge to the core edge that samples
+the output beat is ``LATENCY`` + ``SLOT_CYCLES`` + 8 core cycles (56 at two
+lanes with ``LATENCY`` = 44), made of:
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +94,8 @@ beat is ``LATENCY`` + ``SLOT_CYCLES`` + 4 core cycles (54 at two lanes with
      - 1
    * - second synchronizer flop
      - 1
-   * - pop register
-     - 1
+   * - empty compare to pop
+     - up to 5
    * - wait for the slot start
      - up to ``SLOT_CYCLES`` - 1
    * - pop to output register
@@ -101,9 +103,9 @@ beat is ``LATENCY`` + ``SLOT_CYCLES`` + 4 core cycles (54 at two lanes with
    * - sampling edge
      - 1
 
-This takes the plain synchronizer of the specification as two flops. The
-spread of the measured latency is printed, and with the pipeline never
-stalling it stays within one slot and one cycle.
+The smallest and largest latency of each run are printed. Because the
+pipeline never stalls, they may differ by no more than ``SLOT_CYCLES``
+cycles, which the bench checks at the end of every run.
 
 Windows left open by the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,9 +134,13 @@ that the specification allows.
      - 16 core cycles around the rise of ``cmd_ready``
      - stimulus stops with a bench error inside the window
    * - readout reset against beats in flight
-     - beats written within ``SLOT_CYCLES`` + 5 core cycles before the
+     - beats written within ``SLOT_CYCLES`` + 9 core cycles before the
        assertion
      - each such beat gives all four output beats or none
+   * - clamp flags of beats lost to a reset
+     - beats whose output is cut off by a core reset, and beats written
+       just before a readout reset that do not come out
+     - each such output beat may add one cycle of bit 7
 
 Runs
 ----
@@ -244,6 +250,56 @@ Figures
    * - ``clamp_beats``
      - edges
      - output beats with a clamped pixel
+
+Results
+-------
+
+All eight runs pass in Verilator with seeds 1 to 3. With seed 1 they take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Wall clock
+     - Figures
+   * - workload
+     - 15 us
+     - 0.8 s
+     - lane fill 94.29%, latency 51 to 55 cycles
+   * - resets
+     - 40 us
+     - 1.9 s
+     -
+   * - errors
+     - 31 us
+     - 1.5 s
+     -
+   * - idle
+     - 17 us
+     - 0.8 s
+     - latency 51 to 55 cycles
+   * - order
+     - 14 us
+     - 0.6 s
+     -
+   * - config
+     - 21 us
+     - 1.0 s
+     - 21 racing words old, 20 new
+   * - edges
+     - 16 us
+     - 0.8 s
+     - 4,841 output beats with a clamp
+   * - faults
+     - 14 us
+     - 0.6 s
+     - 5 faults injected
+
+The workload and order runs give the same results in the four-state
+simulator. With ``LANES`` set to 1 by hand, no run gets past the
+configuration, because the command stream stops after the first calibration
+writes, so the one-lane order is not yet checked.
 
 Vectors
 -------

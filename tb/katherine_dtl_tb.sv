@@ -205,6 +205,7 @@ module katherine_dtl_tb;
   } closing_beat_t;
 
   closing_beat_t expected [$];
+  int out_group_index = 0;
 
   // flag counters
   int flag_seen [FLAG_W];
@@ -426,7 +427,6 @@ module katherine_dtl_tb;
     sweep_pending = 1'b1;
     core_assert_ps = now_ps();
     start_drop("core reset");
-    reset_reference();
   end
 
   always @(negedge rd_rst_n) begin
@@ -439,7 +439,7 @@ module katherine_dtl_tb;
 
   // The beat at the first edge after the release is still dropped.
   always @(posedge rd_clk) begin
-    if (!rd_rst_n)
+    if (!rd_rst_n || !core_rst_n)
       rd_edges_in_reset++;
     process_beat(rd_valid, rd_sof, rd_data);
     if (rd_in_reset && rd_rst_n) begin
@@ -457,12 +457,16 @@ module katherine_dtl_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
-    if (!core_rst_n) begin
+    if (!core_rst_n || !rd_rst_n)
       core_edges_in_reset++;
+    if (!core_rst_n) begin
       core_reset_age++;
+      // beats in flight are lost after the edge that the reset meets
       if (core_reset_age == 2) begin
-        expected.delete();
+        while (expected.size() > 0)
+          discard_head();
         out_group_index = 0;
+        reset_reference();
       end
     end
     else begin
@@ -552,7 +556,6 @@ module katherine_dtl_tb;
 
   // output monitor
 
-  int out_group_index = 0;
   longint out_last_ps = 0;
   bit choice_made [PARTITIONS][2];
   bit choice_new [PARTITIONS][2];
@@ -640,7 +643,7 @@ module katherine_dtl_tb;
     // optional tail of a readout reset that did not come out
     while (expected.size() > 0 && expected[0].optional && out_group_index == 0
            && !matches_first(expected[0]))
-      void'(expected.pop_front());
+      discard_head();
 
     if (expected.size() == 0) begin
       fail($sformatf("output beat with no closing read behind it (sof %0b)", out_sof));
@@ -741,6 +744,22 @@ module katherine_dtl_tb;
     end
   endfunction
 
+  // A beat lost to a reset may have raised its clamp flags before the loss.
+  function automatic void discard_head();
+    closing_beat_t entry;
+    entry = expected.pop_front();
+    for (int i = 0; i < OUT_BEATS; i++) begin
+      bit clamp_any;
+      clamp_any = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int j = 0; j < 2; j++)
+          if (entry.has_data[p])
+            clamp_any |= pixel_result(entry, p, 2 * i + j, 1'b1).clamp;
+      if (clamp_any)
+        expect_flag(FLAG_CLAMP, 0, 1);
+    end
+  endfunction
+
   function automatic bit matches_first(closing_beat_t entry);
     for (int p = 0; p < PARTITIONS; p++)
       if (entry.has_data[p] && !word_ambiguous(entry, p, 0)
@@ -761,7 +780,7 @@ module katherine_dtl_tb;
     if (expected.size() > 0 && core_reset_age < 2
         && now_ps() - expected[0].written_ps > core_ps(BOUND_CYCLES + 1)) begin
       if (expected[0].optional) begin
-        void'(expected.pop_front());
+        discard_head();
       end
       else if (!expected[0].late) begin
         fail($sformatf("readout beat %0d of a closing read gave no output within %0d cycles",
@@ -815,6 +834,7 @@ module katherine_dtl_tb;
   // One read of the array, beats 0 to last, with the next_delta plan added to
   // every pixel's counter.
   task automatic send_read(bit with_sof, int last = BEATS_PER_READ - 1);
+    driven_beat = -1;
     for (int b = 0; b <= last; b++) begin
       logic [CHANNELS*BEAT_W-1:0] data;
       logic [CHANNELS-1:0] valid;
@@ -844,7 +864,6 @@ module katherine_dtl_tb;
       rd_data <= data;
       driven_beat = b;
     end
-    driven_beat = -1;
   endtask
 
   task automatic pause(int cycles);
@@ -1105,7 +1124,9 @@ module katherine_dtl_tb;
     rd_rst_n = 1'b1;
   endtask
 
+  // The first edge lets a read started in the same step clear the count.
   task automatic wait_beat(int beat);
+    @(posedge rd_clk);
     while (driven_beat < beat)
       @(posedge rd_clk);
   endtask
@@ -1119,6 +1140,7 @@ module katherine_dtl_tb;
     resync_and_close();
 
     // core reset in a closing read: commands and readout go on
+    note("core reset");
     fork
       begin
         plan_random(63);
@@ -1135,6 +1157,7 @@ module katherine_dtl_tb;
     resync_and_close();
 
     // readout reset in a closing read
+    note("readout reset");
     fork
       begin
         plan_random(63);
@@ -1152,6 +1175,7 @@ module katherine_dtl_tb;
     steps = 10;
     step_ns = 2.0 * rd_period_ns / real'(steps);
     for (int i = 0; i < steps; i++) begin
+      note($sformatf("readout reset sweep, step %0d", i));
       plan_random(63);
       fork
         send_read(1'b1, 40);
@@ -1547,7 +1571,8 @@ module katherine_dtl_tb;
   // watchdog
   initial begin
     #(200_000.0);
-    $display("BENCH FAIL watchdog");
+    $display("BENCH FAIL watchdog, %0d command words waiting, %0d readout beats without output",
+             cmd_words.size(), expected.size());
     $finish;
   end
 
