@@ -25,6 +25,7 @@
     "rtl/dtl_pop_ctrl.sv",
     "rtl/dtl_cmd_decode.sv",
     "rtl/dtl_cfg_pipe.sv",
+    "rtl/dtl_cfg_port.sv",
     "rtl/dtl_merge.sv",
     "rtl/dtl_safety.sv",
     "rtl/katherine_dtl.sv"

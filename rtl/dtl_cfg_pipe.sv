@@ -9,10 +9,10 @@ module dtl_cfg_pipe
   input  logic [CFG_ADDR_W-1:0] op_addr,
   input  logic [CFG_DATA_W-1:0] op_data,
   output logic                  op_ready,
-  output logic [PARTITIONS-1:0] cfg_valid,
-  output logic [CFG_ADDR_W-1:0] cfg_addr,
-  output logic [CFG_DATA_W-1:0] cfg_data,
-  input  logic [PARTITIONS-1:0] cfg_ack,
+  output logic [PARTITIONS-1:0] issue_start,
+  output logic [CFG_ADDR_W-1:0] issue_addr,
+  output logic [CFG_DATA_W-1:0] issue_data,
+  input  logic [PARTITIONS-1:0] issue_done,
   output logic                  busy
 );
 
@@ -20,16 +20,16 @@ module dtl_cfg_pipe
   logic [PARTITIONS-1:0] pending_targets_q;
   logic [CFG_ADDR_W-1:0] pending_addr_q;
   logic [CFG_DATA_W-1:0] pending_data_q;
-  logic                  issue_idle;
+  logic [PARTITIONS-1:0] open_q;
+  logic                  idle_q;
   logic                  issue;
 
-  assign issue_idle = cfg_valid == '0;
-  assign issue = pending_valid_q & issue_idle;
-  assign op_ready = !pending_valid_q | issue_idle;
-  assign busy = pending_valid_q | !issue_idle;
+  assign issue = pending_valid_q & idle_q;
+  assign op_ready = !pending_valid_q | idle_q;
+  assign busy = pending_valid_q | !idle_q;
 
   // pending operation. The fields load on any offered word while the slot is
-  // free, and the valid bit tells whether they form an operation.
+  // free, and the valid bit tells whether they form one.
   always_ff @(posedge cmd_clk) begin
     if (core_reset) begin
       pending_valid_q <= 1'b0;
@@ -46,25 +46,45 @@ module dtl_cfg_pipe
     end
   end
 
-  // issued operation, held until every target acknowledges. A commit is
+  // issued operation. A start pulse per target goes to the port register
+  // above its partition, and the operation stays open until every target's
+  // acknowledge has come back through that register. A commit is
   // acknowledged only when the partitions load their active copies, so every
   // later operation waits for that load.
+  always_ff @(posedge cmd_clk) begin
+    if (core_reset) begin
+      issue_start <= '0;
+    end else begin
+      issue_start <= issue ? pending_targets_q : '0;
+    end
+  end
+
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_part
     always_ff @(posedge cmd_clk) begin
       if (core_reset) begin
-        cfg_valid[part] <= 1'b0;
+        open_q[part] <= 1'b0;
       end else if (issue) begin
-        cfg_valid[part] <= pending_targets_q[part];
-      end else if (cfg_ack[part]) begin
-        cfg_valid[part] <= 1'b0;
+        open_q[part] <= pending_targets_q[part];
+      end else if (issue_done[part]) begin
+        open_q[part] <= 1'b0;
       end
+    end
+  end
+
+  // no operation open, kept as a register because op_ready heads the
+  // decoder's longest path
+  always_ff @(posedge cmd_clk) begin
+    if (core_reset) begin
+      idle_q <= 1'b1;
+    end else begin
+      idle_q <= !issue & ((open_q & ~issue_done) == '0);
     end
   end
 
   always_ff @(posedge cmd_clk) begin
     if (issue) begin
-      cfg_addr <= pending_addr_q;
-      cfg_data <= pending_data_q;
+      issue_addr <= pending_addr_q;
+      issue_data <= pending_data_q;
     end
   end
 

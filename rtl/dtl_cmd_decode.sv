@@ -74,7 +74,7 @@ module dtl_cmd_decode
 
   // input buffer on the free-running clock. The late cmd_valid only selects
   // between precomputed counts.
-  assign cmd_ready = ready_q & core_sync_n;
+  assign cmd_ready = ready_q;
   assign accept = cmd_valid & cmd_ready;
   assign count_kept = count_q - COUNT_W'(move);
 
@@ -83,13 +83,18 @@ module dtl_cmd_decode
       count_q <= '0;
       write_sel_q <= 1'b0;
       read_sel_q <= 1'b0;
-      ready_q <= 1'b0;
     end else begin
       count_q <= accept ? count_kept + 1'b1 : count_kept;
       write_sel_q <= write_sel_q ^ accept;
       read_sel_q <= read_sel_q ^ move;
-      ready_q <= !sweep_busy & (accept ? count_kept < COUNT_W'(ENTRIES - 1) : count_kept < COUNT_W'(ENTRIES));
     end
+  end
+
+  // cmd_ready leaves this flop at the pin. The reset synchronizer clears it
+  // at the first edge that sees the assertion, and a word accepted before
+  // that is dropped with the buffer by the core reset.
+  always_ff @(posedge core_clk) begin
+    ready_q <= core_sync_n & !sweep_busy & (accept ? count_kept < COUNT_W'(ENTRIES - 1) : count_kept < COUNT_W'(ENTRIES));
   end
 
   // unused header fields in the groups that the opcodes leave free, checked

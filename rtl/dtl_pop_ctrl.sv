@@ -10,8 +10,10 @@ module dtl_pop_ctrl
   input  logic                  flush_done,
   input  logic                  overrun,
   input  logic                  word_gap,
+  input  logic                  word_all_valid,
+  input  logic                  word_all_sof,
+  input  logic                  word_any_sof,
   input  logic [PARTITIONS-1:0] word_valid,
-  input  logic [PARTITIONS-1:0] word_sof,
   output logic                  pop,
   output logic                  read_enable,
   output logic                  merge_enable,
@@ -30,8 +32,8 @@ module dtl_pop_ctrl
   localparam int DRAIN_W = $clog2(LATENCY + 1);
 
   logic [PHASE_W-1:0] phase_q;
-  logic               pop_slot_q;
   logic               pop_q;
+  logic               pop_q1;
   logic               pop_q2;
   logic               pop_q3;
 
@@ -67,13 +69,13 @@ module dtl_pop_ctrl
   // cycle of the next, so that it leaves a register for its wide fanout
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      pop_slot_q <= 1'b0;
+      pop_q <= 1'b0;
     end else begin
-      pop_slot_q <= (phase_q == PHASE_W'(SLOT_CYCLES - 1)) & pop_ready;
+      pop_q <= (phase_q == PHASE_W'(SLOT_CYCLES - 1)) & pop_ready;
     end
   end
 
-  assign pop = pop_slot_q;
+  assign pop = pop_q;
 
   // a popped word stays in the fifo output register for a whole slot
   for (genvar back = 1; back < SLOT_CYCLES; back++) begin : g_spacing
@@ -82,26 +84,26 @@ module dtl_pop_ctrl
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      pop_q <= 1'b0;
+      pop_q1 <= 1'b0;
       pop_q2 <= 1'b0;
       pop_q3 <= 1'b0;
     end else begin
-      pop_q <= pop;
-      pop_q2 <= pop_q;
+      pop_q1 <= pop_q;
+      pop_q2 <= pop_q1;
       pop_q3 <= pop_q2;
     end
   end
 
   // framing of the popped word
-  assign all_valid = &word_valid;
-  assign all_sof = &word_sof;
-  assign split_sof = (|word_sof) & !all_sof;
+  assign all_valid = word_all_valid;
+  assign all_sof = word_all_sof;
+  assign split_sof = word_any_sof & !all_sof;
   assign mismatch = !all_valid | split_sof;
   assign dropping = sync_lost_q | word_gap | sweep_busy | flushing;
-  assign resume = pop_q & dropping & all_valid & all_sof & !sweep_busy & !flushing;
+  assign resume = pop_q1 & dropping & all_valid & all_sof & !sweep_busy & !flushing;
   assign misplaced = all_sof & (count_q != '0);
-  assign deliver = resume | (pop_q & !dropping & !split_sof & !misplaced);
-  assign lose = pop_q & !dropping & (mismatch | misplaced);
+  assign deliver = resume | (pop_q1 & !dropping & !split_sof & !misplaced);
+  assign lose = pop_q1 & !dropping & (mismatch | misplaced);
   assign last_beat = count_q == COUNT_W'(BEATS_PER_READ - 1);
 
   always_ff @(posedge core_clk) begin
@@ -119,7 +121,7 @@ module dtl_pop_ctrl
       sync_lost_q <= 1'b1;
     end else if (resume) begin
       sync_lost_q <= 1'b0;
-    end else if (lose | (pop_q & word_gap)) begin
+    end else if (lose | (pop_q1 & word_gap)) begin
       sync_lost_q <= 1'b1;
     end
   end
@@ -158,7 +160,7 @@ module dtl_pop_ctrl
         wake[part] <= 1'b0;
         beat_valid[part] <= 1'b0;
       end else begin
-        wake[part] <= pop_q;
+        wake[part] <= pop_q1;
         beat_valid[part] <= deliver_q;
       end
     end
@@ -173,12 +175,12 @@ module dtl_pop_ctrl
   end
 
   // root gate enables
-  assign read_enable = core_reset | pop | pop_q | pop_q2 | pop_q3;
+  assign read_enable = core_reset | pop_q | pop_q1 | pop_q2 | pop_q3;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       drain_q <= '0;
-    end else if (pop) begin
+    end else if (pop_q) begin
       drain_q <= DRAIN_W'(LATENCY);
     end else if (drain_q != '0) begin
       drain_q <= drain_q - 1'b1;
@@ -195,8 +197,8 @@ module dtl_pop_ctrl
       flag_framing <= 1'b0;
     end else begin
       flag_overrun <= overrun;
-      flag_channel <= pop_q & mismatch;
-      flag_framing <= (pop_q & !dropping & misplaced) | flush_done;
+      flag_channel <= pop_q1 & mismatch;
+      flag_framing <= (pop_q1 & !dropping & misplaced) | flush_done;
     end
   end
 

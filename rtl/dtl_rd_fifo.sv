@@ -15,15 +15,17 @@ module dtl_rd_fifo
   output logic                         flush_done,
   output logic                         overrun,
   output logic                         word_gap,
+  output logic                         word_all_valid,
+  output logic                         word_all_sof,
+  output logic                         word_any_sof,
   output logic [PARTITIONS-1:0]        word_valid,
-  output logic [PARTITIONS-1:0]        word_sof,
   output logic [PARTITIONS*BEAT_W-1:0] word_data
 );
 
   localparam int DEPTH = 8;
   localparam int ADDR_W = $clog2(DEPTH);
   localparam int PTR_W = ADDR_W + 1;
-  localparam int WORD_W = BEAT_W + 2;
+  localparam int WORD_W = BEAT_W + 1;
 
   logic                         accept;
   logic                         in_valid_q;
@@ -40,6 +42,7 @@ module dtl_rd_fifo
   logic                         overrun_toggle_q;
   logic                         gap_pending_q;
   logic                         gap_q [DEPTH];
+  logic [2:0]                   frame_q [DEPTH];
 
   logic                         request_q;
   logic                         done_q;
@@ -55,6 +58,7 @@ module dtl_rd_fifo
   logic                         ack_q;
   logic                         flush_owed_q;
   logic                         blocked;
+  logic                         read_clear_q;
   logic [PTR_W-1:0]             read_bin_q;
   logic [PTR_W-1:0]             read_bin_next;
   logic [PTR_W-1:0]             read_gray_q;
@@ -63,6 +67,7 @@ module dtl_rd_fifo
 
   logic [WORD_W-1:0]            word_q [PARTITIONS];
   logic                         word_gap_q;
+  logic [2:0]                   word_frame_q;
 
   // input register, closed from the reset's assertion until the flush is done
   assign accept = (|rd_valid) & write_rst_n & (!request_q | done_q);
@@ -115,10 +120,14 @@ module dtl_rd_fifo
     end
   end
 
+  // the framing stage needs the six valid and sof bits only reduced. They
+  // are stored that way beside the pointers, so that no wire from the read
+  // registers under the partitions ends in the framing logic.
   for (genvar word = 0; word < DEPTH; word++) begin : g_gap
     always_ff @(posedge rd_clk) begin
       if (write && (write_bin_q[ADDR_W-1:0] == ADDR_W'(word))) begin
         gap_q[word] <= gap_pending_q;
+        frame_q[word] <= {|in_sof_q, &in_sof_q, &in_valid_bits_q};
       end
     end
   end
@@ -128,7 +137,7 @@ module dtl_rd_fifo
     for (genvar word = 0; word < DEPTH; word++) begin : g_word
       always_ff @(posedge rd_clk) begin
         if (write && (write_bin_q[ADDR_W-1:0] == ADDR_W'(word))) begin
-          storage_q[chan][word] <= {in_sof_q[chan], in_valid_bits_q[chan], in_data_q[chan*BEAT_W +: BEAT_W]};
+          storage_q[chan][word] <= {in_valid_bits_q[chan], in_data_q[chan*BEAT_W +: BEAT_W]};
         end
       end
     end
@@ -226,32 +235,48 @@ module dtl_rd_fifo
   always_ff @(posedge read_clk) begin
     if (pop) begin
       word_gap_q <= gap_q[read_bin_q[ADDR_W-1:0]];
+      word_frame_q <= frame_q[read_bin_q[ADDR_W-1:0]];
     end
   end
 
   assign word_gap = word_gap_q;
+  assign word_any_sof = word_frame_q[2];
+  assign word_all_sof = word_frame_q[1];
+  assign word_all_valid = word_frame_q[0];
 
-  // each fifo reads with its own copy of the read address, kept beside its
-  // storage, so that the select fans out locally and not across the strip
+  // Each fifo reads with its own copy of the pop and the read address,
+  // kept beside its storage and one cycle behind the pointer, so that no
+  // wire across the strip ends in the select. The word is taken one cycle
+  // after the pointer has passed it. That is safe because the write side
+  // sees the moved pointer only through its synchronizer, at least one
+  // rd_clk period later.
+  always_ff @(posedge core_clk) begin
+    read_clear_q <= core_reset | request_sync;
+  end
+
   for (genvar chan = 0; chan < PARTITIONS; chan++) begin : g_read
+    logic              pop_local_q;
     logic [ADDR_W-1:0] read_addr_q;
 
     always_ff @(posedge core_clk) begin
-      if (core_reset | request_sync) begin
+      pop_local_q <= pop;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (read_clear_q) begin
         read_addr_q <= '0;
-      end else if (pop) begin
+      end else if (pop_local_q) begin
         read_addr_q <= read_addr_q + 1'b1;
       end
     end
 
     always_ff @(posedge read_clk) begin
-      if (pop) begin
+      if (pop_local_q) begin
         word_q[chan] <= storage_q[chan][read_addr_q];
       end
     end
 
-    assign word_sof[chan] = word_q[chan][WORD_W-1];
-    assign word_valid[chan] = word_q[chan][WORD_W-2];
+    assign word_valid[chan] = word_q[chan][WORD_W-1];
     assign word_data[chan*BEAT_W +: BEAT_W] = word_q[chan][BEAT_W-1:0];
   end
 

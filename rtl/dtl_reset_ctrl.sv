@@ -14,7 +14,7 @@ module dtl_reset_ctrl
 );
 
   // the partitions clear their banks for 256 cycles after their reset. The
-  // margin covers their reset pipeline stage and their own input registers.
+  // margin covers their reset pipeline stages and their own input registers.
   localparam int SWEEP_CYCLES = 256;
   localparam int SWEEP_MARGIN = 32;
   localparam int SWEEP_WAIT = SWEEP_CYCLES + SWEEP_MARGIN;
@@ -22,7 +22,8 @@ module dtl_reset_ctrl
 
   logic               write_rst_in_n;
   logic               core_reset_q;
-  logic               part_stage_n_q;
+  logic               part_north_n_q;
+  logic               part_south_n_q;
   logic [SWEEP_W-1:0] sweep_count_q;
   logic               sweep_busy_q;
 
@@ -51,14 +52,16 @@ module dtl_reset_ctrl
 
   assign core_reset = core_reset_q;
 
-  // partition reset pipeline, one central and one local stage each
+  // partition reset pipeline, one stage at the synchronizer, one in the
+  // middle of the south strip and one under each partition's reset pin
   always_ff @(posedge core_clk) begin
-    part_stage_n_q <= core_sync_n;
+    part_north_n_q <= core_sync_n;
+    part_south_n_q <= part_north_n_q;
   end
 
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_part_reset
     always_ff @(posedge core_clk) begin
-      part_rst_n[part] <= part_stage_n_q;
+      part_rst_n[part] <= part_south_n_q;
     end
   end
 

@@ -3,6 +3,7 @@ module dtl_safety
 (
   input  logic                              core_clk,
   input  logic                              core_reset,
+  input  logic                              core_sync_n,
   input  logic [PARTITIONS*PART_FLAG_W-1:0] part_flag,
   input  logic                              flag_overrun,
   input  logic                              flag_channel,
@@ -34,9 +35,9 @@ module dtl_safety
     end
   end
 
-  // output register
+  // output register at the pins, cleared from the reset synchronizer
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (!core_sync_n) begin
       safety_flag <= '0;
     end else begin
       safety_flag[FLAG_STATE_PARITY] <= part_any[0];

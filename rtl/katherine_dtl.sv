@@ -44,8 +44,10 @@ module katherine_dtl
   logic                              flush_done;
   logic                              overrun;
   logic                              word_gap;
+  logic                              word_all_valid;
+  logic                              word_all_sof;
+  logic                              word_any_sof;
   logic [PARTITIONS-1:0]             word_valid;
-  logic [PARTITIONS-1:0]             word_sof;
   logic [PARTITIONS*BEAT_W-1:0]      word_data;
   logic [PARTITIONS-1:0]             wake;
   logic [PARTITIONS-1:0]             beat_valid;
@@ -65,14 +67,14 @@ module katherine_dtl
   logic                              decode_busy;
   logic                              cfg_busy;
   logic                              malformed;
-  logic [PARTITIONS-1:0]             cfg_valid;
-  logic [CFG_ADDR_W-1:0]             cfg_addr;
-  logic [CFG_DATA_W-1:0]             cfg_data;
-  logic [PARTITIONS-1:0]             cfg_ack;
+  logic [PARTITIONS-1:0]             issue_start;
+  logic [CFG_ADDR_W-1:0]             issue_addr;
+  logic [CFG_DATA_W-1:0]             issue_data;
+  logic [PARTITIONS-1:0]             issue_done;
 
   logic [PARTITIONS-1:0]             res_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [PARTITIONS-1:0]             res_sof;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [PARTITIONS*SCAN_CHAINS_PART-1:0] part_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PARTITIONS*PART_RES_W-1:0]  res_data;
@@ -131,9 +133,11 @@ module katherine_dtl
     .flushing    (flushing),
     .flush_done  (flush_done),
     .overrun     (overrun),
-    .word_gap    (word_gap),
-    .word_valid  (word_valid),
-    .word_sof    (word_sof),
+    .word_gap       (word_gap),
+    .word_all_valid (word_all_valid),
+    .word_all_sof   (word_all_sof),
+    .word_any_sof   (word_any_sof),
+    .word_valid     (word_valid),
     .word_data   (word_data)
   );
 
@@ -146,9 +150,11 @@ module katherine_dtl
     .flushing     (flushing),
     .flush_done   (flush_done),
     .overrun      (overrun),
-    .word_gap     (word_gap),
-    .word_valid   (word_valid),
-    .word_sof     (word_sof),
+    .word_gap       (word_gap),
+    .word_all_valid (word_all_valid),
+    .word_all_sof   (word_all_sof),
+    .word_any_sof   (word_any_sof),
+    .word_valid     (word_valid),
     .pop          (pop),
     .read_enable  (read_enable),
     .merge_enable (merge_enable),
@@ -184,23 +190,41 @@ module katherine_dtl
   );
 
   dtl_cfg_pipe u_cfg_pipe (
-    .cmd_clk    (cmd_clk),
-    .core_reset (core_reset),
-    .op_valid   (op_valid),
-    .op_offered (op_offered),
-    .op_targets (op_targets),
-    .op_addr    (op_addr),
-    .op_data    (op_data),
-    .op_ready   (op_ready),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
-    .cfg_ack    (cfg_ack),
-    .busy       (cfg_busy)
+    .cmd_clk     (cmd_clk),
+    .core_reset  (core_reset),
+    .op_valid    (op_valid),
+    .op_offered  (op_offered),
+    .op_targets  (op_targets),
+    .op_addr     (op_addr),
+    .op_data     (op_data),
+    .op_ready    (op_ready),
+    .issue_start (issue_start),
+    .issue_addr  (issue_addr),
+    .issue_data  (issue_data),
+    .issue_done  (issue_done),
+    .busy        (cfg_busy)
   );
 
-  // partitions
+  // partitions, each with its configuration port register above it
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_part
+    logic                  cfg_valid;
+    logic [CFG_ADDR_W-1:0] cfg_addr;
+    logic [CFG_DATA_W-1:0] cfg_data;
+    logic                  cfg_ack;
+
+    dtl_cfg_port u_cfg_port (
+      .cmd_clk    (cmd_clk),
+      .core_reset (core_reset),
+      .start      (issue_start[part]),
+      .issue_addr (issue_addr),
+      .issue_data (issue_data),
+      .done       (issue_done[part]),
+      .cfg_valid  (cfg_valid),
+      .cfg_addr   (cfg_addr),
+      .cfg_data   (cfg_data),
+      .cfg_ack    (cfg_ack)
+    );
+
     dtl_partition u_partition (
       .core_clk    (core_clk),
       .core_rst_n  (part_rst_n[part]),
@@ -210,10 +234,10 @@ module katherine_dtl
       .beat_resync (beat_resync[part]),
       .beat_empty  (beat_empty[part]),
       .beat_data   (word_data[part*BEAT_W +: BEAT_W]),
-      .cfg_valid   (cfg_valid[part]),
+      .cfg_valid   (cfg_valid),
       .cfg_addr    (cfg_addr),
       .cfg_data    (cfg_data),
-      .cfg_ack     (cfg_ack[part]),
+      .cfg_ack     (cfg_ack),
       .res_valid   (res_valid[part]),
       .res_sof     (res_sof[part]),
       .res_data    (res_data[part*PART_RES_W +: PART_RES_W]),
@@ -227,11 +251,11 @@ module katherine_dtl
 
   // output stream
   dtl_merge u_merge (
+    .core_clk    (core_clk),
     .merge_clk   (merge_clk),
-    .core_reset  (core_reset),
     .core_sync_n (core_sync_n),
     .res_valid   (res_valid),
-    .res_sof     (res_sof[0]),
+    .res_sof     (res_sof),
     .res_data    (res_data),
     .out_valid   (out_valid),
     .out_sof     (out_sof),
@@ -241,6 +265,7 @@ module katherine_dtl
   dtl_safety u_safety (
     .core_clk     (core_clk),
     .core_reset   (core_reset),
+    .core_sync_n  (core_sync_n),
     .part_flag    (part_flag),
     .flag_overrun (flag_overrun),
     .flag_channel (flag_channel),
