@@ -341,13 +341,21 @@ Both resets are asserted asynchronously and released synchronously.
      - 12 ``rd_clk`` and 32 ``core_clk`` cycles
      - both sides of every crossing FIFO; the core side then resynchronizes
 
-A reset of the core alone stops the command stream (``cmd_ready`` 0) and the
-output (``out_valid`` 0) at once, empties the FIFOs, and after release runs
-the 256-cycle clear sweep. A partition ends its sweep within 288 cycles of the
-release at its own reset port. The top holds ``cmd_ready`` at 0 and drops
-beats until 293 ``core_clk`` edges after the release of ``core_rst_n``, which
-covers the reset pipeline and every sweep. The readout is then taken up at the
-next ``rd_sof``.
+A reset of the core alone stops the command stream and the output, empties
+the FIFOs, and after release runs the 256-cycle clear sweep. ``cmd_ready``,
+``out_valid``, ``out_sof`` and ``safety_flag`` come from registers at the
+pins, which the core reset clears at the first ``core_clk`` edge after its
+assertion. They are therefore 0 at every ``core_clk`` edge from the second
+edge after the assertion of ``core_rst_n`` until its release, and
+``cmd_ready`` stays 0 until the end of the sweep wait below. A command word
+accepted at the first edge is discarded. A result beat or flag pulse at the
+first edge is valid, and the four result beats of one readout beat can be
+cut short there. An assertion within the setup time of the reset
+synchronizer before an edge counts from the next edge. A partition ends its
+sweep within 288 cycles of the release at its own reset port. The top holds
+``cmd_ready`` at 0 and drops beats until 293 ``core_clk`` edges after the
+release of ``core_rst_n``, which covers the reset pipeline and every sweep.
+The readout is then taken up at the next ``rd_sof``.
 
 A reset of ``rd_rst_n`` alone drops beats on the write side from its
 assertion. The core side learns of it through a synchronizer, stops popping
@@ -357,8 +365,8 @@ resynchronizes at the next ``rd_sof``. The configuration, the calibration
 banks and the pixel state are kept, but the frame in progress is lost.
 
 While either reset is asserted or its release is still in its synchronizer,
-no port accepts a transfer. Readout beats are then dropped, ``cmd_ready`` is
-0 during a core reset, and the output is quiet.
+no transfer takes effect. Readout beats are dropped, and a core reset holds
+the command and output ports as above.
 
 Contention
 ----------

@@ -6,9 +6,14 @@ they share. Readout beats cross from ``rd_clk`` into ``core_clk`` through six
 FIFOs with common pointers, a pop controller hands one beat to every
 partition at the start of a slot, and the partitions' results are merged into
 the 192-bit output stream. The command stream is decoded into configuration
-writes that a pipeline holds on the partitions' configuration ports until
-they are acknowledged. Everything except the write side of the FIFOs runs on
-``core_clk``.
+writes that a port register above each partition holds on that partition's
+configuration port until it is acknowledged. Everything except the write side
+of the FIFOs runs on ``core_clk``.
+
+The top spans 746 um, so every wire between the middle of a strip and a
+partition, and every wire between the strips, starts and ends at a register.
+The register at the far end sits beside the partition pin or the top pin that
+it serves.
 
 .. list-table::
    :header-rows: 1
@@ -37,11 +42,17 @@ they are acknowledged. Everything except the write side of the FIFOs runs on
    * - ``dtl_cfg_pipe``
      - pending and issued configuration operation
      - ``core_clk``
-     - north strip
-   * - ``dtl_merge``
-     - result capture and output register
+     - north strip, beside the decoder
+   * - ``dtl_cfg_port``
+     - configuration port register and acknowledge register of one
+       partition
      - ``core_clk``
-     - north strip, above each partition
+     - north strip, above its partition
+   * - ``dtl_merge``
+     - output registers
+     - ``core_clk``
+     - north strip, data above each partition, ``out_valid`` and ``out_sof``
+       at their pins
    * - ``dtl_safety``
      - flag capture and OR
      - ``core_clk``
@@ -63,15 +74,16 @@ FIFOs at the common write pointer. A FIFO word holds its own channel's bits:
 
    * - Bits
      - Content
-   * - 49
-     - ``rd_sof`` of the channel
    * - 48
      - ``rd_valid`` of the channel
    * - 47:0
      - ``rd_data`` of the channel
 
-A one-bit gap array beside the pointers marks a word that follows a dropped
-beat (see Overrun below).
+Two arrays beside the pointers hold what the framing stage needs of each
+word, so that it reads nothing from the storage under the partitions. The gap
+array (``gap_q``) marks a word that follows a dropped beat (see Overrun
+below). The framing array (``frame_q``) holds three bits of the six channels:
+any ``rd_sof``, all ``rd_sof`` and all ``rd_valid``.
 
 Depth
 ~~~~~
@@ -115,10 +127,15 @@ write, which is any ``rd_valid`` bit at the input register and a FIFO that is
 not full. The FIFO is empty when the read pointer equals the synchronized
 write pointer, and full when the write pointer equals the synchronized read
 pointer with its two upper bits inverted. The read registers (``word_q``,
-``word_gap_q``) take the word at the read address when a pop is made, on the
-gated read clock. Each FIFO reads with its own copy of the read address,
-which follows the central pointer and sits beside its storage, so that the
-word select fans out within the FIFO and not across the strip.
+``word_gap_q``, ``word_frame_q``) take the word at the read address on the
+gated read clock. The gap and framing bits are taken in the middle in the pop
+cycle. Each FIFO takes its word one cycle later, with its own copies of the
+pop and of the read address, which follow the central pointer by one cycle
+and sit beside its storage. The word select thus fans out within the FIFO,
+and only single registers are reached across the strip. The word is read one
+cycle after the read pointer has passed it. The write side can reuse that
+place only after the pointer has passed its synchronizer, at least one
+``rd_clk`` period later, so the read always comes first.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +164,7 @@ word select fans out within the FIFO and not across the strip.
      - ``rd_clk``
      - ``core_clk``
      - ``u_overrun_sync``, two flops
-   * - stored word and gap bit
+   * - stored word, gap and framing bits
      - ``rd_clk``
      - ``core_clk``
      - none, read two core cycles or more after the write pointer that covers
@@ -176,10 +193,8 @@ A phase counter on the ungated ``core_clk`` divides time into slots of
 the pop controller registers whether the FIFO is not empty, no flush is in
 progress and the write side has completed a flush since the last core reset,
 and the pop is made from that register in the first cycle of the next slot.
-The pop thus drives its wide fanout (read registers, pointers, gate enables)
-from a flop. Pops are at least one slot apart, which an assertion in
-``dtl_pop_ctrl`` checks, and the read registers hold a popped word for the
-whole slot.
+Pops are at least one slot apart, which an assertion in ``dtl_pop_ctrl``
+checks, and the read registers hold a popped word for the whole slot.
 
 .. list-table::
    :header-rows: 1
@@ -188,12 +203,15 @@ whole slot.
      - Step
      - Register
    * - 0
-     - pop, each FIFO selects the word at its address copy
-     - read registers ``word_q``, read pointer and address copies
+     - pop in the middle of the strip
+     - read pointer, ``word_gap_q`` and ``word_frame_q`` in the middle, the
+       pop and read address copies beside each FIFO
    * - 1
-     - framing of the popped word in the middle of the strip
+     - framing of the popped word in the middle, each FIFO selects the word
+       at its address copy
      - beat decision (``deliver_q``, ``sof_q``, ``resync_q``) in the middle,
-       ``wake`` under each partition
+       ``wake`` under each partition, read registers ``word_q`` beside each
+       FIFO
    * - 2
      - decision to the six partitions
      - ``beat_valid``, ``beat_sof``, ``beat_resync``, ``beat_empty`` under
@@ -265,8 +283,8 @@ straight through, so that scan controls the reset.
    * - ``u_core_sync``
      - ``core_clk``
      - ``core_rst_n``
-     - ``core_sync_n``: gates ``cmd_ready``, ``out_valid`` and ``out_sof``
-       from the assertion on
+     - ``core_sync_n``: clears the port registers of ``cmd_ready``,
+       ``out_valid``, ``out_sof`` and ``safety_flag``
    * - ``u_write_sync``
      - ``rd_clk``
      - ``rd_rst_n`` and ``core_rst_n``
@@ -274,9 +292,13 @@ straight through, so that scan controls the reset.
        on
 
 A register after ``u_core_sync`` gives ``core_reset``, the synchronous reset
-of the top's logic. The partitions get ``core_rst_n`` through two registers,
-one central and one under each partition, so all six see the same edge one
-cycle after the top's logic. The readout input register is closed at once, but
+of the top's logic. The partitions get ``core_rst_n`` through three
+registers, one at the synchronizer, one in the middle of the south strip and
+one under each partition, so all six see the same edge two cycles after the
+top's logic. The port registers of ``cmd_ready``, ``out_valid``, ``out_sof``
+and ``safety_flag`` take ``core_sync_n`` itself, because they stand at the
+north pins beside the synchronizer, while ``core_reset`` reaches thousands of
+flops across the die. The readout input register is closed at once, but
 the storage is written only from that register, so a beat that meets the
 assertion is either stored whole or dropped, and no word is half written.
 
@@ -308,11 +330,14 @@ if the reset pulse ended before the request arrived.
 Sequences
 ~~~~~~~~~
 
-A core reset alone stops ``cmd_ready``, ``out_valid`` and ``out_sof`` at its
-assertion, and the readout input register closes. ``core_reset`` is 1 from
-the first ``core_clk`` edge after the assertion, which opens every root gate,
-so the top's registers take the reset at the second edge and the partitions
-at the third. After the release the sweep counter waits 289 cycles, the
+A core reset alone closes the readout input register at its assertion. The
+first ``core_clk`` edge after the assertion clears the port registers of
+``cmd_ready``, ``out_valid``, ``out_sof`` and ``safety_flag``, so the ports
+are 0 from the second edge on. A command word accepted at the first edge
+enters the buffer, which the core reset then clears. ``core_reset`` is 1 from
+the first edge, which opens every root gate, so the top's registers take the
+reset at the second edge, and the partitions' reset ports fall at the
+third. After the release the sweep counter waits 289 cycles, the
 partitions' 256-cycle clear sweep plus a margin of 32 cycles for the reset
 pipeline and the partitions' own input registers. During the
 wait ``cmd_ready`` is 0 and every beat is dropped. ``cmd_ready`` rises at the
@@ -365,9 +390,10 @@ Command words enter a two-word buffer on the ungated clock. Each entry has
 its own clock gate, opened by the accepted word, because ``cmd_valid``
 arrives too late for synthesis to gate the entries from an enable. The
 unused header fields are checked for zero in four groups on the way in.
-``cmd_ready`` is a register: it is 1 when the buffer will have room for one
-more word after the current cycle, and 0 in the core reset and the sweep
-wait. ``cmd_valid`` only selects between the two precomputed buffer counts.
+``cmd_ready`` leaves a register at its pin: it is 1 when the buffer will
+have room for one more word after the current cycle, and 0 from the first
+edge after the assertion of the core reset to the end of the sweep wait.
+``cmd_valid`` only selects between the two precomputed buffer counts.
 
 On the gated command clock the oldest word is decoded into a head register,
 with its header check, target mask and ``cfg_addr``, and the packet is
@@ -391,32 +417,46 @@ to ``cfg_data[63:32]``, and the temperature scale to ``cfg_data[15:0]``.
 The pipeline holds one pending and one issued operation. The pending fields
 load from every word that may complete an operation while the slot is free,
 ahead of the header check, and the pending valid bit records whether they
-form one. An operation is issued when no ``cfg_valid`` bit is 1. Its
-targets' ``cfg_valid`` bits rise in the same cycle, and ``cfg_addr`` and
-``cfg_data`` are held until the last of them has been acknowledged. Each bit falls in the cycle after its partition's
-``cfg_ack``. A ``COMMIT`` reaches all six partitions in the same cycle and is
-acknowledged at the load of the active copies, so every later operation
-waits for that load, and with readout stopped the buffer and the pipeline
-fill and ``cmd_ready`` stays 0 until readout resumes.
+form one. An operation is issued when none is open. The issue loads
+``issue_addr`` and ``issue_data`` beside the decoder and sends a start pulse
+to the port register (``dtl_cfg_port``) above each target partition. In the
+next cycle each of those port registers loads ``cfg_addr`` and ``cfg_data``
+and raises ``cfg_valid``. ``cfg_valid`` falls in the cycle after the
+partition's ``cfg_ack``, because the partition would take a ``cfg_valid``
+that is still high after that as a new write. The port register returns the
+acknowledge through a register of its own, and the operation stays open
+until every target's acknowledge has come back. A register that records that
+no operation is open heads the decoder's longest path (``op_ready``, buffer
+count and ``cmd_ready``).
+
+With a partition that answers at once, an operation takes six cycles from
+one issue to the next: the start pulse, the port register, the partition's
+request register and acknowledge, and the two registers of the acknowledge
+on its way back. A ``COMMIT`` reaches all six partitions in the same cycle
+and is acknowledged at the load of the active copies, so every later
+operation waits for that load, and with readout stopped the buffer and the
+pipeline fill and ``cmd_ready`` stays 0 until readout resumes.
 
 Merge
 -----
 
-A capture register above each partition's north edge takes ``res_data``
-when that partition's ``res_valid`` is 1, and partition 0's ``res_valid`` and
-``res_sof``. The partitions run in lockstep, so partition 0's bits stand for
-all six. The output register beside the pins follows one cycle later, with
-slots 2p and 2p+1 taken from partition p's lanes 0 and 1. ``TOP_OUT_LATENCY``
-is 2: ``out_valid`` is 1 at the top port two cycles after ``res_valid`` is 1
-at partition 0's port.
+The ``out_data`` pins of slots 2p and 2p+1 stand above partition p, and
+their output register stands between the partition's north edge and the
+pins. It takes partition p's lanes 0 and 1 when that partition's
+``res_valid`` is 1. The partitions run in lockstep, so partition 2, the
+nearest to the ``out_valid`` pin, gives ``out_valid`` and ``out_sof`` for
+all six. Their registers are on the free-running clock beside the pins and
+are cleared from ``core_sync_n``. ``TOP_OUT_LATENCY`` is 1: ``out_valid`` is
+1 at the top port one cycle after ``res_valid`` is 1 at the partition
+ports.
 
 Safety collector
 ----------------
 
-The collector is on the ungated clock. A capture register per partition takes
-its ``part_flag``, and a capture register takes the top's own flags from the
-pop controller and the decoder. The output register forms each bit of
-``safety_flag``:
+The collector is on the ungated clock. A capture register above each
+partition takes its ``part_flag``, and a capture register takes the top's
+own flags from the pop controller and the decoder. The output register at the
+pins forms each bit of ``safety_flag`` and is cleared from ``core_sync_n``:
 
 .. list-table::
    :header-rows: 1
@@ -455,18 +495,20 @@ the gate for the edge at the end of the cycle in which it is 1.
      - read registers, ``wake`` and beat registers under the partitions
      - core reset, a pop, and the three cycles after it
    * - ``u_merge_gate``
-     - capture and output registers of the merge
+     - output data registers of the merge
      - core reset, or a drain counter that every pop loads with ``LATENCY``
    * - ``u_cmd_gate``
-     - decoder head and assembly, pending and issued operation
+     - decoder head and assembly, pending and issued operation, port
+       registers
      - core reset, a word in the buffer or the head register, or an operation
-       pending or issued
+       pending or open
 
-The slot grid, the pointer synchronizers, the empty compare, the framing
-stage, the command buffer and the safety collector stay on the ungated clock.
+The slot grid, the pop and address copies, the pointer synchronizers, the
+empty compare, the framing stage, the command buffer, the ``out_valid`` and
+``out_sof`` registers and the safety collector stay on the ungated clock.
 Storage loads through enables, which synthesis turns into further clock
 gates, and the command buffer entries have gates of their own. In a
-synthesis of the top alone, 3,810 of its 3,927 flops (97%) are behind a
+synthesis of the top alone, 4,044 of its 4,189 flops (96.5%) are behind a
 gate.
 
 Latency
@@ -482,4 +524,4 @@ Latency
    * - ``beat_valid`` to ``res_valid`` of the last pixel, ``PART_LATENCY``
      - Partition chapter
    * - ``res_valid`` to ``out_valid``, ``TOP_OUT_LATENCY``
-     - 2
+     - 1
