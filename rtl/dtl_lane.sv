@@ -91,7 +91,9 @@ module dtl_lane
 
   logic                 u3_valid;
   logic                 u3_index;
-  logic [30:0]          u3_pixel;
+  logic [28:0]          u3_pixel;
+  logic [29:0]          write_even;
+  logic [29:0]          write_odd;
 
   // unwrap and checks
   assign stored = pixel_index[0] ? state_read_data[63:32] : state_read_data[31:0];
@@ -172,7 +174,6 @@ module dtl_lane
   always_ff @(posedge clk) begin
     if (u2_valid) begin
       u3_index <= u2_index;
-      u3_pixel[30:FRESH_BIT] <= '0;
       u3_pixel[RESIDUE_LSB +: 2] <= u2_restart ? 2'd0 : residue_next;
       u3_pixel[SUM_LSB +: SUM_W] <= u2_restart ? '0 : sum_next;
       u3_pixel[LAST_LSB +: READING_W] <= u2_reading;
@@ -192,11 +193,14 @@ module dtl_lane
   // parity generation and write-back word
   always_ff @(posedge clk) begin
     if (u3_valid && !u3_index) begin
-      write_data[31:0] <= {^u3_pixel, u3_pixel};
+      write_even <= {^u3_pixel, u3_pixel};
     end
     if (u3_valid && u3_index) begin
-      write_data[63:32] <= {^u3_pixel, u3_pixel};
+      write_odd <= {^u3_pixel, u3_pixel};
     end
   end
+
+  // a written pixel is never fresh, and the spare bit stays 0
+  assign write_data = {write_odd[29], 2'b00, write_odd[28:0], write_even[29], 2'b00, write_even[28:0]};
 
 endmodule
