@@ -229,8 +229,9 @@ class Block:
             state.sum = 0
             state.residue = 0
         else:
+            wrap = state.sum + delta >= 1 << SUM_W
             state.sum = (state.sum + delta) % (1 << SUM_W)
-            state.residue = (state.residue + delta) % 3
+            state.residue = (state.residue + delta + wrap) % 3
         state.fresh = False
         return closed
 

@@ -31,8 +31,10 @@ package dtl_ref_pkg;
     return 2'(sum % 3);
   endfunction
 
-  function automatic logic [1:0] residue_add(logic [1:0] residue, reading_t delta);
-    return 2'((int'(residue) + int'(delta)) % 3);
+  // A sum that wraps past 2^21 loses 2^21, which is 2 modulo 3, so the
+  // residue gains 1.
+  function automatic logic [1:0] residue_add(logic [1:0] residue, reading_t delta, bit wrap);
+    return 2'((int'(residue) + int'(delta) + int'(wrap)) % 3);
   endfunction
 
   function automatic bit residue_ok(pixel_state_t state);
@@ -70,7 +72,7 @@ package dtl_ref_pkg;
     end
     else begin
       update.state.sum = state.sum + sum_t'(delta);
-      update.state.residue = residue_add(state.residue, delta);
+      update.state.residue = residue_add(state.residue, delta, update.state.sum < state.sum);
     end
     return update;
   endfunction

@@ -1497,10 +1497,9 @@ module katherine_dtl_tb;
     mismatch_budget++;
   endtask
 
-  // The state word is taken as the specification lists its fields from bit
-  // 0 up: last reading, sum, residue, fresh, parity, spare. One flipped bit
-  // of the reading breaks parity, and the reading and the sum's bit 0
-  // together keep parity and break the residue.
+  // In a state pixel bit 0 is the last reading's and bit 6 the sum's lowest
+  // bit. One of them flipped breaks parity, and both together keep parity
+  // and break the residue.
   task automatic test_faults();
     start();
     resync_and_close();
