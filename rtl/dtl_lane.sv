@@ -150,7 +150,7 @@ module dtl_lane
     end
   end
 
-  // accumulate; a wrap of the sum takes 2^21 = 2 (mod 3) away, so the carry adds 1 to the residue
+  // a wrap past 2^21 takes away 2 modulo 3, so the carry adds 1 to the residue
   assign {sum_carry, sum_next} = {1'b0, u2_sum} + {{(SUM_W-READING_W+1){1'b0}}, u2_delta};
   assign sum_mod3 = mod3(32'(u2_sum));
   assign delta_mod3 = mod3(32'(u2_delta));
