@@ -77,35 +77,30 @@ Latency bound
 
 ``LATENCY`` is counted from the pop, which the ports do not show, so the
 bench measures from the ``rd_clk`` edge that writes the beat and adds the
-crossing. The specification does not give the crossing delay. The bench
-allows a two-flop pointer synchronizer and up to five registers between it
-and the pop, so the bound from the write edge to the core edge that samples
-the output beat is ``LATENCY`` + ``SLOT_CYCLES`` + 8 core cycles (56 at two
-lanes with ``LATENCY`` = 44), made of:
+crossing as the Top chapter bounds it (Depth). The bound from the write edge
+to the core edge that samples the output beat is ``LATENCY`` + 2
+``SLOT_CYCLES`` + 5 core cycles (57 at two lanes with ``LATENCY`` = 44):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Core cycles
-   * - write edge to the first core edge
-     - up to 1
-   * - first synchronizer flop resolving late
+   * - write pointer to the second synchronizer flop, with one late
+       resolution
+     - 3
+   * - wait for the pop decision, and one slot behind an earlier word
+     - up to 2 ``SLOT_CYCLES``
+   * - pop cycle
      - 1
-   * - second synchronizer flop
-     - 1
-   * - empty compare to pop
-     - up to 5
-   * - wait for the slot start
-     - up to ``SLOT_CYCLES`` - 1
    * - pop to output register
      - ``LATENCY``
    * - sampling edge
      - 1
 
 The smallest and largest latency of each run are printed. Because the
-pipeline never stalls, they may differ by no more than ``SLOT_CYCLES``
-cycles, which the bench checks at the end of every run.
+pipeline never stalls, they may differ by no more than the two slots of
+wait, which the bench checks at the end of every run.
 
 Windows left open by the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,7 +129,7 @@ that the specification allows.
      - 16 core cycles around the rise of ``cmd_ready``
      - stimulus stops with a bench error inside the window
    * - readout reset against beats in flight
-     - beats written within ``SLOT_CYCLES`` + 9 core cycles before the
+     - beats written within 2 ``SLOT_CYCLES`` + 6 core cycles before the
        assertion
      - each such beat gives all four output beats or none
    * - clamp flags of beats lost to a reset

@@ -15,11 +15,11 @@ module katherine_dtl_tb;
   localparam int OUT_BEATS = READINGS / 2;
   localparam int OUT_SPACING = SLOT_CYCLES / OUT_BEATS;
 
-  // The crossing delay is not specified. From the write edge to the pop the
-  // bench allows one partial cycle to the first core edge, one for a
-  // metastable first flop, the second flop and up to five registers, then
-  // the slot wait, LATENCY and the sampling edge.
-  localparam int CROSSING_CYCLES = 8;
+  // From the write edge to the pop, as the top chapter bounds it: three
+  // cycles to the second synchronizer flop, the wait for the pop decision
+  // and one slot behind an earlier word, and the pop cycle. LATENCY and the
+  // sampling edge follow.
+  localparam int CROSSING_CYCLES = 5 + SLOT_CYCLES;
   localparam int SWEEP_EDGES = 293;
   localparam int BOUND_CYCLES = LATENCY + CROSSING_CYCLES + SLOT_CYCLES;
 
@@ -1536,8 +1536,8 @@ module katherine_dtl_tb;
   task automatic finish_test();
     drain();
     check_flags("end");
-    if (latency_max - latency_min > SLOT_CYCLES)
-      fail($sformatf("latency spreads from %0d to %0d cycles, more than one slot", latency_min, latency_max));
+    if (latency_max - latency_min > 2 * SLOT_CYCLES)
+      fail($sformatf("latency spreads from %0d to %0d cycles, more than two slots", latency_min, latency_max));
     if (errors == 0)
       $display("BENCH PASS");
     else
