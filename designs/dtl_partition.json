@@ -50,7 +50,13 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=sweep +seed=1",
+      "+test=resync +seed=1",
+      "+test=config +seed=1",
+      "+test=faults +seed=1",
+      "+test=edges +seed=1",
+      "+test=gaps +seed=1"
     ]
   },
   "macros": [

@@ -70,10 +70,22 @@
       "tb/katherine_dtl_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/linearizer_vectors.hex",
+      "tests/cases/top_workload_commands.hex",
+      "tests/cases/top_workload_beats.hex",
+      "tests/cases/top_workload_results.hex"
+    ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=resets +seed=1",
+      "+test=errors +seed=1",
+      "+test=faults +seed=1",
+      "+test=edges +seed=1",
+      "+test=config +seed=1",
+      "+test=idle +seed=1",
+      "+test=order +seed=1"
     ]
   },
   "macros": [

@@ -141,8 +141,11 @@ pixel with reading ``r``:
 4. ``last`` becomes ``r``.
 
 A fresh pixel (after the clear sweep) stores ``r`` as ``last``, sets ``sum``
-to 0, clears the fresh bit and produces no result. A resynchronizing read
-does the same for every pixel of the read, fresh or not.
+to 0, clears the fresh bit and produces no result. In a closing read its
+result slot carries 0, so that every partition keeps its four result cycles
+per beat. At the top this does not occur, because the first read after the
+sweep is always resynchronizing. A resynchronizing read does the same for
+every pixel of the read, fresh or not.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~
@@ -479,3 +482,33 @@ integration; the top bench does not drive them.
      - in, out
      - ``SCAN_CHAINS_PART``
      - scan chains of the partition
+
+The write data of each configuration kind at the partition port is laid out
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``cfg_addr[9:0]``
+     - ``cfg_data``
+   * - 0 calibration
+     - word w
+     - four 16-bit fields as in Calibration words, parity bits ignored
+   * - 1 trim entry
+     - entry in bits 3:0
+     - a in bits 31:0, 1/a in bits 63:32
+   * - 2 temperature
+     - 0
+     - scale in bits 15:0
+   * - 3 commit
+     - 0
+     - 0
+
+``cfg_valid`` is held with ``cfg_addr`` and ``cfg_data`` until ``cfg_ack``,
+and must fall or change to the next request in the cycle after ``cfg_ack``,
+because a request still held then is taken as a new one.
+
+The calibration mapping above is that of two lanes. ``dtl_pkg`` elaborates at
+``LANES`` = 1, but the partition's calibration addressing and result slots
+are built for two lanes only.
