@@ -215,7 +215,8 @@ results stay above 0.
      - R6
 
 The order check does not depend on ``LANES``, and the ``order`` run is the
-one to repeat with ``LANES`` set to 1 in ``dtl_pkg``.
+one to repeat with ``LANES`` set to 1 in ``dtl_pkg``. The bench uses ns
+delays and needs a time precision of 1 ps (``timescale`` 1ns/1ps).
 
 Figures
 -------
@@ -294,7 +295,8 @@ All eight runs pass in Verilator with seeds 1 to 3. With seed 1 they take:
 The workload and order runs give the same results in the four-state
 simulator. With ``LANES`` set to 1 by hand, no run gets past the
 configuration, because the command stream stops after the first calibration
-writes, so the one-lane order is not yet checked.
+writes. The partition is built for two lanes only (Interface, Partition
+interface), so the one-lane order is not checked.
 
 Vectors
 -------
@@ -314,7 +316,7 @@ Not covered
   bench drives that cycle.
 * Metastability in the crossing. The simulator resolves every synchronizer
   flop at once, so the latency bound is met with a cycle to spare.
-* A fresh pixel in a closing read, which needs a channel without data in the
-  resynchronizing read after a core reset. The specification does not give
-  its output slot.
+* A fresh pixel in a closing read, which cannot happen at the top because
+  the read after a channel without data resynchronizes again. The reference
+  stops with a bench error if it ever meets one.
 * Scan shift and test mode, which have their own simulation.
