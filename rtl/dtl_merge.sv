@@ -20,19 +20,33 @@ module dtl_merge
   // gives the stream's valid and sof for all six.
   localparam int STREAM_PART = PARTITIONS / 2 - 1;
 
-  // stream control at the pins, cleared from the reset synchronizer
+  logic             capture_valid_q;
+  logic             capture_sof_q;
+  logic [OUT_W-1:0] capture_data_q;
+
+  // Results take two registers, like the partition flags on their way to
+  // the safety collector, so that a clamp flag leaves with its result beat.
   always_ff @(posedge core_clk) begin
-    out_valid <= core_sync_n & res_valid[STREAM_PART];
-    out_sof <= core_sync_n & res_valid[STREAM_PART] & res_sof[STREAM_PART];
+    capture_valid_q <= res_valid[STREAM_PART];
+    capture_sof_q <= res_valid[STREAM_PART] & res_sof[STREAM_PART];
   end
 
-  // output data above each partition's north edge
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_part
     always_ff @(posedge merge_clk) begin
       if (res_valid[part]) begin
-        out_data[part*PART_W +: PART_W] <= res_data[part*PART_W +: PART_W];
+        capture_data_q[part*PART_W +: PART_W] <= res_data[part*PART_W +: PART_W];
       end
     end
+  end
+
+  // output registers, cleared from the reset synchronizer
+  always_ff @(posedge core_clk) begin
+    out_valid <= core_sync_n & capture_valid_q;
+    out_sof <= core_sync_n & capture_sof_q;
+  end
+
+  always_ff @(posedge merge_clk) begin
+    out_data <= capture_data_q;
   end
 
 endmodule

@@ -29,7 +29,7 @@ package dtl_pkg;
   // pop of a beat to the output beat with its last pixel
   localparam int TOP_IN_LATENCY = 3;
   localparam int PART_LATENCY = 39;
-  localparam int TOP_OUT_LATENCY = 1;
+  localparam int TOP_OUT_LATENCY = 2;
   localparam int LATENCY = TOP_IN_LATENCY + PART_LATENCY + TOP_OUT_LATENCY;
   localparam int LIN_LATENCY = 29;
 
