@@ -49,7 +49,7 @@ it serves.
      - ``core_clk``
      - north strip, above its partition
    * - ``dtl_merge``
-     - output registers
+     - capture and output registers
      - ``core_clk``
      - north strip, data above each partition, ``out_valid`` and ``out_sof``
        at their pins
@@ -441,14 +441,19 @@ Merge
 -----
 
 The ``out_data`` pins of slots 2p and 2p+1 stand above partition p, and
-their output register stands between the partition's north edge and the
-pins. It takes partition p's lanes 0 and 1 when that partition's
-``res_valid`` is 1. The partitions run in lockstep, so partition 2, the
-nearest to the ``out_valid`` pin, gives ``out_valid`` and ``out_sof`` for
-all six. Their registers are on the free-running clock beside the pins and
-are cleared from ``core_sync_n``. ``TOP_OUT_LATENCY`` is 1: ``out_valid`` is
-1 at the top port one cycle after ``res_valid`` is 1 at the partition
-ports.
+so do their capture and output registers, between the partition's north
+edge and the pins. The capture register takes partition p's lanes 0 and 1
+when that partition's ``res_valid`` is 1, and the output register follows it
+one cycle later. The partitions run in lockstep, so partition 2, the nearest
+to the ``out_valid`` pin, gives ``out_valid`` and ``out_sof`` for all six.
+Their two registers are on the free-running clock beside the pins, and the
+output register is cleared from ``core_sync_n``.
+
+The second register is there because the partition flags also take two
+registers to ``safety_flag``, one above each partition and one at the pins.
+A clamp flag thus leaves in the same cycle as the result beat that it
+belongs to. ``TOP_OUT_LATENCY`` is 2: ``out_valid`` is 1 at the top port two
+cycles after ``res_valid`` is 1 at the partition ports.
 
 Safety collector
 ----------------
@@ -495,7 +500,7 @@ the gate for the edge at the end of the cycle in which it is 1.
      - read registers, ``wake`` and beat registers under the partitions
      - core reset, a pop, and the three cycles after it
    * - ``u_merge_gate``
-     - output data registers of the merge
+     - capture and output data registers of the merge
      - core reset, or a drain counter that every pop loads with ``LATENCY``
    * - ``u_cmd_gate``
      - decoder head and assembly, pending and issued operation, port
@@ -508,7 +513,7 @@ empty compare, the framing stage, the command buffer, the ``out_valid`` and
 ``out_sof`` registers and the safety collector stay on the ungated clock.
 Storage loads through enables, which synthesis turns into further clock
 gates, and the command buffer entries have gates of their own. In a
-synthesis of the top alone, 4,044 of its 4,189 flops (96.5%) are behind a
+synthesis of the top alone, 4,236 of its 4,383 flops (96.6%) are behind a
 gate.
 
 Latency
@@ -524,4 +529,4 @@ Latency
    * - ``beat_valid`` to ``res_valid`` of the last pixel, ``PART_LATENCY``
      - Partition chapter
    * - ``res_valid`` to ``out_valid``, ``TOP_OUT_LATENCY``
-     - 1
+     - 2
