@@ -65,7 +65,7 @@ reason = "Gray-coded FIFO pointers, the flush request and acknowledge, and the o
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rd_fifo.storage_q*", "u_rd_fifo.gap_q*"]
+from = ["u_rd_fifo.storage_q*", "u_rd_fifo.gap_q*", "u_rd_fifo.frame_q*"]
 reason = "FIFO words are read only after the synchronized write pointer shows them written"
 
 [[crossing]]
