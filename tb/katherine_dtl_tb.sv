@@ -797,6 +797,7 @@ module katherine_dtl_tb;
   // flag checks
 
   task automatic check_flags(string where);
+    drain();
     for (int i = 0; i < FLAG_W; i++) begin
       if (flag_seen[i] < flag_low[i] || flag_seen[i] > flag_high[i])
         fail($sformatf("%s: safety_flag[%0d] high in %0d cycles, expected %0d to %0d",
@@ -1523,7 +1524,6 @@ module katherine_dtl_tb;
     join
     plan_random(63);
     send_read(1'b1);
-    drain();
     check_flags("faults");
     mismatch_budget = 0;
 
@@ -1534,7 +1534,6 @@ module katherine_dtl_tb;
   endtask
 
   task automatic finish_test();
-    drain();
     check_flags("end");
     if (latency_max - latency_min > 2 * SLOT_CYCLES)
       fail($sformatf("latency spreads from %0d to %0d cycles, more than two slots", latency_min, latency_max));
