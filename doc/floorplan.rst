@@ -26,14 +26,14 @@ standard cells, taps and macros over the core.
      - Area (um²)
      - Source
    * - standard cells of the synthesized netlist
-     - 10,050
-     - synthesis, 72,503 cells and 12,096 flops
+     - 9,845
+     - synthesis, 70,918 cells and 12,084 flops
    * - scan flops, taps and end caps
-     - 1,176
-     - floorplan stage, 11,226 in all
+     - 1,175
+     - floorplan stage, 11,020 in all
    * - port buffers, test pin trees, electrical and setup repair
-     - 1,941
-     - placement stage, 13,167 in all
+     - 2,028
+     - placement stage, 13,048 in all
    * - clock tree
      - 200
      - estimate, one buffer for about 20 flops
@@ -47,10 +47,10 @@ standard cells, taps and macros over the core.
      - 8,427
      - 16.72 by 42 um each
    * - total at routing
-     - 22,518
+     - 22,399
      -
    * - core at 63%
-     - 35,743
+     - 35,554
      - chosen 35,915 (113.40 by 316.71 um)
 
 The height is set by the top, which must come out near 2:1 with six partitions
@@ -155,9 +155,56 @@ registers and the safety collector.
 Rows are cut 0.54 um beside every partition and 0.27 um above and below them.
 The rows left in the channels give room to the repeaters that signals between
 the two strips need on their 317 um across the partitions.
-Every row segment, the short ones in the channels too, ends in taps. The FIFO
-storage of channel c and the output registers of slots 2c and 2c+1 are placed
-under and over partition c by the placer, pulled there by their pins.
+Every row segment, the short ones in the channels too, ends in taps.
+
+Placement guides
+~~~~~~~~~~~~~~~~
+
+Every wire that crosses the die is registered at both ends, and the registers
+at the partitions' ports must stand beside those ports, because the
+partition's constraints leave the top 250 ps of each port path. Global
+placement therefore holds the strips' registers in bands, found by their
+instance names. The placer keeps every other cell out of a band, so each band
+is narrow enough that its registers fill about a quarter of it, and the logic
+between two stages lies between their bands.
+
+.. list-table:: Placement guides (partition c, strips of 24.3 um)
+   :header-rows: 1
+
+   * - Guide
+     - Registers
+     - Across
+     - Band
+   * - ``storage_c``
+     - FIFO words and input registers of channel c
+     - partition c
+     - lowest 4.32 um of the south strip
+   * - ``read_c``
+     - read register and read address copy of channel c, and the wake, beat
+       and reset registers of partition c
+     - partition c
+     - highest 2.7 um of the south strip
+   * - ``pointers``
+     - pointers, synchronizers, framing and the pop controller
+     - 24 um about the centre
+     - 9.18 to 18.63 um
+   * - ``port_c``
+     - configuration port, flag capture and result capture of partition c
+     - partition c
+     - lowest 2.7 um of the north strip
+   * - ``output_c``
+     - ``out_data`` of slots 2c and 2c+1
+     - partition c, the west half of partition 2 and the east half of 3
+     - highest 2.7 um of the north strip
+   * - ``command``
+     - command decoder, configuration pipeline, safety collector and the
+       stream control
+     - the middle of partition 2 to the middle of partition 3
+     - highest 8.1 um of the north strip
+
+The guides steer global placement only and are removed before repair. Repair
+puts a new buffer into the group of its driver, and legalization would then
+pull a repeater of a cross-die wire back into its driver's band.
 
 Pins
 ~~~~
@@ -322,13 +369,23 @@ cycle of 10 ns bounds their delay.
      - Insertion at SS (ps)
    * - ``dtl_partition``
      - ``scan_en``
-     - 890
+     - 882
      - 5
      - 255
    * - ``dtl_partition``
      - ``test_mode``
      - 150
      - 4
+     -
+   * - ``katherine_dtl``
+     - ``scan_en``
+     - 360
+     - 4
+     - 340
+   * - ``katherine_dtl``
+     - ``test_mode``
+     - 44
+     - 3
      -
 
 .. list-table:: Scan flops and clock gates
@@ -339,13 +396,13 @@ cycle of 10 ns bounds their delay.
      - Scan flops
      - Clock gates
    * - ``dtl_partition``
-     - 12,096
-     - 12,096
-     - 2,064
+     - 12,084
+     - 12,084
+     - 2,058
    * - ``katherine_dtl``
-     - 3,927
-     - 3,923
-     - 551
+     - 4,383
+     - 4,379
+     - 586
 
 Floorplan check
 ---------------

@@ -44,7 +44,7 @@ $(BUILD)/$(1)/place.sha: FORCE $(BUILD)/$(1)/floorplan.odb
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
 	$$(call flow_run,$(1),place,$(PLACE_THREADS))
 
-$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
 	$$(call flow_picture,$(1),place)
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
