@@ -260,9 +260,9 @@ All eight runs pass in Verilator with seeds 1 to 3. With seed 1 they take:
      - Wall clock
      - Figures
    * - workload
-     - 15 us
-     - 0.8 s
-     - lane fill 94.29%, latency 51 to 55 cycles
+     - 17 us
+     - 1.0 s
+     - lane fill 94.23%, latency 50 to 54 cycles
    * - resets
      - 40 us
      - 1.9 s
@@ -274,7 +274,7 @@ All eight runs pass in Verilator with seeds 1 to 3. With seed 1 they take:
    * - idle
      - 17 us
      - 0.8 s
-     - latency 51 to 55 cycles
+     - latency 50 to 54 cycles
    * - order
      - 14 us
      - 0.6 s
@@ -282,7 +282,7 @@ All eight runs pass in Verilator with seeds 1 to 3. With seed 1 they take:
    * - config
      - 21 us
      - 1.0 s
-     - 21 racing words old, 20 new
+     - 26 racing words old, 14 new
    * - edges
      - 16 us
      - 0.8 s
