@@ -89,11 +89,10 @@ Worst paths
                              661.7   data required time
                               -1.5   slack (VIOLATED)
 
-The twenty worst endpoints all lie in the first partial-product stage of a
-linearizer multiplier (``u``, ``x``, reciprocal and dark-rate products) and
-have -1.5 to +5 ps of slack. Each is a product register feeding a tree of
-full adders and a carry chain over short wires, with a few SLVT cells from
-synthesis already on it. Margin there must come from SLVT on a few cells in
+The twenty worst endpoints are registers of the linearizer multipliers,
+mostly partial products and a few final products and the seed, with -1.5 to
++5.7 ps of slack. Each path is a tree of full adders and a carry chain over
+short wires, with a few SLVT cells from synthesis already on it. Margin there must come from SLVT on a few cells in
 the repair after the clock tree, not from placement.
 
 Cause and fix
