@@ -57,7 +57,8 @@
       "+test=faults +seed=1",
       "+test=edges +seed=1",
       "+test=gaps +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeram_256x64"

@@ -86,7 +86,8 @@
       "+test=config +seed=1",
       "+test=idle +seed=1",
       "+test=order +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeram_256x64",

@@ -152,6 +152,6 @@ module dtl_beat_in
   assign pixel_reading = token_reading[TOKEN_STAGES-1];
 
   // the slot grid keeps beats at least one slot apart
-  beat_spacing : assert property (@(posedge clk) disable iff (!rst_n) accept |-> !active_q || (pixel_q == 2'd3));
+  beat_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !active_q || (pixel_q == 2'd3));
 
 endmodule

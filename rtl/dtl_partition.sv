@@ -211,7 +211,7 @@ module dtl_partition
 
     // PART_LATENCY assumes a linearizer of PART_LATENCY - 10 stages
     // verilator lint_off TICKCOUNT
-    lin_latency : assert property (@(posedge gclk) disable iff (!core_rst_n) lane_valid[lane] == $past(lin_valid, PART_LATENCY - 10));
+    lin_latency : assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1) lane_valid[lane] == $past(lin_valid, PART_LATENCY - 10));
     // verilator lint_on TICKCOUNT
   end
 

@@ -79,7 +79,7 @@ module dtl_pop_ctrl
 
   // a popped word stays in the fifo output register for a whole slot
   for (genvar back = 1; back < SLOT_CYCLES; back++) begin : g_spacing
-    pop_spacing : assert property (@(posedge core_clk) disable iff (core_reset) pop |-> !$past(pop, back));
+    pop_spacing : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) pop |-> !$past(pop, back));
   end
 
   always_ff @(posedge core_clk) begin
