@@ -2,7 +2,8 @@
 
 CI_LEVELS := dtl_partition katherine_dtl
 CI_LOG := build/ci
-CI_MUTANTS ?= ,mutants
+comma := ,
+CI_CHECKS ?= lock$(comma)design$(comma)bench$(comma)mutants
 
 ci_step = { printf '%s\n' "== $(1)"; if $(2) > $(CI_LOG)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_LOG)/summary; tail -n 3 $(CI_LOG)/$(1).log; else echo "fail $(1)" >> $(CI_LOG)/summary; tail -n 40 $(CI_LOG)/$(1).log; fi; }
 
@@ -15,7 +16,7 @@ ci:
 	$(MAKE) --no-print-directory ci-summary
 
 ci-function:
-	@$(foreach level,$(CI_LEVELS),$(call ci_step,function-$(level),signoff run signoff/$(level).toml --only lock,design,bench$(CI_MUTANTS) --out build/signoff/ci-$(level) -j 4);)
+	@$(foreach level,$(CI_LEVELS),$(call ci_step,function-$(level),signoff run signoff/$(level).toml --only $(CI_CHECKS) --out build/signoff/ci-$(level) -j 4);)
 
 ci-unit:
 	@$(call ci_step,linearizer-unit,bash tests/linearizer/run.sh)

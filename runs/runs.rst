@@ -1,0 +1,78 @@
+Runs
+====
+
+Every layout run that decided something, in order. Timing is at the slow
+corner in the functional mode, with OCV, aging, uncertainty, scan flops and
+clock gates included. Hold, overflow and DRC are given once a run reaches the
+stage that measures them. The records beside this table give the paths and
+the reasoning of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Record
+   * - b061716
+     - dtl_partition
+     - placement
+     - -43.2
+     - -13,418
+     - not run
+     - not run
+     - not run
+     - 13,392
+     - partition placement, first run
+   * - 6dbeb3b
+     - katherine_dtl
+     - placement
+     - -1,496.9
+     - -3,771,496
+     - not run
+     - not run
+     - not run
+     - 2,576
+     - top placement, first run
+   * - 0f13d72
+     - dtl_partition
+     - placement
+     - +1.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 13,167
+     - partition placement, ``scan_en`` held in functional modes
+   * - c18a2c3
+     - dtl_partition
+     - placement
+     - -1.5
+     - -2.3
+     - not run
+     - not run
+     - not run
+     - 13,048
+     - partition placement, final placement of this round
+   * - c18a2c3
+     - katherine_dtl
+     - placement
+     - -8.7
+     - -8.7
+     - not run
+     - not run
+     - not run
+     - 3,168
+     - top placement, registered cross-die wires and strip guides
+
+Records
+-------
+
+* ``dtl_partition-place.rst``: partition placement.
+* ``katherine_dtl-place.rst``: top placement.
