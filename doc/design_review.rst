@@ -64,14 +64,14 @@ listed in the verification chapters.
        depended on the lane count.
      - medium
      - Lane l takes readings l, l+2, l+4 and l+6.
-     - output order check of every top run (run once at one lane, see the
-       verification chapter)
+     - output order check of every top run at two lanes; the check at one
+       lane is open, because the partition is built for two lanes only
    * - R7
      - The SRAM view charges energy on every clock edge, about 3.9 mW per
        macro when clocked freely.
      - medium
      - Each SRAM clock passes its own gate, enabled with the chip enable.
-     - sign-off power and ir checks (not yet run)
+     - sign-off power and ir checks (open, the layout stops at placement)
    * - R8
      - An instance derate replaces the global one, so the SRAM lost its
        aging, and the fast corner's clock paths went unaged.
@@ -84,7 +84,7 @@ listed in the verification chapters.
        put the placed partition near 67% before the clock tree.
      - medium
      - The core is sized from the scan netlist with those allowances.
-     - floorplan target check on the placed partition
+     - floorplan target check on the placed partition (59.79% placed)
    * - R10
      - 21 ps of setup uncertainty is below 3% of 714.3 ps.
      - medium
