@@ -115,16 +115,17 @@ Modes
    * - Mode
      - Case analysis
    * - ``func``
-     - ``test_mode`` = 0
+     - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``idle``
-     - ``test_mode`` = 0, and ``rd_valid`` = 0 at the top or ``wake`` and
-       ``beat_valid`` = 0 in the partition
+     - ``scan_en`` = 0, ``test_mode`` = 0, and ``rd_valid`` = 0 at the top or
+       ``wake`` and ``beat_valid`` = 0 in the partition
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-``scan_en`` is free in the functional modes. The scan multiplexers are then
-timed on both inputs, so that layout repairs hold on the shift paths with the
-functional constraints alone. In shift mode ``test_mode`` holds every clock
+``scan_en`` is held at 0 in the functional modes. Timed at the core clock, it
+reached more than 11,000 scan multiplexers across the partition, and those
+paths took nearly all of the setup repair at placement, although the chains
+shift only at 10 ns. Shift paths are timed in the shift mode. In shift mode ``test_mode`` holds every clock
 gate open and bypasses the reset synchronizers. Note that OpenSTA passes no
 edge through a clock gate whose test enable is held at 1, so registers behind
 gates are timed in shift mode only by sign-off.
