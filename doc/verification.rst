@@ -76,31 +76,45 @@ Latency bound
 ~~~~~~~~~~~~~
 
 ``LATENCY`` is counted from the pop, which the ports do not show, so the
-bench measures from the ``rd_clk`` edge that writes the beat and adds the
-crossing as the Top chapter bounds it (Depth). The bound from the write edge
-to the core edge that samples the output beat is ``LATENCY`` + 2
-``SLOT_CYCLES`` + 5 core cycles (57 at two lanes with ``LATENCY`` = 44):
+bench measures from the ``rd_clk`` edge at which the input register takes the
+beat and adds the crossing. The bench changes every input 0.1 ns after the
+edge that launches it, because a change on the edge is a race. The simulator
+resolved that race one way in the RTL build and the other way in the build of
+the RTL as Yosys reads it, where the design took every beat one ``rd_clk``
+edge later and the latency rose by one slot. With beats at 330 MHz the
+crossing is bounded as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Core cycles
+   * - input register to the FIFO write, one ``rd_clk`` period
+     - 4.24
    * - write pointer to the second synchronizer flop, with one late
        resolution
      - 3
-   * - wait for the pop decision, and one slot behind an earlier word
-     - up to 2 ``SLOT_CYCLES``
-   * - pop cycle
-     - 1
+   * - wait for the pop, which is decided in the last cycle of a slot and
+       made at the next edge
+     - up to ``SLOT_CYCLES``
    * - pop to output register
      - ``LATENCY``
    * - sampling edge
      - 1
 
+The sum is ``LATENCY`` + 12.24 core cycles. A word does not wait a further
+slot behind an earlier one, because beats come at most once per ``rd_clk``
+period, which is longer than a slot. Only a word whose predecessor resolved
+late can become ready within a slot of it, and that word then gains at most
+the cycle that its predecessor lost. The bench's bound is ``LATENCY`` + 2
+``SLOT_CYCLES`` + 5 core cycles (57 at two lanes with ``LATENCY`` = 44),
+which covers the sum. A beat written faster than this, as in the overrun of
+the errors run, is dropped and has no bound.
+
 The smallest and largest latency of each run are printed. Because the
-pipeline never stalls, they may differ by no more than the two slots of
-wait, which the bench checks at the end of every run.
+pipeline never stalls, they differ only by the wait for the pop and the phase
+of the synchronizer, less than two slots, which the bench checks at the end
+of every run.
 
 Windows left open by the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +253,8 @@ Figures
      - clocks running, ``rd_valid`` 0, nothing in flight
    * - ``latency_min_cycles``, ``latency_max_cycles``
      - idle, workload
-     - write edge to the launch of the output beat with the beat's last pixel
+     - input register edge to the launch of the output beat with the beat's
+       last pixel
    * - ``cal_race_old``, ``cal_race_new``
      - config
      - calibration words that a racing read saw old or new
@@ -262,7 +277,7 @@ All eight runs pass in Verilator with seeds 1 to 3. With seed 1 they take:
    * - workload
      - 17 us
      - 1.0 s
-     - lane fill 94.23%, latency 50 to 54 cycles
+     - lane fill 94.23%, latency 51 to 55 cycles
    * - resets
      - 40 us
      - 1.9 s
@@ -274,7 +289,7 @@ All eight runs pass in Verilator with seeds 1 to 3. With seed 1 they take:
    * - idle
      - 17 us
      - 0.8 s
-     - latency 50 to 54 cycles
+     - latency 51 to 55 cycles
    * - order
      - 14 us
      - 0.6 s
@@ -282,7 +297,7 @@ All eight runs pass in Verilator with seeds 1 to 3. With seed 1 they take:
    * - config
      - 21 us
      - 1.0 s
-     - 26 racing words old, 14 new
+     - 24 racing words old, 16 new
    * - edges
      - 16 us
      - 0.8 s

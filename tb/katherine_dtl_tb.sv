@@ -15,10 +15,10 @@ module katherine_dtl_tb;
   localparam int OUT_BEATS = READINGS / 2;
   localparam int OUT_SPACING = SLOT_CYCLES / OUT_BEATS;
 
-  // From the write edge to the pop, as the top chapter bounds it: three
-  // cycles to the second synchronizer flop, the wait for the pop decision
-  // and one slot behind an earlier word, and the pop cycle. LATENCY and the
-  // sampling edge follow.
+  // From the input register edge to the pop, one rd_clk period to the FIFO
+  // write, three cycles to the second synchronizer flop and up to a slot of
+  // wait take 11.24 cycles at 330 MHz. With the sampling edge after LATENCY
+  // that stays within CROSSING_CYCLES + SLOT_CYCLES.
   localparam int CROSSING_CYCLES = 5 + SLOT_CYCLES;
   localparam int SWEEP_EDGES = 293;
   localparam int BOUND_CYCLES = LATENCY + CROSSING_CYCLES + SLOT_CYCLES;
@@ -86,6 +86,13 @@ module katherine_dtl_tb;
   logic test_mode = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
+
+  // Inputs change a short time after the launching edge, never on it. The
+  // simulator ordered a change on the edge differently in two builds of the
+  // same RTL, so the design took a beat on the launching edge in one and on
+  // the next rd_clk edge in the other. The delay stays under the 0.2 ns at
+  // which the reset tasks overwrite rd_sof.
+  localparam real DRIVE_DELAY_NS = 0.1;
 
   katherine_dtl dut (
     .rd_clk(rd_clk),
@@ -511,15 +518,20 @@ module katherine_dtl_tb;
   int cmd_gap_percent = 0;
 
   always @(posedge core_clk) begin
+    logic next_valid;
+    logic [31:0] next_data;
+    next_valid = cmd_valid;
+    next_data = cmd_data;
     if (!cmd_valid || cmd_ready === 1'b1) begin
+      next_valid = 1'b0;
       if (cmd_words.size() > 0 && random_below(100) >= cmd_gap_percent) begin
-        cmd_valid <= 1'b1;
-        cmd_data <= cmd_words.pop_front();
-      end
-      else begin
-        cmd_valid <= 1'b0;
+        next_valid = 1'b1;
+        next_data = cmd_words.pop_front();
       end
     end
+    #(DRIVE_DELAY_NS);
+    cmd_valid = next_valid;
+    cmd_data = next_data;
   end
 
   task automatic send_word(logic [31:0] word);
@@ -827,9 +839,18 @@ module katherine_dtl_tb;
   task automatic idle_rd(int cycles);
     repeat (cycles) begin
       @(posedge rd_clk);
-      rd_valid <= '0;
-      rd_sof <= '0;
+      #(DRIVE_DELAY_NS);
+      rd_valid = '0;
+      rd_sof = '0;
     end
+  endtask
+
+  task automatic drive_beat(logic [CHANNELS-1:0] valid, logic [CHANNELS-1:0] sof, logic [CHANNELS*BEAT_W-1:0] data);
+    @(posedge rd_clk);
+    #(DRIVE_DELAY_NS);
+    rd_valid = valid;
+    rd_sof = sof;
+    rd_data = data;
   endtask
 
   // One read of the array, beats 0 to last, with the next_delta plan added to
@@ -859,10 +880,7 @@ module katherine_dtl_tb;
         idle_rd(1);
       if (b == gap_at_beat)
         idle_rd(gap_cycles);
-      @(posedge rd_clk);
-      rd_valid <= valid;
-      rd_sof <= sof;
-      rd_data <= data;
+      drive_beat(valid, sof, data);
       driven_beat = b;
     end
   endtask
@@ -1071,10 +1089,7 @@ module katherine_dtl_tb;
     model_check = 1'b1;
     fill_measure = 1'b1;
     for (int i = 1; i <= int'(workload_beats[0]); i++) begin
-      @(posedge rd_clk);
-      rd_valid <= workload_beats[i][299:294];
-      rd_sof <= workload_beats[i][293:288];
-      rd_data <= workload_beats[i][287:0];
+      drive_beat(workload_beats[i][299:294], workload_beats[i][293:288], workload_beats[i][287:0]);
     end
     drain();
     fill_measure = 1'b0;
