@@ -14,7 +14,11 @@ module dtl_partition_tb;
   localparam int RESET_CYCLES = 32;
   localparam int SWEEP_CYCLES = 256;
   localparam int DRAIN_CYCLES = PART_LATENCY + 8;
-  localparam int COMMIT_WINDOW = PART_LATENCY - SLOT_CYCLES;
+  localparam int FLAG_CLAMP_BIT = 3;
+
+  // cycles after a beat's arrival, from the stages of the partition pipeline
+  localparam int CAL_READ_CYCLE = 1;
+  localparam int COMMIT_POINT_CYCLE = 4;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int ERROR_PRINT_LIMIT = 30;
 
@@ -105,6 +109,17 @@ module dtl_partition_tb;
     return random_state[63:32];
   endfunction
 
+  // idle values of the inputs, from a stream of their own so that the order
+  // of processes on one edge leaves the test sequence unchanged
+  logic [63:0] filler_state = 64'h2545f4914f6cdd1d;
+
+  function automatic logic [31:0] filler32();
+    filler_state = filler_state ^ (filler_state << 13);
+    filler_state = filler_state ^ (filler_state >> 7);
+    filler_state = filler_state ^ (filler_state << 17);
+    return filler_state[63:32];
+  endfunction
+
   function automatic int random_below(int limit);
     return int'(random32() % 32'(limit));
   endfunction
@@ -122,6 +137,7 @@ module dtl_partition_tb;
   bit pixel_known [PIXELS];
   logic [READING_W-1:0] counter [PIXELS];
   logic [READING_W-1:0] pixel_rate [PIXELS];
+  int reading_noise = 3;
 
   // calibration words as written, with the last write kept for reads that meet it
   logic [63:0] cal_value [CAL_WORDS];
@@ -152,7 +168,7 @@ module dtl_partition_tb;
   // results and flags due
   typedef struct packed {
     logic sof;
-    logic empty;
+    logic zero;
     logic [31:0] read;
     logic [31:0] beat_cycle;
     logic [LANES-1:0] known;
@@ -166,8 +182,6 @@ module dtl_partition_tb;
   int quiet_until = 32'h7fff_ffff;
   int results_checked = 0;
   int lanes_compared = 0;
-  int clamp_cycles_due = 0;
-  int clamp_cycles_unsure = 0;
   int flag_cycles [PART_FLAG_W];
   int clamps_seen = 0;
 
@@ -183,7 +197,8 @@ module dtl_partition_tb;
   bit cfg_busy = 1'b0;
   int cfg_acks = 0;
   bit commit_pending = 1'b0;
-  int commit_presented = 0;
+  int commit_due_cycle = -1;
+  int cfg_taken = 0;
   int commits_done = 0;
   config_t commit_values;
 
@@ -201,10 +216,12 @@ module dtl_partition_tb;
                                 values.temp_scale);
   endfunction
 
-  // calibration field seen by a read that arrived in cycle beat_cycle
-  function automatic logic [15:0] cal_field_at(int word, int field, int beat_cycle, bit newer);
+  // The calibration word of a closing beat is read in the cycle after the
+  // beat arrives. A write issued before that cycle is seen, and its
+  // acknowledge follows the write by one cycle.
+  function automatic logic [15:0] cal_field_at(int word, int field, int beat_cycle);
     logic [63:0] value;
-    if (cal_ack_cycle[word] < beat_cycle || newer)
+    if (cal_ack_cycle[word] <= beat_cycle + CAL_READ_CYCLE)
       value = cal_value[word];
     else
       value = cal_previous[word];
@@ -231,6 +248,10 @@ module dtl_partition_tb;
     end
     else begin
       check_result(checked);
+      if (commit_pending && commit_due_cycle >= 0 && checked > commit_due_cycle) begin
+        fail($sformatf("commit not acknowledged in cycle %0d", commit_due_cycle));
+        commit_due_cycle = -1;
+      end
       for (int bit_index = 0; bit_index < PART_FLAG_W; bit_index++) begin
         if (part_flag[bit_index] === 1'b1) begin
           flag_cycles[bit_index]++;
@@ -243,6 +264,7 @@ module dtl_partition_tb;
     end
   end
 
+  // The clamp flag leaves with its result, so it is judged in every cycle.
   function automatic void check_result(int checked);
     result_due_t due;
     bit clamp_any;
@@ -250,6 +272,8 @@ module dtl_partition_tb;
     if (!results_due.exists(checked)) begin
       if (res_valid !== 1'b0)
         fail($sformatf("res_valid %b with no result due, res_data %h", res_valid, res_data));
+      if (part_flag[FLAG_CLAMP_BIT] !== 1'b0)
+        fail("clamp flag with no result");
       return;
     end
     due = results_due[checked];
@@ -266,9 +290,9 @@ module dtl_partition_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       logic [15:0] seen;
       seen = res_data[RESULT_W*lane +: RESULT_W];
-      if (due.empty) begin
+      if (due.zero) begin
         if (seen !== 16'd0)
-          fail($sformatf("lane %0d gave %0d for an empty beat", lane, seen));
+          fail($sformatf("lane %0d gave %0d for an empty beat or a fresh pixel", lane, seen));
       end
       else if (!due.known[lane]) begin
         clamp_unsure = 1'b1;
@@ -277,10 +301,8 @@ module dtl_partition_tb;
         int pixel;
         int word;
         int field;
-        logic [15:0] result_old;
-        logic [15:0] result_new;
-        bit clamp_old;
-        bit clamp_new;
+        logic [15:0] result;
+        bit clamp;
         pixel = int'(due.pixel[lane]);
         word = cal_word_of(pixel);
         field = cal_field_of(pixel);
@@ -288,26 +310,18 @@ module dtl_partition_tb;
           clamp_unsure = 1'b1;
           continue;
         end
-        expected_pixel(int'(due.read), due.closed_sum[lane],
-                       cal_field_at(word, field, int'(due.beat_cycle), 1'b0), result_old, clamp_old);
-        expected_pixel(int'(due.read), due.closed_sum[lane],
-                       cal_field_at(word, field, int'(due.beat_cycle), 1'b1), result_new, clamp_new);
+        expected_pixel(int'(due.read), due.closed_sum[lane], cal_field_at(word, field, int'(due.beat_cycle)),
+                       result, clamp);
         lanes_compared++;
-        if (seen === result_old)
-          clamp_any |= clamp_old;
-        else if (seen === result_new)
-          clamp_any |= clamp_new;
-        else
+        clamp_any |= clamp;
+        if (seen !== result)
           fail($sformatf("pixel %0d: result %0d, expected %0d (sum %0d, beat in cycle %0d)",
-                         pixel, seen, result_old, due.closed_sum[lane], due.beat_cycle));
-        if (clamp_old != clamp_new)
-          clamp_unsure = 1'b1;
+                         pixel, seen, result, due.closed_sum[lane], due.beat_cycle));
       end
     end
-    if (clamp_unsure)
-      clamp_cycles_unsure++;
-    else if (clamp_any)
-      clamp_cycles_due++;
+    if (!clamp_unsure && part_flag[FLAG_CLAMP_BIT] !== clamp_any)
+      fail($sformatf("clamp flag %b, expected %b (beat in cycle %0d)", part_flag[FLAG_CLAMP_BIT], clamp_any,
+                     due.beat_cycle));
   endfunction
 
   // flags are compared once nothing is in flight
@@ -319,14 +333,9 @@ module dtl_partition_tb;
       fail($sformatf("%s: %0d calibration parity pulses, expected %0d to %0d", phase, flag_cycles[1], cal_low, cal_high));
     if (flag_cycles[2] < residue_low || flag_cycles[2] > residue_high)
       fail($sformatf("%s: %0d residue pulses, expected %0d to %0d", phase, flag_cycles[2], residue_low, residue_high));
-    if (flag_cycles[3] < clamp_cycles_due || flag_cycles[3] > clamp_cycles_due + clamp_cycles_unsure)
-      fail($sformatf("%s: %0d clamp pulses, expected %0d to %0d", phase, flag_cycles[3], clamp_cycles_due,
-                     clamp_cycles_due + clamp_cycles_unsure));
-    clamps_seen += flag_cycles[3];
+    clamps_seen += flag_cycles[FLAG_CLAMP_BIT];
     for (int bit_index = 0; bit_index < PART_FLAG_W; bit_index++)
       flag_cycles[bit_index] = 0;
-    clamp_cycles_due = 0;
-    clamp_cycles_unsure = 0;
   endfunction
 
   function automatic void check_no_flags(string phase);
@@ -364,25 +373,33 @@ module dtl_partition_tb;
         cfg_valid <= 1'b1;
         cfg_addr <= {cfg_current.kind, cfg_current.index};
         cfg_data <= cfg_current.data;
+        cfg_taken = cycle < quiet_until ? quiet_until : cycle;
         if (cfg_current.kind == CFG_COMMIT) begin
           if (debug)
             note("commit presented");
           commit_pending = 1'b1;
-          commit_presented = cycle;
           commit_values = shadow;
+          commit_expect();
         end
       end
       else if (!cfg_busy) begin
         cfg_valid <= 1'b0;
-        cfg_addr <= {random32()[1:0], 10'(random32())};
-        cfg_data <= {random32(), random32()};
+        cfg_addr <= {filler32()[1:0], 10'(filler32())};
+        cfg_data <= {filler32(), filler32()};
       end
     end
   end
 
+  // A write is taken at the end of the cycle in which it is presented, one
+  // cycle later when the root gate was closed, and a calibration write can
+  // wait one more cycle for a read.
   function automatic void cfg_done(cfg_request_t request, int ack_cycle);
     int word;
+    int latency;
     cfg_acks++;
+    latency = ack_cycle - cfg_taken;
+    if (request.kind != CFG_COMMIT && (latency < 2 || latency > (request.kind == CFG_CAL ? 4 : 3)))
+      fail($sformatf("write of kind %0d acknowledged %0d cycles after it was presented", request.kind, latency));
     case (request.kind)
       CFG_CAL: begin
         word = int'(request.index);
@@ -404,36 +421,42 @@ module dtl_partition_tb;
     endcase
   endfunction
 
-  // A commit loads at the first pixel of a closing or resynchronizing read.
-  // It must take the first such read that arrives after it, and may take one
-  // that arrived up to a pipeline depth before it.
+  // A commit loads at the commit point of the first frame start whose pixel 0
+  // reaches the lookup stage with the request held, and is acknowledged in the
+  // next cycle.
+  function automatic int commit_read();
+    int read;
+    read = -1;
+    foreach (frame_start_cycle[candidate]) begin
+      if (frame_start_cycle[candidate] >= cfg_taken - COMMIT_POINT_CYCLE + 1
+          && (read < 0 || frame_start_cycle[candidate] < frame_start_cycle[read]))
+        read = candidate;
+    end
+    return read;
+  endfunction
+
   function automatic void commit_done(int ack_cycle);
     int read;
-    int start;
-    read = -1;
-    start = -1;
-    foreach (frame_start_cycle[candidate]) begin
-      if (frame_start_cycle[candidate] <= ack_cycle && frame_start_cycle[candidate] > start) begin
-        read = candidate;
-        start = frame_start_cycle[candidate];
-      end
-    end
+    read = commit_read();
     commit_pending = 1'b0;
+    commit_due_cycle = -1;
     commits_done++;
     if (read < 0) begin
-      fail("commit acknowledged with no frame start");
+      fail("commit acknowledged before its frame start");
       return;
     end
-    if (ack_cycle - start > COMMIT_WINDOW)
-      fail($sformatf("commit acknowledged %0d cycles after its frame start", ack_cycle - start));
-    if (commit_presented > start + PART_LATENCY)
-      fail("commit acknowledged at a frame start that it missed");
-    foreach (frame_start_cycle[other]) begin
-      if (frame_start_cycle[other] >= commit_presented && frame_start_cycle[other] < start)
-        fail($sformatf("commit waited past the frame start in cycle %0d", frame_start_cycle[other]));
-    end
+    if (ack_cycle != frame_start_cycle[read] + COMMIT_POINT_CYCLE + 1)
+      fail($sformatf("commit acknowledged in cycle %0d, expected %0d", ack_cycle,
+                     frame_start_cycle[read] + COMMIT_POINT_CYCLE + 1));
     active = commit_values;
     read_config[read] = active;
+  endfunction
+
+  function automatic void commit_expect();
+    int read;
+    read = commit_read();
+    if (commit_pending && commit_due_cycle < 0 && read >= 0)
+      commit_due_cycle = frame_start_cycle[read] + COMMIT_POINT_CYCLE + 1;
   endfunction
 
   function automatic void queue_cfg(logic [1:0] kind, int index, logic [63:0] data, int earliest = 0);
@@ -474,8 +497,17 @@ module dtl_partition_tb;
   endfunction
 
   task automatic wait_cfg_idle();
-    while (cfg_queue.size() != 0 || cfg_busy)
+    int waited;
+    waited = 0;
+    while (cfg_queue.size() != 0 || cfg_busy) begin
       step();
+      waited++;
+      if (waited == 20 * CAL_WORDS) begin
+        fail("configuration requests not acknowledged");
+        cfg_queue.delete();
+        break;
+      end
+    end
   endtask
 
   // readout driver
@@ -487,7 +519,7 @@ module dtl_partition_tb;
     beat_sof <= 1'b0;
     beat_resync <= 1'b0;
     beat_empty <= 1'b0;
-    beat_data <= {random32()[15:0], random32()};
+    beat_data <= {filler32()[15:0], filler32()};
   endtask
 
   task automatic idle(int cycles);
@@ -501,7 +533,7 @@ module dtl_partition_tb;
       int pixel;
       int delta;
       pixel = READINGS * beat + reading;
-      delta = int'(pixel_rate[pixel]) + random_range(-3, 3);
+      delta = int'(pixel_rate[pixel]) + random_range(-reading_noise, reading_noise);
       if (delta < 0)
         delta = 0;
       if (delta > 63)
@@ -548,6 +580,7 @@ module dtl_partition_tb;
       read_started = 1'b1;
       frame_start_cycle[read_id] = arrival;
       read_config[read_id] = active;
+      commit_expect();
     end
     else if (beat_index == BEATS_PER_READ) begin
       read_id++;
@@ -559,7 +592,7 @@ module dtl_partition_tb;
     for (int i = 0; i < SLOT_CYCLES; i++) begin
       due[i] = '0;
       due[i].sof = sof && closing && i == 0;
-      due[i].empty = empty;
+      due[i].zero = empty;
       due[i].read = 32'(read_id);
       due[i].beat_cycle = 32'(arrival);
     end
@@ -584,9 +617,11 @@ module dtl_partition_tb;
         pixel_known[pixel] = 1'b1;
     end
     beat_index++;
-    if (closing && !(fresh_seen && !empty)) begin
-      for (int i = 0; i < SLOT_CYCLES; i++)
+    if (closing) begin
+      for (int i = 0; i < SLOT_CYCLES; i++) begin
+        due[i].zero |= fresh_seen;
         results_due[arrival + PART_LATENCY - (SLOT_CYCLES - 1) + i] = due[i];
+      end
     end
   endfunction
 
@@ -640,6 +675,7 @@ module dtl_partition_tb;
     read_closing = 1'b0;
     beat_index = 0;
     commit_pending = 1'b0;
+    commit_due_cycle = -1;
     cfg_queue.delete();
   endfunction
 
@@ -658,15 +694,13 @@ module dtl_partition_tb;
     repeat (RESET_CYCLES - 2)
       step();
     release_cycle = cycle + 1;
+    quiet_until = release_cycle + SWEEP_CYCLES;
     if (cfg_at_release)
       release_configuration();
     step();
     core_rst_n <= 1'b1;
     for (int bit_index = 0; bit_index < PART_FLAG_W; bit_index++)
       flag_cycles[bit_index] = 0;
-    clamp_cycles_due = 0;
-    clamp_cycles_unsure = 0;
-    quiet_until = cycle + SWEEP_CYCLES;
     last_beat_cycle = cycle + SWEEP_CYCLES - SLOT_CYCLES;
     grid_phase = (cycle + SWEEP_CYCLES + (exact_grid ? 0 : random_below(SLOT_CYCLES))) % SLOT_CYCLES;
     if (wait_sweep)
@@ -992,7 +1026,72 @@ module dtl_partition_tb;
       pixel_known[pixel] = 1'b0;
   endfunction
 
+  // Sums around the clamp threshold and the peak of the curve, the largest and
+  // smallest trims, and dark counts above the count. Each beat takes one trim
+  // entry, and its eight pixels count at rates around that entry's edge.
   task automatic test_edges();
+    longint threshold;
+    longint a_word [TRIM_ENTRIES];
+    int edge_rate [TRIM_ENTRIES];
+    logic [63:0] value;
+
+    threshold = longint'(dtl_lin_tables_pkg::Y_MAX) * 16384 - 8192;
+    for (int entry = 0; entry < TRIM_ENTRIES; entry++) begin
+      a_word[entry] = longint'(random_trim() & 64'hffff_ffff);
+      edge_rate[entry] = random_below(64);
+    end
+    a_word[0] = 64'hffff_ffff;
+    edge_rate[0] = 24;
+    a_word[1] = (threshold + 39) / 40;
+    edge_rate[1] = 40;
+    a_word[2] = longint'(2.0 ** 38 / (2.718281828459045 * 50.0) + 0.5);
+    edge_rate[2] = 50;
+    a_word[3] = 64'd1 << 18;
+    edge_rate[3] = 60;
+    a_word[4] = (threshold - 1) / 63;
+    edge_rate[4] = 60;
+    a_word[5] = (threshold + 125) / 126;
+    edge_rate[5] = 60;
+    a_word[6] = (threshold + 99) / 100;
+    edge_rate[6] = 50;
+
+    // exact rates, so that a frame of one read closes at the rate itself
+    reading_noise = 0;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      int rate;
+      rate = edge_rate[(pixel / READINGS) % 8] + pixel % READINGS - 4;
+      pixel_rate[pixel] = READING_W'(rate < 0 ? 0 : rate > 63 ? 63 : rate);
+      counter[pixel] = READING_W'(random_below(64));
+    end
+    for (int word = 0; word < CAL_WORDS; word++) begin
+      for (int field = 0; field < FIELDS; field++) begin
+        logic [10:0] dark_rate;
+        dark_rate = (word / 16) % 2 == 0 ? 11'd0 : (word % 3 == 0 ? 11'd2047 : 11'(random_below(2048)));
+        value[16*field +: 16] = {1'b0, 4'((word / 2) % 8), dark_rate};
+      end
+      queue_cfg(CFG_CAL, word, value);
+    end
+    for (int entry = 0; entry < TRIM_ENTRIES; entry++)
+      queue_cfg(CFG_TRIM, entry, trim_entry(a_word[entry]) | (entry == 7 ? 64'ha500_0000_0000_0000 : 64'd0));
+    queue_cfg(CFG_TEMP, 0, 64'd4096);
+    wait_cfg_idle();
+    queue_cfg(CFG_COMMIT, 0, '0);
+
+    // frames of one read, at unit, largest and zero temperature scale
+    send_read(READ_RESYNC);
+    send_read(READ_CLOSING);
+    queue_cfg(CFG_TEMP, 0, 64'hffff);
+    queue_cfg(CFG_COMMIT, 0, '0);
+    send_read(READ_CLOSING);
+    queue_cfg(CFG_TEMP, 0, 64'd0);
+    queue_cfg(CFG_COMMIT, 0, '0);
+    send_read(READ_CLOSING);
+
+    // frames of two reads
+    send_read(READ_ACCUMULATE);
+    send_read(READ_CLOSING);
+    drain();
+    check_no_flags("linearizer edges");
   endtask
 
   // Gaps between beats never hold results back, and configuration work in a
@@ -1039,6 +1138,14 @@ module dtl_partition_tb;
     repeat (4)
       void'(random32());
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    fork
+      begin
+        #(WATCHDOG_CYCLES * period_ns);
+        $display("ERROR: watchdog at cycle %0d", cycle);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
 
     step();
     reset_partition();
@@ -1065,12 +1172,5 @@ module dtl_partition_tb;
     $finish;
   end
 
-  // watchdog
-  initial begin
-    #(WATCHDOG_CYCLES * 1.0);
-    $display("ERROR: watchdog at cycle %0d", cycle);
-    $display("BENCH FAIL: watchdog");
-    $finish;
-  end
 
 endmodule
