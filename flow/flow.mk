@@ -9,12 +9,16 @@ abstract_role_SS := slow
 abstract_role_TT := typical
 abstract_role_FF := fast
 ABSTRACT := $(BUILD)/$(PARTITION)
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(addprefix flow/common/,kit.tcl pins.tcl scan.tcl stage.tcl)
+FLOW_LATE := $(addprefix flow/common/,chains.tcl clock.tcl)
 
-.PHONY: floorplan place abstract checks
+.PHONY: floorplan place cts grt route abstract checks
 
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.png) $(BUILD)/$(TOP)/bumps.toml
+cts: $(BUILD)/$(PARTITION)/cts.odb
+grt: $(BUILD)/$(PARTITION)/grt.odb
+route: $(BUILD)/$(PARTITION)/route.odb
 abstract: $(ABSTRACT)/abstract.done
 
 # The top sees the partition as a macro, through its abstract and the timing
@@ -49,6 +53,21 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
 
+# partition after placement
+# Scan stitching and the clock tree, global routing and detailed routing each save their
+# database and DEF. Detailed routing starts from the database of global routing, so a
+# change to the routing script alone reruns only that stage.
+define late_stage
+$(BUILD)/$(PARTITION)/$(1).sha: FORCE $(BUILD)/$(PARTITION)/$(2).odb
+	$$(call stamp,$(BUILD)/$(PARTITION)/$(2).sha flow/$(PARTITION)/$(1).tcl $(FLOW_LATE),$(PLACE_THREADS))
+
+$(BUILD)/$(PARTITION)/$(1).odb: $(BUILD)/$(PARTITION)/$(1).sha
+	$$(call flow_run,$(PARTITION),$(1),$(PLACE_THREADS))
+endef
+$(eval $(call late_stage,cts,place))
+$(eval $(call late_stage,grt,cts))
+$(eval $(call late_stage,route,grt))
+
 # bump feed points
 # The sign-off drop analysis feeds the top at these points on its M9 straps.
 $(BUILD)/$(TOP)/bumps.toml: $(BUILD)/$(TOP)/place.odb flow/$(TOP)/bumps.tcl
@@ -56,10 +75,12 @@ $(BUILD)/$(TOP)/bumps.toml: $(BUILD)/$(TOP)/place.odb flow/$(TOP)/bumps.tcl
 	  > $(BUILD)/$(TOP)/bumps.log 2>&1 || { tail -n 30 $(BUILD)/$(TOP)/bumps.log; exit 1; }
 
 # partition views
-# Each corner's timing view is written in a session of its own, from constraints
-# without the driving cell, which would otherwise be counted into every arc.
-$(ABSTRACT)/abstract.sha: FORCE $(BUILD)/$(PARTITION)/place.odb
-	$(call stamp,$(BUILD)/$(PARTITION)/place.sha flow/$(PARTITION)/abstract.tcl $(call sdc_func,$(PARTITION)),\
+# The views are written from the routed partition with its extracted parasitics, so the
+# top sees the partition's own clock insertion. Each corner's timing view is written in a
+# session of its own, from constraints without the driving cell, which would otherwise be
+# counted into every arc.
+$(ABSTRACT)/abstract.sha: FORCE $(BUILD)/$(PARTITION)/route.odb
+	$(call stamp,$(BUILD)/$(PARTITION)/route.sha flow/$(PARTITION)/abstract.tcl $(call sdc_func,$(PARTITION)),\
 	  $(foreach corner,$(ABSTRACT_CORNERS),$(corner)=$(abstract_role_$(corner))))
 
 $(ABSTRACT)/abstract.done: $(ABSTRACT)/abstract.sha

@@ -1,0 +1,172 @@
+# Stitches the scan flops into chains from scan_in[k] to scan_out[k] by location. Flops on
+# one clock net that lie within group_span (um, half perimeter) stay together, so that
+# neighbours in a chain see nearly the same clock arrival and shift paths need fewer hold
+# buffers. Both ends of every chain are on the
+# north edge, so a chain runs south along the west half of its column and back north along
+# the east half.
+proc stitch_scan_chains {chains {group_span 5.0}} {
+  set block [ord::get_db_block]
+
+  # flops grouped by clock net
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $flop
+  }
+
+  set units {}
+  set total 0
+  set span_limit [microns $group_span]
+  foreach flops [dict values $groups] {
+    incr total [llength $flops]
+    set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+    set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $span_limit} {
+      foreach flop $flops {
+        lappend units [list [lindex $flop 1] [lindex $flop 2] [list $flop]]
+      }
+      continue
+    }
+    set x 0
+    set y 0
+    foreach flop $flops {
+      set x [expr {$x + [lindex $flop 1]}]
+      set y [expr {$y + [lindex $flop 2]}]
+    }
+    lappend units [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}] $flops]
+  }
+
+  # columns of equal flop count
+  set columns [lrepeat $chains {}]
+  set counted 0
+  foreach unit [lsort -integer -index 0 $units] {
+    set column [expr {min($chains - 1, $counted * $chains / $total)}]
+    lset columns $column [concat [lindex $columns $column] [list $unit]]
+    incr counted [llength [lindex $unit 2]]
+  }
+
+  # south along the west half, north along the east half
+  set orders {}
+  foreach column $columns {
+    set half [expr {[llength $column] / 2}]
+    set sorted [lsort -integer -index 0 $column]
+    set order {}
+    foreach unit [lsort -integer -decreasing -index 1 [lrange $sorted 0 [expr {$half - 1}]]] {
+      foreach flop [lsort -integer -decreasing -index 2 [lindex $unit 2]] {
+        lappend order [lindex $flop 0]
+      }
+    }
+    foreach unit [lsort -integer -index 1 [lrange $sorted $half end]] {
+      foreach flop [lsort -integer -index 2 [lindex $unit 2]] {
+        lappend order [lindex $flop 0]
+      }
+    }
+    lappend orders $order
+  }
+
+  # connections
+  set chain 0
+  foreach order $orders {
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan]
+        $output connect $previous
+      }
+    }
+    connect_scan_out "scan_out\[$chain\]" $previous
+    incr chain
+  }
+  return $orders
+}
+
+# The RTL ties each scan output low. The tie is replaced by the last flop of the chain,
+# ahead of the port buffer if there is one, and a tie cell left without loads is removed.
+proc connect_scan_out {port net} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set pin {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set pin [[$iterm getInst] findITerm A]
+    }
+  }
+  if {$pin eq ""} {
+    set tie_net $port_net
+    [$block findBTerm $port] connect $net
+  } else {
+    set tie_net [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+  }
+
+  if {$tie_net eq "NULL"} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+    foreach driver $drivers {
+      if {![string match TIE* [[$driver getMaster] getName]]} {
+        error "$port was driven by [$driver getName], not by a tie cell"
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+# Writes the chain order for the shift simulation, one flop a line: chain, position from
+# scan_in, instance, and the number of inversions from scan_in to its SI pin modulo 2. Every
+# scan flop drives the next from QN, so the polarity alternates along a chain, and scan_out
+# carries the last flop's value inverted.
+proc write_scan_chains {orders file} {
+  set out [open $file w]
+  set chain 0
+  foreach order $orders {
+    set position 0
+    foreach inst $order {
+      puts $out "$chain $position [$inst getName] [expr {$position % 2}]"
+      incr position
+    }
+    incr chain
+  }
+  close $out
+}
+
+# Lifts the hold that placement puts on a test port's buffer tree, so that electrical repair
+# can see the tree again on routed or global-routed wires.
+proc release_enable_tree {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set buffers 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      $net setDoNotTouch 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          $inst setDoNotTouch 0
+          lappend next [[$inst findITerm Y] getNet]
+          incr buffers
+        }
+      }
+    }
+    set nets $next
+  }
+  return $buffers
+}
