@@ -333,6 +333,73 @@ about 0.35 ohm a square, act as a sheet of about 0.9 ohm a square, which gives
 about 2 mV from a bump to the middle between bumps of its rail, well within the
 budget.
 
+Clock tree
+----------
+
+Partition
+~~~~~~~~~
+
+``core_clk`` enters at the centre of the north edge and drives two cells: the
+partition's root gate (the ``dtl_clock_gate`` in ``u_root_gate``) and the
+register that forms its enable. The clock tree stage finds the root gate as
+the one clock gate on the port's net and places it at the pin, so the whole
+tree of the partition hangs below one gate at the edge where the top's trunk
+arrives.
+
+One tree below the root gate reaches every flop and every clock gate, and
+through its own gate the clock pin of every SRAM. The SRAMs get no tree of
+their own, because a separate macro tree would clock them well apart from the
+request registers beside them. The tree is built of SLVT buffers, from
+``BUFx4f`` to ``BUFx16f``, which took about 60 ps off the insertion delay of
+an LVT tree and with it a share of the on-chip variation between launch and
+capture clocks. Nets above the leaf level are routed on M5 and M6 over the
+SRAMs, and are estimated with the resistance of M5 while the tree is built.
+
+The specification allows 650 ps of insertion from ``core_clk`` to any
+register across the hierarchy. The top's trunk runs from its north pin along
+the north strip to the farthest partition, about 330 um on M6 and M7 with its
+own root gate, and is given 300 ps, so the partition keeps 350 ps. The tree is
+built for 40 ps of slew at the slow corner, which leaves 5 ps of the 45 ps
+limit to routing, and for at most 30 ps of skew, a quarter of the 120 ps that
+the specification allows across both levels.
+
+.. list-table:: Partition clock tree, routed (SS, extracted, derates included)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Routed
+   * - buffers
+     -
+     - 454
+   * - clock gates below the root gate
+     -
+     - 2,057, 12 of them SRAM gates
+   * - insertion to registers and SRAMs
+     - 350 ps
+     - 300 to 329 ps
+   * - spread of arrivals at registers and SRAMs
+     - 30 ps
+     - 28.8 ps
+   * - worst slew at a clock pin
+     - 45 ps
+     - 40.9 ps
+   * - trunk wire on M5 and M6
+     - 95%
+     - 97.8%
+
+The enable register of the root gate is balanced with the other registers,
+because its inputs come from the partition's ports at their budgets. The root
+gate itself is reached about 80 ps after the pin, so the gate's enable check
+sees about 250 ps of clock skew, which its short path absorbs. Note that
+``report_clock_skew`` reports that check as the clock's skew, and the spread
+over the registers in the table is the figure to use.
+
+Each SRAM clock passes its own gate and reaches the macro about 37 ps after
+the request registers at the fast corner. With the macro's 50 ps hold
+requirement, about one delay cell is needed at each input, against the five
+that the core was sized for.
+
 Scan
 ----
 
@@ -403,6 +470,20 @@ cycle of 10 ns bounds their delay.
      - 4,383
      - 4,379
      - 586
+
+The clock tree stage stitches the scan flops into eight chains of 1,510 or
+1,511 flops, from ``scan_in[k]`` to ``scan_out[k]``. The flops are cut into
+eight columns of equal count from west to east, and each chain runs south
+along the west half of its column and north along the east half, since both
+of its ends are on the north edge. Flops on one clock net that lie within
+5 um of each other stay together, so neighbours in a chain see nearly the
+same clock. The stitch replaces the tie on each ``scan_out`` with the chain's
+last ``QN``. Every flop drives the next from ``QN``, so a chain inverts at
+each flop. The order is written to ``build/dtl_partition/scan_chains.txt``,
+one flop a line: chain, position from ``scan_in``, instance, and the number
+of inversions from ``scan_in`` modulo 2. The hold check on ``SI`` holds in
+every mode, so the shift paths are repaired for hold with the functional
+paths.
 
 Floorplan check
 ---------------

@@ -3,8 +3,9 @@ Runs
 
 Every layout run that decided something, in order. Timing is at the slow
 corner in the functional mode, with OCV, aging, uncertainty, scan flops and
-clock gates included. Hold, overflow and DRC are given once a run reaches the
-stage that measures them. The records beside this table give the paths and
+clock gates included. Hold is the worst hold slack at the fast corner in ps.
+Hold, overflow and DRC are given once a run reaches the stage that measures
+them. The records beside this table give the paths and
 the reasoning of each level.
 
 .. list-table::
@@ -70,9 +71,51 @@ the reasoning of each level.
      - not run
      - 3,168
      - top placement, registered cross-die wires and strip guides
+   * - before 723fd39
+     - dtl_partition
+     - clock tree
+     - +12.7
+     - 0
+     - +5.5
+     - not run
+     - not run
+     - 13,495
+     - partition clock tree, first run (23% SLVT)
+   * - 723fd39
+     - dtl_partition
+     - clock tree
+     - +14.4
+     - 0
+     - +6.4
+     - not run
+     - not run
+     - 14,071
+     - partition clock tree
+   * - 723fd39
+     - dtl_partition
+     - global route
+     - +10.7
+     - 0
+     - +8.0
+     - 0
+     - not run
+     - 14,224
+     - partition routing
+   * - 723fd39
+     - dtl_partition
+     - detailed route
+     - +14.8
+     - 0
+     - +8.4
+     - 0
+     - 7
+     - 14,224
+     - partition routing, extracted
 
 Records
 -------
 
 * ``dtl_partition-place.rst``: partition placement.
 * ``katherine_dtl-place.rst``: top placement.
+* ``dtl_partition-cts.rst``: partition clock tree.
+* ``dtl_partition-route.rst``: partition global and detailed routing.
