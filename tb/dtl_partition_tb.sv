@@ -15,12 +15,12 @@ module dtl_partition_tb;
   localparam int SWEEP_CYCLES = 256;
   localparam int DRAIN_CYCLES = PART_LATENCY + 8;
   localparam int FLAG_CLAMP_BIT = 3;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int ERROR_PRINT_LIMIT = 30;
 
   // cycles after a beat's arrival, from the stages of the partition pipeline
   localparam int CAL_READ_CYCLE = 1;
   localparam int COMMIT_POINT_CYCLE = 4;
-  localparam int WATCHDOG_CYCLES = 400000;
-  localparam int ERROR_PRINT_LIMIT = 30;
 
   // ports
   logic core_clk = 1'b0;
@@ -160,7 +160,6 @@ module dtl_partition_tb;
   int read_id = 0;
   int beat_index = 0;
   bit read_closing = 1'b0;
-  bit read_started = 1'b0;
   int last_beat_cycle = -1000;
   int grid_phase = 0;
   int frame_start_cycle [int];
@@ -172,6 +171,7 @@ module dtl_partition_tb;
     logic [31:0] read;
     logic [31:0] beat_cycle;
     logic [LANES-1:0] known;
+    logic [LANES-1:0] fresh;
     logic [LANES-1:0][15:0] pixel;
     logic [LANES-1:0][SUM_W-1:0] closed_sum;
   } result_due_t;
@@ -247,6 +247,8 @@ module dtl_partition_tb;
         fail("cfg_ack during reset");
     end
     else begin
+      if ($isunknown({res_valid, res_sof, cfg_ack}))
+        fail("res_valid, res_sof or cfg_ack unknown");
       check_result(checked);
       if (commit_pending && commit_due_cycle >= 0 && checked > commit_due_cycle) begin
         fail($sformatf("commit not acknowledged in cycle %0d", commit_due_cycle));
@@ -290,7 +292,7 @@ module dtl_partition_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       logic [15:0] seen;
       seen = res_data[RESULT_W*lane +: RESULT_W];
-      if (due.zero) begin
+      if (due.zero || due.fresh[lane]) begin
         if (seen !== 16'd0)
           fail($sformatf("lane %0d gave %0d for an empty beat or a fresh pixel", lane, seen));
       end
@@ -571,13 +573,11 @@ module dtl_partition_tb;
   // Applies one beat to the model and lists the results that it owes.
   function automatic void beat_due(int arrival, bit sof, bit resync, bit empty, logic [BEAT_W-1:0] data);
     result_due_t due [SLOT_CYCLES];
-    bit fresh_seen;
     bit closing;
     if (sof) begin
       read_id++;
       beat_index = 0;
       read_closing = !resync;
-      read_started = 1'b1;
       frame_start_cycle[read_id] = arrival;
       read_config[read_id] = active;
       commit_expect();
@@ -588,7 +588,6 @@ module dtl_partition_tb;
       read_closing = 1'b0;
     end
     closing = read_closing && !resync;
-    fresh_seen = 1'b0;
     for (int i = 0; i < SLOT_CYCLES; i++) begin
       due[i] = '0;
       due[i].sof = sof && closing && i == 0;
@@ -608,20 +607,17 @@ module dtl_partition_tb;
       due[slot_cycle].known[lane] = pixel_known[pixel];
       if (empty)
         continue;
-      if (pixel_state[pixel].fresh)
-        fresh_seen = 1'b1;
+      due[slot_cycle].fresh[lane] = pixel_state[pixel].fresh;
       update = pixel_update(pixel_state[pixel], data[READING_W*reading +: READING_W], closing, resync);
       due[slot_cycle].closed_sum[lane] = update.closed_sum;
       pixel_state[pixel] = update.state;
-      if (resync || !pixel_known[pixel] && pixel_state[pixel].fresh)
+      if (resync)
         pixel_known[pixel] = 1'b1;
     end
     beat_index++;
     if (closing) begin
-      for (int i = 0; i < SLOT_CYCLES; i++) begin
-        due[i].zero |= fresh_seen;
+      for (int i = 0; i < SLOT_CYCLES; i++)
         results_due[arrival + PART_LATENCY - (SLOT_CYCLES - 1) + i] = due[i];
-      end
     end
   endfunction
 
@@ -671,7 +667,6 @@ module dtl_partition_tb;
     read_config.delete();
     frame_start_cycle.delete();
     results_due.delete();
-    read_started = 1'b0;
     read_closing = 1'b0;
     beat_index = 0;
     commit_pending = 1'b0;
@@ -932,59 +927,70 @@ module dtl_partition_tb;
 
   task automatic test_faults();
     int injections;
-    int fresh_hits;
+    int parity_due;
+    int residue_due;
+    int bit_index;
     int words [3];
 
     start_frames();
 
     // one read fault at every bit of a state word, each on another word
     injections = 0;
-    fresh_hits = 0;
+    parity_due = 0;
+    residue_due = 0;
     for (int beat = 0; beat < BEATS_PER_READ; beat++) begin
       if (beat >= 8 && beat % 4 == 0 && injections < 2 * STATE_PIXEL_W) begin
         arm(FAULT_READ, 64'd1 << injections);
-        if (injections % STATE_PIXEL_W == STATE_FRESH_BIT)
-          fresh_hits++;
+        count_fault(injections, parity_due, residue_due);
         injections++;
       end
       send_beat(1'b0, 1'b0, 1'b0, next_readings(beat));
     end
     drain();
-    if (armed)
-      fail("read fault not taken");
+    if (injected != injections)
+      fail($sformatf("%0d of %0d read faults taken", injected, injections));
     mark_state_unknown();
-    check_flags("state read faults", injections - fresh_hits, injections - fresh_hits, 0, 0, 0,
-                injections);
+    check_flags("state read faults", parity_due, parity_due, 0, 0, residue_due, residue_due);
 
     // stored faults show at the next read of their word
+    injections = 0;
+    parity_due = 0;
+    residue_due = 0;
     for (int beat = 0; beat < BEATS_PER_READ; beat++) begin
-      if (beat >= 8 && beat % 32 == 0)
-        arm(FAULT_STORE, 64'd1 << stored_fault_bit());
-      send_beat(1'b1 && beat == 0, 1'b1, 1'b0, next_readings(beat));
+      if (beat >= 8 && beat % 32 == 0) begin
+        bit_index = stored_fault_bit();
+        arm(FAULT_STORE, 64'd1 << bit_index);
+        count_fault(bit_index, parity_due, residue_due);
+        injections++;
+      end
+      send_beat(beat == 0, 1'b1, 1'b0, next_readings(beat));
     end
     drain();
-    check_flags("resynchronizing read after the faults", 0, 2 * STATE_PIXEL_W, 0, 0, 0, 2 * STATE_PIXEL_W);
+    check_flags("resynchronizing read after the read faults", 0, 0, 0, 0, 0, 2 * STATE_PIXEL_W);
     send_read(READ_ACCUMULATE);
     drain();
-    check_flags("stored state faults", 15, 15, 0, 0, 0, 15);
+    check_flags("stored state faults", parity_due, parity_due, 0, 0, residue_due, residue_due);
     mark_state_unknown();
     send_read(READ_RESYNC);
     drain();
-    check_flags("resynchronizing read after the stored faults", 0, 15, 0, 0, 0, 15);
+    check_flags("resynchronizing read after the stored faults", 0, 0, 0, 0, 0, injections);
 
     // residue: a sum bit and a reading bit flipped together keep the parity
     send_read(READ_ACCUMULATE);
+    injections = 0;
     for (int beat = 0; beat < BEATS_PER_READ; beat++) begin
-      if (beat >= 8 && beat % 64 == 0)
+      if (beat >= 8 && beat % 64 == 0) begin
         arm(FAULT_READ, (64'd1 << (STATE_SUM_LSB + random_below(SUM_W))) | 64'd1);
+        injections++;
+      end
       send_beat(1'b0, 1'b0, 1'b0, next_readings(beat));
     end
     drain();
-    check_flags("residue faults", 0, 0, 0, 0, 7, 7);
+    check_flags("residue faults", 0, 0, 0, 0, injections, injections);
     mark_state_unknown();
     send_read(READ_RESYNC);
     drain();
-    check_flags("resynchronizing read after the residue faults", 0, 0, 0, 0, 7, 7);
+    check_flags("resynchronizing read after the residue faults", 0, 0, 0, 0, injections, injections);
 
     // calibration words corrupted as they are written
     for (int i = 0; i < 3; i++) begin
@@ -1011,6 +1017,17 @@ module dtl_partition_tb;
     drain();
     check_no_flags("after the faults");
   endtask
+
+  // A flipped bit of a pixel that is not fresh raises state parity, and one
+  // in the sum or the residue also raises the residue flag.
+  function automatic void count_fault(int bit_index, inout int parity_due, inout int residue_due);
+    int field_bit;
+    field_bit = bit_index % STATE_PIXEL_W;
+    if (field_bit != STATE_FRESH_BIT)
+      parity_due++;
+    if (field_bit >= STATE_SUM_LSB && field_bit < STATE_FRESH_BIT)
+      residue_due++;
+  endfunction
 
   // A flipped fresh bit makes the pixel fresh, and a fresh pixel raises nothing.
   function automatic int stored_fault_bit();
