@@ -1,0 +1,276 @@
+Partition verification
+======================
+
+The partition testbench ``dtl_partition_tb`` drives one ``dtl_partition`` at
+its own ports, as the top's pop controller and configuration pipeline would,
+and checks every output in every cycle against a reference written from the
+Interface chapter (Partition interface), the Partition chapter and the
+Linearizer chapter. It does not look inside the design. The pixel update and
+the linearizer come from the reference package ``tb/dtl_ref_pkg.sv``, which
+the top bench shares.
+
+Stimulus
+--------
+
+The bench runs ``core_clk`` at the period given by ``+period_ns`` and holds
+``scan_en``, ``test_mode`` and ``scan_in`` at 0. Inputs change on the falling
+edge. The partition's flops sit behind its root clock gate, and an input
+changed on the rising edge of ``core_clk`` is seen by them at that same edge.
+
+Beats arrive on a four-cycle slot grid, at most one a slot, with ``wake`` in
+the cycle before each ``beat_valid``. The grid's phase is drawn after each
+reset. A read is 512 beats from a ``beat_sof``, and a test can cut one short,
+mark beats empty, or leave gaps of whole slots between beats. Readings follow
+a counting rate per pixel with a small random spread, so the difference from
+the stored reading wraps modulo 64 as often as it would on the array.
+
+Configuration requests are queued with an earliest cycle and presented one at
+a time on ``cfg_valid``. Each is held through the cycle of its ``cfg_ack`` and
+replaced or withdrawn in the next. ``cfg_addr`` and ``cfg_data`` carry random
+values while no request is presented.
+
+``core_rst_n`` is held low for 32 cycles, the minimum length. The clear sweep
+is taken to run in the 256 cycles from the first cycle with ``core_rst_n``
+high, so a request may be presented in that first cycle and a beat may arrive
+256 cycles later.
+
+SRAM model and faults
+~~~~~~~~~~~~~~~~~~~~~
+
+``tb/fakeram_256x64.sv`` models the kit macro with its ports. A write replaces
+the word, a write cycle returns the old word, and the output holds while
+``ce_in`` is 0. The kit's own model ORs a write into the word, which would hide
+every write that clears a bit.
+
+The package ``tb/dtl_sram_fault_pkg.sv`` lets a bench arm a fault, which the
+model applies to the next matching access. A read fault flips bits of the read
+data, and a store fault flips bits of the data being written. An instance name
+and a word can narrow the match, and the package counts the faults applied.
+The partition bench matches any instance. It aims a fault at a kind of bank
+by timing alone, because a read with no closing beat in flight is a state
+read, and a write with the readout stopped is a calibration write.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - result
+     - a beat of a closing read that arrives in cycle n gives ``res_valid``
+       in cycles n + ``PART_LATENCY`` - 3 + i, i = 0 to 3, with lane l's
+       slot equal to the reference for reading l + 2i, and ``res_valid`` is 0
+       in every other cycle
+   * - frame start
+     - ``res_sof`` is 1 exactly with cycle 0 of beat 0 of a closing read
+   * - zero slots
+     - an empty beat, or a beat whose pixels are fresh, gives 0 in its slots
+   * - clamp
+     - ``part_flag[3]`` is 1 in a result cycle exactly when a lane's pixel
+       clamps, and 0 in every other cycle
+   * - other flags
+     - the cycles in which ``part_flag[2:0]`` are 1 are counted per phase
+       after a drain and compared with the number of faults applied
+   * - reset
+     - from the cycle after ``core_rst_n`` falls to the end of the sweep,
+       ``res_valid`` and ``part_flag`` are 0, and ``cfg_ack`` is 0 while
+       ``core_rst_n`` is low
+   * - acknowledge
+     - no ``cfg_ack`` without a request, a trim entry or temperature scale
+       within 2 to 3 cycles of its presentation and a calibration word within
+       2 to 4, counted from the end of the sweep for a request presented in it
+   * - calibration
+     - a closing beat that arrives in cycle n sees a calibration write
+       acknowledged by cycle n + 1, and the word before it otherwise
+   * - commit
+     - a commit presented in cycle p loads at the first beat with
+       ``beat_sof`` that arrives in cycle n >= p - 3, is acknowledged in
+       cycle n + 5, and every pixel of that read and of the reads after it
+       uses the loaded values
+   * - unknown
+     - no X on ``res_valid``, ``part_flag`` or ``cfg_ack`` after the first
+       reset, in the four-state simulator
+
+Cycle numbers after a beat's arrival come from the stages of the Partition
+chapter: the calibration word is read in cycle 1 and the commit point is
+cycle 4. After a state fault the bench no longer predicts the pixel that the
+fault hit, so every state result is left unchecked up to the next
+resynchronizing read. After a calibration fault the pixels of that word are
+left unchecked until the word is written again.
+
+Runs
+----
+
+Every run starts with a reset from power-up and the clear sweep. Most runs
+then write all 1,024 calibration words with the readout stopped (dark rates
+mostly below 64, random trims), write the 16 trim entries with a from 2^-6
+down to 2^-11 and a random temperature scale, present a commit, and send a
+resynchronizing and an accumulating read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Plusargs
+     - Stimulus and checks
+     - Covers
+   * - ``+test=workload``
+     - Three frames of two reads on every slot, then 2,000 idle cycles.
+       Prints the lane fill and the idle window.
+     - throughput, R1 (drain and idle)
+   * - ``+test=sweep``
+     - Core reset in a closing read with results in flight and a calibration
+       write pending. The trim table, temperature scale, eight calibration
+       words and a commit are presented from the first cycle after the reset,
+       and a closing read arrives in the first cycle after the sweep, whose
+       fresh pixels give 0. A reset in the middle of the sweep, with a
+       calibration and a trim write and the first beat in the first cycle
+       after the new sweep, then frames with the cleared configuration (all
+       results 0) and after a new one.
+     - R1, R3, fresh pixels, configuration cleared by reset
+   * - ``+test=resync``
+     - Reads cut short at random beats (accumulating, closing and
+       resynchronizing), a resynchronizing read after each, 10% empty beats
+       in resynchronizing, accumulating and closing reads, an empty first
+       beat of a closing read, and frames of one to three reads.
+     - R3, empty beats
+   * - ``+test=config``
+     - 128 calibration writes in free cycles of an accumulating and a closing
+       read, 24 calibration writes presented from 2 cycles before to 6 after
+       the arrival of the beat that reads their word, trim and temperature
+       writes during a closing read without a commit, a commit in the middle
+       of a closing read, a commit with the readout stopped for 600 cycles,
+       and commits from 6 cycles before to 6 after the start of four
+       back-to-back frames of one read (the last one a pipeline depth later).
+     - R5, contention, commit timing
+   * - ``+test=faults``
+     - A read fault on each of the 64 bits of a state word. 62 raise state
+       parity, since a flipped fresh bit makes the pixel fresh, and the 46 in
+       a sum or a residue also raise the residue flag. Then 15 stored
+       single-bit faults, found in the next read, 7 read faults on a sum bit
+       and a reading bit that keep the parity (7 residue pulses, and 7 more in
+       the following resynchronizing read), and 3 calibration words corrupted
+       as they are written (3 calibration parity pulses). A clean frame
+       follows.
+     - checking
+   * - ``+test=edges``
+     - One-read frames with exact rates, so each closed sum is known. Trim
+       entries put sums at y_full = Y_MAX (sum 40), at S a = 1/e (sum 50), at
+       Y_MAX - 1 (sum 63), and at Y_MAX for a frame of two reads (sum 126),
+       with the largest entry (a = 2^-6 - 2^-38, clamping from sum 24) and the
+       smallest (a = 2^-20). Dark rates 0 and 2,047, temperature scales 1.0,
+       0xffff and 0, an entry with the unused bits of 1/a set.
+     - R4
+   * - ``+test=gaps``
+     - Random gaps of 1 to 200 slots in every kind of read, a single-beat
+       closing read followed by a gap longer than the pipeline, and 40
+       calibration writes during gaps.
+     - R1 (results never frozen, latency constant)
+
+Calibration words are placed as the Partition chapter gives them (Memory
+layout), and the fault run aims its bits by the state pixel layout there.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``lane_fill_pct``
+     - workload
+     - pixels per lane per core cycle over the sustained readout, in percent
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - workload
+     - a window with the readout stopped and the pipeline drained, for the
+       idle power
+   * - ``cycles``
+     - every run
+     - core cycles simulated
+
+Results
+-------
+
+The bench's list of runs holds each test once, and the four that draw the
+most from their seed twice. Every run passes in Verilator, and every test also
+passes on seeds 1 to 16 and, on seed 3, in the four-state simulator. The
+twelve runs take 1.9 s together. With beats on every slot the lane fill is
+100.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Core cycles
+     - Results compared
+     - Clamp pulses
+   * - ``+test=workload +seed=1``
+     - 21,839
+     - 12,288
+     - 4,405
+   * - ``+test=sweep +seed=2``
+     - 25,344
+     - 14,624
+     - 1,873
+   * - ``+test=resync +seed=3``
+     - 28,117
+     - 18,744
+     - 7,605
+   * - ``+test=config +seed=4``
+     - 41,014
+     - 53,248
+     - 14,774
+   * - ``+test=faults +seed=5``
+     - 30,448
+     - 8,180
+     - 2,650
+   * - ``+test=edges +seed=6``
+     - 15,793
+     - 16,384
+     - 2,368
+   * - ``+test=gaps +seed=7``
+     - 50,148
+     - 16,384
+     - 6,739
+   * - ``+test=sweep +seed=8``
+     - 24,770
+     - 13,486
+     - 159
+   * - ``+test=config +seed=9``
+     - 41,014
+     - 53,248
+     - 19,780
+   * - ``+test=resync +seed=10``
+     - 27,791
+     - 18,848
+     - 6,623
+   * - ``+test=gaps +seed=11``
+     - 46,916
+     - 16,384
+     - 7,160
+   * - ``+test=faults +seed=12``
+     - 30,448
+     - 8,180
+     - 3,008
+
+Not covered
+-----------
+
+* A sum near 2^21 and its wrap. A pixel gains at most 63 counts per read, so
+  the largest sum needs about 33,000 reads. The linearizer's own vectors cover
+  the largest sums.
+* Scan. ``scan_en`` and ``test_mode`` are held at 0, and the shift simulation
+  is a separate check.
+* ``LANES`` = 1, since the partition is built for two lanes.
+* ``res_data`` while ``res_valid`` is 0, which the specification leaves open.
+* The cycle of the parity and residue flags, which are counted but not timed,
+  because the bench does not know which pixel a fault hit.
+* An upset of a stored fresh bit. It makes the pixel fresh, and a fresh pixel
+  raises no flag, so the fault is silent by design.
+* Beats during the clear sweep and a commit against the end of the sweep,
+  which the top does not deliver.
