@@ -18,7 +18,7 @@ floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.png) $(BUILD)/$(TOP)/bumps.toml
 cts: $(BUILD)/$(PARTITION)/cts.odb
 grt: $(BUILD)/$(PARTITION)/grt.odb
-route: $(BUILD)/$(PARTITION)/route.odb
+route: $(BUILD)/$(PARTITION)/route.odb $(BUILD)/$(PARTITION)/route.png
 abstract: $(ABSTRACT)/abstract.done
 
 # The top sees the partition as a macro, through its abstract and the timing
@@ -67,6 +67,9 @@ endef
 $(eval $(call late_stage,cts,place))
 $(eval $(call late_stage,grt,cts))
 $(eval $(call late_stage,route,grt))
+
+$(BUILD)/$(PARTITION)/route.png: $(BUILD)/$(PARTITION)/route.odb flow/picture.tcl
+	$(call flow_picture,$(PARTITION),route)
 
 # bump feed points
 # The sign-off drop analysis feeds the top at these points on its M9 straps.
