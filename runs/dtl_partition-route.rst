@@ -9,6 +9,9 @@ writes the database, DEF and netlist, and extracts the parasitics with the
 kit's rules for timing at SS and FF. The partition's abstract and timing
 views are now written from this routed database and its SPEF.
 
+.. image:: dtl_partition-route.png
+   :width: 200
+
 Results
 -------
 
