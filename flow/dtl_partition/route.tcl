@@ -22,3 +22,14 @@ foreach corner $corners {
 report_stage route
 report_corners route
 report_clock_tree route
+
+# fast corner as sign-off reads it
+# The session times both corners under the slow corner's derates, which put 10% on the
+# capture clock of a hold check at FF instead of 5%. Hold is reported once more with the
+# fast corner's constraints.
+set ::env(SIGNOFF_ROLE) fast
+read_sdc $::env(SDC)
+report_checks -path_delay min -corner FF -format end -group_path_count 5 -digits 1 \
+  > $::env(BUILD_DIR)/reports/route.hold_fast
+report_tns -min -digits 1 >> $::env(BUILD_DIR)/reports/route.hold_fast
+puts [exec cat $::env(BUILD_DIR)/reports/route.hold_fast]
