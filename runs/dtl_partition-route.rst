@@ -134,6 +134,8 @@ Not checked
 -----------
 
 Timing here is the flow's own, with both corners in one session, so the FF
-hold checks carry the slow corner's 10% late clock derate instead of 5%,
-a few ps of pessimism. The idle and shift modes were not timed, and no
-sign-off run has read the routed layout. There is no fill and no GDS yet.
+hold checks of the repair carry the slow corner's 10% late clock derate
+instead of 5%. Read again with the fast corner's constraints, the worst hold
+at FF is +9.2 ps on the same shift path, against +8.4 ps. The idle and shift
+modes were not timed, and no sign-off run has read the routed layout. There
+is no fill and no GDS yet.
