@@ -130,22 +130,73 @@ proc connect_scan_out {port net} {
   }
 }
 
-# Writes the chain order for the shift simulation, one flop a line: chain, position from
-# scan_in, instance, and the number of inversions from scan_in to its SI pin modulo 2. Every
-# scan flop drives the next from QN, so the polarity alternates along a chain, and scan_out
-# carries the last flop's value inverted.
-proc write_scan_chains {orders file} {
+# Traces every chain in the netlist as it stands, from scan_in[k] through buffers and
+# inverters to the next SI pin, and writes the order for the shift simulation, one flop a
+# line: chain, position from scan_in, instance, and the number of inversions from scan_in
+# to its SI pin modulo 2. A final line for each chain gives the inversions to scan_out.
+# Repair can put inverter pairs and buffers on the shift paths, so the polarity is counted
+# on the final netlist. Stops on a chain that breaks or branches. Returns the lengths.
+proc write_scan_chains {chains file} {
+  set block [ord::get_db_block]
   set out [open $file w]
-  set chain 0
-  foreach order $orders {
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set parity 0
     set position 0
-    foreach inst $order {
-      puts $out "$chain $position [$inst getName] [expr {$position % 2}]"
+    while {1} {
+      set targets [scan_targets $net $parity]
+      if {[llength $targets] != 1} {
+        error "chain $chain reaches [llength $targets] scan inputs after $position flops"
+      }
+      lassign [lindex $targets 0] kind target parity
+      if {$kind eq "port"} {
+        if {$target ne "scan_out\[$chain\]"} {
+          error "chain $chain ends at $target"
+        }
+        puts $out "$chain $position $target $parity"
+        break
+      }
+      puts $out "$chain $position [$target getName] $parity"
+      set net [[$target findITerm QN] getNet]
+      set parity [expr {1 - $parity}]
       incr position
     }
-    incr chain
+    lappend lengths $position
   }
   close $out
+  return $lengths
+}
+
+# SI pins and scan outputs that a net reaches through buffers and inverters, each with the
+# polarity on arrival.
+proc scan_targets {net parity} {
+  set found {}
+  set nets [list [list $net $parity]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net parity
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $parity]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst $parity]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] $parity]
+      } elseif {[regexp {^INV} $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
+      }
+    }
+  }
+  return $found
 }
 
 # Lifts the hold that placement puts on a test port's buffer tree, so that electrical repair

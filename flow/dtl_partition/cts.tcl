@@ -7,10 +7,10 @@ set_routing_layers -signal M2-M6 -clock M5-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* *_SL}
 file mkdir $::env(BUILD_DIR)/reports
 
-# scan chains
-set chains [stitch_scan_chains 8]
+# scan chains, one for each scan input
+set chain_count [llength [get_ports scan_in*]]
+set chains [stitch_scan_chains $chain_count]
 puts "scan chain lengths: [lmap order $chains {llength $order}]"
-write_scan_chains $chains $::env(BUILD_DIR)/scan_chains.txt
 
 # root gate at the clock pin
 puts "root gate: [[place_root_gate core_clk] getName]"
@@ -67,3 +67,4 @@ report_stage cts
 report_corners cts
 report_clock_tree cts
 save_stage cts
+puts "scan chains traced: [write_scan_chains $chain_count $::env(BUILD_DIR)/cts.chains]"
