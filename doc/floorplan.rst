@@ -479,11 +479,16 @@ of its ends are on the north edge. Flops on one clock net that lie within
 5 um of each other stay together, so neighbours in a chain see nearly the
 same clock. The stitch replaces the tie on each ``scan_out`` with the chain's
 last ``QN``. Every flop drives the next from ``QN``, so a chain inverts at
-each flop. The order is written to ``build/dtl_partition/scan_chains.txt``,
-one flop a line: chain, position from ``scan_in``, instance, and the number
-of inversions from ``scan_in`` modulo 2. The hold check on ``SI`` holds in
-every mode, so the shift paths are repaired for hold with the functional
-paths.
+each flop, and repair can add buffers and inverter pairs between them. Each
+stage after placement therefore traces the chains in its own netlist, from
+``scan_in`` through buffers and inverters to ``scan_out``, and stops on a
+chain that breaks or branches. The order goes to
+``build/dtl_partition/STAGE.chains`` (``route.chains`` for the routed
+partition), one flop a line: chain, position from ``scan_in``, instance, and
+the number of inversions from ``scan_in`` to its ``SI`` modulo 2. The last
+line of each chain gives the same for its ``scan_out``. The hold check on
+``SI`` holds in every mode, so the shift paths are repaired for hold with
+the functional paths.
 
 Floorplan check
 ---------------

@@ -55,8 +55,12 @@ Scan chains
 -----------
 
 The eight chains hold 1,510 or 1,511 flops each, 12,084 in all, with about
-24 mm of wire between neighbours. Their order is in
-``build/dtl_partition/scan_chains.txt``. Two of the five hops over 20 um
+24 mm of wire between neighbours. Traced through the repaired netlist, every
+chain runs whole from ``scan_in`` to ``scan_out``, and the inverter pairs
+that repair put on some shift paths leave the polarity of every flop as the
+stitch made it. The trace was seen to fail on the placed partition, which has
+no chains, and on the routed one with one ``SI`` pin cut. Two of the five
+hops over 20 um
 cross the lane 0 SRAM column, which has flops on both sides of its banks, and
 the other three are under 30 um.
 
