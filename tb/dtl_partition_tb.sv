@@ -78,7 +78,7 @@ module dtl_partition_tb;
     end
   end
 
-  // The cycle number changes on the falling edge. A process that wakes on a
+  // the cycle number changes on the falling edge. A process that wakes on a
   // rising edge sees the number of the cycle that starts there, and one that
   // wakes on the falling edge sees the number of the cycle that it drives.
   always @(negedge core_clk) begin
@@ -216,7 +216,7 @@ module dtl_partition_tb;
                                 values.temp_scale);
   endfunction
 
-  // The calibration word of a closing beat is read in the cycle after the
+  // the calibration word of a closing beat is read in the cycle after the
   // beat arrives. A write issued before that cycle is seen, and its
   // acknowledge follows the write by one cycle.
   function automatic logic [15:0] cal_field_at(int word, int field, int beat_cycle);
@@ -230,7 +230,7 @@ module dtl_partition_tb;
 
   // result checks
 
-  // The cycle in which core_rst_n falls is not judged. From the next one the
+  // the cycle in which core_rst_n falls is not judged. From the next one the
   // outputs are quiet until the clear sweep has ended.
   always @(posedge core_clk) begin
     int checked;
@@ -266,7 +266,7 @@ module dtl_partition_tb;
     end
   end
 
-  // The clamp flag leaves with its result, so it is judged in every cycle.
+  // the clamp flag leaves with its result, so it is judged in every cycle.
   function automatic void check_result(int checked);
     result_due_t due;
     bit clamp_any;
@@ -346,7 +346,7 @@ module dtl_partition_tb;
 
   // configuration driver
 
-  // Inputs change on the falling edge, away from the rising edge of the
+  // inputs change on the falling edge, away from the rising edge of the
   // partition's gated clock. A request is presented from the first cycle after
   // a reset, held through the cycle of its acknowledge and withdrawn when a
   // reset begins.
@@ -392,7 +392,7 @@ module dtl_partition_tb;
     end
   end
 
-  // A write is taken at the end of the cycle in which it is presented, one
+  // a write is taken at the end of the cycle in which it is presented, one
   // cycle later when the root gate was closed, and a calibration write can
   // wait one more cycle for a read.
   function automatic void cfg_done(cfg_request_t request, int ack_cycle);
@@ -423,7 +423,7 @@ module dtl_partition_tb;
     endcase
   endfunction
 
-  // A commit loads at the commit point of the first frame start whose pixel 0
+  // a commit loads at the commit point of the first frame start whose pixel 0
   // reaches the lookup stage with the request held, and is acknowledged in the
   // next cycle.
   function automatic int commit_read();
@@ -488,7 +488,7 @@ module dtl_partition_tb;
     return {32'(inv_a_word), 32'(a_word)};
   endfunction
 
-  // Trims span a dead time per count from 2^-6 down to 2^-11, so that sums of
+  // trims span a dead time per count from 2^-6 down to 2^-11, so that sums of
   // a few reads fall on either side of the peak of the curve.
   function automatic logic [63:0] random_trim();
     longint a_word;
@@ -546,7 +546,7 @@ module dtl_partition_tb;
     return data;
   endfunction
 
-  // Sends one beat on the slot grid, at least gap cycles after the last one.
+  // one beat on the slot grid, at least gap cycles after the last
   task automatic send_beat(bit sof, bit resync, bit empty, logic [BEAT_W-1:0] data, int gap = 0);
     int target;
     target = last_beat_cycle + SLOT_CYCLES + gap;
@@ -570,7 +570,7 @@ module dtl_partition_tb;
     step();
   endtask
 
-  // Applies one beat to the model and lists the results that it owes.
+  // model update and results of one beat
   function automatic void beat_due(int arrival, bit sof, bit resync, bit empty, logic [BEAT_W-1:0] data);
     result_due_t due [SLOT_CYCLES];
     bit closing;
@@ -674,7 +674,7 @@ module dtl_partition_tb;
     cfg_queue.delete();
   endfunction
 
-  // Holds the reset for its minimum length. The clear sweep then runs from the
+  // holds the reset for its minimum length. The clear sweep then runs from the
   // first cycle with core_rst_n high, and the first beat may arrive 256
   // cycles later.
   task automatic reset_partition(bit wait_sweep = 1'b1, bit cfg_at_release = 1'b0, bit exact_grid = 1'b0);
@@ -766,9 +766,7 @@ module dtl_partition_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
   endtask
 
-  // A partition reset stops the results at once. The clear sweep follows, a
-  // write can be presented in its first cycle and a beat in the first cycle
-  // after it, and the first read after it only stores the readings.
+  // reset in traffic, clear sweep and the first accesses after both
   task automatic test_sweep();
     int stop_beat;
 
@@ -812,8 +810,7 @@ module dtl_partition_tb;
     check_no_flags("frames after a new configuration");
   endtask
 
-  // Reads cut short by a resynchronization, reads whose channel carried no
-  // data, and frames of one to three reads.
+  // cut-short, resynchronizing and empty reads
   task automatic test_resync();
     start_frames();
     send_read(READ_CLOSING);
@@ -1018,7 +1015,7 @@ module dtl_partition_tb;
     check_no_flags("after the faults");
   endtask
 
-  // A flipped bit of a pixel that is not fresh raises state parity, and one
+  // a flipped bit of a pixel that is not fresh raises state parity, and one
   // in the sum or the residue also raises the residue flag.
   function automatic void count_fault(int bit_index, inout int parity_due, inout int residue_due);
     int field_bit;
@@ -1029,7 +1026,7 @@ module dtl_partition_tb;
       residue_due++;
   endfunction
 
-  // A flipped fresh bit makes the pixel fresh, and a fresh pixel raises nothing.
+  // a flipped fresh bit makes the pixel fresh, and a fresh pixel raises nothing.
   function automatic int stored_fault_bit();
     int bit_index;
     bit_index = random_range(STATE_SUM_LSB, STATE_PIXEL_W - 2);
@@ -1043,7 +1040,7 @@ module dtl_partition_tb;
       pixel_known[pixel] = 1'b0;
   endfunction
 
-  // Sums around the clamp threshold and the peak of the curve, the largest and
+  // sums around the clamp threshold and the peak of the curve, the largest and
   // smallest trims, and dark counts above the count. Each beat takes one trim
   // entry, and its eight pixels count at rates around that entry's edge.
   task automatic test_edges();
@@ -1111,8 +1108,7 @@ module dtl_partition_tb;
     check_no_flags("linearizer edges");
   endtask
 
-  // Gaps between beats never hold results back, and configuration work in a
-  // gap keeps the pipeline moving.
+  // gaps between beats, with configuration work in them
   task automatic test_gaps();
     start_frames();
     send_read(READ_ACCUMULATE, BEATS_PER_READ, 30, 12);

@@ -19,7 +19,7 @@ package dtl_sram_fault_pkg;
   string last_instance = "";
   int last_address = -1;
 
-  // A read fault flips read data of the next matching read (ce_in 1, we_in 0).
+  // a read fault flips read data of the next matching read (ce_in 1, we_in 0).
   // A store fault flips the data of the next matching write before it is stored.
   // An empty instance_match takes any instance, address -1 any word.
   function automatic void arm(fault_target_e where, logic [63:0] mask, int count = 1,

@@ -12,7 +12,7 @@ module fakeram_256x64 (
 
   initial instance_name = $sformatf("%m");
 
-  // A write replaces the word, and read data is the word before the write.
+  // a write replaces the word, and read data is the word before the write.
   // With ce_in low the output holds its last value.
   always @(posedge clk) begin
     if (ce_in) begin
