@@ -131,14 +131,15 @@ proc connect_scan_out {port net} {
 }
 
 # Traces every chain in the netlist as it stands, from scan_in[k] through buffers and
-# inverters to the next SI pin, and writes the order for the shift simulation, one flop a
-# line: chain, position from scan_in, instance, and the number of inversions from scan_in
-# to its SI pin modulo 2. A final line for each chain gives the inversions to scan_out.
-# Repair can put inverter pairs and buffers on the shift paths, so the polarity is counted
-# on the final netlist. Stops on a chain that breaks or branches. Returns the lengths.
-proc write_scan_chains {chains file} {
+# inverters to the next SI pin, and writes the order for the shift simulation to
+# STAGE.chains, one flop a line: chain, position from scan_in, instance, and the number of
+# inversions from scan_in to its SI pin modulo 2. A final line for each chain gives the
+# inversions to scan_out. Repair can put inverter pairs and buffers on the shift paths, so
+# the polarity is counted on the stage's own netlist. Stops on a chain that breaks or
+# branches, and adds the chain lengths to the stage summary.
+proc write_scan_chains {chains stage} {
   set block [ord::get_db_block]
-  set out [open $file w]
+  set out [open $::env(BUILD_DIR)/$stage.chains w]
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -165,6 +166,10 @@ proc write_scan_chains {chains file} {
     lappend lengths $position
   }
   close $out
+
+  set summary [open $::env(BUILD_DIR)/reports/$stage.summary a]
+  puts $summary "scan_chain_lengths $lengths"
+  close $summary
   return $lengths
 }
 

@@ -67,4 +67,4 @@ report_stage cts
 report_corners cts
 report_clock_tree cts
 save_stage cts
-puts "scan chains traced: [write_scan_chains $chain_count $::env(BUILD_DIR)/cts.chains]"
+puts "scan chains traced: [write_scan_chains $chain_count cts]"

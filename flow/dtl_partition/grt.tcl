@@ -55,4 +55,4 @@ report_stage grt
 report_corners grt
 report_clock_tree grt
 save_stage grt
-puts "scan chains traced: [write_scan_chains [llength [get_ports scan_in*]] $::env(BUILD_DIR)/grt.chains]"
+puts "scan chains traced: [write_scan_chains [llength [get_ports scan_in*]] grt]"

@@ -13,7 +13,6 @@ check_placement -verbose
 # extraction
 # The database and DEF are written first, since extraction drops the router's patches.
 save_stage route
-puts "scan chains traced: [write_scan_chains [llength [get_ports scan_in*]] $::env(BUILD_DIR)/route.chains]"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 write_spef $::env(BUILD_DIR)/route.spef
@@ -24,6 +23,7 @@ foreach corner $corners {
 report_stage route
 report_corners route
 report_clock_tree route
+puts "scan chains traced: [write_scan_chains [llength [get_ports scan_in*]] route]"
 
 # fast corner as sign-off reads it
 # The session times both corners under the slow corner's derates, which put 10% on the
