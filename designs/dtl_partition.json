@@ -51,12 +51,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=sweep +seed=1",
-      "+test=resync +seed=1",
-      "+test=config +seed=1",
-      "+test=faults +seed=1",
-      "+test=edges +seed=1",
-      "+test=gaps +seed=1"
+      "+test=sweep +seed=2",
+      "+test=resync +seed=3",
+      "+test=config +seed=4",
+      "+test=faults +seed=5",
+      "+test=edges +seed=6",
+      "+test=gaps +seed=7",
+      "+test=sweep +seed=8",
+      "+test=config +seed=9",
+      "+test=resync +seed=10",
+      "+test=gaps +seed=11",
+      "+test=faults +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -20,7 +20,7 @@ sdc = ["constraints/dtl_partition_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv"]
+model = ["tb/dtl_sram_fault_pkg.sv", "tb/fakeram_256x64.sv"]
 
 # partition ports face registers of the top a short wire away
 [[timing.port]]

@@ -20,7 +20,7 @@ sdc = ["constraints/katherine_dtl_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv"]
+model = ["tb/dtl_sram_fault_pkg.sv", "tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "dtl_partition"
