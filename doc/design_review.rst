@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by readers who had no part in
 it and who worked concrete cases through it. A second reading of the plan
-against the requirements added four cases (S1 to S4). Each row gives the
+against the requirements added four cases (S1 to S4), and the partition
+bench's fault run found one more (F1), which is still open. Each row gives the
 failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Run names refer to the top bench
 (``katherine_dtl_tb``) and the partition bench (``dtl_partition_tb``) as
@@ -128,3 +129,13 @@ listed in the verification chapters.
      - Values are looked up at one lane stage, and the active copy switches
        when the new read's first pixel reaches that stage.
      - top run ``config``; partition run ``config``
+   * - F1
+     - A single upset of a stored fresh bit makes the pixel look fresh. Its
+       next closing read gives 0, and since a fresh pixel raises nothing, no
+       flag is raised (2 of 64 injected state read faults in the partition
+       bench's fault run).
+     - medium
+     - Open. Checking parity on fresh pixels too would close it, since the
+       sweep writes valid parity. The specification and the partition still
+       exempt fresh pixels.
+     - partition run ``faults`` (shows the miss)
