@@ -98,7 +98,9 @@ Pins
 ~~~~
 
 Signal pins are on M5, 0.024 by 0.24 um, on free M5 tracks between the supply
-straps, in list order from west to east.
+straps, in list order from west to east. Every pin keeps at least 0.072 um from
+a strap, the M5 spacing that the kit requires beside a wire wider than
+0.025 um.
 
 .. list-table:: Partition pins
    :header-rows: 1

@@ -126,9 +126,47 @@ strap at the north or south edge (``cfg_data[31]``, ``cfg_data[50]``,
 ``res_data[19]``, ``scan_in[0]``, ``wake``, ``beat_data[10]`` and
 ``beat_data[35]``). Each pin lies 0.064 um from a 0.12 um wide strap that
 ends beside it at y = 316.504 um or starts at y = -0.023 um. The pin row
-keeps a clearance from the straps that follows the minimum spacing of M5,
-and a wire as wide as a strap needs more. The pins must move one track further from the straps, and the
-routing stages cannot do that.
+kept a clearance from the straps that followed the minimum spacing of M5
+(0.024 um), but the kit's spacing table asks 0.072 um beside a wire wider
+than 0.025 um. The floorplan warned of the same seven pins (PPL-0217). The
+pin rows now take the clearance from the spacing table for each strap's
+width, so every track centre within 0.084 um of a strap stays empty. The
+pins keep their edges and order, the closest pin is 0.080 um from a strap,
+and the floorplan gives no warning. The figures above are from before this
+change.
+
+.. list-table:: Pin clearance from the straps (partition at SS setup, FF hold)
+   :header-rows: 1
+
+   * - Figure
+     - Minimum spacing
+     - Spacing table
+   * - router violations
+     - 7
+     - 0
+   * - floorplan warnings (PPL-0217)
+     - 7
+     - 0
+   * - WNS, detailed route
+     - +14.8 ps
+     - +9.0 ps
+   * - worst hold at FF, both corners
+     - +8.4 ps
+     - +9.0 ps
+   * - worst hold at FF, own constraints
+     - +9.2 ps
+     - +9.8 ps
+   * - standard cell area
+     - 14,224 um²
+     - 14,015 um²
+   * - top, placed WNS
+     - +48.0 ps
+     - +8.7 ps
+
+The top's rows use the same rule, so 202 of its 558 pins moved by a track or
+more. Its worst placed path is now the synchronous reset from
+``u_reset_ctrl.core_reset_q`` to ``u_safety.part_flag_q[11]`` through
+16 repeaters.
 
 Not checked
 -----------

@@ -196,7 +196,7 @@ proc scan_targets {net parity} {
         lappend found [list flop $inst $parity]
       } elseif {[regexp {^(BUF|HB)} $master]} {
         lappend nets [list [[$inst findITerm Y] getNet] $parity]
-      } elseif {[regexp {^INV} $master]} {
+      } elseif {[regexp {^(CK)?INV} $master]} {
         lappend nets [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
       }
     }

@@ -7,14 +7,16 @@ proc bits {bus first last} {
 }
 
 # Spreads pins in list order (west to east, or south to north) over the free tracks of a layer
-# between two positions along an edge. Tracks under or next to a supply strap are skipped.
+# between two positions along an edge. A pin keeps from every supply strap the spacing that the
+# layer's table gives for the strap's width, which on M5 is 0.072 um beside a 0.12 um strap
+# against 0.024 um between thin wires.
 proc place_pin_row {pins edge from to layer} {
   set block [ord::get_db_block]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set die [$block getDieArea]
   set across [expr {$edge in {north south}}]
-  set clearance [expr {[$tech_layer getWidth] + 2 * [$tech_layer getSpacing]}]
+  set half_width [expr {[$tech_layer getWidth] / 2}]
 
   set straps {}
   foreach net [$block getNets] {
@@ -23,6 +25,8 @@ proc place_pin_row {pins edge from to layer} {
         if {[$box getTechLayer] ne $tech_layer} {
           continue
         }
+        set strap_width [expr {min([$box getDX], [$box getDY])}]
+        set clearance [expr {$half_width + [$tech_layer getSpacing $strap_width]}]
         if {$across} {
           lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
         } else {
@@ -40,7 +44,7 @@ proc place_pin_row {pins edge from to layer} {
     }
     set blocked 0
     foreach strap $straps {
-      if {$track >= [lindex $strap 0] && $track <= [lindex $strap 1]} {
+      if {$track > [lindex $strap 0] && $track < [lindex $strap 1]} {
         set blocked 1
         break
       }
