@@ -111,6 +111,26 @@ the reasoning of each level.
      - 7
      - 14,224
      - partition routing, extracted
+   * - a94c67c
+     - dtl_partition
+     - detailed route
+     - +9.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 14,015
+     - partition routing, pins clear of the strap ends
+   * - a94c67c
+     - katherine_dtl
+     - placement
+     - +8.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,169
+     - top placement around the routed partition's views
 
 Records
 -------
