@@ -198,17 +198,20 @@ results stay above 0.
    * - ``+test=faults``
      - Read faults on a state word (one bit, and two bits that keep parity
        but change the sum), on calibration words (dark rate and trim), and a
-       stored state word corrupted in one read and found in the next. Checks
-       flag bits 0, 1 and 2 once per fault and the exact frame after the
-       faults.
+       stored state word corrupted in one read and found in the next. Then a
+       residue fault and a state parity fault in each lane of each
+       partition in one closing read, and a calibration parity fault in each
+       in the next. Checks flag bits 0, 1 and 2 once per fault and the exact
+       frame after the faults.
      - checking
    * - ``+test=edges``
      - Trim entries that put a sum of 40 at y_full of Y_MAX - 4096,
        Y_MAX - 1, Y_MAX, Y_MAX + 1, the peak and one above it, with sums of
        39 to 41, the extreme entries a = 2^-20 and a = 2^-6 - 2^-38, dark
        rates 0 and 2,047, temperature scales 0 and 0xffff, and a frame of
-       four reads with every difference 63. Checks results, full scale and
-       flag bit 7.
+       four reads with every difference 63. Then a one-read frame whose
+       pixels all sit on rounding ties of the first Newton step (below).
+       Checks results, full scale and flag bit 7.
      - R4
    * - ``+test=config``
      - Trim table and temperature written during a closing read with a
@@ -227,6 +230,40 @@ results stay above 0.
      - Beats on every second readout cycle, so that one lane keeps up too,
        through a resynchronizing and two closing reads.
      - R6
+
+The faults run directs a fault to one lane's memory by the instance path of
+its macro model (``g_part[p].u_partition.g_lane[l]``), which the SRAM model
+matches. This is the only name inside the design that the bench uses, and
+every check is still made at the ports.
+
+Rounding ties of the first Newton step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second Newton step squares the error of the first, so a fault that moves
+x1 by one unit seldom changes x2. With 1/a the reciprocal of a and a sum
+below 64, one unit of x2 is also far less than one unit of the count. Random
+pixels therefore leave most of the first step's arithmetic unchecked, and
+the last frame of the edges run puts every pixel where the first step shows.
+
+For each partition and trim entry the bench searches y upward from a start
+drawn in the entry's sixteenth of the range below Y_MAX, with a closed sum
+of 24 to 63 per entry, for a y that meets three conditions:
+
+* the product ps r + 2^21 that gives x1 lies within 2^15 (2^-7 of a unit of
+  x1) of a multiple of 2^22, so that a change of 2^15 or more in that
+  product moves x1 by one unit toward the boundary;
+* the second step gives another x2 from x1 moved one unit that way;
+* a 1/a word exists, between a quarter and the whole of the largest value
+  that keeps the result below full scale, for which the result also
+  changes with x2. The first one found below a random start is written.
+
+1/a is therefore not the reciprocal of a in this frame, which the formats
+allow, and the results fall between a quarter of full scale and full scale.
+The dark rate is one per entry, shared by all partitions, and the
+temperature scales run from 0.125 to 3.875. Each entry serves 128 pixels of
+each lane. A fault of 2^-7 of
+a unit or more in the first step's last product, in either direction,
+changes a result of its lane for about half of the entries.
 
 The order check does not depend on ``LANES``, and the ``order`` run is the
 one to repeat with ``LANES`` set to 1 in ``dtl_pkg``. The bench uses ns
@@ -299,19 +336,41 @@ All eight runs pass in Verilator with seeds 1 to 3. With seed 1 they take:
      - 1.0 s
      - 24 racing words old, 16 new
    * - edges
-     - 16 us
-     - 0.8 s
+     - 25 us
+     - 1.4 s
      - 4,841 output beats with a clamp
    * - faults
-     - 14 us
-     - 0.6 s
-     - 5 faults injected
+     - 19 us
+     - 1.2 s
+     - 41 faults injected
 
 The workload and order runs give the same results in the four-state
 simulator. With ``LANES`` set to 1 by hand, no run gets past the
 configuration, because the command stream stops after the first calibration
 writes. The partition is built for two lanes only (Interface, Partition
 interface), so the one-lane order is not checked.
+
+Mutants
+~~~~~~~
+
+The sign-off mutation check catches 27 of 30 mutants over all modules and 20
+of 20 in control logic with seed 1 and the default draw. None of the three
+survivors changes an output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - ``p_shifted[4]`` inverted in the first Newton step
+     - ps keeps bits 38:8 of ``p_shifted`` + 128, and no carry reaches them
+       from bits 6:0
+   * - bit 39 (bit 7 of 1/a) of the sweep's clear of the active trim table
+     - until the first load a is also 0, so x2 and the count are 0 whatever
+       1/a holds
+   * - enable of the merge clock gate held at 1
+     - the gate already stays open until the last result has left, and the
+       merge registers hold their values after it
 
 Vectors
 -------

@@ -1498,6 +1498,155 @@ module katherine_dtl_tb;
     send_read(1'b1);
     drain();
     figure("clamp_beats", real'(clamp_beats));
+
+    tie_frame();
+  endtask
+
+  // rounding ties of the first Newton step
+
+  // A change of 2^-7 of a unit or more in the product that rounds to x1 moves
+  // x1 by one unit when the product lies this close to a rounding boundary.
+  localparam longint TIE_WINDOW = longint'(1) << 15;
+  localparam int TIE_SUM_MIN = 24;
+
+  function automatic logic [23:0] seed_of(logic [22:0] y);
+    logic fine;
+    logic [5:0] index;
+    logic [7:0] f;
+    fine = y[22:18] == 5'b10111;
+    index = fine ? 6'(46 + int'(y[17:13])) : y[22:17];
+    f = fine ? y[12:5] : y[16:9];
+    return 24'(longint'(dtl_lin_tables_pkg::SEED_C0[index])
+               + longint'(dtl_lin_tables_pkg::SEED_D[index]) * longint'(f));
+  endfunction
+
+  // first step as in the linearizer chapter, with the direction in which x1
+  // moves when its last product is near a boundary (0 when it is not)
+  function automatic int first_step_tie(logic [22:0] y, output logic [23:0] x1);
+    logic [23:0] x0;
+    logic [23:0] u;
+    logic [23:0] v;
+    logic [2:0] k;
+    logic [23:0] m;
+    logic [23:0] r;
+    logic [23:0] w;
+    logic [23:0] ps;
+    longint product;
+    longint fraction;
+    x0 = seed_of(y);
+    u = 24'((longint'(y) * longint'(exp_lookup(0, x0)) + (1 << 21)) >> 22);
+    v = ~u;
+    k = leading_zeros(v);
+    m = v << k;
+    r = reciprocal_lookup(0, m);
+    w = ~x0;
+    ps = 24'(((longint'(u) * longint'(w) << k) + (1 << 23)) >> 24);
+    product = longint'(ps) * longint'(r) + (1 << 21);
+    x1 = 24'(product >> 22);
+    fraction = product % (longint'(1) << 22);
+    if (fraction < TIE_WINDOW)
+      return -1;
+    if (fraction >= (longint'(1) << 22) - TIE_WINDOW)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic int result_of(logic [23:0] x2, logic [23:0] inv_a, longint dark);
+    longint count;
+    longint rounded;
+    count = (longint'(x2) * longint'(inv_a) + (1 << 23)) >> 24;
+    rounded = (count - dark + 8) >>> 4;
+    return (rounded < 0) ? 0 : (rounded > 65535) ? 65535 : int'(rounded);
+  endfunction
+
+  // An entry, a sum and a 1/a word that put one pixel on a tie of the first
+  // step, where x2 and the result both follow the one-unit move of x1. The
+  // search for y starts at y_start. 1/a is searched downward from a random
+  // point of the upper half of the values that keep the result below full
+  // scale, and no lower than a quarter of them.
+  task automatic find_tie(longint y_start, longint dark, output logic [31:0] a,
+                          output logic [31:0] inv_a, output int sum);
+    longint y;
+    sum = TIE_SUM_MIN + random_below(64 - TIE_SUM_MIN);
+    y = y_start;
+    for (int tries = 0; tries < 200000; tries++) begin
+      logic [23:0] x1;
+      logic [23:0] x2;
+      logic [23:0] x2_moved;
+      int direction;
+      longint a_word;
+      longint inv_high;
+      y = (y + 1 >= longint'(dtl_lin_tables_pkg::Y_MAX)) ? 1024 : y + 1;
+      direction = first_step_tie(23'(y), x1);
+      if (x1 != newton_step(0, seed_of(23'(y)), 23'(y)))
+        bench_error("first step of the tie search differs from the reference");
+      if (direction == 0)
+        continue;
+      x2 = newton_step(1, x1, 23'(y));
+      x2_moved = newton_step(1, 24'(longint'(x1) + direction), 23'(y));
+      if (x2 == x2_moved || x2 == '0)
+        continue;
+      inv_high = ((longint'(1) << 20) + dark - 64) * (longint'(1) << 24) / longint'(x2);
+      if (inv_high > 64'hff_ffff)
+        inv_high = 64'hff_ffff;
+      for (longint b = inv_high / 2 + random_below(int'(inv_high / 2)); b > inv_high / 4; b--) begin
+        int result;
+        result = result_of(x2, 24'(b), dark);
+        if (result == 0 || result == 65535 || result == result_of(x2_moved, 24'(b), dark))
+          continue;
+        a_word = ((y << 14) - (1 << 13) + sum - 1) / sum;
+        if (((sum * a_word + (1 << 13)) >> 14) != y)
+          bench_error("tie entry misses its y");
+        a = 32'(a_word);
+        inv_a = 32'(b);
+        return;
+      end
+    end
+    bench_error("no rounding tie found for a trim entry");
+  endtask
+
+  // One-read frame in which every pixel sits on a tie of the first Newton
+  // step, spread over the y range by trim entry. The dark rates are shared
+  // by all partitions, the entries and scales are their own.
+  task automatic tie_frame();
+    logic [10:0] dark_rate [TRIM_ENTRIES];
+    int tie_sum [PARTITIONS][TRIM_ENTRIES];
+    longint span;
+    span = longint'(dtl_lin_tables_pkg::Y_MAX) / TRIM_ENTRIES;
+    for (int e = 0; e < TRIM_ENTRIES; e++)
+      dark_rate[e] = (e < 2) ? 11'(random_below(16)) : 11'(random_below(2048));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [15:0] scale;
+      scale = 16'(16'h0200 + 16'h0c00 * p);
+      for (int e = 0; e < TRIM_ENTRIES; e++) begin
+        logic [31:0] a;
+        logic [31:0] inv_a;
+        find_tie(1024 + span * e + random_below(int'(span) - 1024),
+                 (longint'(dark_rate[e]) * longint'(scale) + 128) >> 8, a, inv_a, tie_sum[p][e]);
+        trim_write(p, e, a, inv_a);
+        note($sformatf("tie entry %0d of partition %0d: sum %0d, a %h, 1/a %h, dark rate %0d",
+                       e, p, tie_sum[p][e], a, inv_a, dark_rate[e]));
+      end
+      temp_write(p, scale);
+    end
+    for (int w = 0; w < CAL_WORDS; w++) begin
+      logic [63:0] value;
+      for (int k = 0; k < 4; k++) begin
+        int e;
+        e = (cal_pixel(w, k) / 2) % TRIM_ENTRIES;
+        value[16*k+:16] = {1'b0, 4'(e), dark_rate[e]};
+      end
+      cal_write(7, w, value);
+    end
+    commit();
+    wait_commands();
+    pause(COMMIT_GUARD_CYCLES);
+
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int n = 0; n < PIXELS; n++)
+        next_delta[p][n] = 6'(tie_sum[p][(n / 2) % TRIM_ENTRIES]);
+    send_read(1'b1);
+    drain();
   endtask
 
   // parity and residue faults through the SRAM model
@@ -1512,6 +1661,12 @@ module katherine_dtl_tb;
     expect_flag(flag, 1, 1);
     mismatch_budget++;
   endtask
+
+  // The fault model matches the path of the memory macro, and every lane of
+  // every partition keeps its state and calibration words in its own banks.
+  function automatic string bank_name(int lane_index, string banks);
+    return $sformatf("g_part[%0d].u_partition.g_lane[%0d].%s", lane_index / LANES, lane_index % LANES, banks);
+  endfunction
 
   // In a state pixel bit 0 is the last reading's and bit 6 the sum's lowest
   // bit. One of them flipped breaks parity, and both together keep parity
@@ -1529,6 +1684,22 @@ module katherine_dtl_tb;
         inject(dtl_sram_fault_pkg::FAULT_READ, 64'h41, "u_state_banks", FLAG_RESIDUE, 300);
         inject(dtl_sram_fault_pkg::FAULT_READ, 64'h0800_0000_0000, "u_cal_banks", FLAG_CAL_PARITY, 400);
       end
+    join
+
+    // each error class from every partition and lane, one fault at a time
+    plan_random(63);
+    fork
+      send_read(1'b1);
+      for (int i = 0; i < PARTITIONS * LANES; i++) begin
+        inject(dtl_sram_fault_pkg::FAULT_READ, 64'h41, bank_name(i, "u_state_banks"), FLAG_RESIDUE, 8 + 20 * i);
+        inject(dtl_sram_fault_pkg::FAULT_READ, 64'h1, bank_name(i, "u_state_banks"), FLAG_STATE_PARITY, 18 + 20 * i);
+      end
+    join
+    plan_random(63);
+    fork
+      send_read(1'b1);
+      for (int i = 0; i < PARTITIONS * LANES; i++)
+        inject(dtl_sram_fault_pkg::FAULT_READ, 64'h1, bank_name(i, "u_cal_banks"), FLAG_CAL_PARITY, 8 + 40 * i);
     join
 
     // a stored word corrupted in one read is found by the next
