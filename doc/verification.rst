@@ -353,15 +353,18 @@ interface), so the one-lane order is not checked.
 Mutants
 ~~~~~~~
 
-The sign-off mutation check catches 27 of 30 mutants over all modules and 20
-of 20 in control logic with seed 1 and the default draw. None of the three
-survivors changes an output:
+The sign-off mutation check (``--only bench,mutants`` at commit 5fe79c2)
+catches 27 of 30 mutants over all modules and 20 of 20 in control logic with
+the default draw. The first survivor below was run over every y and changes
+no x1. The second rests on reading the clear. The third is a reading of the
+merge only, not a proof, and no port shows ``out_data`` while ``out_valid`` is
+0, so no test can see it:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no output changes
+     - Why no output is seen to change
    * - ``p_shifted[4]`` inverted in the first Newton step
      - ps keeps bits 38:8 of ``p_shifted`` + 128, and no carry reaches them
        from bits 6:0
