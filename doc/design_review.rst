@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by readers who had no part in
 it and who worked concrete cases through it. A second reading of the plan
 against the requirements added four cases (S1 to S4), and the partition
-bench's fault run found one more (F1), which is still open. Each row gives the
+bench's fault run found one more (F1). Each row gives the
 failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Run names refer to the top bench
 (``katherine_dtl_tb``) and the partition bench (``dtl_partition_tb``) as
@@ -135,7 +135,7 @@ listed in the verification chapters.
        flag is raised (2 of 64 injected state read faults in the partition
        bench's fault run).
      - medium
-     - Open. Checking parity on fresh pixels too would close it, since the
-       sweep writes valid parity. The specification and the partition still
-       exempt fresh pixels.
-     - partition run ``faults`` (shows the miss)
+     - State parity is checked on fresh pixels too, since the sweep writes
+       them with valid parity, so the flipped fresh bit raises state parity.
+     - partition run ``faults`` (a read fault on each of the 64 bits of a
+       state word, the fresh bits included)

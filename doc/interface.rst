@@ -322,7 +322,9 @@ Safety flags
 
 Each bit is a one-cycle pulse per event. Bits 0, 1, 2 and 7 are the OR of the
 six partitions, each through the same number of registers. A pixel that is
-not processed (dropped beat, fresh pixel) raises nothing.
+not processed (dropped beat) raises nothing. A fresh pixel is checked for
+state parity only, since the clear sweep writes it with valid parity: an
+upset of the fresh bit of a written pixel therefore raises state parity.
 
 Resets
 ------

@@ -125,7 +125,9 @@ module dtl_lane
       cal_parity_error <= 1'b0;
     end else begin
       u2_valid <= update;
-      state_parity_error <= update && !stored_fresh && half_parity[pixel_index[0]];
+      // fresh pixels too: the sweep writes them with valid parity, so an upset
+      // of the fresh bit of a written pixel is caught (design review F1)
+      state_parity_error <= update && half_parity[pixel_index[0]];
       cal_parity_error <= update && gives_result && field_parity[pixel_index];
     end
   end
