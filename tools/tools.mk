@@ -28,3 +28,6 @@ equiv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/equiv/equiv.done)
 $(BUILD)/%/synth/equiv/equiv.done: $(BUILD)/%/synth.v
 	$(call equiv_run,$(@D))
 	touch $@
+
+# more tool steps, one file each
+include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
