@@ -158,6 +158,7 @@ floorplan place checks:
 endif
 
 -include ci.mk
+include checks/checks.mk
 
 clean:
 	rm -rf $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level))
