@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
 THREADS ?= 4
+PYTHON ?= python3
 SYNTH_THREADS ?= 8
 
 PARTITION := dtl_partition
@@ -10,6 +11,7 @@ LEVELS := $(PARTITION) $(TOP)
 
 .PHONY: all kit synth floorplan place checks clean FORCE
 .DELETE_ON_ERROR:
+.SECONDEXPANSION:
 .NOTINTERMEDIATE:
 
 all: place

@@ -12,13 +12,15 @@ ABSTRACT := $(BUILD)/$(PARTITION)
 FLOW_COMMON := $(addprefix flow/common/,kit.tcl pins.tcl scan.tcl stage.tcl)
 FLOW_LATE := $(addprefix flow/common/,chains.tcl clock.tcl)
 
-.PHONY: floorplan place cts grt route abstract checks
+.PHONY: floorplan place cts grt route final gds abstract checks
 
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.png) $(BUILD)/$(TOP)/bumps.toml
-cts: $(BUILD)/$(PARTITION)/cts.odb
-grt: $(BUILD)/$(PARTITION)/grt.odb
-route: $(BUILD)/$(PARTITION)/route.odb $(BUILD)/$(PARTITION)/route.png
+cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cts.odb)
+grt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/grt.odb)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route.odb $(BUILD)/$(level)/route.png)
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.png)
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 abstract: $(ABSTRACT)/abstract.done
 
 # The top sees the partition as a macro, through its abstract and the timing
@@ -53,23 +55,37 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
 
-# partition after placement
-# Scan stitching and the clock tree, global routing and detailed routing each save their
-# database and DEF. Detailed routing starts from the database of global routing, so a
-# change to the routing script alone reruns only that stage.
+# after placement
+# Scan stitching and the clock tree, global routing, detailed routing and fill each save their
+# database and DEF. Each stage starts from the database of the one before, so a change to
+# one stage's script reruns that stage and those after it.
 define late_stage
-$(BUILD)/$(PARTITION)/$(1).sha: FORCE $(BUILD)/$(PARTITION)/$(2).odb
-	$$(call stamp,$(BUILD)/$(PARTITION)/$(2).sha flow/$(PARTITION)/$(1).tcl $(FLOW_LATE),$(PLACE_THREADS))
+$(BUILD)/$(1)/$(2).sha: FORCE $(BUILD)/$(1)/$(3).odb
+	$$(call stamp,$(BUILD)/$(1)/$(3).sha flow/$(1)/$(2).tcl $(FLOW_LATE) $(4),$(PLACE_THREADS))
 
-$(BUILD)/$(PARTITION)/$(1).odb: $(BUILD)/$(PARTITION)/$(1).sha
-	$$(call flow_run,$(PARTITION),$(1),$(PLACE_THREADS))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	$$(call flow_run,$(1),$(2),$(PLACE_THREADS))
 endef
-$(eval $(call late_stage,cts,place))
-$(eval $(call late_stage,grt,cts))
-$(eval $(call late_stage,route,grt))
+$(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),cts,place)))
+$(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),grt,cts)))
+$(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),route,grt)))
+$(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),final,route,flow/common/final.tcl)))
 
-$(BUILD)/$(PARTITION)/route.png: $(BUILD)/$(PARTITION)/route.odb flow/picture.tcl
-	$(call flow_picture,$(PARTITION),route)
+$(BUILD)/%/route.png: $(BUILD)/%/route.odb flow/picture.tcl
+	$(call flow_picture,$*,route)
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl
+	$(call flow_picture,$*,final)
+
+# GDS
+# The top's GDS takes the partition's, and the kit's SRAM stays an empty cell of its name.
+gds_layouts_$(PARTITION) :=
+gds_layouts_$(TOP) := $(BUILD)/$(PARTITION)/final.gds
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/stream.py $$(gds_layouts_$$*)
+	DEF=$(BUILD)/$*/final.def GDS=$@ CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(gds_layouts_$*)" \
+	  $(call flow_env,$*) BLACK_BOXES="$(SRAM_CELLS)" $(PYTHON) flow/stream.py > $(BUILD)/$*/gds.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$*/gds.log; rm -f $@; exit 1; }
+	tail -n 1 $(BUILD)/$*/gds.log
 
 # bump feed points
 # The sign-off drop analysis feeds the top at these points on its M9 straps.

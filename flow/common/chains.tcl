@@ -1,23 +1,80 @@
-# Stitches the scan flops into chains from scan_in[k] to scan_out[k] by location. Flops on
-# one clock net that lie within group_span (um, half perimeter) stay together, so that
-# neighbours in a chain see nearly the same clock arrival and shift paths need fewer hold
-# buffers. Both ends of every chain are on the
-# north edge, so a chain runs south along the west half of its column and back north along
-# the east half.
+# Stitches the scan flops into chains from scan_in[k] to scan_out[k] by location. Each clock
+# domain gets chains of its own, in proportion to its flops, so that no chain needs a lockup
+# latch. Flops on one clock net that lie within group_span (um, half perimeter) stay
+# together, so that neighbours in a chain see nearly the same clock arrival and shift paths
+# need fewer hold buffers. Both ends of every chain are on the north edge, so a chain runs
+# south along the west half of its column and back north along the east half.
 proc stitch_scan_chains {chains {group_span 5.0}} {
   set block [ord::get_db_block]
 
-  # flops grouped by clock net
-  set groups {}
+  # flops by clock domain, then by clock net
+  set by_net {}
+  set domains {}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
     }
     set box [$inst getBBox]
     set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $flop
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend by_net [list [clock_root $net] [$net getName]] $flop
+  }
+  dict for {key flops} $by_net {
+    dict set domains {*}$key $flops
   }
 
+  # chains per domain, in proportion to the flop counts
+  set total 0
+  dict for {domain groups} $domains {
+    foreach flops [dict values $groups] {
+      incr total [llength $flops]
+    }
+  }
+  set shares {}
+  set given 0
+  set names [dict keys $domains]
+  foreach domain $names {
+    set count 0
+    foreach flops [dict values [dict get $domains $domain]] {
+      incr count [llength $flops]
+    }
+    set share [expr {max(1, round(double($count) * $chains / $total))}]
+    if {$domain eq [lindex $names end]} {
+      set share [expr {$chains - $given}]
+    }
+    if {$share < 1} {
+      error "no chain is left for the clock domain of $domain"
+    }
+    dict set shares $domain $share
+    incr given $share
+  }
+
+  set orders {}
+  dict for {domain groups} $domains {
+    set orders [concat $orders [order_domain $groups [dict get $shares $domain] $group_span]]
+  }
+
+  # connections
+  set chain 0
+  foreach order $orders {
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan]
+        $output connect $previous
+      }
+    }
+    connect_scan_out "scan_out\[$chain\]" $previous
+    incr chain
+  }
+  return $orders
+}
+
+# Orders the flop groups of one clock domain into the given number of chains.
+proc order_domain {groups chains group_span} {
   set units {}
   set total 0
   set span_limit [microns $group_span]
@@ -65,26 +122,51 @@ proc stitch_scan_chains {chains {group_span 5.0}} {
         lappend order [lindex $flop 0]
       }
     }
+
+    # A chain that ended on a synchronizer's first stage would carry a metastable value to
+    # its scan output, so the last such flop changes place with the nearest ordinary one.
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [string match {*sync.meta_q*} [[lindex $order $last] getName]]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      error "a chain holds synchronizer first stages only"
+    }
+    set end [expr {[llength $order] - 1}]
+    if {$last != $end} {
+      set moved [lindex $order $last]
+      set order [concat [lreplace $order $last $last] [list $moved]]
+    }
     lappend orders $order
   }
+  return $orders
+}
 
-  # connections
-  set chain 0
-  foreach order $orders {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach inst $order {
-      [$inst findITerm SI] connect $previous
-      set output [$inst findITerm QN]
-      set previous [$output getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block [$inst getName]_scan]
-        $output connect $previous
+# The clock port that a clock net comes from, through buffers, inverters and clock gates.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    connect_scan_out "scan_out\[$chain\]" $previous
-    incr chain
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "clock net [$net getName] is driven by $master"
+    }
   }
-  return $orders
+  error "clock net [$net getName] has no port within 64 stages"
 }
 
 # The RTL ties each scan output low. The tie is replaced by the last flop of the chain,
