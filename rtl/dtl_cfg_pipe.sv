@@ -22,6 +22,7 @@ module dtl_cfg_pipe
   logic [CFG_DATA_W-1:0] pending_data_q;
   logic [PARTITIONS-1:0] open_q;
   logic                  idle_q;
+  logic [PARTITIONS-1:0] done_q;
   logic                  issue;
 
   assign issue = pending_valid_q & idle_q;
@@ -59,13 +60,23 @@ module dtl_cfg_pipe
     end
   end
 
+  // The acknowledges are registered here first, because they come from port registers up to
+  // half the die away and would otherwise reach idle_q through the open bits' logic.
+  always_ff @(posedge cmd_clk) begin
+    if (core_reset) begin
+      done_q <= '0;
+    end else begin
+      done_q <= issue_done;
+    end
+  end
+
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_part
     always_ff @(posedge cmd_clk) begin
       if (core_reset) begin
         open_q[part] <= 1'b0;
       end else if (issue) begin
         open_q[part] <= pending_targets_q[part];
-      end else if (issue_done[part]) begin
+      end else if (done_q[part]) begin
         open_q[part] <= 1'b0;
       end
     end
@@ -77,7 +88,7 @@ module dtl_cfg_pipe
     if (core_reset) begin
       idle_q <= 1'b1;
     end else begin
-      idle_q <= !issue & ((open_q & ~issue_done) == '0);
+      idle_q <= !issue & ((open_q & ~done_q) == '0);
     end
   end
 
