@@ -40,7 +40,8 @@ it serves.
      - ``core_clk``
      - north strip, at the command pins
    * - ``dtl_cfg_pipe``
-     - pending and issued configuration operation
+     - pending and issued configuration operation, and a register for each
+       partition's acknowledge where it arrives
      - ``core_clk``
      - north strip, beside the decoder
    * - ``dtl_cfg_port``
