@@ -14,8 +14,6 @@ CELL_MODELS = [
 SRAM_MODEL = ["tb/dtl_sram_fault_pkg.sv", "tb/fakeram_256x64.sv"]
 PARTITION = "dtl_partition"
 TOP = "katherine_dtl"
-
-
 check_name = "scan_shift"
 
 
@@ -156,9 +154,20 @@ def damage(text, chains, case_path):
     return "\n".join(lines)
 
 
+# Every scan flop of the netlist must be in a chain, or the flush misses it.
+def unchained_flops(netlist, chains):
+    chained = {name for flops in chains.values() for name, _ in flops}
+    found = re.findall(r"^\s*SDF\w+\s+\\?(\S+)\s*\(", netlist, re.M)
+    missing = [name for name in found if name not in chained]
+    if missing:
+        fail(f"{len(missing)} of {len(found)} scan flops are in no chain, first {missing[0]}")
+    return len(found)
+
+
 def prepare(args):
     chains, ends = read_chains(args.chains)
     netlist = regular_threshold(read_text(args.netlist, "netlist"))
+    scan_flops = unchained_flops(netlist, chains)
     if args.case:
         netlist = damage(netlist, chains, args.case)
     os.makedirs(args.out, exist_ok=True)
@@ -191,7 +200,7 @@ def prepare(args):
         if args.level == TOP:
             handle.write("+define+LEVEL_TOP\n")
         handle.write("\n".join(files) + "\n")
-    print(f"{args.level}: {len(chains)} chains, {sum(len(flops) for flops in chains.values())} flops, "
+    print(f"{args.level}: {len(chains)} chains, {sum(len(flops) for flops in chains.values())} of {scan_flops} scan flops, "
           f"lengths {' '.join(str(len(chains[chain])) for chain in sorted(chains))}")
 
 
