@@ -492,6 +492,17 @@ line of each chain gives the same for its ``scan_out``. The hold check on
 ``SI`` holds in every mode, so the shift paths are repaired for hold with
 the functional paths.
 
+At the top, every chain keeps to one clock domain, so that none needs a
+lockup latch. Chain n (n from 0 to 5) enters at ``scan_in[n]``, runs through
+the eight chains of partition n in turn, as the RTL connects them, and then
+through a sixth of the top's ``core_clk`` flops, cut into columns from west
+to east like the partition's. Chains 6 and 7 hold the top's ``rd_clk``
+flops. No chain ends on the first stage of a synchronizer, which would carry
+a metastable value to a scan output: such a flop changes place with the last
+ordinary flop of its chain. In the trace of the top, each partition chain
+stands as one line, the partition's scan input pin, and its length is that
+of the partition's own chain.
+
 Floorplan check
 ---------------
 

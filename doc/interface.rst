@@ -110,7 +110,11 @@ Top-level ports
      - scan chain outputs
 
 ``SCAN_CHAINS`` is set in ``dtl_pkg``. The scan outputs are tied low in the RTL
-and are driven by the chains that are stitched after placement.
+and are driven by the chains that are stitched after placement. At the top,
+chain n (n below 6) runs through the eight chains of partition n in turn,
+``scan_in[n]`` to the partition's ``scan_in[0]`` and each ``scan_out[k]`` to
+``scan_in[k+1]``, and then through top flops of ``core_clk``. Chains 6 and 7
+hold top flops of ``rd_clk`` only.
 
 Readout
 -------

@@ -244,7 +244,7 @@ module katherine_dtl
       .part_flag   (part_flag[part*PART_FLAG_W +: PART_FLAG_W]),
       .scan_en     (scan_en),
       .test_mode   (test_mode),
-      .scan_in     ({SCAN_CHAINS_PART{1'b0}}),
+      .scan_in     ({part_scan_out[part*SCAN_CHAINS_PART +: SCAN_CHAINS_PART-1], scan_in[part]}),
       .scan_out    (part_scan_out[part*SCAN_CHAINS_PART +: SCAN_CHAINS_PART])
     );
   end
@@ -274,7 +274,9 @@ module katherine_dtl
     .safety_flag  (safety_flag)
   );
 
-  // chains are stitched after placement
+  // Chain n runs through the eight chains of partition n in turn, and the top's own
+  // core_clk flops are stitched behind them after placement. The last two chains hold
+  // the rd_clk flops alone.
   assign scan_out = '0;
 
 endmodule

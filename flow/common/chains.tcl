@@ -1,9 +1,11 @@
-# Stitches the scan flops into chains from scan_in[k] to scan_out[k] by location. Each clock
-# domain gets chains of its own, in proportion to its flops, so that no chain needs a lockup
-# latch. Flops on one clock net that lie within group_span (um, half perimeter) stay
-# together, so that neighbours in a chain see nearly the same clock arrival and shift paths
-# need fewer hold buffers. Both ends of every chain are on the north edge, so a chain runs
-# south along the west half of its column and back north along the east half.
+# Stitches the scan flops into chains by location. Each chain is given as its index, the
+# net that its flops follow (a scan_in port, or a partition's last scan output at the top)
+# and its clock domain, so that no chain needs a lockup latch. A domain's flops are split
+# among its chains in the order given, from west to east. Flops on one clock net that lie
+# within group_span (um, half perimeter) stay together, so that neighbours in a chain see
+# nearly the same clock arrival and shift paths need fewer hold buffers. Both ends of every
+# chain are on the north edge, so a chain runs south along the west half of its column and
+# back north along the east half.
 proc stitch_scan_chains {chains {group_span 5.0}} {
   set block [ord::get_db_block]
 
@@ -23,52 +25,38 @@ proc stitch_scan_chains {chains {group_span 5.0}} {
     dict set domains {*}$key $flops
   }
 
-  # chains per domain, in proportion to the flop counts
-  set total 0
-  dict for {domain groups} $domains {
-    foreach flops [dict values $groups] {
-      incr total [llength $flops]
-    }
+  # chains of each domain
+  set heads {}
+  foreach chain $chains {
+    lassign $chain index net domain
+    dict lappend heads $domain [list $index $net]
   }
-  set shares {}
-  set given 0
-  set names [dict keys $domains]
-  foreach domain $names {
-    set count 0
-    foreach flops [dict values [dict get $domains $domain]] {
-      incr count [llength $flops]
+  dict for {domain groups} $domains {
+    if {![dict exists $heads $domain]} {
+      error "no scan chain is given for the clock domain of $domain"
     }
-    set share [expr {max(1, round(double($count) * $chains / $total))}]
-    if {$domain eq [lindex $names end]} {
-      set share [expr {$chains - $given}]
-    }
-    if {$share < 1} {
-      error "no chain is left for the clock domain of $domain"
-    }
-    dict set shares $domain $share
-    incr given $share
   }
 
   set orders {}
-  dict for {domain groups} $domains {
-    set orders [concat $orders [order_domain $groups [dict get $shares $domain] $group_span]]
-  }
-
-  # connections
-  set chain 0
-  foreach order $orders {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach inst $order {
-      [$inst findITerm SI] connect $previous
-      set output [$inst findITerm QN]
-      set previous [$output getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block [$inst getName]_scan]
-        $output connect $previous
-      }
+  dict for {domain domain_heads} $heads {
+    if {![dict exists $domains $domain]} {
+      error "clock domain $domain has no scan flops"
     }
-    connect_scan_out "scan_out\[$chain\]" $previous
-    incr chain
+    set domain_orders [order_domain [dict get $domains $domain] [llength $domain_heads] $group_span]
+    foreach head $domain_heads order $domain_orders {
+      lassign $head index previous
+      foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block [$inst getName]_scan]
+          $output connect $previous
+        }
+      }
+      connect_scan_out "scan_out\[$index\]" $previous
+      lappend orders $order
+    }
   }
   return $orders
 }
@@ -215,10 +203,13 @@ proc connect_scan_out {port net} {
 # Traces every chain in the netlist as it stands, from scan_in[k] through buffers and
 # inverters to the next SI pin, and writes the order for the shift simulation to
 # STAGE.chains, one flop a line: chain, position from scan_in, instance, and the number of
-# inversions from scan_in to its SI pin modulo 2. A final line for each chain gives the
+# inversions from scan_in to its SI pin modulo 2. A chain of a hardened partition stands
+# as one line, its scan input pin (instance/scan_in[j]) with the inversions up to it, and
+# the trace goes on from the partition's scan_out[j]. A final line for each chain gives the
 # inversions to scan_out. Repair can put inverter pairs and buffers on the shift paths, so
 # the polarity is counted on the stage's own netlist. Stops on a chain that breaks or
-# branches, and adds the chain lengths to the stage summary.
+# branches, and adds the chain lengths, partition segments not counted, to the stage
+# summary.
 proc write_scan_chains {chains stage} {
   set block [ord::get_db_block]
   set out [open $::env(BUILD_DIR)/$stage.chains w]
@@ -227,6 +218,7 @@ proc write_scan_chains {chains stage} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set parity 0
     set position 0
+    set segments 0
     while {1} {
       set targets [scan_targets $net $parity]
       if {[llength $targets] != 1} {
@@ -240,12 +232,21 @@ proc write_scan_chains {chains stage} {
         puts $out "$chain $position $target $parity"
         break
       }
+      if {$kind eq "block"} {
+        set inst [$target getInst]
+        set pin [[$target getMTerm] getName]
+        puts $out "$chain $position [$inst getName]/$pin $parity"
+        set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
+        incr position
+        incr segments
+        continue
+      }
       puts $out "$chain $position [$target getName] $parity"
       set net [[$target findITerm QN] getNet]
       set parity [expr {1 - $parity}]
       incr position
     }
-    lappend lengths $position
+    lappend lengths [expr {$position - $segments}]
   }
   close $out
 
@@ -276,6 +277,8 @@ proc scan_targets {net parity} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $parity]
+      } elseif {[[$inst getMaster] isBlock] && [string match {scan_in*} [[$iterm getMTerm] getName]]} {
+        lappend found [list block $iterm $parity]
       } elseif {[regexp {^(BUF|HB)} $master]} {
         lappend nets [list [[$inst findITerm Y] getNet] $parity]
       } elseif {[regexp {^(CK)?INV} $master]} {

@@ -9,7 +9,12 @@ file mkdir $::env(BUILD_DIR)/reports
 
 # scan chains, one for each scan input
 set chain_count [llength [get_ports scan_in*]]
-set chains [stitch_scan_chains $chain_count]
+set block [ord::get_db_block]
+set chain_heads {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend chain_heads [list $chain [[$block findBTerm "scan_in\[$chain\]"] getNet] core_clk]
+}
+set chains [stitch_scan_chains $chain_heads]
 puts "scan chain lengths: [lmap order $chains {llength $order}]"
 
 # root gate at the clock pin

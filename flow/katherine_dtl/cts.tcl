@@ -11,9 +11,37 @@ file mkdir $::env(BUILD_DIR)/reports
 # each partition's clock pin from above.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# scan chains, per clock domain
+# scan chains
+# Chain n follows the last scan output of partition n, through whose eight chains the RTL
+# threads it, and takes its share of the top's core_clk flops. The chains left over hold
+# the rd_clk flops.
 set chain_count [llength [get_ports scan_in*]]
-set chains [stitch_scan_chains $chain_count]
+set block [ord::get_db_block]
+set chain_heads {}
+foreach inst [instances_of dtl_partition] {
+  regexp {part\[?([0-9]+)} [string map {\\ ""} [$inst getName]] -> part
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_out* [[$iterm getMTerm] getName]]} {
+      lappend pins [[$iterm getMTerm] getName]
+    }
+  }
+  set iterm [$inst findITerm [lindex [lsort -dictionary $pins] end]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_tail"]
+    $iterm connect $net
+  }
+  dict set partition_tail $part $net
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {[dict exists $partition_tail $chain]} {
+    lappend chain_heads [list $chain [dict get $partition_tail $chain] core_clk]
+  } else {
+    lappend chain_heads [list $chain [[$block findBTerm "scan_in\[$chain\]"] getNet] rd_clk]
+  }
+}
+set chains [stitch_scan_chains $chain_heads]
 puts "scan chain lengths: [lmap order $chains {llength $order}]"
 estimate_parasitics -placement
 repair_design
