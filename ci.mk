@@ -22,7 +22,7 @@ ci-unit:
 	@$(call ci_step,linearizer-unit,bash tests/linearizer/run.sh)
 
 ci-flow:
-	@$(call ci_step,flow,$(MAKE) --no-print-directory place)
+	@$(call ci_step,flow,$(MAKE) --no-print-directory place gds route final)
 
 ci-early:
 	@$(foreach level,$(CI_LEVELS),$(call ci_step,early-$(level),signoff run signoff/$(level).toml --early build/$(level)/place.def --out build/signoff/ci-early-$(level) -j 4);)
@@ -30,13 +30,14 @@ ci-early:
 ci-checks:
 	@$(call ci_step,floorplan-checks,$(MAKE) --no-print-directory checks)
 
-# routed levels: router markers and slack against the pending list, and a
-# case that must fail
-CI_ROUTED := dtl_partition
+# routed levels: router markers, slack, macros, supplies, unrouted nets and constraints
+# against the pending list, and cases that must fail
+CI_ROUTED := dtl_partition katherine_dtl
+ROUTED_CASES := $(sort $(wildcard tests/cases/routed_*.expect))
 
 ci-routed:
-	@$(foreach level,$(CI_ROUTED),$(call ci_step,routed-$(level),python3 flow/check_routed.py build/$(level)/reports signoff/pending);)
-	@$(call ci_step,routed-case,sh -c '! python3 flow/check_routed.py tests/cases/routed_negative tests/cases/routed_negative/pending > $(CI_LOG)/routed-case.out && cat $(CI_LOG)/routed-case.out && grep -qF "$$(cat tests/cases/routed_negative.expect)" $(CI_LOG)/routed-case.out')
+	@$(foreach level,$(CI_ROUTED),$(call ci_step,routed-$(level),python3 flow/check_routed.py build/$(level)/reports signoff/pending build/$(level)/final.log);)
+	@$(foreach case,$(ROUTED_CASES),$(call ci_step,$(notdir $(case:.expect=)),sh -c '! python3 flow/check_routed.py $(case:.expect=) $(case:.expect=)/pending $(case:.expect=)/final.log > $(CI_LOG)/$(notdir $(case:.expect=)).out && cat $(CI_LOG)/$(notdir $(case:.expect=)).out && grep -qF "$$(cat $(case))" $(CI_LOG)/$(notdir $(case:.expect=)).out');)
 
 ci-summary:
 	@passed=$$(grep -c '^pass' $(CI_LOG)/summary || true); failed=$$(grep -c '^fail' $(CI_LOG)/summary || true); \
