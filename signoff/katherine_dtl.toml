@@ -1,4 +1,4 @@
-include = "signoff/katherine_dtl.limits.toml"
+include = ["signoff/katherine_dtl.limits.toml", "build/katherine_dtl/bumps.toml"]
 design = "designs/katherine_dtl.json"
 
 [files]
