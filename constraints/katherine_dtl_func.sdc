@@ -121,18 +121,26 @@ set_output_delay {*}$core -max 390.0 [get_ports safety_flag*]
 set_output_delay {*}$core -min 0.0 [get_ports safety_flag*]
 
 # scan
-# Chains can hold registers of either clock, so the scan ports are timed
-# against both. The tester's side takes 35% of the core period (250 ps).
-set scan_in [get_ports {scan_en scan_in*}]
-set scan_out [get_ports scan_out*]
-set_input_delay {*}$core -max 250.0 $scan_in
-set_input_delay {*}$core -min 0.0 $scan_in
-set_input_delay {*}$rd -max 250.0 -add_delay $scan_in
-set_input_delay {*}$rd -min 0.0 -add_delay $scan_in
-set_output_delay {*}$core -max 250.0 $scan_out
-set_output_delay {*}$core -min 0.0 $scan_out
-set_output_delay {*}$rd -max 250.0 -add_delay $scan_out
-set_output_delay {*}$rd -min 0.0 -add_delay $scan_out
+# Each chain keeps to one clock domain: chains 0 to 5 run through the
+# partitions and the core_clk flops, chains 6 and 7 hold the rd_clk flops.
+# Their ports are timed against that clock alone, and scan_en, which reaches
+# both domains, against both. The tester's side takes 35% of the core period
+# (250 ps).
+foreach chain {0 1 2 3 4 5 6 7} {
+  if {$chain < 6} {
+    set clock $core
+  } else {
+    set clock $rd
+  }
+  set_input_delay {*}$clock -max 250.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$clock -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$clock -max 250.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 250.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$rd -max 250.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$rd -min 0.0 -add_delay [get_ports scan_en]
 
 # crossings
 # The clocks are asynchronous. Every path between them ends at the first stage

@@ -26,8 +26,14 @@ proc guide_of {name} {
   if {[regexp {^u_reset_ctrl\.part_rst_n\[([0-9]+)\]} $name -> channel]} {
     return read_$channel
   }
-  if {[regexp {^(u_rd_fifo|u_pop_ctrl)\.} $name] || [regexp {^u_reset_ctrl\.part_south_n_q} $name]} {
+  if {[regexp {^(u_rd_fifo|u_pop_ctrl)\.} $name] || [regexp {^u_reset_ctrl\.(part_south_n_q|u_write_sync\.)} $name]} {
     return pointers
+  }
+  # The core reset's assertion passes through its synchronizer's clear to the output and flag
+  # registers within one core period, so the synchronizer stands by the core_rst_n pin with
+  # the command logic, and the readout reset's with the pointers.
+  if {[regexp {^u_reset_ctrl\.u_core_sync\.} $name]} {
+    return command
   }
   if {[regexp {^g_part\[([0-9]+)\]\.u_cfg_port\.} $name -> part]} {
     return port_$part
