@@ -85,7 +85,8 @@
       "+test=edges +seed=1",
       "+test=config +seed=1",
       "+test=idle +seed=1",
-      "+test=order +seed=1"
+      "+test=order +seed=1",
+      "+test=latency +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

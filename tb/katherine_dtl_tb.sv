@@ -23,6 +23,15 @@ module katherine_dtl_tb;
   localparam int SWEEP_EDGES = 293;
   localparam int BOUND_CYCLES = LATENCY + CROSSING_CYCLES + SLOT_CYCLES;
 
+  // The latency run locks rd_clk to two slots, so the input register waits
+  // 8 core cycles for the FIFO write instead of 4.24.
+  localparam int LOCKED_EXTRA_CYCLES = 2 * SLOT_CYCLES - 4;
+
+  // The channel flag of a popped word is at the pins four cycles after the
+  // pop: framing in the cycle after it, then three registers.
+  localparam int CHANNEL_FLAG_CYCLES = 4;
+  localparam int LATENCY_LIMIT = 56;
+
   // Commands and calibration writes closer than these to a frame start or
   // to a beat's lookup are ambiguous by the specification.
   localparam int COMMIT_GUARD_CYCLES = 48;
@@ -43,10 +52,26 @@ module katherine_dtl_tb;
 
   real rd_phase_ns;
 
+  // Locked, each rd_clk edge falls rd_lock_offset_ns after every
+  // SLOT_CYCLES-th core edge, so that every beat meets the slot grid in the
+  // same phase.
+  bit rd_locked = 1'b0;
+  real rd_lock_offset_ns = 0.3;
+
   initial begin
     rd_phase_ns = 0.1 + 2.0 * real'(seed_value() % 1000) / 1000.0;
     #(rd_phase_ns);
-    forever #(rd_period_ns / 2.0) rd_clk = ~rd_clk;
+    forever begin
+      if (rd_locked) begin
+        repeat (SLOT_CYCLES)
+          @(posedge core_clk);
+        #(rd_lock_offset_ns);
+      end
+      else begin
+        #(rd_period_ns / 2.0);
+      end
+      rd_clk = ~rd_clk;
+    end
   end
 
   function automatic int seed_value();
@@ -66,6 +91,10 @@ module katherine_dtl_tb;
 
   function automatic longint core_ps(int cycles);
     return longint'(real'(cycles) * core_period_ns * 1000.0);
+  endfunction
+
+  function automatic int bound_cycles();
+    return BOUND_CYCLES + (rd_locked ? LOCKED_EXTRA_CYCLES : 0);
   endfunction
 
   // design
@@ -198,6 +227,17 @@ module katherine_dtl_tb;
   logic [31:0] held_words [$];
   int payload_left = 0;
 
+  // pop latency: spans from the input register edge to the last output beat
+  // with rd_clk locked, and the crossing of one marker beat whose channel
+  // flag shows its pop
+  longint locked_spans_ps [$];
+  longint marker_written_ps = -1;
+  longint marker_flag_ps = -1;
+  longint marker_out_ps = -1;
+  int pop_latency_min = 1 << 30;
+  int pop_latency_max = 0;
+  int pop_latency_beats = 0;
+
   // expected output, one entry per readout beat of a closing read
   typedef struct packed {
     longint written_ps;
@@ -263,7 +303,7 @@ module katherine_dtl_tb;
     if (opcode == OP_COMMIT) begin
       commit_pending = 1'b1;
       commit_ps = now_ps();
-      if (last_frame_start_ps >= 0 && commit_ps - last_frame_start_ps < core_ps(COMMIT_GUARD_CYCLES + BOUND_CYCLES))
+      if (last_frame_start_ps >= 0 && commit_ps - last_frame_start_ps < core_ps(COMMIT_GUARD_CYCLES + bound_cycles()))
         bench_error("COMMIT too close after a frame start");
       return;
     end
@@ -413,6 +453,8 @@ module katherine_dtl_tb;
       expected.push_back(entry);
 
     beat_count = (beat_count + 1) % BEATS_PER_READ;
+    if (valid_mismatch && rd_locked && read_kind == READ_CLOSING)
+      marker_written_ps = now_ps();
     if (valid_mismatch)
       start_drop("valid mismatch");
   endfunction
@@ -503,6 +545,9 @@ module katherine_dtl_tb;
 
     if (core_rst_n && cmd_valid && cmd_ready === 1'b1)
       command_word(cmd_data);
+
+    if (marker_written_ps >= 0 && marker_flag_ps < 0 && safety_flag[FLAG_CHANNEL] === 1'b1)
+      marker_flag_ps = now_ps();
 
     if (counting_flags)
       for (int i = 0; i < FLAG_W; i++)
@@ -598,7 +643,7 @@ module katherine_dtl_tb;
     if (!known)
       return;
     age = cal_written_ps[p][word] - written_ps;
-    if (age > core_ps(BOUND_CYCLES)) begin
+    if (age > core_ps(bound_cycles())) begin
       first = cal_previous[p][word];
       second = first;
       known = cal_previous_known[p][word];
@@ -744,13 +789,18 @@ module katherine_dtl_tb;
     if (out_group_index == OUT_BEATS) begin
       latency_ps = int'(now_ps() - entry.written_ps);
       cycles = int'((longint'(latency_ps) - 1) / core_ps(1));
-      if (latency_ps > core_ps(BOUND_CYCLES))
+      if (latency_ps > core_ps(bound_cycles()))
         fail($sformatf("readout beat %0d left %0d cycles after it was written, bound %0d",
-                       entry.beat, cycles, BOUND_CYCLES));
+                       entry.beat, cycles, bound_cycles()));
       if (latency_ps <= core_ps(LATENCY))
         fail($sformatf("readout beat %0d left after %0d cycles, below LATENCY %0d", entry.beat, cycles, LATENCY));
       latency_min = (cycles < latency_min) ? cycles : latency_min;
       latency_max = (cycles > latency_max) ? cycles : latency_max;
+      if (rd_locked) begin
+        locked_spans_ps.push_back(now_ps() - entry.written_ps);
+        if (entry.has_data != ALL)
+          marker_out_ps = now_ps();
+      end
       out_group_index = 0;
       void'(expected.pop_front());
     end
@@ -790,16 +840,16 @@ module katherine_dtl_tb;
 
     // results must not wait past the bound, also in a readout gap
     if (expected.size() > 0 && core_reset_age < 2
-        && now_ps() - expected[0].written_ps > core_ps(BOUND_CYCLES + 1)) begin
+        && now_ps() - expected[0].written_ps > core_ps(bound_cycles() + 1)) begin
       if (expected[0].optional) begin
         discard_head();
       end
       else if (!expected[0].late) begin
         fail($sformatf("readout beat %0d of a closing read gave no output within %0d cycles",
-                       expected[0].beat, BOUND_CYCLES));
+                       expected[0].beat, bound_cycles()));
         expected[0].late = 1'b1;
       end
-      else if (now_ps() - expected[0].written_ps > core_ps(4 * BOUND_CYCLES)) begin
+      else if (now_ps() - expected[0].written_ps > core_ps(4 * bound_cycles())) begin
         void'(expected.pop_front());
         out_group_index = 0;
       end
@@ -818,7 +868,7 @@ module katherine_dtl_tb;
   endtask
 
   task automatic drain();
-    pause(BOUND_CYCLES + 40);
+    pause(bound_cycles() + 40);
     if (expected.size() != 0 && !expected[0].optional)
       fail($sformatf("%0d readout beats still without output after the drain", expected.size()));
   endtask
@@ -1329,6 +1379,84 @@ module katherine_dtl_tb;
     resync_and_close(2);
     gap_every_other = 1'b0;
   endtask
+  // pop latency of every beat of one locked closing read
+
+  task automatic lock_readout(real offset_ns);
+    rd_lock_offset_ns = offset_ns;
+    rd_locked = 1'b1;
+    idle_rd(4);
+    locked_spans_ps.delete();
+    marker_written_ps = -1;
+    marker_flag_ps = -1;
+    marker_out_ps = -1;
+  endtask
+
+  // The marker beat and every other beat meet the slot grid in the same
+  // phase, so they take the same time from the input register to the pop.
+  task automatic locked_latencies();
+    longint crossing_ps;
+    if (marker_written_ps < 0 || marker_flag_ps < 0 || marker_out_ps < 0 || locked_spans_ps.size() == 0) begin
+      fail("no marker beat or no output in the locked readout");
+      return;
+    end
+    crossing_ps = marker_flag_ps - marker_written_ps - core_ps(CHANNEL_FLAG_CYCLES);
+    foreach (locked_spans_ps[i]) begin
+      int cycles;
+      cycles = int'((locked_spans_ps[i] - crossing_ps + core_ps(1) / 2) / core_ps(1));
+      pop_latency_min = (cycles < pop_latency_min) ? cycles : pop_latency_min;
+      pop_latency_max = (cycles > pop_latency_max) ? cycles : pop_latency_max;
+      pop_latency_beats++;
+      if (cycles != LATENCY || cycles > LATENCY_LIMIT)
+        fail($sformatf("beat %0d of the locked read left %0d cycles after its pop, LATENCY %0d",
+                       i, cycles, LATENCY));
+    end
+    note($sformatf("locked at %0.2f ns: crossing %0d ps, marker beat out %0d cycles after its flag",
+                   rd_lock_offset_ns, crossing_ps, (marker_out_ps - marker_flag_ps) / core_ps(1)));
+  endtask
+
+  // Each phase is a resynchronizing read and a closing read whose last beat
+  // has no data on channel 3, which raises the channel flag at its pop.
+  task automatic locked_phase(real offset_ns, int gaps, int gap_beat, bit with_commands);
+    lock_readout(offset_ns);
+    plan_random(63);
+    send_read(1'b1);
+    clear_overrides();
+    override_on = 1'b1;
+    sof_override[0] = ALL;
+    valid_override[BEATS_PER_READ - 1] = 6'b110111;
+    gap_percent = gaps;
+    gap_at_beat = gap_beat;
+    gap_cycles = 150;
+    plan_random(63);
+    fork
+      send_read(1'b1);
+      if (with_commands) begin
+        wait_beat(40);
+        for (int w = 0; w < 24; w++)
+          cal_write(random_below(PARTITIONS), random_below(CAL_WORDS), cal_value());
+        for (int p = 0; p < PARTITIONS; p++)
+          temp_write(p, 16'(temp_scale_of(p) + 16'h0040));
+        commit();
+      end
+    join
+    gap_percent = 0;
+    gap_at_beat = -1;
+    clear_overrides();
+    drain();
+    locked_latencies();
+  endtask
+
+  task automatic test_latency();
+    start();
+    locked_phase(0.05, 0, -1, 1'b0);
+    locked_phase(0.33, 20, -1, 1'b1);
+    locked_phase(0.62, 0, 300, 1'b0);
+    rd_locked = 1'b0;
+    figure("pop_latency_min_cycles", real'(pop_latency_min));
+    figure("pop_latency_max_cycles", real'(pop_latency_max));
+    figure("pop_latency_beats", real'(pop_latency_beats));
+  endtask
+
   // trim table and temperature scale for one configuration step
   task automatic write_set(int first, int last, int step);
     for (int p = first; p <= last; p++) begin
@@ -1747,6 +1875,7 @@ module katherine_dtl_tb;
       "config": test_config();
       "edges": test_edges();
       "faults": test_faults();
+      "latency": test_latency();
       default: bench_error({"unknown test ", test_name});
     endcase
     finish_test();
