@@ -8,6 +8,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 write_spef $::env(BUILD_DIR)/final.spef
 read_spef $::env(BUILD_DIR)/final.spef
+foreach corner {SS TT FF} {
+  file delete $::env(BUILD_DIR)/final_$corner.spef
+  file link -symbolic $::env(BUILD_DIR)/final_$corner.spef final.spef
+}
 report_stage final
 
 # fill
