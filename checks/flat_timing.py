@@ -38,6 +38,8 @@ def corner_figures(reports, corner):
     result["crossing"] = figure(crossing, rf"^\s*{NUMBER}\s+slack \((?:MET|VIOLATED)\)", path)
     result["from"] = start.group(1)
     result["to"] = end.group(1)
+    path = os.path.join(reports, f"crossing_{corner}.rpt")
+    result["endpoints"] = re.findall(rf"^(\S+) .*\s{NUMBER} \((?:MET|VIOLATED)\)\s*$", read(path), re.MULTILINE)
 
     path = os.path.join(reports, f"summary_{corner}.rpt")
     result["unannotated"] = figure(summary, rf"^unannotated loaded drivers {NUMBER}\s*$", path)
@@ -73,6 +75,8 @@ def main():
     for corner, check, result in rows:
         print(f"worst {check} path across a partition edge at {corner}: {result['from']} to {result['to']}, "
               f"slack {result['crossing']:.2f} ps")
+        for endpoint, slack in sorted(result["endpoints"], key=lambda item: float(item[1]))[:5]:
+            print(f"  {float(slack):10.2f} ps at {endpoint}")
         print(f"worst {check} slack at {corner}: {result['worst']:.2f} ps")
     for line in failed:
         print(line)
