@@ -1,4 +1,6 @@
 # scan shift through every chain of each level's netlist
+# The top runs with the partition's netlist in all six places, since each of
+# its first six chains passes the eight chains of one partition.
 OWN_CHECKS += scan_shift
 GATESIM_STAGE ?= final
 gatesim_stage = $(or $(GATESIM_STAGE_$(1)),$(GATESIM_STAGE))
@@ -8,7 +10,8 @@ SCAN_SHIFT_CASES := $(sort $(wildcard tests/cases/scan_*.case))
 # $(1) level, $(2) run folder, $(3) more options
 scan_shift_run = python3 checks/scan_shift.py prepare --level $(1) --out $(2) --platform $(PLATFORM_DIR) \
     --netlist $(BUILD)/$(1)/$(call gatesim_stage,$(1)).v --chains $(BUILD)/$(1)/$(call gatesim_stage,$(1)).chains \
-    --partition-netlist $(BUILD)/$(PARTITION)/$(call gatesim_stage,$(PARTITION)).v $(3) \
+    --partition-netlist $(BUILD)/$(PARTITION)/$(call gatesim_stage,$(PARTITION)).v \
+    --partition-chains $(BUILD)/$(PARTITION)/$(call gatesim_stage,$(PARTITION)).chains $(3) \
   && { $(call gatesim,$(2),scan_shift_tb,+chains=chains.txt); \
     python3 checks/scan_shift.py verdict --status $$? $(2)/run.log; }
 
@@ -19,13 +22,21 @@ check-scan_shift:
 	$(foreach level,$(LEVELS),echo "$(level) $(call gatesim_stage,$(level))"; $(call scan_shift_run,$(level),$(SCAN_SHIFT_DIR)/$(level)) || failed=1;) \
 	exit $$failed
 
-# Each case damages the partition's chains and must fail with its line.
+# Each case damages the chains of the level that it names and must fail with
+# its line.
 check-scan_shift-bad:
 	@test -n "$(SCAN_SHIFT_CASES)" || { echo "FAIL scan_shift: no cases in tests/cases"; exit 1; }
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	@for case in $(SCAN_SHIFT_CASES); do \
 	  name=$$(basename $$case .case); \
-	  if $(call scan_shift_run,$(PARTITION),$(SCAN_SHIFT_DIR)/$$name,--case $$case) > $(SCAN_SHIFT_DIR)/$$name.out 2>&1; then \
+	  level=$$(sed -n 's/^level //p' $$case); \
+	  case $$level in $(PARTITION)|$(TOP)) ;; *) echo "$$case names no level"; exit 1;; esac; \
+	  if [ $$level = $(TOP) ]; then \
+	    run() { $(call scan_shift_run,$(TOP),$(SCAN_SHIFT_DIR)/$$name,--case $$case); }; \
+	  else \
+	    run() { $(call scan_shift_run,$(PARTITION),$(SCAN_SHIFT_DIR)/$$name,--case $$case); }; \
+	  fi; \
+	  if run > $(SCAN_SHIFT_DIR)/$$name.out 2>&1; then \
 	    echo "$$case passed the check, but must fail it"; exit 1; \
 	  fi; \
 	  if ! grep -qF "$$(cat tests/cases/$$name.expect)" $(SCAN_SHIFT_DIR)/$$name.out; then \

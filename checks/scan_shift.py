@@ -45,39 +45,6 @@ def regular_threshold(text):
     return re.sub(r"_ASAP7_75t_(?:L|SL)\b", "_ASAP7_75t_R", text)
 
 
-def module_ports(text, module):
-    match = re.search(r"^module\s+" + module + r"\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
-    if not match:
-        fail(f"module {module} not found in its netlist")
-    declarations = []
-    for line in match.group(2).splitlines():
-        line = line.strip()
-        if line.startswith(("input ", "output ", "inout ")):
-            declarations.append(line)
-        elif line and not line.startswith("//") and declarations:
-            break
-    return declarations
-
-
-# The top's own chains do not enter the partitions, so a partition is a shell
-# with the same ports whose outputs are unknown. A chain that did pass through
-# one would then fail.
-def partition_shell(partition_netlist):
-    declarations = module_ports(read_text(partition_netlist, "partition netlist"), PARTITION)
-    names = []
-    lines = []
-    for declaration in declarations:
-        match = re.match(r"(input|output|inout)\s+(\[[^\]]*\]\s*)?(\S+);", declaration)
-        if not match:
-            fail(f"cannot read the partition port line '{declaration}'")
-        direction, width, name = match.group(1), match.group(2) or "", match.group(3)
-        names.append(name)
-        lines.append(f"  {direction} {width}{name};")
-        if direction == "output":
-            lines.append(f"  assign {name} = 'x;")
-    return f"module {PARTITION} ({', '.join(names)});\n" + "\n".join(lines) + "\nendmodule\n"
-
-
 # chain file
 def read_chains(path):
     chains = {}
@@ -134,8 +101,12 @@ def damage(text, chains, case_path):
     lines = text.split("\n")
     for number, line in enumerate(read_text(case_path, "case file").splitlines(), 1):
         fields = line.split()
-        if not fields or fields[0].startswith("#"):
+        if not fields or fields[0].startswith("#") or fields[0] == "level":
             continue
+        if fields[0] in ("swap", "break") and all(field.isdigit() for field in fields[1:]):
+            picked = [chains[int(chain)][int(position)][0] for chain, position in zip(fields[1::2], fields[2::2])]
+            if any(SEGMENT.match(name) for name in picked):
+                fail(f"line {number} of {case_path} picks a partition chain, not a flop")
         if fields[0] == "swap" and len(fields) == 5:
             first = chains[int(fields[1])][int(fields[2])][0]
             second = chains[int(fields[3])][int(fields[4])][0]
@@ -164,44 +135,86 @@ def unchained_flops(netlist, chains):
     return len(found)
 
 
+# A partition chain stands as one line in the top's chain file, at the
+# partition's scan_in pin, and the top's trace does not count the inversions
+# inside it. Each such line is replaced by the partition chain's own flops,
+# and the inversions of every partition chain passed are added to what
+# follows. A flop is a list of instance names from the level's top down.
+SEGMENT = re.compile(r"^(.*)/scan_in\[(\d+)\]$")
+
+
+def flatten(chains, ends, partition_chains, partition_ends):
+    flat = {}
+    flat_ends = {}
+    for chain, entries in chains.items():
+        flops = []
+        offset = 0
+        for name, polarity in entries:
+            segment = SEGMENT.match(name)
+            if not segment:
+                flops.append(([name], polarity ^ offset))
+                continue
+            if partition_chains is None:
+                fail(f"chain {chain} passes {name}, and no partition chain file is given")
+            inner = int(segment.group(2))
+            if inner not in partition_chains:
+                fail(f"chain {chain} passes {name}, which the partition's chain file lacks")
+            for inner_name, inner_polarity in partition_chains[inner]:
+                flops.append(([segment.group(1), inner_name], polarity ^ offset ^ inner_polarity))
+            offset ^= partition_ends[inner]
+        flat[chain] = flops
+        flat_ends[chain] = ends[chain] ^ offset
+    return flat, flat_ends
+
+
 def prepare(args):
     chains, ends = read_chains(args.chains)
+    partition_chains = partition_ends = None
+    if args.level == TOP:
+        partition_chains, partition_ends = read_chains(args.partition_chains)
     netlist = regular_threshold(read_text(args.netlist, "netlist"))
-    scan_flops = unchained_flops(netlist, chains)
+    own = {chain: [entry for entry in entries if not SEGMENT.match(entry[0])] for chain, entries in chains.items()}
+    scan_flops = unchained_flops(netlist, own)
     if args.case:
         netlist = damage(netlist, chains, args.case)
+    flat, flat_ends = flatten(chains, ends, partition_chains, partition_ends)
     os.makedirs(args.out, exist_ok=True)
+    out = os.path.abspath(args.out)
 
-    with open(os.path.join(args.out, "netlist.v"), "w") as handle:
+    with open(os.path.join(out, "netlist.v"), "w") as handle:
         handle.write(netlist)
-    with open(os.path.join(args.out, "chains.txt"), "w") as handle:
-        for chain in sorted(chains):
-            handle.write(f"{chain} {len(chains[chain])} {ends[chain]}\n")
+    with open(os.path.join(out, "chains.txt"), "w") as handle:
+        for chain in sorted(flat):
+            handle.write(f"{chain} {len(flat[chain])} {flat_ends[chain]}\n")
 
     # reads of every chain flop's QN, for the flop map
-    with open(os.path.join(args.out, "scan_flops.svh"), "w") as handle:
-        for chain in sorted(chains):
-            flops = chains[chain]
+    with open(os.path.join(out, "scan_flops.svh"), "w") as handle:
+        for chain in sorted(flat):
+            flops = flat[chain]
             handle.write(f"    captured[{chain}] = new[{len(flops)}];\n")
             handle.write(f"    flop_parity[{chain}] = new[{len(flops)}];\n")
-            for position, (name, polarity) in enumerate(flops):
-                handle.write(f"    captured[{chain}][{position}] = dut.{escaped(name)}.QN;\n")
+            for position, (path, polarity) in enumerate(flops):
+                reference = ".".join(escaped(name) for name in path)
+                handle.write(f"    captured[{chain}][{position}] = dut.{reference}.QN;\n")
                 handle.write(f"    flop_parity[{chain}][{position}] = {polarity};\n")
 
+    # The top runs with the partition's netlist in all six places.
     files = cell_models(args.platform) + [os.path.abspath(path) for path in SRAM_MODEL]
     if args.level == TOP:
-        with open(os.path.join(args.out, "partition_shell.v"), "w") as handle:
-            handle.write(partition_shell(args.partition_netlist))
-        files.append(os.path.join(os.path.abspath(args.out), "partition_shell.v"))
-    files.append(os.path.join(os.path.abspath(args.out), "netlist.v"))
+        with open(os.path.join(out, "partition.v"), "w") as handle:
+            handle.write(regular_threshold(read_text(args.partition_netlist, "partition netlist")))
+        files.append(os.path.join(out, "partition.v"))
+    files.append(os.path.join(out, "netlist.v"))
     files.append(os.path.abspath(args.bench))
-    with open(os.path.join(args.out, "files.f"), "w") as handle:
-        handle.write(f"+incdir+{os.path.abspath(args.out)}\n")
+    with open(os.path.join(out, "files.f"), "w") as handle:
+        handle.write(f"+incdir+{out}\n")
         if args.level == TOP:
             handle.write("+define+LEVEL_TOP\n")
         handle.write("\n".join(files) + "\n")
-    print(f"{args.level}: {len(chains)} chains, {sum(len(flops) for flops in chains.values())} of {scan_flops} scan flops, "
-          f"lengths {' '.join(str(len(chains[chain])) for chain in sorted(chains))}")
+    segments = sum(len(chains[chain]) - len(own[chain]) for chain in chains)
+    print(f"{args.level}: {len(flat)} chains, {sum(len(flops) for flops in flat.values())} flops "
+          f"({scan_flops} scan flops of this level, all chained, and {segments} partition chains), "
+          f"lengths {' '.join(str(len(flat[chain])) for chain in sorted(flat))}")
 
 
 def verdict(args):
@@ -231,6 +244,7 @@ def main():
     setup.add_argument("--netlist", required=True)
     setup.add_argument("--chains", required=True)
     setup.add_argument("--partition-netlist")
+    setup.add_argument("--partition-chains")
     setup.add_argument("--platform", required=True)
     setup.add_argument("--bench", default="checks/scan_shift.sv")
     setup.add_argument("--case")
@@ -240,8 +254,8 @@ def main():
     result.add_argument("log")
     args = parser.parse_args()
     if args.command == "prepare":
-        if args.level == TOP and not args.partition_netlist:
-            fail("the top needs --partition-netlist for the partition's ports")
+        if args.level == TOP and not (args.partition_netlist and args.partition_chains):
+            fail("the top needs --partition-netlist and --partition-chains")
         prepare(args)
     else:
         verdict(args)

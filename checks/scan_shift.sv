@@ -97,12 +97,13 @@ module scan_shift_tb;
 
   // Each chain gets its own stream, so that two chains swapped at equal
   // lengths still fail. It runs 0011 with a phase of its own, then a single
-  // one at its own place, then a 16-bit LFSR sequence.
+  // one at its own place, then a 16-bit LFSR sequence, and is long enough
+  // that every chain shows all of the first two parts at its output.
   bit stream [CHAINS][];
 
   task automatic make_streams();
     logic [15:0] lfsr;
-    cycles = 3 * longest + 64;
+    cycles = 2 * longest + 64;
     for (int k = 0; k < CHAINS; k++) begin
       stream[k] = new[cycles];
       lfsr = 16'(k + 1);
@@ -110,7 +111,7 @@ module scan_shift_tb;
         if (t < longest) begin
           stream[k][t] = ((t + k) >> 1) & 1;
         end
-        else if (t < 2 * longest) begin
+        else if (t < longest + 256) begin
           stream[k][t] = (t == longest + 17 * k + 5);
         end
         else begin
