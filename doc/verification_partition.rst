@@ -47,8 +47,9 @@ model applies to the next matching access. A read fault flips bits of the read
 data, and a store fault flips bits of the data being written. An instance name
 and a word can narrow the match, and the package counts the faults applied.
 The partition bench matches any instance. It aims a fault at a kind of bank
-by timing alone, because a read with no closing beat in flight is a state
-read, and a write with the readout stopped is a calibration write.
+by timing, because a read with no closing beat in flight is a state read, and
+a write with the readout stopped is a calibration write. It aims a fault at
+one state word by its row, which both lanes read in the same cycle.
 
 Checks
 ------
@@ -73,15 +74,27 @@ Checks
        clamps, and 0 in every other cycle
    * - other flags
      - the cycles in which ``part_flag[2:0]`` are 1 are counted per phase
-       after a drain and compared with the number of faults applied
+       after a drain and compared with the number of faults applied. Where
+       the bench knows the pixel that a fault hits, state parity must pulse
+       in cycle n + 6 + i and the residue flag in cycle n + 7 + i for pixel
+       i of the beat that arrived in cycle n, and in no other cycle
    * - reset
      - from the cycle after ``core_rst_n`` falls to the end of the sweep,
        ``res_valid`` and ``part_flag`` are 0, and ``cfg_ack`` is 0 while
        ``core_rst_n`` is low
    * - acknowledge
-     - no ``cfg_ack`` without a request, a trim entry or temperature scale
-       within 2 to 3 cycles of its presentation and a calibration word within
-       2 to 4, counted from the end of the sweep for a request presented in it
+     - no ``cfg_ack`` without a request. A trim entry or temperature scale
+       presented in cycle p is acknowledged in cycle p + 2 when the root gate
+       passes the edge at the end of cycle p, and in p + 3 otherwise. A
+       calibration word takes the same time, plus one cycle when its write
+       would meet a calibration read. Within 3 cycles of the end of the sweep
+       the bench accepts 2 to 3 cycles (2 to 4 for a calibration word),
+       counted from the end of the sweep
+   * - root gate
+     - the gate passes the edge at the end of cycle k when cycle k - 1 has
+       ``core_rst_n`` low, ``wake``, ``beat_valid`` or ``cfg_ack``, or when a
+       beat arrived in one of the cycles k - 39 to k - 1, which the drain
+       counter covers
    * - calibration
      - a closing beat that arrives in cycle n sees a calibration write
        acknowledged by cycle n + 1, and the word before it otherwise
@@ -95,11 +108,13 @@ Checks
        reset, in the four-state simulator
 
 Cycle numbers after a beat's arrival come from the stages of the Partition
-chapter: the calibration word is read in cycle 1 and the commit point is
-cycle 4. After a state fault the bench no longer predicts the pixel that the
-fault hit, so every state result is left unchecked up to the next
-resynchronizing read. After a calibration fault the pixels of that word are
-left unchecked until the word is written again.
+chapter: the calibration word is read in cycle 1, the commit point is cycle
+4, and the state parity and residue flags of pixel i leave in cycles 6 + i
+and 7 + i. The root gate's terms and the drain counter's length come from
+its table of enable terms. After a state fault the bench no longer predicts
+the pixel that the fault hit, so every state result is left unchecked up to
+the next resynchronizing read. After a calibration fault the pixels of that
+word are left unchecked until the word is written again.
 
 Runs
 ----
@@ -147,15 +162,18 @@ resynchronizing and an accumulating read.
        back-to-back frames of one read (the last one a pipeline depth later).
      - R5, contention, commit timing
    * - ``+test=faults``
-     - A read fault on each of the 64 bits of a state word. 62 raise state
-       parity, since a flipped fresh bit makes the pixel fresh, and the 46 in
-       a sum or a residue also raise the residue flag. Then 15 stored
-       single-bit faults, found in the next read, 7 read faults on a sum bit
-       and a reading bit that keep the parity (7 residue pulses, and 7 more in
-       the following resynchronizing read), and 3 calibration words corrupted
-       as they are written (3 calibration parity pulses). A clean frame
-       follows.
-     - checking
+     - A read fault on each of the 64 bits of a state word, each armed after
+       the reads of the beat before it and followed by a gap of one to four
+       slots. All 64 raise state parity, a flipped fresh bit too, and the 46
+       in a sum or a residue also raise the residue flag, each in its own
+       cycle. Then 15 stored single-bit faults, the first two on the fresh
+       bits, found in the next read, 7 read faults on a sum bit and a reading
+       bit that keep the parity (7 residue pulses, and 7 more in the
+       following resynchronizing read), 8 read faults aimed at one row of
+       bank 0 that both lanes flag in one pulse in their own cycle, and 3
+       calibration words corrupted as they are written (3 calibration parity
+       pulses). A clean frame follows.
+     - checking, F1
    * - ``+test=edges``
      - One-read frames with exact rates, so each closed sum is known. Trim
        entries put sums at y_full = Y_MAX (sum 40), at S a = 1/e (sum 50), at
@@ -226,9 +244,9 @@ twelve runs take 1.9 s together. With beats on every slot the lane fill is
      - 53,248
      - 14,774
    * - ``+test=faults +seed=5``
-     - 30,448
+     - 35,224
      - 8,180
-     - 2,650
+     - 2,649
    * - ``+test=edges +seed=6``
      - 15,793
      - 16,384
@@ -254,9 +272,9 @@ twelve runs take 1.9 s together. With beats on every slot the lane fill is
      - 16,384
      - 7,160
    * - ``+test=faults +seed=12``
-     - 30,448
+     - 35,208
      - 8,180
-     - 3,008
+     - 3,004
 
 Not covered
 -----------
@@ -268,9 +286,8 @@ Not covered
   is a separate check.
 * ``LANES`` = 1, since the partition is built for two lanes.
 * ``res_data`` while ``res_valid`` is 0, which the specification leaves open.
-* The cycle of the parity and residue flags, which are counted but not timed,
-  because the bench does not know which pixel a fault hit.
-* An upset of a stored fresh bit. It makes the pixel fresh, and a fresh pixel
-  raises no flag, so the fault is silent by design.
+* The cycle of a flag raised by a stored fault or a calibration fault, which
+  is counted but not timed, because the bench does not know which word the
+  fault hit.
 * Beats during the clear sweep and a commit against the end of the sweep,
   which the top does not deliver.

@@ -21,6 +21,8 @@ module dtl_partition_tb;
   // cycles after a beat's arrival, from the stages of the partition pipeline
   localparam int CAL_READ_CYCLE = 1;
   localparam int COMMIT_POINT_CYCLE = 4;
+  localparam int STATE_FLAG_CYCLE = 6;
+  localparam int RESIDUE_FLAG_CYCLE = 7;
 
   // ports
   logic core_clk = 1'b0;
@@ -185,6 +187,14 @@ module dtl_partition_tb;
   int flag_cycles [PART_FLAG_W];
   int clamps_seen = 0;
 
+  // pulses of the checking flags by cycle, compared with the cycles that a
+  // test expects when it knows which pixel a fault hits
+  localparam int CHECK_FLAGS = 3;
+  int flag_log [$];
+  bit flag_expected [int];
+  bit flags_timed = 1'b0;
+  int flags_timed_checked = 0;
+
   // configuration requests
   typedef struct packed {
     logic [1:0] kind;
@@ -199,8 +209,17 @@ module dtl_partition_tb;
   bit commit_pending = 1'b0;
   int commit_due_cycle = -1;
   int cfg_taken = 0;
+  int cfg_presented = 0;
   int commits_done = 0;
   config_t commit_values;
+
+  // enable terms of the root gate and calibration reads, by cycle, kept for
+  // one drain of the pipeline
+  localparam int HISTORY = 64;
+  int term_seen [HISTORY];
+  int beat_seen [HISTORY];
+  int cal_read_seen [HISTORY];
+  int exact_acks = 0;
 
   // linearizer of the specification
 
@@ -235,6 +254,10 @@ module dtl_partition_tb;
   always @(posedge core_clk) begin
     int checked;
     checked = cycle - 1;
+    if (core_rst_n !== 1'b1 || wake === 1'b1 || beat_valid === 1'b1 || cfg_ack === 1'b1)
+      term_seen[checked % HISTORY] = checked;
+    if (beat_valid === 1'b1)
+      beat_seen[checked % HISTORY] = checked;
     if (checked <= 0 || checked == reset_cycle) begin
       results_due.delete(checked);
     end
@@ -257,7 +280,9 @@ module dtl_partition_tb;
       for (int bit_index = 0; bit_index < PART_FLAG_W; bit_index++) begin
         if (part_flag[bit_index] === 1'b1) begin
           flag_cycles[bit_index]++;
-          if (debug && bit_index < 3)
+          if (bit_index < CHECK_FLAGS)
+            flag_log.push_back(CHECK_FLAGS * checked + bit_index);
+          if (debug && bit_index < CHECK_FLAGS)
             note($sformatf("part_flag[%0d] in cycle %0d", bit_index, checked));
         end
         else if (part_flag[bit_index] !== 1'b0)
@@ -335,9 +360,34 @@ module dtl_partition_tb;
       fail($sformatf("%s: %0d calibration parity pulses, expected %0d to %0d", phase, flag_cycles[1], cal_low, cal_high));
     if (flag_cycles[2] < residue_low || flag_cycles[2] > residue_high)
       fail($sformatf("%s: %0d residue pulses, expected %0d to %0d", phase, flag_cycles[2], residue_low, residue_high));
+    if (flags_timed)
+      check_flag_cycles(phase);
     clamps_seen += flag_cycles[FLAG_CLAMP_BIT];
     for (int bit_index = 0; bit_index < PART_FLAG_W; bit_index++)
       flag_cycles[bit_index] = 0;
+    clear_flag_log();
+  endfunction
+
+  // pulses are kept as CHECK_FLAGS * cycle + bit
+  function automatic void check_flag_cycles(string phase);
+    foreach (flag_log[entry]) begin
+      int pulse;
+      pulse = flag_log[entry];
+      if (!flag_expected.exists(pulse))
+        fail($sformatf("%s: part_flag[%0d] in cycle %0d, where no fault was due", phase, pulse % CHECK_FLAGS,
+                       pulse / CHECK_FLAGS));
+      else
+        flag_expected.delete(pulse);
+    end
+    foreach (flag_expected[pulse])
+      fail($sformatf("%s: part_flag[%0d] missing in cycle %0d", phase, pulse % CHECK_FLAGS, pulse / CHECK_FLAGS));
+    flags_timed_checked += flag_log.size();
+    flags_timed = 1'b0;
+  endfunction
+
+  function automatic void clear_flag_log();
+    flag_log.delete();
+    flag_expected.delete();
   endfunction
 
   function automatic void check_no_flags(string phase);
@@ -376,6 +426,7 @@ module dtl_partition_tb;
         cfg_addr <= {cfg_current.kind, cfg_current.index};
         cfg_data <= cfg_current.data;
         cfg_taken = cycle < quiet_until ? quiet_until : cycle;
+        cfg_presented = cycle;
         if (cfg_current.kind == CFG_COMMIT) begin
           if (debug)
             note("commit presented");
@@ -392,15 +443,21 @@ module dtl_partition_tb;
     end
   end
 
-  // a write is taken at the end of the cycle in which it is presented, one
-  // cycle later when the root gate was closed, and a calibration write can
-  // wait one more cycle for a read.
+  // acknowledge of a write
   function automatic void cfg_done(cfg_request_t request, int ack_cycle);
     int word;
     int latency;
+    int expected;
     cfg_acks++;
     latency = ack_cycle - cfg_taken;
-    if (request.kind != CFG_COMMIT && (latency < 2 || latency > (request.kind == CFG_CAL ? 4 : 3)))
+    expected = ack_latency(request.kind, cfg_presented);
+    if (expected > 0) begin
+      exact_acks++;
+      if (latency != expected)
+        fail($sformatf("write of kind %0d acknowledged %0d cycles after it was presented, expected %0d (root gate %s)",
+                       request.kind, latency, expected, gate_open(cfg_presented) ? "open" : "closed"));
+    end
+    else if (request.kind != CFG_COMMIT && (latency < 2 || latency > (request.kind == CFG_CAL ? 4 : 3)))
       fail($sformatf("write of kind %0d acknowledged %0d cycles after it was presented", request.kind, latency));
     case (request.kind)
       CFG_CAL: begin
@@ -421,6 +478,37 @@ module dtl_partition_tb;
         commit_done(ack_cycle);
       end
     endcase
+  endfunction
+
+  // the root gate passes the edge at the end of cycle k when an enable term was
+  // seen in cycle k-1. The drain counter, loaded by a beat in cycle n, is a
+  // term from cycle n+1 to n+38.
+  function automatic bit gate_open(int presented);
+    int previous;
+    previous = presented - 1;
+    if (term_seen[previous % HISTORY] == previous)
+      return 1'b1;
+    for (int beat = previous - (PART_LATENCY - 1); beat <= previous; beat++)
+      if (beat_seen[beat % HISTORY] == beat)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // a write presented with the gate open is taken at the end of its cycle,
+  // otherwise one cycle later. A trim entry or temperature scale is
+  // acknowledged two cycles after it was taken, a calibration word in the
+  // cycle after its write, which gives way to a calibration read. Requests
+  // near the end of the sweep are left to the range check.
+  function automatic int ack_latency(logic [1:0] kind, int presented);
+    int write_cycle;
+    if (kind == CFG_COMMIT || presented <= quiet_until + 3)
+      return -1;
+    write_cycle = presented + (gate_open(presented) ? 1 : 2);
+    if (kind != CFG_CAL)
+      return write_cycle + 1 - presented;
+    if (cal_read_seen[write_cycle % HISTORY] == write_cycle)
+      write_cycle++;
+    return write_cycle + 1 - presented;
   endfunction
 
   // a commit loads at the commit point of the first frame start whose pixel 0
@@ -615,6 +703,8 @@ module dtl_partition_tb;
         pixel_known[pixel] = 1'b1;
     end
     beat_index++;
+    if (closing && !empty)
+      cal_read_seen[(arrival + CAL_READ_CYCLE) % HISTORY] = arrival + CAL_READ_CYCLE;
     if (closing) begin
       for (int i = 0; i < SLOT_CYCLES; i++)
         results_due[arrival + PART_LATENCY - (SLOT_CYCLES - 1) + i] = due[i];
@@ -696,6 +786,7 @@ module dtl_partition_tb;
     core_rst_n <= 1'b1;
     for (int bit_index = 0; bit_index < PART_FLAG_W; bit_index++)
       flag_cycles[bit_index] = 0;
+    clear_flag_log();
     last_beat_cycle = cycle + SWEEP_CYCLES - SLOT_CYCLES;
     grid_phase = (cycle + SWEEP_CYCLES + (exact_grid ? 0 : random_below(SLOT_CYCLES))) % SLOT_CYCLES;
     if (wait_sweep)
@@ -931,17 +1022,26 @@ module dtl_partition_tb;
 
     start_frames();
 
-    // one read fault at every bit of a state word, each on another word
+    // one read fault at every bit of a state word, each on another word. Each
+    // is armed after the reads of the beat before and taken by the first read
+    // of the next beat, so a bank clocked without a request would take it
+    // early.
     injections = 0;
     parity_due = 0;
     residue_due = 0;
+    flags_timed = 1'b1;
     for (int beat = 0; beat < BEATS_PER_READ; beat++) begin
       if (beat >= 8 && beat % 4 == 0 && injections < 2 * STATE_PIXEL_W) begin
+        idle(SLOT_CYCLES);
         arm(FAULT_READ, 64'd1 << injections);
         count_fault(injections, parity_due, residue_due);
+        send_beat(1'b0, 1'b0, 1'b0, next_readings(beat), SLOT_CYCLES * random_range(1, 4));
+        expect_fault_flags(last_beat_cycle, injections / STATE_PIXEL_W, injections);
         injections++;
       end
-      send_beat(1'b0, 1'b0, 1'b0, next_readings(beat));
+      else begin
+        send_beat(1'b0, 1'b0, 1'b0, next_readings(beat));
+      end
     end
     drain();
     if (injected != injections)
@@ -955,7 +1055,7 @@ module dtl_partition_tb;
     residue_due = 0;
     for (int beat = 0; beat < BEATS_PER_READ; beat++) begin
       if (beat >= 8 && beat % 32 == 0) begin
-        bit_index = stored_fault_bit();
+        bit_index = injections < 2 ? STATE_FRESH_BIT + STATE_PIXEL_W * injections : stored_fault_bit();
         arm(FAULT_STORE, 64'd1 << bit_index);
         count_fault(bit_index, parity_due, residue_due);
         injections++;
@@ -989,6 +1089,35 @@ module dtl_partition_tb;
     drain();
     check_flags("resynchronizing read after the residue faults", 0, 0, 0, 0, injections, injections);
 
+    // faults aimed at one row, taken by both lanes in the cycle that reads it
+    injections = 0;
+    parity_due = 0;
+    residue_due = 0;
+    flags_timed = 1'b1;
+    for (int beat = 0; beat < BEATS_PER_READ; beat++) begin
+      if (beat >= 8 && beat < BEATS_PER_READ / 4 - 8 && beat % 14 == 8) begin
+        int word_in_beat;
+        word_in_beat = random_below(2);
+        bit_index = random_below(2 * STATE_PIXEL_W);
+        arm(FAULT_READ, 64'd1 << bit_index, LANES, "", 2 * beat + word_in_beat);
+        count_fault(bit_index, parity_due, residue_due);
+        send_beat(1'b0, 1'b0, 1'b0, next_readings(beat));
+        expect_fault_flags(last_beat_cycle, 2 * word_in_beat + bit_index / STATE_PIXEL_W, bit_index);
+        injections++;
+      end
+      else begin
+        send_beat(1'b0, 1'b0, 1'b0, next_readings(beat));
+      end
+    end
+    drain();
+    if (armed)
+      fail("aimed read fault not taken");
+    check_flags("aimed read faults", parity_due, parity_due, 0, 0, residue_due, residue_due);
+    mark_state_unknown();
+    send_read(READ_RESYNC);
+    drain();
+    check_flags("resynchronizing read after the aimed faults", 0, 0, 0, 0, 0, residue_due);
+
     // calibration words corrupted as they are written
     for (int i = 0; i < 3; i++) begin
       words[i] = 2 * (160 * i + random_below(150)) + random_below(2);
@@ -1015,24 +1144,31 @@ module dtl_partition_tb;
     check_no_flags("after the faults");
   endtask
 
-  // a flipped bit of a pixel that is not fresh raises state parity, and one
-  // in the sum or the residue also raises the residue flag.
+  // every flipped bit raises state parity, and one in the sum or the residue
+  // also raises the residue flag. A flipped fresh bit makes the pixel fresh,
+  // which is checked for parity alone.
   function automatic void count_fault(int bit_index, inout int parity_due, inout int residue_due);
     int field_bit;
     field_bit = bit_index % STATE_PIXEL_W;
-    if (field_bit != STATE_FRESH_BIT)
-      parity_due++;
+    parity_due++;
     if (field_bit >= STATE_SUM_LSB && field_bit < STATE_FRESH_BIT)
       residue_due++;
   endfunction
 
-  // a flipped fresh bit makes the pixel fresh, and a fresh pixel raises nothing.
+  // a fault read with pixel i of a beat arriving in cycle n raises state
+  // parity in cycle n+6+i and the residue flag in cycle n+7+i
+  function automatic void expect_fault_flags(int arrival, int position, int bit_index);
+    int field_bit;
+    field_bit = bit_index % STATE_PIXEL_W;
+    if (debug)
+      note($sformatf("fault on bit %0d of pixel %0d of the beat in cycle %0d", bit_index, position, arrival));
+    flag_expected[CHECK_FLAGS * (arrival + STATE_FLAG_CYCLE + position)] = 1'b1;
+    if (field_bit >= STATE_SUM_LSB && field_bit < STATE_FRESH_BIT)
+      flag_expected[CHECK_FLAGS * (arrival + RESIDUE_FLAG_CYCLE + position) + 2] = 1'b1;
+  endfunction
+
   function automatic int stored_fault_bit();
-    int bit_index;
-    bit_index = random_range(STATE_SUM_LSB, STATE_PIXEL_W - 2);
-    if (bit_index >= STATE_FRESH_BIT)
-      bit_index++;
-    return bit_index + STATE_PIXEL_W * random_below(2);
+    return random_range(STATE_SUM_LSB, STATE_PIXEL_W - 1) + STATE_PIXEL_W * random_below(2);
   endfunction
 
   function automatic void mark_state_unknown();
@@ -1144,6 +1280,11 @@ module dtl_partition_tb;
     scan_in = '0;
     for (int bit_index = 0; bit_index < PART_FLAG_W; bit_index++)
       flag_cycles[bit_index] = 0;
+    for (int slot = 0; slot < HISTORY; slot++) begin
+      term_seen[slot] = -1;
+      beat_seen[slot] = -1;
+      cal_read_seen[slot] = -1;
+    end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     debug = $test$plusargs("debug");
@@ -1178,6 +1319,7 @@ module dtl_partition_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("results %0d, lanes compared %0d, clamp pulses %0d, configuration writes %0d, commits %0d",
              results_checked, lanes_compared, clamps_seen, cfg_acks, commits_done);
+    $display("acknowledges timed %0d, flag pulses timed %0d", exact_acks, flags_timed_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
