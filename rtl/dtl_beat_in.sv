@@ -10,12 +10,12 @@ module dtl_beat_in
   input  logic                         beat_empty,
   input  logic [BEAT_W-1:0]            beat_data,
   output logic                         state_read_valid,
-  output logic [9:0]                   state_read_word,
+  output logic [STATE_WORD_W-1:0]      state_read_word,
   output logic                         cal_read_valid,
   output logic [8:0]                   cal_read_beat,
   output logic                         commit_point,
   output logic                         pixel_valid,
-  output logic [1:0]                   pixel_index,
+  output logic [PIXEL_W-1:0]           pixel_index,
   output logic                         pixel_first,
   output logic                         pixel_closing,
   output logic                         pixel_resync,
@@ -41,11 +41,11 @@ module dtl_beat_in
   logic [BEAT_W-1:0]    beat_data_q;
 
   logic                 active_q;
-  logic [1:0]           pixel_q;
+  logic [PIXEL_W-1:0]   pixel_q;
   logic [LANES*READING_W-1:0] reading_select;
 
   logic                 token_valid [TOKEN_STAGES];
-  logic [1:0]           token_index [TOKEN_STAGES];
+  logic [PIXEL_W-1:0]   token_index [TOKEN_STAGES];
   logic                 token_first [TOKEN_STAGES];
   logic                 token_closing [TOKEN_STAGES];
   logic                 token_resync [TOKEN_STAGES];
@@ -88,15 +88,15 @@ module dtl_beat_in
       active_q <= 1'b1;
       pixel_q <= '0;
     end else if (active_q) begin
-      active_q <= pixel_q != 2'd3;
+      active_q <= pixel_q != PIXEL_W'(SLOT_CYCLES - 1);
       pixel_q <= pixel_q + 1'b1;
     end
   end
 
   // bank requests
   assign state_read_valid = active_q && !beat_empty_q && !pixel_q[0];
-  assign state_read_word = {beat_index_q, pixel_q[1]};
-  assign cal_read_valid = active_q && (pixel_q == 2'd0) && beat_closing_q && !beat_empty_q;
+  assign state_read_word = {beat_index_q, pixel_q[PIXEL_W-1:1]};
+  assign cal_read_valid = active_q && (pixel_q == '0) && beat_closing_q && !beat_empty_q;
   assign cal_read_beat = beat_index_q;
 
   // lane l takes readings l, l + LANES, ...
@@ -123,7 +123,7 @@ module dtl_beat_in
   always_ff @(posedge clk) begin
     if (active_q) begin
       token_index[0] <= pixel_q;
-      token_first[0] <= beat_sof_q && (pixel_q == 2'd0);
+      token_first[0] <= beat_sof_q && (pixel_q == '0);
       token_closing[0] <= beat_closing_q;
       token_resync[0] <= beat_resync_q;
       token_empty[0] <= beat_empty_q;
@@ -152,6 +152,6 @@ module dtl_beat_in
   assign pixel_reading = token_reading[TOKEN_STAGES-1];
 
   // the slot grid keeps beats at least one slot apart
-  beat_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !active_q || (pixel_q == 2'd3));
+  beat_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !active_q || (pixel_q == PIXEL_W'(SLOT_CYCLES - 1)));
 
 endmodule

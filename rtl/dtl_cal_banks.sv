@@ -1,4 +1,6 @@
-module dtl_cal_banks (
+module dtl_cal_banks
+  import dtl_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -7,13 +9,15 @@ module dtl_cal_banks (
   input  logic        read_valid,
   input  logic [8:0]  read_beat,
   input  logic        write_request,
-  input  logic [8:0]  write_beat,
+  input  logic [9:0]  write_word,
   input  logic [63:0] write_data,
   output logic        write_grant,
-  output logic [63:0] read_data
+  output logic [64*CAL_BEAT_WORDS-1:0] read_data
 );
 
-  localparam int BANKS = 2;
+  // with one lane both words of a beat are read at once, from banks of their own
+  localparam int BANK_W = CAL_BEAT_WORDS;
+  localparam int BANKS = 2 * CAL_BEAT_WORDS;
 
   // request to macro capture
   localparam int READ_CYCLES = 3;
@@ -26,6 +30,7 @@ module dtl_cal_banks (
   logic [63:0] bank_wdata;
   logic        bank_we;
   logic [BANKS-1:0] bank_ce;
+  logic [BANK_W-1:0] write_bank;
   logic [63:0] bank_rdata [BANKS];
 
   // a read owns its cycle, a configuration write takes any other
@@ -37,7 +42,7 @@ module dtl_cal_banks (
     if (sweep_active) begin
       bank_addr = sweep_addr;
     end else if (write_grant) begin
-      bank_addr = write_beat[7:0];
+      bank_addr = write_word[8:1];
     end else begin
       bank_addr = read_beat[7:0];
     end
@@ -46,9 +51,15 @@ module dtl_cal_banks (
   // all fields zero with even parity
   assign bank_wdata = sweep_active ? '0 : write_data;
 
+  if (CAL_BEAT_WORDS == 2) begin : g_word_bank
+    assign write_bank = {write_word[9], write_word[0]};
+  end else begin : g_beat_bank
+    assign write_bank = write_word[9];
+  end
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_ce[bank] = sweep_active || (read_valid && (read_beat[8] == 1'(bank))) || (write_grant && (write_beat[8] == 1'(bank)));
+      bank_ce[bank] = sweep_active || (read_valid && (read_beat[8] == 1'(bank / CAL_BEAT_WORDS))) || (write_grant && (write_bank == BANK_W'(bank)));
     end
   end
 
@@ -92,6 +103,8 @@ module dtl_cal_banks (
     end
   end
 
-  assign read_data = bank_rdata[read_bank_q];
+  for (genvar word = 0; word < CAL_BEAT_WORDS; word++) begin : g_read_word
+    assign read_data[64*word +: 64] = bank_rdata[CAL_BEAT_WORDS*read_bank_q + word];
+  end
 
 endmodule

@@ -10,7 +10,7 @@ module dtl_cfg
   output logic                  cfg_ack,
   output logic                  work,
   output logic [LANES-1:0]      cal_write_request,
-  output logic [8:0]            cal_write_beat,
+  output logic [9:0]            cal_write_word,
   output logic [63:0]           cal_write_data,
   input  logic [LANES-1:0]      cal_write_grant,
   input  logic                  commit_point,
@@ -74,14 +74,14 @@ module dtl_cfg
   // a waiting commit lets the gate close, because only resumed readout can load it
   assign work = (cfg_valid && !commit_wait) || (request_valid && !commit_wait) || cfg_ack;
 
-  // calibration word w belongs to lane w[0], beat w[9:1]
+  // calibration word w belongs to lane w[0], beat w[9:1], and with one lane to lane 0
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      cal_write_request[lane] = request_valid && (request_kind == CFG_CAL) && (request_index[0] == 1'(lane));
+      cal_write_request[lane] = request_valid && (request_kind == CFG_CAL) && (LANES == 1 || request_index[0] == 1'(lane));
     end
   end
 
-  assign cal_write_beat = request_index[9:1];
+  assign cal_write_word = request_index;
 
   always_comb begin
     for (int field = 0; field < 4; field++) begin

@@ -4,13 +4,13 @@ module dtl_lane
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 pixel_valid,
-  input  logic [1:0]           pixel_index,
+  input  logic [PIXEL_W-1:0]   pixel_index,
   input  logic                 pixel_closing,
   input  logic                 pixel_resync,
   input  logic                 pixel_empty,
   input  logic [READING_W-1:0] pixel_reading,
   input  logic [63:0]          state_read_data,
-  input  logic [63:0]          cal_read_data,
+  input  logic [64*CAL_BEAT_WORDS-1:0] cal_read_data,
   output logic [3:0]           lookup_trim,
   input  logic [63:0]          lookup_entry,
   input  logic [15:0]          temp_scale,
@@ -65,7 +65,8 @@ module dtl_lane
   logic [1:0]           stored_residue;
   logic                 stored_fresh;
   logic [1:0]           half_parity;
-  logic [3:0]           field_parity;
+  logic [4*CAL_BEAT_WORDS-1:0] field_parity;
+  logic [PIXEL_W-1:0]   cal_slot;
   logic [14:0]          cal_field;
   logic                 update;
   logic                 gives_result;
@@ -106,14 +107,21 @@ module dtl_lane
   assign gives_result = pixel_closing && !stored_fresh;
   assign delta = pixel_reading - stored_last;
 
-  assign cal_field = cal_read_data[16*pixel_index +: 15];
+  // one lane takes reading i from field i >> 1 of the beat's word i & 1
+  if (CAL_BEAT_WORDS == 2) begin : g_two_words
+    assign cal_slot = {pixel_index[0], pixel_index[PIXEL_W-1:1]};
+  end else begin : g_one_word
+    assign cal_slot = pixel_index;
+  end
+
+  assign cal_field = cal_read_data[16*cal_slot +: 15];
 
   // parity of every half and field before the select, to keep the select off the xor trees
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       half_parity[half] = ^state_read_data[32*half +: 32];
     end
-    for (int field = 0; field < 4; field++) begin
+    for (int field = 0; field < 4 * CAL_BEAT_WORDS; field++) begin
       field_parity[field] = ^cal_read_data[16*field +: 16];
     end
   end
@@ -128,7 +136,7 @@ module dtl_lane
       // fresh pixels too: the sweep writes them with valid parity, so an upset
       // of the fresh bit of a written pixel is caught (design review F1)
       state_parity_error <= update && half_parity[pixel_index[0]];
-      cal_parity_error <= update && gives_result && field_parity[pixel_index];
+      cal_parity_error <= update && gives_result && field_parity[cal_slot];
     end
   end
 

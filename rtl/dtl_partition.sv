@@ -37,12 +37,12 @@ module dtl_partition
   logic cfg_work;
 
   logic state_read_valid;
-  logic [9:0] state_read_word;
+  logic [STATE_WORD_W-1:0] state_read_word;
   logic cal_read_valid;
   logic [8:0] cal_read_beat;
   logic commit_point;
   logic pixel_valid;
-  logic [1:0] pixel_index;
+  logic [PIXEL_W-1:0] pixel_index;
   logic pixel_first;
   logic pixel_closing;
   logic pixel_resync;
@@ -51,7 +51,7 @@ module dtl_partition
 
   logic [LANES-1:0] cal_write_request;
   logic [LANES-1:0] cal_write_grant;
-  logic [8:0] cal_write_beat;
+  logic [9:0] cal_write_word;
   logic [63:0] cal_write_data;
   logic [LANES*4-1:0] lookup_trim;
   logic [LANES*64-1:0] lookup_entry;
@@ -117,7 +117,7 @@ module dtl_partition
     .cfg_ack           (cfg_ack),
     .work              (cfg_work),
     .cal_write_request (cal_write_request),
-    .cal_write_beat    (cal_write_beat),
+    .cal_write_word    (cal_write_word),
     .cal_write_data    (cal_write_data),
     .cal_write_grant   (cal_write_grant),
     .commit_point      (commit_point),
@@ -128,7 +128,7 @@ module dtl_partition
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [63:0] state_read_data;
-    logic [63:0] cal_read_data;
+    logic [64*CAL_BEAT_WORDS-1:0] cal_read_data;
     logic [63:0] write_data;
     logic lin_valid;
     logic [SUM_W-1:0] lin_sum;
@@ -161,7 +161,7 @@ module dtl_partition
       .read_valid    (cal_read_valid),
       .read_beat     (cal_read_beat),
       .write_request (cal_write_request[lane]),
-      .write_beat    (cal_write_beat),
+      .write_word    (cal_write_word),
       .write_data    (cal_write_data),
       .write_grant   (cal_write_grant[lane]),
       .read_data     (cal_read_data)
@@ -209,9 +209,9 @@ module dtl_partition
 
     assign clamp[lane] = lane_valid[lane] && lin_clamp;
 
-    // PART_LATENCY assumes a linearizer of PART_LATENCY - 10 stages
+    // PART_LATENCY and the result slots assume a linearizer of LIN_LATENCY stages
     // verilator lint_off TICKCOUNT
-    lin_latency : assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1) lane_valid[lane] == $past(lin_valid, PART_LATENCY - 10));
+    lin_latency : assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1) lane_valid[lane] == $past(lin_valid, LIN_LATENCY));
     // verilator lint_on TICKCOUNT
   end
 

@@ -26,12 +26,18 @@ package dtl_pkg;
   // slot of one beat, in core cycles
   localparam int SLOT_CYCLES = READINGS / LANES;
 
+  // pixel position in the slot, state word of a lane and calibration words
+  // that a lane reads per beat
+  localparam int PIXEL_W = $clog2(SLOT_CYCLES);
+  localparam int STATE_WORD_W = $clog2(BEATS_PER_READ) + PIXEL_W - 1;
+  localparam int CAL_BEAT_WORDS = SLOT_CYCLES / 4;
+
   // pop of a beat to the output beat with its last pixel
+  localparam int LIN_LATENCY = 29;
   localparam int TOP_IN_LATENCY = 3;
-  localparam int PART_LATENCY = 39;
+  localparam int PART_LATENCY = LIN_LATENCY + 6 + SLOT_CYCLES;
   localparam int TOP_OUT_LATENCY = 2;
   localparam int LATENCY = TOP_IN_LATENCY + PART_LATENCY + TOP_OUT_LATENCY;
-  localparam int LIN_LATENCY = 29;
 
   // configuration kinds on cfg_addr[11:10]
   localparam logic [1:0] CFG_CAL = 2'd0;

@@ -14,7 +14,7 @@ module dtl_result_out
 );
 
   // first lane stage to linearizer output
-  localparam int DELAY = PART_LATENCY - 8;
+  localparam int DELAY = LIN_LATENCY + 2;
 
   logic slot_valid [DELAY];
   logic slot_first [DELAY];

@@ -1,4 +1,6 @@
-module dtl_state_banks #(
+module dtl_state_banks
+  import dtl_pkg::*;
+#(
   parameter logic [63:0] SWEEP_WORD = '0
 ) (
   input  logic        clk,
@@ -7,12 +9,13 @@ module dtl_state_banks #(
   input  logic        sweep_active,
   input  logic [7:0]  sweep_addr,
   input  logic        read_valid,
-  input  logic [9:0]  read_word,
+  input  logic [STATE_WORD_W-1:0] read_word,
   input  logic [63:0] write_data,
   output logic [63:0] read_data
 );
 
-  localparam int BANKS = 4;
+  localparam int BANK_W = STATE_WORD_W - 8;
+  localparam int BANKS = 2 ** BANK_W;
 
   // a word is written back 7 cycles after its read, on the opposite cycle parity to every read
   localparam int WRITE_OFFSET = 7;
@@ -21,13 +24,13 @@ module dtl_state_banks #(
   localparam int READ_CYCLES = 3;
 
   logic       write_pipe_valid [WRITE_OFFSET];
-  logic [9:0] write_pipe_word [WRITE_OFFSET];
+  logic [STATE_WORD_W-1:0] write_pipe_word [WRITE_OFFSET];
   logic       write_valid;
-  logic [9:0] write_word;
+  logic [STATE_WORD_W-1:0] write_word;
 
   logic       read_pipe_valid [READ_CYCLES-1];
-  logic [1:0] read_pipe_bank [READ_CYCLES-1];
-  logic [1:0] read_bank_q;
+  logic [BANK_W-1:0] read_pipe_bank [READ_CYCLES-1];
+  logic [BANK_W-1:0] read_bank_q;
 
   logic [7:0]  bank_addr;
   logic [63:0] bank_wdata;
@@ -80,7 +83,7 @@ module dtl_state_banks #(
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_ce[bank] = sweep_active || (read_valid && (read_word[9:8] == 2'(bank))) || (write_valid && (write_word[9:8] == 2'(bank)));
+      bank_ce[bank] = sweep_active || (read_valid && (read_word[STATE_WORD_W-1:8] == BANK_W'(bank))) || (write_valid && (write_word[STATE_WORD_W-1:8] == BANK_W'(bank)));
     end
   end
 
@@ -112,7 +115,7 @@ module dtl_state_banks #(
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      read_pipe_bank[0] <= read_word[9:8];
+      read_pipe_bank[0] <= read_word[STATE_WORD_W-1:8];
     end
     for (int stage = 1; stage < READ_CYCLES - 1; stage++) begin
       if (read_pipe_valid[stage-1]) begin
