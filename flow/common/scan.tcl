@@ -133,9 +133,12 @@ proc build_enable_tree {port master leaf_size trunk_size} {
   return "$buffers buffers in [expr {$level + 1}] levels"
 }
 
+# The output net is named apart from its buffer, because a name shared by an instance and a
+# net appears twice in an extraction's name map, and a timer reading it drops the net's
+# coupling capacitance.
 proc drive_sinks {block master name net sinks x y} {
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   foreach sink $sinks {
     set iterm [lindex $sink 0]
     $iterm disconnect

@@ -73,8 +73,12 @@ place_pin_row {rd_clk rd_rst_n} south [expr {$width / 2 - 2}] [expr {$width / 2 
 place_pin_row [concat out_valid out_sof [bits safety_flag 0 7] core_rst_n] north $middle_west [expr {$width / 2 - 1}] M5
 place_pin_row core_clk north [expr {$width / 2 - 0.6}] [expr {$width / 2 + 0.6}] M5
 place_pin_row [concat cmd_valid cmd_ready [bits cmd_data 0 31]] north [expr {$width / 2 + 1}] $middle_east M5
-place_pin_row [concat scan_en test_mode [bits scan_in 0 7]] west [expr {$height / 2 - 10}] [expr {$height / 2 + 10}] M4
-place_pin_row [bits scan_out 0 7] east [expr {$height / 2 - 10}] [expr {$height / 2 + 10}] M4
+# The test pins stand in the north strip, where both ends of every chain lie. Beside the
+# partitions no horizontal layer is free, so a pin there could reach its loads only by a long
+# way round.
+set strip_north [expr {$south_strip + $partition_height + 4}]
+place_pin_row [concat scan_en test_mode [bits scan_in 0 7]] west $strip_north [expr {$strip_north + 16}] M4
+place_pin_row [bits scan_out 0 7] east $strip_north [expr {$strip_north + 16}] M4
 
 # scan
 puts "scan flops swapped: [swap_scan_flops scan_en]"
