@@ -73,6 +73,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    # fill and decap cells close the rows of a finished layout and count as free area
   } else {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
