@@ -333,7 +333,8 @@ upset of the fresh bit of a written pixel therefore raises state parity.
 Resets
 ------
 
-Both resets are asserted asynchronously and released synchronously.
+Both resets are asserted asynchronously and released synchronously. A reset
+that is low from power-up counts as asserted at power-up.
 
 .. list-table::
    :header-rows: 1
