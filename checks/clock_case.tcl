@@ -114,16 +114,47 @@ switch $::env(CASE) {
       error "the moved nets have no routing on $::env(TRUNK_LAYERS) in $::env(DEF)"
     }
   }
-  weak_feed {
-    # the buffer that feeds one instance's clock pin, swapped for a weak cell
+  slow_feed {
+    # The buffers on the clock path to one instance's clock pin swapped for a delay cell:
+    # those that serve that pin alone (PATH_SCOPE own), or every one back to the port (PATH_SCOPE all).
+    require_env FEED_PIN PATH_SCOPE DELAY_CELL
     read_netlist
-    require_env FEED_PIN
     lassign [split $::env(FEED_PIN) /] inst_name pin_name
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
       error "no instance $inst_name"
     }
-    swap_cell [driver [[$inst findITerm $pin_name] getNet]] $::env(WEAK_CELL)
+    set net [[$inst findITerm $pin_name] getNet]
+    set swapped 0
+    while {$net ne "NULL"} {
+      set buffer {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [clock_pin_kind [[$iterm getInst] getMaster]] eq "buffer"} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq ""} {
+        break
+      }
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$::env(PATH_SCOPE) eq "own" && $loads > 1 && $swapped} {
+        break
+      }
+      swap_cell $buffer $::env(DELAY_CELL)
+      incr swapped
+      set net NULL
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {!$swapped} {
+      error "no buffer drives $::env(FEED_PIN)"
+    }
     write_verilog $::env(OUTPUT)
   }
   default {

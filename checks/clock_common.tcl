@@ -1,11 +1,5 @@
 source [file join [file dirname [info script]] .. flow common kit.tcl]
 
-foreach name {TECH_LEF CELL_LEFS MACRO_LEFS} {
-  if {![info exists ::env($name)]} {
-    error "$name is not set"
-  }
-}
-
 proc require_env {args} {
   foreach name $args {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -31,12 +25,22 @@ proc corner_role {corner} {
   return [dict get $roles $corner]
 }
 
-# The constraints turn on propagated clocks only when clock_tree_built is set.
-proc read_mode_constraints {sdc corner} {
+# The constraints turn on propagated clocks only when clock_tree_built is set. Reading them
+# can leave globals of the session changed (clock, corner), so each is put back.
+proc read_mode_constraints {sdc corner {tree_built 1}} {
   require_files $sdc
   set ::env(SIGNOFF_ROLE) [corner_role $corner]
-  set ::clock_tree_built 1
+  set ::clock_tree_built $tree_built
+  set saved {}
+  foreach name [info globals] {
+    if {[info exists ::$name] && ![array exists ::$name]} {
+      dict set saved $name [set ::$name]
+    }
+  }
   read_sdc $sdc
+  dict for {name value} $saved {
+    set ::$name $value
+  }
 }
 
 # level layout with its parasitics, for one corner
@@ -134,4 +138,24 @@ proc wire_by_layer {net} {
     dict set lengths $layer $length
   }
   return $lengths
+}
+
+# Clock drivers whose nets have no parasitics would be timed as ideal wires.
+proc unannotated_clock_drivers {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set found {}
+  foreach line [split $text "\n"] {
+    if {![string match " *" $line]} {
+      continue
+    }
+    set name [string trim $line]
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    if {$object ne "" && [llength [get_property $object clocks]]} {
+      lappend found $name
+    }
+  }
+  return $found
 }

@@ -12,7 +12,8 @@ clock_slew_run = $(call clock_session,clock_slew.tcl,$(5),$(1),LEVEL=$(1) CORNER
 check-clock_slew:
 	@rm -rf $(CLOCK_OUT)/slew
 	@mkdir -p $(CLOCK_OUT)/slew
-	@$(foreach level,$(LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(call clock_slew_run,$(level),$(corner),$(mode),$(CLOCK_INPUT)/$(level)/final.def,$(CLOCK_OUT)/slew/$(level)_$(corner)_$(mode).log);)))
+	@$(foreach level,$(LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),\
+	  $(call clock_slew_run,$(level),$(corner),$(mode),$(CLOCK_INPUT)/$(level)/final.def,$(CLOCK_OUT)/slew/$(level)_$(corner)_$(mode).log);)))
 	@python3 checks/clock_figures.py clock_slew --max $(CLOCK_SLEW_LIMIT_PS) --expect "$(clock_slew_keys)" $(CLOCK_OUT)/slew/*.log
 
 # The partition with the buffer that drives the most clock sinks swapped for a small one

@@ -6,6 +6,10 @@ set mode $::env(MODE)
 
 read_level $::env(DEF) $::env(SPEF) $corner
 read_mode_constraints $::env(SDC) $corner
+set unannotated [unannotated_clock_drivers]
+if {[llength $unannotated]} {
+  error "[llength $unannotated] clock drivers have no parasitics, for example [lindex $unannotated 0]"
+}
 
 # clock network
 # Every pin that a clock reaches through buffers, inverters and gates, with the clock ports.

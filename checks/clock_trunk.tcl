@@ -81,6 +81,11 @@ if {![info exists trunk_share]} {
 # derates in effect
 # Each derate and setup uncertainty that a constraint file sets is recorded as it is applied,
 # since the timer has no command that reports them back.
+# The record is kept outside the global namespace, whose variables are put back after each
+# constraint file.
+namespace eval derates {
+  variable applied {}
+}
 rename set_timing_derate apply_timing_derate
 rename set_clock_uncertainty apply_clock_uncertainty
 proc object_names {objects} {
@@ -99,13 +104,13 @@ proc set_timing_derate {args} {
     }
   }
   set key [string map {_delay ""} [join [concat $objects $words] " "]]
-  dict set ::applied $key [format %.2f $value]
+  dict set ::derates::applied $key [format %.2f $value]
   apply_timing_derate {*}$args
 }
 proc set_clock_uncertainty {args} {
   if {[lsearch $args -setup] >= 0} {
     set value [lindex [lsearch -inline -all -regexp $args {^[0-9.]+$}] 0]
-    dict set ::applied "setup uncertainty [object_names [lindex $args end]]" [format %.1f $value]
+    dict set ::derates::applied "setup uncertainty [object_names [lindex $args end]]" [format %.1f $value]
   }
   apply_clock_uncertainty {*}$args
 }
@@ -114,11 +119,11 @@ set columns {}
 set settings {}
 foreach sdc $::env(SDC_FILES) {
   foreach corner {SS TT FF} {
-    set ::applied {}
+    set ::derates::applied {}
     read_mode_constraints $sdc $corner
     set column "[string map [list ${level}_ ""] [file rootname [file tail $sdc]]]/[corner_role $corner]"
     lappend columns $column
-    dict set settings $column $::applied
+    dict set settings $column $::derates::applied
   }
 }
 
