@@ -26,7 +26,7 @@ proc corner_role {corner} {
 }
 
 # The constraints turn on propagated clocks only when clock_tree_built is set. Reading them
-# can leave globals of the session changed (clock, corner), so each is put back.
+# can change globals of the session (clock), so each is put back.
 proc read_mode_constraints {sdc corner {tree_built 1}} {
   require_files $sdc
   set ::env(SIGNOFF_ROLE) [corner_role $corner]
@@ -52,6 +52,7 @@ proc read_level {def spef corner} {
   read_spef $spef
 }
 
+# kind of cell at a clock pin
 proc clock_pin_kind {master} {
   if {[$master isBlock]} {
     return sink
