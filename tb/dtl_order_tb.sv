@@ -12,12 +12,17 @@ module dtl_order_tb;
   localparam int WATCHDOG_CYCLES = 200000;
   localparam int ERROR_PRINT_LIMIT = 10;
 
-  // Every pixel uses trim entry 0 with a = 2^-10 and 1/a = 1024, and a dark
-  // rate of 0 from the clear sweep. The result then depends on the closed sum
-  // alone and not on the calibration addressing, which is given for two
-  // lanes only. A frame of three reads stays below the clamp.
-  localparam logic [31:0] TRIM_A = 32'h1000_0000;
-  localparam logic [31:0] TRIM_INV_A = 32'h0000_4000;
+  localparam int CAL_WORDS = PIXELS / 4;
+  localparam int FIELDS = 4;
+
+  // Trim entries 0 to 3 hold a = 2^-12 to 2^-15 with their exact 1/a. The
+  // dead-time correction of a frame of one read then stays below one count,
+  // and a frame of three reads stays below the clamp. The temperature scale
+  // is 1.0.
+  localparam int TRIMS = 4;
+  localparam logic [31:0] TRIM_A = 32'h0400_0000;
+  localparam logic [31:0] TRIM_INV_A = 32'h0001_0000;
+  localparam logic [15:0] TEMP_SCALE = 16'h1000;
 
   // ports
   logic core_clk = 1'b0;
@@ -98,16 +103,24 @@ module dtl_order_tb;
     return int'(random_state[63:32] % 32'(limit));
   endfunction
 
-  // pixel state of the specification
+  // pixel state and calibration of the specification
   pixel_state_t pixel_state [PIXELS];
   reading_t last_reading [PIXELS];
+  logic [10:0] dark_rate [PIXELS];
+  logic [3:0] trim [PIXELS];
 
-  // Within one beat the eight differences take eight different multiples of
-  // 8, so a result in the wrong place never equals the one expected there.
+  // Within one beat the eight differences are 3 to 6 above distinct
+  // multiples of 8, and the dark rates are 0 to 3. A result in the wrong place
+  // of a frame of one read therefore never equals the one expected there.
   function automatic reading_t next_reading(int pixel, int read);
     int delta;
-    delta = 8 * ((pixel + read) % READINGS) + random_below(8);
+    delta = 8 * ((pixel + read) % READINGS) + 3 + random_below(4);
     return reading_t'(int'(last_reading[pixel]) + delta);
+  endfunction
+
+  function automatic lin_result_t pixel_result(int pixel, logic [SUM_W-1:0] closed_sum);
+    return linearize(closed_sum, TRIM_A >> trim[pixel], TRIM_INV_A << trim[pixel], dark_rate[pixel],
+                     TEMP_SCALE);
   endfunction
 
   // beats on the slot grid
@@ -182,7 +195,7 @@ module dtl_order_tb;
       update = pixel_update(pixel_state[pixel], beat.data[READING_W*r +: READING_W], beat.closing,
                             beat.resync);
       if (update.closed) begin
-        lin = linearize(update.closed_sum, TRIM_A, TRIM_INV_A, 11'd0, 16'd0);
+        lin = pixel_result(pixel, update.closed_sum);
         entry.results[RESULT_W*r +: RESULT_W] = lin.result;
       end
       pixel_state[pixel] = update.state;
@@ -211,10 +224,10 @@ module dtl_order_tb;
   endtask
 
   // configuration request, held until its acknowledge
-  task automatic cfg_request(logic [1:0] kind, logic [63:0] data);
+  task automatic cfg_request(logic [1:0] kind, logic [9:0] index, logic [63:0] data);
     @(negedge core_clk);
     cfg_valid <= 1'b1;
-    cfg_addr <= {kind, 10'd0};
+    cfg_addr <= {kind, index};
     cfg_data <= data;
     do
       @(negedge core_clk);
@@ -299,6 +312,8 @@ module dtl_order_tb;
     for (int p = 0; p < PIXELS; p++) begin
       pixel_state[p] = fresh_pixel();
       last_reading[p] = reading_t'(random_below(64));
+      dark_rate[p] = 11'(random_below(4));
+      trim[p] = 4'(random_below(TRIMS));
     end
 
     // reset and clear sweep
@@ -306,10 +321,24 @@ module dtl_order_tb;
     core_rst_n <= 1'b1;
     repeat (SWEEP_CYCLES + 4) @(negedge core_clk);
 
-    // trim entry 0, then a commit that loads at the first read
-    cfg_request(CFG_TRIM, {TRIM_INV_A, TRIM_A});
+    // Calibration words in the host's numbering, which the Interface chapter
+    // gives for two lanes. One lane keeps it.
+    for (int word = 0; word < CAL_WORDS; word++) begin
+      logic [63:0] fields;
+      for (int k = 0; k < FIELDS; k++) begin
+        int pixel;
+        pixel = cal_pixel(word, k);
+        fields[16*k +: 16] = {1'b0, trim[pixel], dark_rate[pixel]};
+      end
+      cfg_request(CFG_CAL, 10'(word), fields);
+    end
+
+    // trim table and temperature, then a commit that loads at the first read
+    for (int entry = 0; entry < TRIMS; entry++)
+      cfg_request(CFG_TRIM, 10'(entry), {TRIM_INV_A << entry, TRIM_A >> entry});
+    cfg_request(CFG_TEMP, 10'd0, 64'(TEMP_SCALE));
     fork
-      cfg_request(CFG_COMMIT, 64'd0);
+      cfg_request(CFG_COMMIT, 10'd0, 64'd0);
     join_none
 
     // a resynchronizing read, two frames of one read, one of three reads, one

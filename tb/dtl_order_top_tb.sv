@@ -15,13 +15,18 @@ module dtl_order_top_tb;
   // inputs change a short time after the launching edge, never on it
   localparam real DRIVE_DELAY_NS = 0.1;
 
-  // Every pixel uses trim entry 0 with a = 2^-10 and 1/a = 1024, and a dark
-  // rate of 0 from the clear sweep. The result then depends on the closed sum
-  // alone and not on the calibration addressing, which is given for two
-  // lanes only. A frame of three reads stays below the clamp.
-  localparam logic [31:0] TRIM_A = 32'h1000_0000;
-  localparam logic [31:0] TRIM_INV_A = 32'h0000_4000;
+  localparam int CAL_WORDS = PIXELS / 4;
+  localparam int FIELDS = 4;
   localparam logic [2:0] ALL_PARTITIONS = 3'd7;
+
+  // Trim entries 0 to 3 hold a = 2^-12 to 2^-15 with their exact 1/a. The
+  // dead-time correction of a frame of one read then stays below one count,
+  // and a frame of three reads stays below the clamp. The temperature scale
+  // is 1.0.
+  localparam int TRIMS = 4;
+  localparam logic [31:0] TRIM_A = 32'h0400_0000;
+  localparam logic [31:0] TRIM_INV_A = 32'h0001_0000;
+  localparam logic [15:0] TEMP_SCALE = 16'h1000;
 
   // ports
   logic rd_clk = 1'b0;
@@ -105,16 +110,26 @@ module dtl_order_top_tb;
     return int'(random_state[63:32] % 32'(limit));
   endfunction
 
-  // pixel state of the specification, per partition
+  // pixel state of the specification per partition, and the calibration
+  // that every partition shares
   pixel_state_t pixel_state [PARTITIONS][PIXELS];
   reading_t last_reading [PARTITIONS][PIXELS];
+  logic [10:0] dark_rate [PIXELS];
+  logic [3:0] trim [PIXELS];
 
-  // Within one beat the eight differences take eight different multiples of
-  // 8, and so do the six partitions at one pixel.
+  // Within one beat the eight differences are 3 to 6 above distinct
+  // multiples of 8, and so are those of the six partitions at one pixel. The
+  // dark rates are 0 to 3. A result in the wrong place of a frame of one read
+  // therefore never equals the one expected there.
   function automatic reading_t next_reading(int partition, int pixel, int read);
     int delta;
-    delta = 8 * ((pixel + read + partition) % READINGS) + random_below(8);
+    delta = 8 * ((pixel + read + partition) % READINGS) + 3 + random_below(4);
     return reading_t'(int'(last_reading[partition][pixel]) + delta);
+  endfunction
+
+  function automatic lin_result_t pixel_result(int pixel, logic [SUM_W-1:0] closed_sum);
+    return linearize(closed_sum, TRIM_A >> trim[pixel], TRIM_INV_A << trim[pixel], dark_rate[pixel],
+                     TEMP_SCALE);
   endfunction
 
   // readout, one entry per rd_clk cycle
@@ -190,7 +205,7 @@ module dtl_order_top_tb;
         update = pixel_update(pixel_state[p][pixel], beat.data[BEAT_W*p + READING_W*r +: READING_W],
                               beat.closing, beat.resync);
         if (update.closed) begin
-          lin = linearize(update.closed_sum, TRIM_A, TRIM_INV_A, 11'd0, 16'd0);
+          lin = pixel_result(pixel, update.closed_sum);
           entry.results[RESULT_W*(READINGS*p + r) +: RESULT_W] = lin.result;
         end
         pixel_state[p][pixel] = update.state;
@@ -307,6 +322,10 @@ module dtl_order_top_tb;
         last_reading[p][pixel] = reading_t'(random_below(64));
       end
     end
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      dark_rate[pixel] = 11'(random_below(4));
+      trim[pixel] = 4'(random_below(TRIMS));
+    end
 
     // One lane takes a beat per slot of SLOT_CYCLES core cycles, so beats are
     // written no faster than that.
@@ -321,10 +340,28 @@ module dtl_order_top_tb;
     while (cmd_ready !== 1'b1)
       @(negedge core_clk);
 
-    // trim entry 0 of every partition, then a commit that loads at the first read
-    send_word(trim_write_header(ALL_PARTITIONS, 0));
-    send_word(TRIM_A);
-    send_word(TRIM_INV_A);
+    // Calibration words in the numbering of the Interface chapter, which is
+    // given for two lanes. One lane keeps it.
+    for (int word = 0; word < CAL_WORDS; word++) begin
+      logic [63:0] fields;
+      for (int k = 0; k < FIELDS; k++) begin
+        int pixel;
+        pixel = cal_pixel(word, k);
+        fields[16*k +: 16] = {1'b0, trim[pixel], dark_rate[pixel]};
+      end
+      send_word(cal_write_header(ALL_PARTITIONS, word));
+      send_word(fields[31:0]);
+      send_word(fields[63:32]);
+    end
+
+    // trim table and temperature of every partition, then a commit that loads
+    // at the first read
+    for (int entry = 0; entry < TRIMS; entry++) begin
+      send_word(trim_write_header(ALL_PARTITIONS, entry));
+      send_word(TRIM_A >> entry);
+      send_word(TRIM_INV_A << entry);
+    end
+    send_word(temp_write_header(ALL_PARTITIONS, TEMP_SCALE));
     send_word(commit_header());
     repeat (100) @(negedge core_clk);
 
