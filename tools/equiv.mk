@@ -1,0 +1,91 @@
+# equivalence of the last netlist of each level
+# EQUIV_STAGE picks the netlist of another stage for both levels, and
+# EQUIV_NETLIST_<level> any file for one level. The hints are the stages of
+# the synthesis that the layout started from.
+EQUIV_STAGE ?= final
+EQUIV_NETLIST_$(PARTITION) ?= $(BUILD)/$(PARTITION)/$(EQUIV_STAGE).v
+EQUIV_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/$(EQUIV_STAGE).v
+EQUIV_HINTS_$(PARTITION) ?= $(BUILD)/$(PARTITION)/synth/equiv/in/hints
+EQUIV_HINTS_$(TOP) ?= $(BUILD)/$(TOP)/synth/equiv/in/hints
+EQUIV_FINAL := $(BUILD)/equiv_final
+EQUIV_THREADS ?= 2
+EQUIV_BUDGET_S ?= 600
+EQUIV_RSS_GB ?= 8
+EQUIV_TEST_PORTS := scan_en test_mode
+EQUIV_SCAN_OUTPUTS := scan_out
+EQUIV_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
+
+.PHONY: equiv-final equiv-final-bad $(addprefix equiv-final-,$(LEVELS))
+
+equiv-final: $(addprefix equiv-final-,$(LEVELS))
+
+define EQUIV_FIRST_DIFFERENCE
+import json, sys
+differences = json.load(open("report.json"))["comparison"]["differences"]
+for difference in differences[:1]:
+    print("%s: first difference at %s" % (sys.argv[1], difference["golden"]))
+endef
+export EQUIV_FIRST_DIFFERENCE
+
+# $(1) level, $(2) netlist, $(3) work folder
+# The stages of the level's synthesis go along as hints. The checker believes
+# nothing in them, but without them it paired none of the partition's
+# registers and ended undecided. The outer time limit stops a checker that
+# overruns its own budget.
+define equiv_final_run
+	@test -f $(2) || { echo "$(1): netlist $(2) is missing"; exit 1; }
+	@test -f $(EQUIV_HINTS_$(1))/hints.lec || { echo "$(1): synthesis hints $(EQUIV_HINTS_$(1)) are missing"; exit 1; }
+	@rm -rf $(3)
+	@mkdir -p $(3)/in
+	@cp -r $(EQUIV_HINTS_$(1)) $(3)/in/hints
+	@EQUIV_TOP=$(1) EQUIV_WORK=$$(realpath $(3)) EQUIV_LIBS="$(realpath $(LIBS_SS))" \
+	  EQUIV_RTL="$(call rtl_files,$(1))" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+	  EQUIV_REMOVE_PORTS="$(EQUIV_SCAN_OUTPUTS)" EQUIV_CONSTANTS="$(EQUIV_TEST_PORTS)" \
+	  EQUIV_SDC=$(call sdc_func,$(1)) EQUIV_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_RSS_GB=$(EQUIV_RSS_GB) \
+	  $(SYNTH) tools/equiv_final.tcl > $(3)/reference.log 2>&1 || { tail -n 20 $(3)/reference.log; exit 1; }
+	@python3 tools/equiv_netlist.py --top $(1) $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
+	  $(addprefix --drop-cells ,$(EQUIV_PHYSICAL_CELLS)) \
+	  $(2) $(3)/in/netlist.v
+	@cd $$(realpath $(3)) && start=$$(date +%s) && \
+	  timeout -k 30 $$(($(EQUIV_BUDGET_S) + 300)) $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  code=$$?; seconds=$$(($$(date +%s) - start)); \
+	  case $$code in \
+	    0) verdict="equal to the RTL";; \
+	    1) verdict="not equal to the RTL";; \
+	    2) verdict="undecided within the budget";; \
+	    124|137) verdict="stopped after $$seconds s";; \
+	    *) verdict="not checked (exit $$code)";; \
+	  esac; \
+	  echo "$(1): $(2) $$verdict, $$seconds s" | tee verdict.txt; \
+	  if [ $$code -eq 1 ]; then python3 -c "$$EQUIV_FIRST_DIFFERENCE" $(1) | tee -a verdict.txt; fi; \
+	  if [ $$code -ne 0 ]; then grep -E 'Verdict|diagnosis' run.log | cut -c1-300 | head -n 12; exit 1; fi
+endef
+
+define equiv_final_level
+equiv-final-$(1): | $(KIT_DONE)
+	$$(call equiv_final_run,$(1),$(EQUIV_NETLIST_$(1)),$(EQUIV_FINAL)/$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_final_level,$(level))))
+
+# bad input
+# Each case script writes a copy of the partition's netlist with one fault, and
+# the check must fail on it with the line of the case's .expect file.
+EQUIV_CASES := $(sort $(wildcard tests/cases/equiv_*.expect))
+
+equiv-final-bad: | $(KIT_DONE)
+	@test -n "$(EQUIV_CASES)" || { echo "no equivalence case in tests/cases"; exit 1; }
+	@test -f $(EQUIV_NETLIST_$(PARTITION)) || { echo "netlist $(EQUIV_NETLIST_$(PARTITION)) is missing"; exit 1; }
+	@for case in $(EQUIV_CASES); do \
+	  base=$$(basename $${case%.expect}); \
+	  mkdir -p $(EQUIV_FINAL)/$$base; \
+	  python3 tests/cases/$$base.py $(EQUIV_NETLIST_$(PARTITION)) $(EQUIV_FINAL)/$$base/faulty.v || exit 1; \
+	  if $(MAKE) -s --no-print-directory equiv-final-$(PARTITION) EQUIV_NETLIST_$(PARTITION)=$(EQUIV_FINAL)/$$base/faulty.v \
+	    EQUIV_FINAL=$(EQUIV_FINAL)/$$base > $(EQUIV_FINAL)/$$base.log 2>&1; then \
+	    echo "$$base passed the check, but must fail it"; exit 1; \
+	  fi; \
+	  if ! grep -qF "$$(cat $$case)" $(EQUIV_FINAL)/$$base.log; then \
+	    echo "$$base failed without the expected line: $$(cat $$case)"; tail -n 5 $(EQUIV_FINAL)/$$base.log; exit 1; \
+	  fi; \
+	  echo "$$base fails as expected: $$(grep -F "$$(cat $$case)" $(EQUIV_FINAL)/$$base.log | head -n 1)"; \
+	done
