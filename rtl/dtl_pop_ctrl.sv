@@ -3,6 +3,7 @@ module dtl_pop_ctrl
 (
   input  logic                  core_clk,
   input  logic                  read_clk,
+  input  logic                  core_sync_n,
   input  logic                  core_reset,
   input  logic                  sweep_busy,
   input  logic                  pop_ready,
@@ -55,6 +56,7 @@ module dtl_pop_ctrl
   logic               sof_q;
   logic               resync_q;
   logic [DRAIN_W-1:0] drain_q;
+  logic               merge_enable_q;
 
   // slot grid
   always_ff @(posedge core_clk) begin
@@ -187,7 +189,15 @@ module dtl_pop_ctrl
     end
   end
 
-  assign merge_enable = core_reset | (drain_q != '0);
+  // The merge gate's enable is registered from its next value, which is the same signal a
+  // cycle ahead, so that it leaves a register beside the gate. The gate is clocked from the
+  // root of the tree, well ahead of the registers, and a combinational enable from the south
+  // strip missed its check.
+  always_ff @(posedge core_clk) begin
+    merge_enable_q <= !core_sync_n | (!core_reset & (pop_q | (drain_q > DRAIN_W'(1))));
+  end
+
+  assign merge_enable = merge_enable_q;
 
   // flags
   always_ff @(posedge core_clk) begin

@@ -7,7 +7,8 @@ module dtl_reset_ctrl
   input  logic                  rd_rst_n,
   input  logic                  test_mode,
   output logic                  core_sync_n,
-  output logic                  core_reset,
+  output logic                  core_reset_north,
+  output logic                  core_reset_south,
   output logic                  sweep_busy,
   output logic [PARTITIONS-1:0] part_rst_n,
   output logic                  write_rst_n
@@ -22,6 +23,8 @@ module dtl_reset_ctrl
 
   logic               write_rst_in_n;
   logic               core_reset_q;
+  logic               core_reset_north_q;
+  logic               core_reset_south_q;
   logic               part_north_n_q;
   logic               part_south_n_q;
   logic [SWEEP_W-1:0] sweep_count_q;
@@ -46,11 +49,17 @@ module dtl_reset_ctrl
   );
 
   // top logic reset
+  // Two more copies of the same register serve the strips, one by the command logic in the
+  // north and one by the pointers in the south, because one register could not reach both
+  // strips and both ends of the south strip within a core cycle.
   always_ff @(posedge core_clk) begin
     core_reset_q <= !core_sync_n;
+    core_reset_north_q <= !core_sync_n;
+    core_reset_south_q <= !core_sync_n;
   end
 
-  assign core_reset = core_reset_q;
+  assign core_reset_north = core_reset_north_q;
+  assign core_reset_south = core_reset_south_q;
 
   // partition reset pipeline, one stage at the synchronizer, one in the
   // middle of the south strip and one under each partition's reset pin

@@ -26,7 +26,8 @@ module katherine_dtl
   localparam int PART_RES_W = LANES * RESULT_W;
 
   logic                              core_sync_n;
-  logic                              core_reset;
+  logic                              core_reset_north;
+  logic                              core_reset_south;
   logic                              sweep_busy;
   logic [PARTITIONS-1:0]             part_rst_n;
   logic                              write_rst_n;
@@ -88,7 +89,8 @@ module katherine_dtl
     .rd_rst_n    (rd_rst_n),
     .test_mode   (test_mode),
     .core_sync_n (core_sync_n),
-    .core_reset  (core_reset),
+    .core_reset_north (core_reset_north),
+    .core_reset_south (core_reset_south),
     .sweep_busy  (sweep_busy),
     .part_rst_n  (part_rst_n),
     .write_rst_n (write_rst_n)
@@ -109,7 +111,7 @@ module katherine_dtl
     .gclk      (merge_clk)
   );
 
-  assign cmd_enable = core_reset | decode_busy | cfg_busy;
+  assign cmd_enable = core_reset_north | decode_busy | cfg_busy;
 
   dtl_clock_gate u_cmd_gate (
     .clk       (core_clk),
@@ -127,7 +129,7 @@ module katherine_dtl
     .rd_data     (rd_data),
     .core_clk    (core_clk),
     .read_clk    (read_clk),
-    .core_reset  (core_reset),
+    .core_reset  (core_reset_south),
     .pop         (pop),
     .pop_ready   (pop_ready),
     .flushing    (flushing),
@@ -144,7 +146,8 @@ module katherine_dtl
   dtl_pop_ctrl u_pop_ctrl (
     .core_clk     (core_clk),
     .read_clk     (read_clk),
-    .core_reset   (core_reset),
+    .core_sync_n  (core_sync_n),
+    .core_reset   (core_reset_south),
     .sweep_busy   (sweep_busy),
     .pop_ready    (pop_ready),
     .flushing     (flushing),
@@ -172,7 +175,7 @@ module katherine_dtl
   dtl_cmd_decode u_cmd_decode (
     .core_clk    (core_clk),
     .cmd_clk     (cmd_clk),
-    .core_reset  (core_reset),
+    .core_reset  (core_reset_north),
     .core_sync_n (core_sync_n),
     .test_mode   (test_mode),
     .sweep_busy  (sweep_busy),
@@ -191,7 +194,7 @@ module katherine_dtl
 
   dtl_cfg_pipe u_cfg_pipe (
     .cmd_clk     (cmd_clk),
-    .core_reset  (core_reset),
+    .core_reset  (core_reset_north),
     .op_valid    (op_valid),
     .op_offered  (op_offered),
     .op_targets  (op_targets),
@@ -214,7 +217,7 @@ module katherine_dtl
 
     dtl_cfg_port u_cfg_port (
       .cmd_clk    (cmd_clk),
-      .core_reset (core_reset),
+      .core_reset (core_reset_north),
       .start      (issue_start[part]),
       .issue_addr (issue_addr),
       .issue_data (issue_data),
@@ -264,7 +267,7 @@ module katherine_dtl
 
   dtl_safety u_safety (
     .core_clk     (core_clk),
-    .core_reset   (core_reset),
+    .core_reset   (core_reset_north),
     .core_sync_n  (core_sync_n),
     .part_flag    (part_flag),
     .flag_overrun (flag_overrun),
