@@ -26,7 +26,11 @@ proc guide_of {name} {
   if {[regexp {^u_reset_ctrl\.part_rst_n\[([0-9]+)\]} $name -> channel]} {
     return read_$channel
   }
-  if {[regexp {^(u_rd_fifo|u_pop_ctrl)\.} $name] || [regexp {^u_reset_ctrl\.(part_south_n_q|u_write_sync\.)} $name]} {
+  if {[regexp {^(u_pop_ctrl\.merge_enable_q|u_reset_ctrl\.core_reset_north_q)} $name]} {
+    return command
+  }
+  if {[regexp {^(u_rd_fifo|u_pop_ctrl)\.} $name]
+      || [regexp {^u_reset_ctrl\.(part_south_n_q|core_reset_south_q|u_write_sync\.)} $name]} {
     return pointers
   }
   # The core reset's assertion passes through its synchronizer's clear to the output and flag
