@@ -141,6 +141,13 @@ set_input_delay {*}$core -max 250.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 set_input_delay {*}$rd -max 250.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$rd -min 0.0 -add_delay [get_ports scan_en]
+if {$constraint_mode ne "shift"} {
+  # scan_en is held low in the functional modes, so no scan flop takes its SI input and no
+  # chain shifts: a scan input is never captured and a scan output is never read there
+  set_false_path -from [get_ports scan_in*]
+  # see above
+  set_false_path -to [get_ports scan_out*]
+}
 
 # crossings
 # The clocks are asynchronous. Every path between them ends at the first stage
@@ -177,6 +184,8 @@ set_false_path -hold -from [get_clocks rd_clk] -to $words
 # core period also holds the assertion that passes through those clears to
 # the logic that they reset. Release is timed inside each synchronizer.
 set resets [get_ports {core_rst_n rd_rst_n}]
+set_input_delay {*}$core 0.0 [get_ports core_rst_n]
+set_input_delay {*}$rd 0.0 [get_ports rd_rst_n]
 set_max_delay -ignore_clock_latency $crossing_bound -from $resets
 # an asynchronous input has no hold relation to either clock
 set_false_path -hold -from $resets
