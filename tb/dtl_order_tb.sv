@@ -298,9 +298,11 @@ module dtl_order_tb;
   end
 
   // watchdog
+  string phase = "reset";
+
   initial begin
     repeat (WATCHDOG_CYCLES) @(posedge core_clk);
-    $display("BENCH FAIL watchdog after %0d cycles", WATCHDOG_CYCLES);
+    $display("BENCH FAIL watchdog after %0d cycles, in the %s", WATCHDOG_CYCLES, phase);
     $finish;
   end
 
@@ -325,6 +327,7 @@ module dtl_order_tb;
     // gives for two lanes. One lane keeps it.
     for (int word = 0; word < CAL_WORDS; word++) begin
       logic [63:0] fields;
+      phase = $sformatf("write of calibration word %0d", word);
       for (int k = 0; k < FIELDS; k++) begin
         int pixel;
         pixel = cal_pixel(word, k);
@@ -334,6 +337,7 @@ module dtl_order_tb;
     end
 
     // trim table and temperature, then a commit that loads at the first read
+    phase = "trim table and temperature writes";
     for (int entry = 0; entry < TRIMS; entry++)
       cfg_request(CFG_TRIM, 10'(entry), {TRIM_INV_A << entry, TRIM_A >> entry});
     cfg_request(CFG_TEMP, 10'd0, 64'(TEMP_SCALE));
@@ -343,6 +347,7 @@ module dtl_order_tb;
 
     // a resynchronizing read, two frames of one read, one of three reads, one
     // of two reads and one of one read
+    phase = "readout";
     plan_gap(2);
     plan_read(1'b1, 1'b1);
     plan_read(1'b1, 1'b0);
@@ -355,6 +360,7 @@ module dtl_order_tb;
     plan_read(1'b1, 1'b0);
     plan_gap(1);
     run_plan();
+    phase = "drain";
     repeat (PART_LATENCY + 4 * SLOT_CYCLES) @(negedge core_clk);
 
     if (cfg_valid)

@@ -305,9 +305,11 @@ module dtl_order_top_tb;
   end
 
   // watchdog
+  string phase = "reset";
+
   initial begin
     #(WATCHDOG_NS);
-    $display("BENCH FAIL watchdog after %0.0f ns", WATCHDOG_NS);
+    $display("BENCH FAIL watchdog after %0.0f ns, in the %s", WATCHDOG_NS, phase);
     $finish;
   end
 
@@ -344,6 +346,7 @@ module dtl_order_top_tb;
     // given for two lanes. One lane keeps it.
     for (int word = 0; word < CAL_WORDS; word++) begin
       logic [63:0] fields;
+      phase = $sformatf("write of calibration word %0d", word);
       for (int k = 0; k < FIELDS; k++) begin
         int pixel;
         pixel = cal_pixel(word, k);
@@ -356,6 +359,7 @@ module dtl_order_top_tb;
 
     // trim table and temperature of every partition, then a commit that loads
     // at the first read
+    phase = "trim table and temperature writes";
     for (int entry = 0; entry < TRIMS; entry++) begin
       send_word(trim_write_header(ALL_PARTITIONS, entry));
       send_word(TRIM_A >> entry);
@@ -367,6 +371,7 @@ module dtl_order_top_tb;
 
     // a resynchronizing read, two frames of one read, one of three reads, one
     // of two reads and one of one read
+    phase = "readout";
     readout_started = 1'b1;
     plan_read(1'b1, 1'b1);
     plan_read(1'b1, 1'b0);
@@ -378,6 +383,7 @@ module dtl_order_top_tb;
     plan_read(1'b1, 1'b0);
     plan_read(1'b1, 1'b0);
     run_plan();
+    phase = "drain";
     repeat (LATENCY + 40 * SLOT_CYCLES) @(negedge core_clk);
 
     if (due.size() != 0 || out_position != 0)
