@@ -291,3 +291,95 @@ Not covered
   fault hit.
 * Beats during the clear sweep and a commit against the end of the sweep,
   which the top does not deliver.
+
+Output order at one and two lanes
+---------------------------------
+
+The own check ``one_lane_order`` (``make check-one_lane_order``) holds the
+output order of the Interface chapter at both sizes that the specification
+allows. It copies ``rtl/`` twice under ``build/one_lane/``, sets ``LANES`` to 1
+in the package of one copy, and runs two order benches on each copy in
+Verilator at the specified core clock, ``dtl_order_tb`` on the partition and
+``dtl_order_top_tb`` on the top. The check fails unless every run ends with
+``BENCH PASS``.
+
+Both benches write all 1,024 calibration words in the host's numbering, with
+dark rates of 0 to 3 and trims of 0 to 3, four trim entries (a from 2^-12 to
+2^-15 with its exact 1/a) and a temperature scale of 1.0. A commit follows,
+and then nine reads: a resynchronizing read, two frames of one read, one of
+three reads, one of two and one of one. Within a beat the eight differences
+are 3 to 6 above distinct multiples of 8, so in a frame of one read a result
+in the wrong place never equals the one expected there. The partition bench
+delivers a beat on every slot of ``SLOT_CYCLES`` cycles. The top bench writes
+a beat on every ``rd_clk`` cycle with two lanes and on every second one with
+one lane, which is as fast as one lane can take. After 3% of the beats both
+leave a gap of one to four slots or ``rd_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - order and value
+     - beat b of a closing read gives ``SLOT_CYCLES`` result cycles, and in
+       cycle i lane l of partition p (slot ``LANES`` p + l at the top) carries
+       the reference result of pixel 8b + ``LANES`` i + l
+   * - spacing
+     - the result cycles of one beat are consecutive
+   * - frame start
+     - ``res_sof`` and ``out_sof`` are 1 exactly in cycle 0 of beat 0
+   * - latency
+     - at the partition, the first result of every beat follows its arrival
+       by the same number of cycles
+   * - flags
+     - no flag is raised, and at the top only the framing flag before the
+       readout
+
+With one lane, the RTL as it stood failed at both levels. In a first version
+of the benches, which left the calibration at zero, the partition gave four
+results per beat (pixels 8b to 8b+3) and dropped readings 4 to 7. The slot
+sequencer counted four pixel positions whatever the slot length, and the one
+lane had the four state banks and two calibration banks of one lane of two,
+which hold 2,048 pixels. A calibration word with an odd number was routed to
+lane 1, which does not exist at one lane, so it was never acknowledged and
+the benches stopped in the configuration.
+
+The sequencer now counts ``SLOT_CYCLES`` positions. A one-lane partition has
+eight state banks, with lane pixel 8b+i in half i mod 2 of word 4b + i/2, and
+four calibration banks. It reads the two calibration words of a beat at once
+from separate banks and takes reading i from field i/2 of word 2b + (i mod 2),
+so the host's numbering is the same at both sizes. ``PART_LATENCY`` is
+``LIN_LATENCY`` + 6 + ``SLOT_CYCLES``, which is 39 with two lanes, as before,
+and 43 with one. The two-lane logic is unchanged, and both sign-off benches
+pass on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``LANES``
+     - Before the fix
+     - After the fix
+   * - ``dtl_partition``
+     - 1
+     - stops at calibration word 1
+     - 20,480 results, first result 36 cycles after its beat
+   * - ``katherine_dtl``
+     - 1
+     - stops at calibration word 4
+     - 122,880 results
+   * - ``dtl_partition``
+     - 2
+     - 20,480 results, first result 36 cycles after its beat
+     - the same
+   * - ``katherine_dtl``
+     - 2
+     - 122,880 results
+     - the same
+
+The bad input ``tests/cases/one_lane_order_swap.patch`` swaps the readings of
+the two lanes in both copies. The check must then fail on the two-lane
+partition with the line in ``tests/cases/one_lane_order_swap.expect``. Faults,
+the latency bound of the top and the partition's size and timing were not
+checked at one lane.
