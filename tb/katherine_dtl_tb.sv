@@ -99,8 +99,8 @@ module katherine_dtl_tb;
 
   // design
 
-  logic core_rst_n = 1'b0;
-  logic rd_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic rd_rst_n = 1'b1;
   logic [CHANNELS-1:0] rd_valid = '0;
   logic [CHANNELS-1:0] rd_sof = '0;
   logic [CHANNELS*BEAT_W-1:0] rd_data = '0;
@@ -1778,16 +1778,20 @@ module katherine_dtl_tb;
   endtask
 
   // parity and residue faults through the SRAM model
+  // Several faults armed at once land on the next reads, which must all fall
+  // in one cycle so that they raise one flag pulse.
   task automatic inject(dtl_sram_fault_pkg::fault_target_e where, logic [63:0] mask,
-                        string instance_name, int flag, int beat);
+                        string instance_name, int flag, int beat, int count = 1);
     int injected_before;
     wait_beat(beat);
     injected_before = dtl_sram_fault_pkg::injected;
-    dtl_sram_fault_pkg::arm(where, mask, 1, instance_name);
+    dtl_sram_fault_pkg::arm(where, mask, count, instance_name);
     while (dtl_sram_fault_pkg::injected == injected_before)
       @(posedge core_clk);
+    if (dtl_sram_fault_pkg::injected != injected_before + count)
+      bench_error("faults armed together landed in different cycles");
     expect_flag(flag, 1, 1);
-    mismatch_budget++;
+    mismatch_budget += count;
   endtask
 
   // The fault model matches the path of the memory macro, and every lane of
@@ -1798,7 +1802,11 @@ module katherine_dtl_tb;
 
   // In a state pixel bit 0 is the last reading's and bit 6 the sum's lowest
   // bit. One of them flipped breaks parity, and both together keep parity
-  // and break the residue.
+  // and break the residue. Bit 29 is the fresh bit: a written pixel that
+  // reads as fresh gives 0 and must raise state parity. That fault goes to
+  // every lane in the same cycle, because Verilator keeps one $past history
+  // for all lanes of the partition's generate loop, so the RTL's linearizer
+  // latency assertion fails when one lane alone skips a pixel.
   task automatic test_faults();
     start();
     resync_and_close();
@@ -1811,6 +1819,8 @@ module katherine_dtl_tb;
         inject(dtl_sram_fault_pkg::FAULT_READ, 64'h1, "u_cal_banks", FLAG_CAL_PARITY, 200);
         inject(dtl_sram_fault_pkg::FAULT_READ, 64'h41, "u_state_banks", FLAG_RESIDUE, 300);
         inject(dtl_sram_fault_pkg::FAULT_READ, 64'h0800_0000_0000, "u_cal_banks", FLAG_CAL_PARITY, 400);
+        inject(dtl_sram_fault_pkg::FAULT_READ, 64'h2000_0000_0000_0000, "u_state_banks", FLAG_STATE_PARITY, 470,
+               PARTITIONS * LANES);
       end
     join
 
@@ -1866,6 +1876,13 @@ module katherine_dtl_tb;
     for (int p = 0; p < PARTITIONS; p++)
       for (int n = 0; n < PIXELS; n++)
         counter[p][n] = 6'(random_word());
+
+    // both resets fall before the first clock edge, as an assertion that the
+    // reset synchronizers see, and not at time 0
+    #(0.05);
+    core_rst_n = 1'b0;
+    rd_rst_n = 1'b0;
+
     case (test_name)
       "workload": test_workload();
       "resets": test_resets();
