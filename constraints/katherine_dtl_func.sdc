@@ -184,8 +184,10 @@ set_false_path -hold -from [get_clocks rd_clk] -to $words
 # core period also holds the assertion that passes through those clears to
 # the logic that they reset. Release is timed inside each synchronizer.
 set resets [get_ports {core_rst_n rd_rst_n}]
-set_input_delay {*}$core 0.0 [get_ports core_rst_n]
-set_input_delay {*}$rd 0.0 [get_ports rd_rst_n]
+# The resets' input delays are plain, without the mean clock arrival that the other ports
+# take, because the bound below counts from the port and not from a clock.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock rd_clk 0.0 [get_ports rd_rst_n]
 set_max_delay -ignore_clock_latency $crossing_bound -from $resets
 # an asynchronous input has no hold relation to either clock
 set_false_path -hold -from $resets
