@@ -22,7 +22,7 @@ ci-unit:
 	@$(call ci_step,linearizer-unit,bash tests/linearizer/run.sh)
 
 ci-flow:
-	@$(call ci_step,flow,$(MAKE) --no-print-directory place gds route final)
+	@$(call ci_step,flow,$(MAKE) --no-print-directory place gds route eco final)
 
 ci-early:
 	@$(foreach level,$(CI_LEVELS),$(call ci_step,early-$(level),signoff run signoff/$(level).toml --early build/$(level)/place.def --out build/signoff/ci-early-$(level) -j 4);)
@@ -36,7 +36,7 @@ CI_ROUTED := dtl_partition katherine_dtl
 ROUTED_CASES := $(sort $(wildcard tests/cases/routed_*.expect))
 
 ci-routed:
-	@$(foreach level,$(CI_ROUTED),$(call ci_step,routed-$(level),python3 flow/check_routed.py build/$(level)/reports signoff/pending build/$(level)/final.log);)
+	@$(foreach level,$(CI_ROUTED),$(call ci_step,routed-$(level),python3 flow/check_routed.py build/$(level)/reports signoff/pending build/$(level)/final.log eco);)
 	@$(foreach case,$(ROUTED_CASES),$(call ci_step,$(notdir $(case:.expect=)),sh -c '! python3 flow/check_routed.py $(case:.expect=) $(case:.expect=)/pending $(case:.expect=)/final.log > $(CI_LOG)/$(notdir $(case:.expect=)).out && cat $(CI_LOG)/$(notdir $(case:.expect=)).out && grep -qF "$$(cat $(case))" $(CI_LOG)/$(notdir $(case:.expect=)).out');)
 
 ci-summary:

@@ -73,11 +73,11 @@ def read_unmatched(path):
     return sum(1 for line in text.splitlines() if "WARNING STA" in line and "not found" in line)
 
 
-def main(reports, pending, log):
+def main(reports, pending, log, stage):
     rows = pending_rows(pending)
-    summary = read_summary(f"{reports}/route.summary")
-    hold_tns, hold_misses = read_hold(f"{reports}/route.hold_fast")
-    markers = read_markers(f"{reports}/route.drc")
+    summary = read_summary(f"{reports}/{stage}.summary")
+    hold_tns, hold_misses = read_hold(f"{reports}/{stage}.hold_fast")
+    markers = read_markers(f"{reports}/{stage}.drc")
     counts = read_counts(f"{reports}/final.checks")
     gaps = read_gaps(f"{reports}/final.constraints")
     unmatched = read_unmatched(log)
@@ -106,10 +106,10 @@ def main(reports, pending, log):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        sys.exit("usage: check_routed.py REPORTS_FOLDER PENDING_FILE FINAL_LOG")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: check_routed.py REPORTS_FOLDER PENDING_FILE FINAL_LOG [STAGE]")
     try:
-        sys.exit(main(sys.argv[1], sys.argv[2], sys.argv[3]))
+        sys.exit(main(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4] if len(sys.argv) == 5 else "route"))
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
         sys.exit(1)

@@ -12,13 +12,14 @@ ABSTRACT := $(BUILD)/$(PARTITION)
 FLOW_COMMON := $(addprefix flow/common/,kit.tcl pins.tcl scan.tcl stage.tcl)
 FLOW_LATE := $(addprefix flow/common/,chains.tcl clock.tcl)
 
-.PHONY: floorplan place cts grt route final gds abstract checks
+.PHONY: floorplan place cts grt route eco final gds abstract checks
 
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.png) $(BUILD)/$(TOP)/bumps.toml
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cts.odb)
 grt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/grt.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route.odb $(BUILD)/$(level)/route.png)
+eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco.odb)
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.png)
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 abstract: $(ABSTRACT)/abstract.done
@@ -56,9 +57,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
 
 # after placement
-# Scan stitching and the clock tree, global routing, detailed routing and fill each save their
-# database and DEF. Each stage starts from the database of the one before, so a change to
-# one stage's script reruns that stage and those after it.
+# Scan stitching and the clock tree, global routing, detailed routing, the timing ECO on the
+# routed database and fill each save their database and DEF. Each stage starts from the
+# database of the one before, so a change to one stage's script reruns that stage and those
+# after it.
 define late_stage
 $(BUILD)/$(1)/$(2).sha: FORCE $(BUILD)/$(1)/$(3).odb
 	$$(call stamp,$(BUILD)/$(1)/$(3).sha flow/$(1)/$(2).tcl $(FLOW_LATE) $(4),$(PLACE_THREADS))
@@ -69,7 +71,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),cts,place)))
 $(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),grt,cts)))
 $(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),route,grt)))
-$(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),final,route,flow/common/final.tcl)))
+$(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),eco,route,flow/common/eco.tcl)))
+$(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),final,eco,flow/common/final.tcl)))
 
 $(BUILD)/%/route.png: $(BUILD)/%/route.odb flow/picture.tcl
 	$(call flow_picture,$*,route)

@@ -1,0 +1,57 @@
+# Repairs the last timing misses of a routed level on its extracted wiring: new and resized
+# cells are legalized in place, only the nets that they touch are routed again, and the rest
+# of the routing stays as it was. A level without misses is saved unchanged.
+source [file join $::env(FLOW_DIR) common chains.tcl]
+source [file join $::env(FLOW_DIR) common clock.tcl]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* *_SL}
+set_wire_rc -clock -layer $clock_layer
+
+# parasitics of the routed layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+write_spef $::env(BUILD_DIR)/eco_input.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD_DIR)/eco_input.spef
+}
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "before repair: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+if {$setup_before < 0 || $hold_before < 0} {
+  # cells, as in the earlier stages: SLVT only for what still fails, delay cells for hold
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 2
+  unset_dont_use {*_SL}
+  set_dont_use {SDFH*_SL ICG*_SL BUF*_SL}
+  repair_timing -setup -setup_margin 2 -few_cells
+  set_dont_use {*_SL}
+  unset_dont_use {HB*xp*_ASAP7*}
+  repair_timing -hold -hold_margin 5
+  set_dont_use {*xp*_ASAP7*}
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/eco.drc -verbose 1
+} else {
+  file copy -force $::env(BUILD_DIR)/reports/route.drc $::env(BUILD_DIR)/reports/eco.drc
+}
+save_stage eco
+
+# timing on the new wiring
+extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+write_spef $::env(BUILD_DIR)/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD_DIR)/eco.spef
+}
+report_stage eco
+report_corners eco
+report_clock_tree eco
+puts "scan chains traced: [write_scan_chains [llength [get_ports scan_in*]] eco]"
+
+# fast corner as sign-off reads it, with the fast corner's own constraints
+set ::env(SIGNOFF_ROLE) fast
+read_sdc $::env(SDC)
+report_checks -path_delay min -corner FF -format end -group_path_count 5 -digits 1 \
+  > $::env(BUILD_DIR)/reports/eco.hold_fast
+report_tns -min -digits 1 >> $::env(BUILD_DIR)/reports/eco.hold_fast
+puts [exec cat $::env(BUILD_DIR)/reports/eco.hold_fast]
