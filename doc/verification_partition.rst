@@ -45,7 +45,9 @@ every write that clears a bit.
 The package ``tb/dtl_sram_fault_pkg.sv`` lets a bench arm a fault, which the
 model applies to the next matching access. A read fault flips bits of the read
 data, and a store fault flips bits of the data being written. An instance name
-and a word can narrow the match, and the package counts the faults applied.
+and a word can narrow the match, and the package counts the faults applied
+and keeps the word of each one since the last arm, so a store fault with an
+empty mask counts writes without changing them.
 The partition bench matches any instance. It aims a fault at a kind of bank
 by timing, because a read with no closing beat in flight is a state read, and
 a write with the readout stopped is a calibration write. It aims a fault at
@@ -66,7 +68,8 @@ Checks
        slot equal to the reference for reading l + 2i, and ``res_valid`` is 0
        in every other cycle
    * - frame start
-     - ``res_sof`` is 1 exactly with cycle 0 of beat 0 of a closing read
+     - ``res_sof`` is 1 exactly with cycle 0 of beat 0 of a closing read, and
+       0 in every other cycle, in reset and the sweep too
    * - zero slots
      - an empty beat, or a beat whose pixels are fresh, gives 0 in its slots
    * - clamp
@@ -80,8 +83,12 @@ Checks
        i of the beat that arrived in cycle n, and in no other cycle
    * - reset
      - from the cycle after ``core_rst_n`` falls to the end of the sweep,
-       ``res_valid`` and ``part_flag`` are 0, and ``cfg_ack`` is 0 while
-       ``core_rst_n`` is low
+       ``res_valid``, ``res_sof`` and ``part_flag`` are 0, and ``cfg_ack`` is
+       0 while ``core_rst_n`` is low
+   * - sweep
+     - in one reset of the sweep run, from its third cycle to the end of the
+       sweep, every cycle with a bank write writes one row in all twelve
+       banks, row 0 is written in reset, and all 256 rows are written
    * - acknowledge
      - no ``cfg_ack`` without a request. A trim entry or temperature scale
        presented in cycle p is acknowledged in cycle p + 2 when the root gate
@@ -144,7 +151,9 @@ resynchronizing and an accumulating read.
        fresh pixels give 0. A reset in the middle of the sweep, with a
        calibration and a trim write and the first beat in the first cycle
        after the new sweep, then frames with the cleared configuration (all
-       results 0) and after a new one.
+       results 0) and after a new one. Last, a reset in the cycle before
+       the first result of a frame leaves, with the writes of its sweep
+       watched.
      - R1, R3, fresh pixels, configuration cleared by reset
    * - ``+test=resync``
      - Reads cut short at random beats (accumulating, closing and
@@ -232,8 +241,8 @@ twelve runs take 1.9 s together. With beats on every slot the lane fill is
      - 12,288
      - 4,405
    * - ``+test=sweep +seed=2``
-     - 25,344
-     - 14,624
+     - 27,895
+     - 14,880
      - 1,873
    * - ``+test=resync +seed=3``
      - 28,117
@@ -256,8 +265,8 @@ twelve runs take 1.9 s together. With beats on every slot the lane fill is
      - 16,384
      - 6,739
    * - ``+test=sweep +seed=8``
-     - 24,770
-     - 13,486
+     - 27,322
+     - 13,742
      - 159
    * - ``+test=config +seed=9``
      - 41,014

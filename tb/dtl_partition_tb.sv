@@ -262,8 +262,8 @@ module dtl_partition_tb;
       results_due.delete(checked);
     end
     else if (checked > reset_cycle && checked < quiet_until) begin
-      if (res_valid !== 1'b0)
-        fail("res_valid during reset or clear sweep");
+      if (res_valid !== 1'b0 || res_sof !== 1'b0)
+        fail($sformatf("res_valid %b, res_sof %b during reset or clear sweep", res_valid, res_sof));
       if (part_flag !== '0)
         fail($sformatf("part_flag %b during reset or clear sweep", part_flag));
       if (checked < release_cycle && cfg_ack !== 1'b0)
@@ -297,8 +297,8 @@ module dtl_partition_tb;
     bit clamp_any;
     bit clamp_unsure;
     if (!results_due.exists(checked)) begin
-      if (res_valid !== 1'b0)
-        fail($sformatf("res_valid %b with no result due, res_data %h", res_valid, res_data));
+      if (res_valid !== 1'b0 || res_sof !== 1'b0)
+        fail($sformatf("res_valid %b, res_sof %b with no result due, res_data %h", res_valid, res_sof, res_data));
       if (part_flag[FLAG_CLAMP_BIT] !== 1'b0)
         fail("clamp flag with no result");
       return;
@@ -899,6 +899,59 @@ module dtl_partition_tb;
     send_read(READ_CLOSING, 64);
     drain();
     check_no_flags("frames after a new configuration");
+
+    // a reset in the cycle before the first result of a frame leaves
+    send_read(READ_CLOSING, 9);
+    while (cycle < frame_start_cycle[read_id] + PART_LATENCY - SLOT_CYCLES)
+      step();
+    fork
+      watch_sweep();
+      reset_partition();
+    join
+    send_read(READ_RESYNC);
+    send_read(READ_CLOSING, 32);
+    drain();
+    check_no_flags("frames after a reset before a frame start left");
+  endtask
+
+  // the sweep writes one row of all twelve banks in a cycle, row 0 in reset.
+  // Each write is seen through a store fault with an empty mask, from the third
+  // cycle of the reset, once the write-backs in flight are done.
+  localparam int SRAMS = 12;
+  localparam int ROWS = 256;
+
+  task automatic watch_sweep();
+    bit row_written [ROWS];
+    int rows;
+    bit reset_row_written;
+    for (int row = 0; row < ROWS; row++)
+      row_written[row] = 1'b0;
+    reset_row_written = 1'b0;
+    repeat (3)
+      @(negedge core_clk);
+    arm(FAULT_STORE, 64'd0, SRAMS);
+    while (quiet_until == 32'h7fff_ffff || cycle <= quiet_until + 1) begin
+      @(negedge core_clk);
+      if (applied_address.size() != 0) begin
+        if (applied_address.size() != SRAMS)
+          fail($sformatf("sweep wrote %0d banks in one cycle", applied_address.size()));
+        foreach (applied_address[write])
+          if (applied_address[write] != applied_address[0])
+            fail($sformatf("sweep wrote rows %0d and %0d in one cycle", applied_address[0], applied_address[write]));
+        row_written[applied_address[0]] = 1'b1;
+        if (cycle < release_cycle && applied_address[0] == 0)
+          reset_row_written = 1'b1;
+      end
+      arm(FAULT_STORE, 64'd0, SRAMS);
+    end
+    disarm();
+    rows = 0;
+    foreach (row_written[row])
+      rows += row_written[row];
+    if (rows != ROWS)
+      fail($sformatf("sweep wrote %0d of %0d rows", rows, ROWS));
+    if (!reset_row_written)
+      fail("sweep did not write row 0 in reset");
   endtask
 
   // cut-short, resynchronizing and empty reads

@@ -14,10 +14,11 @@ package dtl_sram_fault_pkg;
   string instance_match = "";
   int address_match = -1;
 
-  // record of injected faults
+  // record of injected faults, with the word of each since the last arm
   int injected = 0;
   string last_instance = "";
   int last_address = -1;
+  int applied_address [$];
 
   // a read fault flips read data of the next matching read (ce_in 1, we_in 0).
   // A store fault flips the data of the next matching write before it is stored.
@@ -30,6 +31,7 @@ package dtl_sram_fault_pkg;
     instance_match = instance_name;
     address_match = address;
     armed = (count > 0);
+    applied_address.delete();
   endfunction
 
   function automatic void disarm();
@@ -63,6 +65,7 @@ package dtl_sram_fault_pkg;
     injected++;
     last_instance = name;
     last_address = int'(address);
+    applied_address.push_back(int'(address));
     return flip_mask;
   endfunction
 
