@@ -143,10 +143,15 @@ set_input_delay {*}$rd -max 250.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$rd -min 0.0 -add_delay [get_ports scan_en]
 if {$constraint_mode ne "shift"} {
   # scan_en is held low in the functional modes, so no scan flop takes its SI input and no
-  # chain shifts: a scan input is never captured and a scan output is never read there
-  set_false_path -from [get_ports scan_in*]
+  # chain shifts there. Paths from a scan input and to a scan output are bounded by the
+  # shift period alone, at which they are used, and the shift mode times them in full.
+  set_max_delay 10000.0 -from [get_ports scan_in*]
   # see above
-  set_false_path -to [get_ports scan_out*]
+  set_max_delay 10000.0 -to [get_ports scan_out*]
+  # no hold check in the functional modes, see above
+  set_false_path -hold -from [get_ports scan_in*]
+  # see above
+  set_false_path -hold -to [get_ports scan_out*]
 }
 
 # crossings
