@@ -22,6 +22,11 @@ sdc = ["constraints/dtl_partition_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/dtl_sram_fault_pkg.sv", "tb/fakeram_256x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[63]"]
+reason = "no configuration kind reads bit 63: calibration parity is formed in the partition and bits 31:24 of 1/a are ignored"
+
 # partition ports face registers of the top a short wire away
 [[timing.port]]
 name = "*"
