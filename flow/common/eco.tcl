@@ -13,13 +13,13 @@ write_spef $::env(BUILD_DIR)/eco_input.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD_DIR)/eco_input.spef
 }
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "before repair: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # The setup margin covers the port budgets, which follow the mean clock arrival and move by
 # a few ps between a session of two corners and the slow corner alone.
-if {$setup_before < 5e-3 || $hold_before < 0} {
+if {$setup_before < 5.0 || $hold_before < 0.0} {
   # cells, as in the earlier stages: SLVT only for what still fails, delay cells for hold
   global_route -start_incremental
   repair_timing -setup -setup_margin 5
