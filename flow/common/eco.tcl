@@ -18,14 +18,14 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "before repair: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # The setup margin covers the port budgets, which follow the mean clock arrival and move by
-# a few ps between a session of two corners and the slow corner alone.
-if {$setup_before < 5.0 || $hold_before < 0.0} {
+# up to 7 ps between a session of two corners and the slow corner alone.
+if {$setup_before < 10.0 || $hold_before < 0.0} {
   # cells, as in the earlier stages: SLVT only for what still fails, delay cells for hold
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin 10
   unset_dont_use {*_SL}
   set_dont_use {SDFH*_SL ICG*_SL BUF*_SL}
-  repair_timing -setup -setup_margin 5 -few_cells
+  repair_timing -setup -setup_margin 10 -few_cells
   set_dont_use {*_SL}
   unset_dont_use {HB*xp*_ASAP7*}
   repair_timing -hold -hold_margin 5
