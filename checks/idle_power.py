@@ -275,7 +275,9 @@ def main():
     scopes = {"partition": args.partition_scope, "top": args.top_scope}
     activity = {}
     for edge in sorted({edge for pair in bounds.values() for edge in pair}):
-        run_bench(args.bench, plusargs, args.out, f"bench_{edge}", saif_ps=edge)
+        # every run must repeat the first, or the windows do not line up
+        if run_bench(args.bench, plusargs, args.out, f"bench_{edge}", saif_ps=edge) != figures:
+            fail(f"the run traced up to {edge} ps printed other figures than the first run")
         saif = os.path.join(args.out, f"activity_{edge}.saif")
         activity[edge] = {level: read_saif(saif, scope) for level, scope in scopes.items()}
         os.remove(saif)
@@ -309,9 +311,14 @@ def main():
             fail(f"power run of {name} exited with {code}, see {log}")
         results[level] = read_power(report, log)
 
-    # annotation, the same pins in both windows
+    # figures per level, annotated pins the same in both windows
     print(f"partition activity from {args.partition_scope}")
     for level, result in results.items():
+        power = result["power"]
+        if power["full"] <= 0.0:
+            fail(f"full-load power of the {level} is zero")
+        print(f"{level}: full load {power['full']:.3f} mW, idle {power['idle']:.3f} mW "
+              f"({100.0 * power['idle'] / power['full']:.1f}%)")
         design = result["annotation"]["design"]
         full = result["annotation"]["full"]
         annotated = full["ports"] + full["pins"]
@@ -332,8 +339,6 @@ def main():
         total[window] = partitions * partition + top
         print(f"{window}: partition {partition:.3f} mW, {partitions} partitions {partitions * partition:.3f} mW, "
               f"top {top:.3f} mW, standard cells {total[window]:.3f} mW")
-    if total["full"] <= 0.0:
-        fail("full-load power is zero")
     ratio = 100.0 * total["idle"] / total["full"]
     print(f"run time {time.time() - began:.0f} s")
     if ratio > args.limit_pct:
