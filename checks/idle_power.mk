@@ -20,8 +20,8 @@ IDLE_POWER_TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
 IDLE_POWER_TOP_SPEF ?= $(BUILD)/$(TOP)/final_TT.spef
 
 # workload bench with activity files
-# Verilator writes one SAIF file per run, counted from time 0. Its names keep
-# underscores, and tracing stops short of neither wide vectors nor arrays.
+# The trace keeps names with a leading underscore, and wide vectors and large
+# arrays in full, since registers of every kind are looked up by name.
 IDLE_POWER_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
   --top-module $(IDLE_POWER_BENCH_TOP) --prefix Vbench -Itb -Irtl

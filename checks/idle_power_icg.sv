@@ -1,3 +1,4 @@
+// simulation model of the kit's clock gate, for the activity run
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic CLK,
