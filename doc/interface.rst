@@ -516,6 +516,8 @@ as follows.
 and must fall or change to the next request in the cycle after ``cfg_ack``,
 because a request still held then is taken as a new one.
 
-The calibration mapping above is that of two lanes. ``dtl_pkg`` elaborates at
-``LANES`` = 1, but the partition's calibration addressing and result slots
-are built for two lanes only.
+At ``LANES`` = 1 the calibration mapping is the same, ``out_data`` is 96 bits
+wide, and each readout beat gives eight output beats, in which slot p
+carries partition p's pixel 8b+i in cycle i. In general, in cycle i of the
+8/``LANES`` cycles of a beat, slot ``LANES*p + l`` carries pixel
+``8b + LANES*i + l`` of partition p.

@@ -76,6 +76,8 @@ banks, 78 macros per instance against 72, with lanes of unequal length.
      -
      - 330 / 350 = 94.3%
 
+The table gives the banks at two lanes. A single lane takes all eight state
+and four calibration banks, so a partition holds twelve SRAMs at either size.
 One lane halves the slot rate, so the FIFO would overrun at full readout and
 the array would have to halve its frame rate.
 
@@ -92,7 +94,7 @@ is a target of the specification. The linearizer is the largest unit, at about
      - Cells
      - Flops
      - Clock gates
-   * - 1
+   * - 1 (before the single lane addressed all twelve banks)
      - 36,154
      - 7,064
      - 1,203
