@@ -49,11 +49,13 @@ repair_design
 # clock trees
 # The partitions' clock pins are sinks with the insertion delay of their timing views, so
 # the tree delays the top's own registers to the partitions' registers. Wires are estimated
-# on M6, where the trunk runs, and the buffers are SLVT as in the partition.
+# on M6, where the trunk runs, and the buffers are SLVT as in the partition. The slew aim
+# keeps 9 ps of the 45 ps limit for routing, because the top's trunk wires are longer than
+# the partition's and one rd_clk buffer input reached 46.3 ps at an aim of 40.
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set_wire_rc -clock -layer M6
 unset_dont_use $clock_buffers
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_slew 40 -max_skew 40
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_slew 36 -max_skew 40
 set_dont_use $clock_buffers
 report_cts -out_file $::env(BUILD_DIR)/reports/cts.tree
 
