@@ -78,9 +78,10 @@ Checks
    * - other flags
      - the cycles in which ``part_flag[2:0]`` are 1 are counted per phase
        after a drain and compared with the number of faults applied. Where
-       the bench knows the pixel that a fault hits, state parity must pulse
-       in cycle n + 6 + i and the residue flag in cycle n + 7 + i for pixel
-       i of the beat that arrived in cycle n, and in no other cycle
+       the bench knows the pixel that a fault hits, state and calibration
+       parity must pulse in cycle n + 6 + i and the residue flag in cycle
+       n + 7 + i for pixel i of the beat that arrived in cycle n, and in no
+       other cycle
    * - reset
      - from the cycle after ``core_rst_n`` falls to the end of the sweep,
        ``res_valid``, ``res_sof`` and ``part_flag`` are 0, and ``cfg_ack`` is
@@ -116,8 +117,8 @@ Checks
 
 Cycle numbers after a beat's arrival come from the stages of the Partition
 chapter: the calibration word is read in cycle 1, the commit point is cycle
-4, and the state parity and residue flags of pixel i leave in cycles 6 + i
-and 7 + i. The root gate's terms and the drain counter's length come from
+4, the state and calibration parity flags of pixel i leave in cycle 6 + i
+and the residue flag in cycle 7 + i. The root gate's terms and the drain counter's length come from
 its table of enable terms. After a state fault the bench no longer predicts
 the pixel that the fault hit, so every state result is left unchecked up to
 the next resynchronizing read. After a calibration fault the pixels of that
@@ -179,9 +180,10 @@ resynchronizing and an accumulating read.
        bits, found in the next read, 7 read faults on a sum bit and a reading
        bit that keep the parity (7 residue pulses, and 7 more in the
        following resynchronizing read), 8 read faults aimed at one row of
-       bank 0 that both lanes flag in one pulse in their own cycle, and 3
-       calibration words corrupted as they are written (3 calibration parity
-       pulses). A clean frame follows.
+       state bank 0, and 11 aimed at the calibration row of a closing beat.
+       Both lanes must take an aimed fault in one cycle and flag it in one
+       pulse in its own cycle. Last, 3 calibration words corrupted as they
+       are written (3 calibration parity pulses), and a clean frame.
      - checking, F1
    * - ``+test=edges``
      - One-read frames with exact rates, so each closed sum is known. Trim
@@ -253,9 +255,9 @@ twelve runs take 1.9 s together. With beats on every slot the lane fill is
      - 53,248
      - 14,774
    * - ``+test=faults +seed=5``
-     - 35,224
-     - 8,180
-     - 2,649
+     - 37,352
+     - 12,188
+     - 3,622
    * - ``+test=edges +seed=6``
      - 15,793
      - 16,384
@@ -281,9 +283,9 @@ twelve runs take 1.9 s together. With beats on every slot the lane fill is
      - 16,384
      - 7,160
    * - ``+test=faults +seed=12``
-     - 35,208
-     - 8,180
-     - 3,004
+     - 37,336
+     - 12,188
+     - 4,070
 
 Not covered
 -----------

@@ -22,6 +22,7 @@ module dtl_partition_tb;
   localparam int CAL_READ_CYCLE = 1;
   localparam int COMMIT_POINT_CYCLE = 4;
   localparam int STATE_FLAG_CYCLE = 6;
+  localparam int CAL_FLAG_CYCLE = 6;
   localparam int RESIDUE_FLAG_CYCLE = 7;
 
   // ports
@@ -1156,6 +1157,9 @@ module dtl_partition_tb;
         count_fault(bit_index, parity_due, residue_due);
         send_beat(1'b0, 1'b0, 1'b0, next_readings(beat));
         expect_fault_flags(last_beat_cycle, 2 * word_in_beat + bit_index / STATE_PIXEL_W, bit_index);
+        idle(SLOT_CYCLES);
+        if (armed)
+          fail($sformatf("state row %0d not read by both lanes in one cycle", 2 * beat + word_in_beat));
         injections++;
       end
       else begin
@@ -1170,6 +1174,36 @@ module dtl_partition_tb;
     send_read(READ_RESYNC);
     drain();
     check_flags("resynchronizing read after the aimed faults", 0, 0, 0, 0, 0, residue_due);
+
+    // calibration read faults aimed at the row of a closing beat, taken by
+    // both lanes in the cycle that reads it. Field k of the word belongs to
+    // pixel k of the beat.
+    injections = 0;
+    flags_timed = 1'b1;
+    for (int beat = 0; beat < BEATS_PER_READ; beat++) begin
+      if (beat % 24 == 8 && beat < BEATS_PER_READ / 2) begin
+        bit_index = random_below(64);
+        arm(FAULT_READ, 64'd1 << bit_index, LANES, "", beat);
+        for (int lane = 0; lane < LANES; lane++)
+          cal_bad[2 * beat + lane] = '1;
+        send_beat(beat == 0, 1'b0, 1'b0, next_readings(beat));
+        flag_expected[CHECK_FLAGS * (last_beat_cycle + CAL_FLAG_CYCLE + bit_index / 16) + 1] = 1'b1;
+        idle(2);
+        if (armed)
+          fail($sformatf("calibration row %0d not read by both lanes in one cycle", beat));
+        injections++;
+      end
+      else begin
+        send_beat(beat == 0, 1'b0, 1'b0, next_readings(beat));
+      end
+    end
+    drain();
+    check_flags("aimed calibration read faults", 0, 0, injections, injections, 0, 0);
+
+    // a read fault leaves the stored word intact
+    for (int beat = 8; beat < BEATS_PER_READ / 2; beat += 24)
+      for (int lane = 0; lane < LANES; lane++)
+        cal_bad[2 * beat + lane] = '0;
 
     // calibration words corrupted as they are written
     for (int i = 0; i < 3; i++) begin
