@@ -37,6 +37,8 @@ define equiv_final_run
 	@test -f $(EQUIV_HINTS_$(1))/hints.lec || { echo "$(1): synthesis hints $(EQUIV_HINTS_$(1)) are missing"; exit 1; }
 	@rm -rf $(3)
 	@mkdir -p $(3)/in
+	@cmp -s $(BUILD)/$(1)/synth.v $(EQUIV_HINTS_$(1))/../synth.v || \
+	  echo "$(1): note that the hints belong to another synthesis than $(BUILD)/$(1)/synth.v"
 	@cp -r $(EQUIV_HINTS_$(1)) $(3)/in/hints
 	@EQUIV_TOP=$(1) EQUIV_WORK=$$(realpath $(3)) EQUIV_LIBS="$(realpath $(LIBS_SS))" \
 	  EQUIV_RTL="$(call rtl_files,$(1))" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
