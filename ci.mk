@@ -7,12 +7,12 @@ CI_CHECKS ?= lock$(comma)design$(comma)bench$(comma)mutants
 
 ci_step = { printf '%s\n' "== $(1)"; if $(2) > $(CI_LOG)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_LOG)/summary; tail -n 3 $(CI_LOG)/$(1).log; else echo "fail $(1)" >> $(CI_LOG)/summary; tail -n 40 $(CI_LOG)/$(1).log; fi; }
 
-.PHONY: ci ci-function ci-unit ci-flow ci-early ci-checks ci-routed ci-summary
+.PHONY: ci ci-function ci-unit ci-flow ci-early ci-checks ci-routed ci-equiv ci-summary
 
 ci:
 	rm -rf $(CI_LOG)
 	mkdir -p $(CI_LOG)
-	-$(MAKE) --no-print-directory ci-function ci-unit ci-flow ci-early ci-checks ci-routed
+	-$(MAKE) --no-print-directory ci-function ci-unit ci-flow ci-early ci-checks ci-routed ci-equiv
 	$(MAKE) --no-print-directory ci-summary
 
 ci-function:
@@ -38,6 +38,12 @@ ROUTED_CASES := $(sort $(wildcard tests/cases/routed_*.expect))
 ci-routed:
 	@$(foreach level,$(CI_ROUTED),$(call ci_step,routed-$(level),python3 flow/check_routed.py build/$(level)/reports signoff/pending build/$(level)/final.log eco);)
 	@$(foreach case,$(ROUTED_CASES),$(call ci_step,$(notdir $(case:.expect=)),sh -c '! python3 flow/check_routed.py $(case:.expect=) $(case:.expect=)/pending $(case:.expect=)/final.log > $(CI_LOG)/$(notdir $(case:.expect=)).out && cat $(CI_LOG)/$(notdir $(case:.expect=)).out && grep -qF "$$(cat $(case))" $(CI_LOG)/$(notdir $(case:.expect=)).out');)
+
+# equivalence of each level's final netlist with the RTL, and a netlist with a swapped gate
+# that must fail
+ci-equiv:
+	@$(call ci_step,equiv-final,$(MAKE) --no-print-directory equiv-final)
+	@$(call ci_step,equiv-final-bad,$(MAKE) --no-print-directory equiv-final-bad)
 
 ci-summary:
 	@passed=$$(grep -c '^pass' $(CI_LOG)/summary || true); failed=$$(grep -c '^fail' $(CI_LOG)/summary || true); \
