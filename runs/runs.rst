@@ -131,6 +131,76 @@ the reasoning of each level.
      - not run
      - 3,169
      - top placement around the routed partition's views
+   * - 043d7e5
+     - dtl_partition
+     - detailed route
+     - +10.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 14,232
+     - partition with fresh-pixel parity and chip-level scan; same at every later commit
+   * - 043d7e5
+     - katherine_dtl
+     - detailed route
+     - -1,093.6
+     - -13,151
+     - not read
+     - 0
+     - 2,008
+     - 3,813
+     - top routing, first run
+   * - fc22475
+     - katherine_dtl
+     - global route
+     - not read
+     - not read
+     - not read
+     - 197
+     - not run
+     - not read
+     - top routing, second run
+   * - 0c12613
+     - katherine_dtl
+     - detailed route
+     - -293.2
+     - -1,426
+     - met
+     - 0
+     - 0
+     - 3,826
+     - top routing, third run
+   * - c8a9b8f
+     - katherine_dtl
+     - detailed route
+     - -1.1
+     - -1.2
+     - met
+     - 0
+     - 0
+     - 3,820
+     - top routing, fourth run
+   * - 6285b3f
+     - katherine_dtl
+     - ECO and fill
+     - +0.7
+     - 0
+     - met
+     - 0
+     - 0
+     - 3,834
+     - top routing, fifth run
+   * - 7892dc4
+     - katherine_dtl
+     - ECO and fill
+     - +12.8
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 3,812
+     - top routing, sixth run
 
 Records
 -------
@@ -139,3 +209,4 @@ Records
 * ``katherine_dtl-place.rst``: top placement.
 * ``dtl_partition-cts.rst``: partition clock tree.
 * ``dtl_partition-route.rst``: partition global and detailed routing.
+* ``katherine_dtl-route.rst``: top clock tree, routing, ECO and fill.

@@ -1,0 +1,149 @@
+Top clock tree, routing and ECO
+===============================
+
+The top's clock tree, global and detailed routing, ECO and fill
+(``make route eco final``) follow the partition's stages, with signals on M2
+to M7 and every clock net on M6 and M7, the only layers free over the
+partitions. The partitions are hardened blocks from their abstract LEF and
+the timing view of each corner, written from the routed partition. Scan
+chain n runs through the eight chains of partition n and then a sixth of the
+top's ``core_clk`` flops; chains 6 and 7 hold the ``rd_clk`` flops.
+
+.. image:: katherine_dtl-final.png
+   :width: 480
+
+Six runs decided the layout.
+
+First route (043d7e5)
+---------------------
+
+Detailed routing left 2,008 violations after 12 rounds, all on M6 and M7
+within a micron of the partitions' north and south edges:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:net9141 inst:g_part\[0\].u_partition
+       bbox = (26.1970, 340.8640) - (26.2830, 340.8960) on Layer M6
+   [WARNING DRT-9910] 2008 violations are left after 12 rounds; this layout does not close.
+
+The partition's abstract closed M1 to M6 over the whole block and 23 nm
+beyond it, so the M5 pins on its edges could be reached only from M6 above,
+through the partition's own metal and next to its supply straps. The
+abstract now keeps the partition's shapes within 1 um of its edges and
+closes the rest (``write_abstract_lef -edge_detail 1.0``), and the pins are
+reached from the side.
+
+Timing was 1.09 ns short. The scan ports were timed against both clocks, so
+the path from ``scan_in[5]`` to partition 5 was a false path between the
+asynchronous clocks, at edges 6 ps apart. Each scan port is now timed
+against its chain's clock alone.
+
+Second route (fc22475)
+----------------------
+
+Global routing overflowed on 197 gcell edges, all on one net: the root of
+the ``scan_en`` tree, which ran from its pin at mid-height on the west edge
+across partition 0, where no horizontal layer is free. The test pins moved
+to the north strip, where both ends of every chain lie.
+
+Third route (0c12613)
+---------------------
+
+The router left no violation. Setup missed by up to 293 ps, on four kinds of
+path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+     - Cause
+     - Fix
+   * - ``scan_in[5]`` to partition 5's ``scan_in[0]``
+     - -293.2 ps
+     - a scan path across the die, timed at the core period in the
+       functional modes, where scan is off
+     - bounded by the shift period in the functional modes (the constraints
+       chapter gives the reason)
+   * - ``core_rst_n`` to the flag and output registers
+     - -120.4 ps
+     - the resets' new input delays took the mean clock arrival, about
+       400 ps, into a bound that counts from the port
+     - plain zero input delays
+   * - ``u_reset_ctrl.core_reset_q`` to ``u_merge_gate`` enable
+     - -112.4 ps
+     - a combinational enable from the south strip into a gate clocked near
+       the root of the tree, 253 ps ahead of the registers
+     - enable registered from its next value beside the gate
+   * - ``u_reset_ctrl.core_reset_q`` to ``u_pop_ctrl.beat_valid[0]`` and
+       ``[5]``
+     - -55.2 ps
+     - one register reset both strips and both ends of the south strip
+     - a copy of the reset register for each strip
+
+Fourth route (c8a9b8f)
+----------------------
+
+Setup missed by 1.1 ps, from partition 4's ``res_valid`` into the capture
+registers above it. The constraint check listed eight endpoints left
+unconstrained by the cut scan paths, the partitions' ``scan_in[0]`` and the
+first scan input of each ``rd_clk`` chain, so the scan ports are now bounded
+by the shift period in the functional modes instead.
+
+Fifth and sixth routes, ECO (6285b3f, 7892dc4)
+----------------------------------------------
+
+At 6285b3f, with a clock slew aim of 40 ps, detailed routing gave +6.3 ps.
+The ECO found six hold misses (-3.3 ps) and repaired them, and the final
+stage, timed at the slow corner alone, read -0.2 ps on a command input,
+whose port budget follows the mean clock arrival and moved by 6.5 ps from
+the two-corner session. The ECO now repairs setup to 10 ps. One ``rd_clk``
+buffer input reached 46.3 ps of slew, so the top's tree aims at 36 ps
+(7892dc4), which gave the layout below.
+
+.. list-table:: Top at 7892dc4 (SS setup, FF hold with the fast corner's constraints)
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree
+     - Global route
+     - Detailed route
+     - ECO
+   * - WNS
+     - +3.2 ps
+     - +16.2 ps
+     - +12.8 ps
+     - +12.8 ps (nothing to repair)
+   * - TNS
+     - 0
+     - 0
+     - 0
+     - 0
+   * - hold TNS at FF
+     -
+     -
+     - 0
+     - 0
+   * - router violations
+     -
+     -
+     - 0
+     - 0
+   * - standard cell area
+     - 3,543 um²
+     - 3,812 um²
+     - 3,812 um²
+     - 3,812 um²
+
+The incremental global route after repair left 40 gcell edges one track
+short, which detailed routing resolved without a violation. The worst clock
+pin slew is 44.6 ps at SS.
+
+The top's own registers arrive from 158 to 470 ps after the clock port,
+because the tree delays them to the partitions' registers, which the timing
+views place about 270 ps inside each partition. The flat skew and insertion
+are measured by the own clock checks.
+
+Not checked here: the flat timing across the hierarchy and the sign-off
+command's checks, which have records of their own.
