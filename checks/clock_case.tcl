@@ -39,7 +39,7 @@ proc swap_cell {inst master_name} {
 
 switch $::env(CASE) {
   weak_leaf {
-    # the buffer that drives the most clock sinks, swapped for the smallest buffer
+    # the buffer that drives the most clock sinks, swapped for a small one
     read_layout
     set widest {}
     set widest_sinks 0
