@@ -543,8 +543,12 @@ module katherine_dtl_tb;
         bench_error("rd_sof at the end of the clear sweep");
     end
 
-    if (core_rst_n && cmd_valid && cmd_ready === 1'b1)
+    if (core_rst_n && cmd_valid && cmd_ready === 1'b1) begin
+      if (header_watch && watched_words % 3 == 0)
+        header_ps.push_back(now_ps());
+      watched_words++;
       command_word(cmd_data);
+    end
 
     if (marker_written_ps >= 0 && marker_flag_ps < 0 && safety_flag[FLAG_CHANNEL] === 1'b1)
       marker_flag_ps = now_ps();
@@ -556,6 +560,11 @@ module katherine_dtl_tb;
         else if (safety_flag[i] !== 1'b0)
           fail($sformatf("safety_flag[%0d] unknown", i));
   end
+
+  // accept times of the headers of a stream of three-word packets
+  bit header_watch = 1'b0;
+  int watched_words = 0;
+  longint header_ps [$];
 
   // command driver
 
@@ -1343,16 +1352,53 @@ module katherine_dtl_tb;
   endtask
 
   // idle entry and exit, gaps after and inside closing reads
+  // Calibration writes back to back, while no closing read uses the banks,
+  // so that every partition answers at once and each packet after the
+  // first two waits the same time for the operation ahead of it.
+  task automatic cal_stream(int partition, int packets, output int operation_cycles);
+    operation_cycles = 0;
+    header_ps.delete();
+    watched_words = 0;
+    header_watch = 1'b1;
+    for (int i = 0; i < packets; i++)
+      cal_write(partition, random_below(CAL_WORDS), cal_value());
+    wait_commands();
+    header_watch = 1'b0;
+    if (header_ps.size() != packets)
+      fail($sformatf("%0d of %0d calibration headers accepted", header_ps.size(), packets));
+    for (int i = 3; i < header_ps.size(); i++) begin
+      int cycles;
+      cycles = int'((header_ps[i] - header_ps[i-1] + core_ps(1) / 2) / core_ps(1));
+      if (operation_cycles == 0)
+        operation_cycles = cycles;
+      if (cycles != operation_cycles)
+        fail($sformatf("calibration write %0d to partition %0d accepted %0d cycles after the one before, not %0d",
+                       i, partition, cycles, operation_cycles));
+    end
+  endtask
+
   task automatic test_idle();
+    int idle_cycles;
+    int read_cycles;
     start();
     resync_and_close();
 
     // pause after a closing read, then calibration writes to one partition
     pause(2000);
-    for (int w = 0; w < 16; w++)
-      cal_write(2, random_below(CAL_WORDS), cal_value());
-    wait_commands();
+    cal_stream(2, 16, idle_cycles);
     pause(600);
+
+    // broadcast writes during a read that closes no frame
+    fork
+      begin
+        plan_random(63);
+        send_read(1'b0);
+      end
+      begin
+        wait_beat(20);
+        cal_stream(7, 40, read_cycles);
+      end
+    join
 
     // gaps inside closing reads
     gap_percent = 20;
@@ -1369,6 +1415,8 @@ module katherine_dtl_tb;
     send_read(1'b1);
     figure("latency_min_cycles", real'(latency_min));
     figure("latency_max_cycles", real'(latency_max));
+    figure("cal_write_idle_cycles", real'(idle_cycles));
+    figure("cal_write_read_cycles", real'(read_cycles));
   endtask
 
   // output order with beats on every second readout cycle, so that one
