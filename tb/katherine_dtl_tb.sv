@@ -219,6 +219,11 @@ module katherine_dtl_tb;
   longint last_dropped_sof_ps = -1;
   longint last_frame_start_ps = -1;
 
+  // accept times of the headers of a stream of three-word packets
+  bit header_watch = 1'b0;
+  int watched_words = 0;
+  longint header_ps [$];
+
   // commands of the reference
 
   bit commit_pending = 1'b0;
@@ -560,11 +565,6 @@ module katherine_dtl_tb;
         else if (safety_flag[i] !== 1'b0)
           fail($sformatf("safety_flag[%0d] unknown", i));
   end
-
-  // accept times of the headers of a stream of three-word packets
-  bit header_watch = 1'b0;
-  int watched_words = 0;
-  longint header_ps [$];
 
   // command driver
 
@@ -1351,7 +1351,6 @@ module katherine_dtl_tb;
     check_flags("malformed commands");
   endtask
 
-  // idle entry and exit, gaps after and inside closing reads
   // Calibration writes back to back, while no closing read uses the banks,
   // so that every partition answers at once and each packet after the
   // first two waits the same time for the operation ahead of it.
@@ -1377,6 +1376,7 @@ module katherine_dtl_tb;
     end
   endtask
 
+  // idle entry and exit, gaps after and inside closing reads
   task automatic test_idle();
     int idle_cycles;
     int read_cycles;
@@ -1427,8 +1427,8 @@ module katherine_dtl_tb;
     resync_and_close(2);
     gap_every_other = 1'b0;
   endtask
-  // pop latency of every beat of one locked closing read
 
+  // pop latency of every beat of one locked closing read
   task automatic lock_readout(real offset_ns);
     rd_lock_offset_ns = offset_ns;
     rd_locked = 1'b1;
