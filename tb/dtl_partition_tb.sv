@@ -909,7 +909,11 @@ module dtl_partition_tb;
       watch_sweep();
       reset_partition();
     join
-    send_read(READ_RESYNC);
+
+    // the reset clears the beat count, so a read without beat_sof starts at
+    // beat 0. A new trim table keeps the results from falling to zero.
+    load_trims();
+    send_read(READ_ACCUMULATE);
     send_read(READ_CLOSING, 32);
     drain();
     check_no_flags("frames after a reset before a frame start left");
@@ -1017,6 +1021,19 @@ module dtl_partition_tb;
     send_read(READ_CLOSING);
     drain();
     check_no_flags("calibration writes");
+
+    // calibration writes presented with a closing beat, empty or not. An
+    // empty beat reads no bank, so it does not hold the write back.
+    first = next_slot();
+    for (int write = 0; write < 32; write++) begin
+      beat = 16 * (write / 2) + 5 + write % 2;
+      queue_cfg(CFG_CAL, random_below(CAL_WORDS), cal_word(0), first + SLOT_CYCLES * beat);
+    end
+    for (beat = 0; beat < BEATS_PER_READ; beat++)
+      send_beat(beat == 0, 1'b0, beat % 16 == 5, next_readings(beat));
+    send_read(READ_ACCUMULATE);
+    drain();
+    check_no_flags("calibration writes against empty beats");
 
     // trim and temperature writes during a closing read stay in the shadow copy
     values_before = active;
