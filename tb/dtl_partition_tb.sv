@@ -1091,6 +1091,19 @@ module dtl_partition_tb;
     int bit_index;
     int words [3];
 
+    // a residue fault in the first beat after a gap that followed fresh
+    // pixels, which must not mark the next pixel fresh
+    send_read(READ_RESYNC, 16);
+    idle(5 * SLOT_CYCLES);
+    flags_timed = 1'b1;
+    bit_index = STATE_SUM_LSB + random_below(SUM_W);
+    arm(FAULT_READ, 64'd1 << bit_index);
+    send_beat(1'b1, 1'b1, 1'b0, next_readings(0));
+    expect_fault_flags(last_beat_cycle, 0, bit_index);
+    drain();
+    check_flags("residue fault after fresh pixels", 1, 1, 0, 0, 1, 1);
+    mark_state_unknown();
+
     start_frames();
 
     // one read fault at every bit of a state word, each on another word. Each
@@ -1115,8 +1128,8 @@ module dtl_partition_tb;
       end
     end
     drain();
-    if (injected != injections)
-      fail($sformatf("%0d of %0d read faults taken", injected, injections));
+    if (injected != injections + 1)
+      fail($sformatf("%0d of %0d read faults taken", injected - 1, injections));
     mark_state_unknown();
     check_flags("state read faults", parity_due, parity_due, 0, 0, residue_due, residue_due);
 
