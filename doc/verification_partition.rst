@@ -154,7 +154,8 @@ resynchronizing and an accumulating read.
        after the new sweep, then frames with the cleared configuration (all
        results 0) and after a new one. Last, a reset in the cycle before
        the first result of a frame leaves, with the writes of its sweep
-       watched.
+       watched, and a read without ``beat_sof`` after it, which starts at
+       beat 0 because the reset clears the beat count.
      - R1, R3, fresh pixels, configuration cleared by reset
    * - ``+test=resync``
      - Reads cut short at random beats (accumulating, closing and
@@ -165,14 +166,18 @@ resynchronizing and an accumulating read.
    * - ``+test=config``
      - 128 calibration writes in free cycles of an accumulating and a closing
        read, 24 calibration writes presented from 2 cycles before to 6 after
-       the arrival of the beat that reads their word, trim and temperature
+       the arrival of the beat that reads their word, 32 calibration writes
+       presented in the cycle of a closing beat, every other one with an
+       empty beat, trim and temperature
        writes during a closing read without a commit, a commit in the middle
        of a closing read, a commit with the readout stopped for 600 cycles,
        and commits from 6 cycles before to 6 after the start of four
        back-to-back frames of one read (the last one a pipeline depth later).
      - R5, contention, commit timing
    * - ``+test=faults``
-     - A read fault on each of the 64 bits of a state word, each armed after
+     - A read fault on a sum bit in the first beat after a gap that followed
+       fresh pixels, whose residue must be checked. A read fault on each of
+       the 64 bits of a state word, each armed after
        the reads of the beat before it and followed by a gap of one to four
        slots. All 64 raise state parity, a flipped fresh bit too, and the 46
        in a sum or a residue also raise the residue flag, each in its own
@@ -228,7 +233,7 @@ Results
 The bench's list of runs holds each test once, and the four that draw the
 most from their seed twice. Every run passes in Verilator, and every test also
 passes on seeds 1 to 16 and, on seed 3, in the four-state simulator. The
-twelve runs take 1.9 s together. With beats on every slot the lane fill is
+twelve runs take 3.2 s together. With beats on every slot the lane fill is
 100.0%.
 
 .. list-table::
@@ -245,19 +250,19 @@ twelve runs take 1.9 s together. With beats on every slot the lane fill is
    * - ``+test=sweep +seed=2``
      - 27,895
      - 14,880
-     - 1,873
+     - 1,984
    * - ``+test=resync +seed=3``
      - 28,117
      - 18,744
      - 7,605
    * - ``+test=config +seed=4``
-     - 41,014
-     - 53,248
-     - 14,774
+     - 45,158
+     - 57,088
+     - 18,184
    * - ``+test=faults +seed=5``
-     - 37,352
+     - 37,576
      - 12,188
-     - 3,622
+     - 4,706
    * - ``+test=edges +seed=6``
      - 15,793
      - 16,384
@@ -269,11 +274,11 @@ twelve runs take 1.9 s together. With beats on every slot the lane fill is
    * - ``+test=sweep +seed=8``
      - 27,322
      - 13,742
-     - 159
+     - 193
    * - ``+test=config +seed=9``
-     - 41,014
-     - 53,248
-     - 19,780
+     - 45,158
+     - 57,088
+     - 21,012
    * - ``+test=resync +seed=10``
      - 27,791
      - 18,848
@@ -283,9 +288,88 @@ twelve runs take 1.9 s together. With beats on every slot the lane fill is
      - 16,384
      - 7,160
    * - ``+test=faults +seed=12``
-     - 37,336
+     - 37,584
      - 12,188
-     - 4,070
+     - 4,617
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in the
+control logic. The last run caught 30 of 30 and 20 of 20, with 4 more proved
+equivalent, and the twelve runs reach 100% of the RTL's 396 lines and 175
+branches. Earlier draws left the survivors below. Each changes nothing in
+ordinary traffic, and each is now caught by a rule of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Mutant
+     - Seen as
+     - Runs
+   * - drain counter of the root gate never counts down
+     - the gate stays open after the first beat, so a write presented more
+       than 39 cycles after the last beat is acknowledged after 2 cycles, not
+       3
+     - sweep, config, faults
+   * - bit 4 of a state bank's row inverted for the reads and write-backs of
+       one lane (the sweep writes every row alike, so the lane works on a
+       consistent permutation of rows)
+     - a read fault aimed at one row is taken by the two lanes 8 beats apart
+     - faults
+   * - bit 3 of a calibration bank's row inverted in one lane, for reads and
+       writes alike
+     - a read fault aimed at the calibration row of a closing beat is taken
+       by one lane only
+     - faults
+   * - chip enable of an SRAM's request register stuck at 1
+     - the macro is clocked on every edge of the root gate, takes a read
+       fault armed after the last read of a beat, and the next beat's read
+       raises no parity flag
+     - faults
+   * - bit 3 of a calibration bank's sweep row inverted in one lane
+     - the sweep writes rows 0 and 8 in one cycle
+     - sweep
+   * - reset of ``res_sof`` lost
+     - ``res_sof`` is 1 in the cycle after a reset asserted one cycle before
+       a frame's first result
+     - sweep
+   * - calibration read on empty beats
+     - a calibration write presented with an empty closing beat is
+       acknowledged one cycle late
+     - config
+   * - reset of the beat count lost
+     - a read without ``beat_sof`` after a reset lands on the pixels of a
+       later beat, and the next closing read gives other results
+     - sweep
+   * - U2 fresh bit loaded in idle cycles instead of with each pixel
+     - the fresh bit of the last idle cycle masks the residue check of the
+       next beat, so a residue fault after fresh pixels raises no flag
+     - faults
+
+A second draw (``--seed 2``) left seven survivors. The last three rows above
+came from it, and the four below are not caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - one bit of a partial product of the first Newton step's u
+     - no result of the runs changes. The second step squares the error
+       that the first leaves, which is taken to hide a small error in u, but
+       this was not proved
+   * - ``res_data`` bit 23 stuck at 1 while ``res_valid`` is 0
+     - the specification leaves ``res_data`` open while ``res_valid`` is 0
+   * - one bit of the constant that the sweep writes into the shadow trim
+     - a cleared entry keeps 1/a at 0, which gives a count of 0 for any a,
+       and the changed a leaves every sum far below the clamp threshold, so
+       no output changes
+   * - bit 8 of the sum stuck at 0 in the adder that detects the wrap past 2^21
+     - it changes the wrap only for a sum within 256 of 2^21, which needs
+       about 33,000 reads (see below)
 
 Not covered
 -----------
@@ -295,7 +379,7 @@ Not covered
   the largest sums.
 * Scan. ``scan_en`` and ``test_mode`` are held at 0, and the shift simulation
   is a separate check.
-* ``LANES`` = 1, since the partition is built for two lanes.
+* ``LANES`` = 1, which only the output order check below runs.
 * ``res_data`` while ``res_valid`` is 0, which the specification leaves open.
 * The cycle of a flag raised by a stored fault or a calibration fault, which
   is counted but not timed, because the bench does not know which word the
