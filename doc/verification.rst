@@ -55,6 +55,14 @@ Checks on every run
      - the last output beat of a readout beat is sampled within the bound
        below after the ``rd_clk`` edge that wrote the beat, and later than
        ``LATENCY`` cycles after it
+   * - pop latency
+     - in the latency run, the last output beat of every readout beat leaves
+       exactly ``LATENCY`` cycles after the beat's pop, and at most 56
+   * - command rate
+     - in the idle run, back-to-back calibration writes with readout stopped,
+       and during a read that closes no frame, are each accepted at one
+       constant interval after the third packet, because no read takes a
+       cycle of the calibration banks there
    * - reset
      - from the second core edge of a core reset on, ``cmd_ready`` and
        ``out_valid`` are 0, and ``cmd_ready`` stays 0 for at least 293
@@ -114,7 +122,39 @@ the errors run, is dropped and has no bound.
 The smallest and largest latency of each run are printed. Because the
 pipeline never stalls, they differ only by the wait for the pop and the phase
 of the synchronizer, less than two slots, which the bench checks at the end
-of every run.
+of every run. In the latency run ``rd_clk`` is locked to two slots, which
+lengthens the first part of the sum to 8 cycles and the bound by 4.
+
+Latency from the pop
+~~~~~~~~~~~~~~~~~~~~
+
+The latency run measures ``LATENCY`` itself. Each ``rd_clk`` edge is placed
+a fixed offset after every fourth core edge, so the readout period is two
+slots and every beat meets the slot grid in the same phase. Every beat then
+takes the same time from the input register to its pop, and one marker beat
+gives that time. The marker is the last beat of a closing read and carries no
+data on channel 3. The framing stage handles it in the cycle after its pop and
+``safety_flag[4]`` follows three cycles later (Top level, Pop grid and
+distribution, Safety collector), so the pop lies four cycles before the flag.
+The pop latency of a beat is its time from the input register edge to its
+last output beat, less the marker's time from its input register edge to its
+pop. The flag path leaves the framing stage before the partitions and the
+merge, so a register stage added behind the framing stage changes the
+measured latency.
+
+The run has three phases, each a resynchronizing read and a closing read,
+with ``rd_clk`` edges 0.05, 0.33 and 0.62 ns after the core edge. The first
+sends beats back to back, the second adds random gaps and 24 calibration
+writes, six temperature writes and a ``COMMIT`` during the closing read, and
+the third pauses for 150 readout cycles after beat 300. Every one of the 1,536
+beats must leave exactly ``LATENCY`` cycles after its pop.
+
+The own check ``fixed_latency`` builds this bench in Verilator on the RTL,
+runs ``+test=latency``, and holds ``pop_latency_min_cycles`` and
+``pop_latency_max_cycles`` to ``LATENCY`` and to at most 56 cycles. Its bad
+input is a copy of the RTL with one more register stage in the merge's output
+path (``tests/cases/fixed_latency_extra_stage.patch``), which must fail with
+45 cycles.
 
 Windows left open by the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,13 +194,14 @@ that the specification allows.
 Runs
 ----
 
-Every run starts with both resets at their minimum length from the
-power-up state, the clear sweep, a full configuration (trim tables and
-temperature scales per partition, all 1,024 calibration words broadcast and
-48 written per partition) and a ``COMMIT``. The trim table of partition p
-holds a = 2^(-20 + 14e/15) (1 - p/64) at entry e, so that a result taken from
-another partition's table shows. Dark rates are mostly below 24, so that most
-results stay above 0.
+Every run starts with both resets at their minimum length from the power-up
+state, the clear sweep, a full configuration (trim tables and temperature
+scales per partition, all 1,024 calibration words broadcast and 48 written per
+partition) and a ``COMMIT``. The resets fall 0.05 ns into the run, before the
+first clock edge, so that the reset synchronizers see the assertion. The trim
+table of partition p holds a = 2^(-20 + 14e/15) (1 - p/64) at entry e, so that
+a result taken from another partition's table shows. Dark rates are mostly
+below 24, so that most results stay above 0.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +239,8 @@ results stay above 0.
    * - ``+test=faults``
      - Read faults on a state word (one bit, and two bits that keep parity
        but change the sum), on calibration words (dark rate and trim), and a
-       stored state word corrupted in one read and found in the next. Then a
+       stored state word corrupted in one read and found in the next, and
+       the fresh bit of a written pixel upset in every lane at once. Then a
        residue fault and a state parity fault in each lane of each
        partition in one closing read, and a calibration parity fault in each
        in the next. Checks flag bits 0, 1 and 2 once per fault and the exact
@@ -221,20 +263,37 @@ results stay above 0.
        their word, and 40 commands behind a ``COMMIT`` with readout stopped.
      - R5, S2, S4, contention
    * - ``+test=idle``
-     - A pause of 2,000 cycles after a closing read, calibration writes to one
-       partition in the pause, a closing read with random gaps, one with 200
-       idle readout cycles after beat 255, and a closing read after 3,000
-       idle cycles. Prints the smallest and largest latency.
+     - A pause of 2,000 cycles after a closing read, 16 calibration writes to
+       one partition in the pause, 40 broadcast calibration writes back to
+       back during a read that closes no frame, a closing read with random
+       gaps, one with 200 idle readout cycles after beat 255, and a closing
+       read after 3,000 idle cycles. Prints the smallest and largest latency
+       and the interval of the calibration writes.
      - R1
    * - ``+test=order``
      - Beats on every second readout cycle, so that one lane keeps up too,
        through a resynchronizing and two closing reads.
      - R6
+   * - ``+test=latency``
+     - Three phases with ``rd_clk`` locked to two slots at different offsets
+       from the core clock, as in Latency from the pop: back to back, with
+       gaps and commands, and with a pause in the closing read. Prints the
+       pop latency of every beat.
+     - fixed latency, R1
 
 The faults run directs a fault to one lane's memory by the instance path of
 its macro model (``g_part[p].u_partition.g_lane[l]``), which the SRAM model
 matches. This is the only name inside the design that the bench uses, and
 every check is still made at the ports.
+
+A written pixel whose fresh bit is upset is treated as fresh. It stores its
+reading, gives 0 in its result slot and raises state parity (Interface,
+Safety flags). The bench upsets the fresh bit of the odd pixel in the same
+read of all twelve lanes. A fault in one lane alone stops the run in
+Verilator, whose ``$past`` keeps one history for all iterations of a
+generate loop, so that the partition's linearizer latency assertion fails in
+the lane without the fault. The four-state simulator passes the one-lane
+fault.
 
 Rounding ties of the first Newton step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,8 +324,9 @@ each lane. A fault of 2^-7 of
 a unit or more in the first step's last product, in either direction,
 changes a result of its lane for about half of the entries.
 
-The order check does not depend on ``LANES``, and the ``order`` run is the
-one to repeat with ``LANES`` set to 1 in ``dtl_pkg``. The bench uses ns
+The bench takes ``out_data`` at its two-lane width of 192 bits, so it runs at
+``LANES`` = 2 only. The output order at one lane is checked by the order
+benches (``tb/dtl_order_top_tb.sv``). The bench uses ns
 delays and needs a time precision of 1 ps (``timescale`` 1ns/1ps).
 
 Figures
@@ -292,6 +352,17 @@ Figures
      - idle, workload
      - input register edge to the launch of the output beat with the beat's
        last pixel
+   * - ``pop_latency_min_cycles``, ``pop_latency_max_cycles``
+     - latency
+     - pop to the output beat with the beat's last pixel, over every beat of
+       the locked reads
+   * - ``pop_latency_beats``
+     - latency
+     - readout beats measured from their pop
+   * - ``cal_write_idle_cycles``, ``cal_write_read_cycles``
+     - idle
+     - core cycles from one calibration write to the next, back to back,
+       with readout stopped and during a read that closes no frame
    * - ``cal_race_old``, ``cal_race_new``
      - config
      - calibration words that a racing read saw old or new
@@ -302,7 +373,8 @@ Figures
 Results
 -------
 
-All eight runs pass in Verilator with seeds 1 to 3. With seed 1 they take:
+All nine runs pass in Verilator with seeds 1 to 3, and in the four-state
+simulator with seed 1. With seed 1 they take:
 
 .. list-table::
    :header-rows: 1
@@ -312,68 +384,86 @@ All eight runs pass in Verilator with seeds 1 to 3. With seed 1 they take:
      - Wall clock
      - Figures
    * - workload
-     - 17 us
-     - 1.0 s
-     - lane fill 94.23%, latency 51 to 55 cycles
+     - 18 us
+     - 0.7 s
+     - lane fill 94.29%, latency 51 to 55 cycles
    * - resets
-     - 40 us
-     - 1.9 s
+     - 46 us
+     - 2.0 s
      -
    * - errors
-     - 31 us
-     - 1.5 s
+     - 34 us
+     - 1.1 s
      -
-   * - idle
-     - 17 us
-     - 0.8 s
-     - latency 51 to 55 cycles
-   * - order
-     - 14 us
-     - 0.6 s
-     -
-   * - config
-     - 21 us
-     - 1.0 s
-     - 24 racing words old, 16 new
-   * - edges
-     - 25 us
-     - 1.4 s
-     - 4,841 output beats with a clamp
    * - faults
-     - 19 us
-     - 1.2 s
-     - 41 faults injected
+     - 20 us
+     - 0.7 s
+     - 53 faults injected
+   * - edges
+     - 27 us
+     - 1.1 s
+     - 4,841 output beats with a clamp
+   * - config
+     - 24 us
+     - 0.9 s
+     - 27 racing words old, 8 new
+   * - idle
+     - 20 us
+     - 0.8 s
+     - latency 51 to 55 cycles, calibration writes every 8 cycles idle and
+       every 7 during the read
+   * - order
+     - 16 us
+     - 0.5 s
+     -
+   * - latency
+     - 27 us
+     - 1.0 s
+     - 1,536 beats, every one 44 cycles after its pop
 
-The workload and order runs give the same results in the four-state
-simulator. With ``LANES`` set to 1 by hand, no run gets past the
-configuration, because the command stream stops after the first calibration
-writes. The partition is built for two lanes only (Interface, Partition
-interface), so the one-lane order is not checked.
+A calibration write takes a cycle more with readout stopped, because each
+partition's root gate then opens only after ``cfg_valid`` has arrived.
+
+Coverage
+~~~~~~~~
+
+The sign-off coverage check over the nine runs reaches 100% of lines (725 of
+725) and 99.7% of branches (317 of 318). The one branch not taken is the ``test_mode`` arm of ``dtl_reset_sync``, which
+passes the reset port straight through in scan. Scan and test mode have their
+own simulation, so no exclusion is set.
 
 Mutants
 ~~~~~~~
 
-The sign-off mutation check (``--only bench,mutants`` at commit 5fe79c2)
+The sign-off mutation check (``--only lock,design,bench,coverage,mutants``)
 catches 27 of 30 mutants over all modules and 20 of 20 in control logic with
-the default draw. The first survivor below was run over every y and changes
-no x1. The second rests on reading the clear. The third is a reading of the
-merge only, not a proof, and no port shows ``out_data`` while ``out_valid`` is
-0, so no test can see it:
+the default draw. The nine runs take 9.7 s of simulation together. The three survivors
+change no output under any input that the Interface chapter allows, so no
+test can catch them. The first two follow from the arithmetic. The third
+rests on reading the command decoder and the configuration pipeline, not on a
+proof. A calibration bank read on every beat instead of closing beats only
+survived the draw before and is now caught by the command rate check of the
+idle run, since it delays calibration writes during reads that close no
+frame.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no output is seen to change
+     - Why no output changes
    * - ``p_shifted[4]`` inverted in the first Newton step
-     - ps keeps bits 38:8 of ``p_shifted`` + 128, and no carry reaches them
-       from bits 6:0
+     - ps is bits 31:8 of ``p_shifted`` + 128. Adding 2^7 leaves bits 6:0 of
+       the sum equal to those of ``p_shifted`` and makes bits 38:7 of the sum
+       bits 38:7 of ``p_shifted`` plus 1, so no bit below 7 reaches ps.
    * - bit 39 (bit 7 of 1/a) of the sweep's clear of the active trim table
-     - until the first load a is also 0, so x2 and the count are 0 whatever
-       1/a holds
-   * - enable of the merge clock gate held at 1
-     - the gate already stays open until the last result has left, and the
-       merge registers hold their values after it
+     - The clear also sets a to 0, and only a load replaces an entry, all 64
+       bits at once. With a = 0, y is 0, both Newton steps give x = 0 and the
+       count x times 1/a is 0 whatever 1/a holds.
+   * - reset and decoder terms of the command clock gate enable stuck at 1
+     - The gate already opens for every edge with a word in the buffer or
+       the head register, a pending or open operation, or the core reset.
+       With the gate always open, each register behind it loads only with
+       such a word or operation, or loads the 0 that it already holds.
 
 Vectors
 -------
