@@ -333,7 +333,8 @@ verdict [expr {$flops > 0 && [llength $plain] == 0}] scan \
 
 # clock gates
 # Test mode holds every clock gate open, so the test enable of each gate must come from the
-# test_mode port through buffers alone.
+# test_mode port through buffers alone. At the top the port's repeaters across the die run to
+# over 32 buffers in series.
 set gates 0
 set opened 0
 foreach cell $cells {
@@ -343,7 +344,7 @@ foreach cell $cells {
   incr gates
   set net [[$cell findITerm SE] getNet]
   set source {}
-  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+  for {set step 0} {$step < 256 && $net ne "NULL"} {incr step} {
     if {[llength [$net getBTerms]]} {
       set source [[lindex [$net getBTerms] 0] getName]
       break
