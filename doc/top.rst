@@ -430,11 +430,11 @@ until every target's acknowledge has come back. A register that records that
 no operation is open heads the decoder's longest path (``op_ready``, buffer
 count and ``cmd_ready``).
 
-An operation takes seven cycles from one issue to the next while the
-partitions' clocks run, and eight with readout stopped, when a partition
-first opens its root clock gate: the start pulse, the port register, the
-partition's request register and acknowledge, and the three registers of the
-acknowledge on its way back, the last beside the pipeline. A ``COMMIT`` reaches all six partitions in the same cycle
+An operation takes seven cycles from one issue to the next during a read and
+eight with readout stopped, as the top bench measures them: the start pulse,
+the port register, the partition's request register and acknowledge, and the
+three registers of the acknowledge on its way back, the last beside the
+pipeline, and with readout stopped one more cycle inside the partition. A ``COMMIT`` reaches all six partitions in the same cycle
 and is acknowledged at the load of the active copies, so every later
 operation waits for that load, and with readout stopped the buffer and the
 pipeline fill and ``cmd_ready`` stays 0 until readout resumes.
