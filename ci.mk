@@ -3,7 +3,7 @@
 CI_LEVELS := dtl_partition katherine_dtl
 CI_LOG := build/ci
 comma := ,
-CI_CHECKS ?= lock$(comma)design$(comma)bench$(comma)mutants
+CI_CHECKS ?= lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
 ci_step = { printf '%s\n' "== $(1)"; if $(2) > $(CI_LOG)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_LOG)/summary; tail -n 3 $(CI_LOG)/$(1).log; else echo "fail $(1)" >> $(CI_LOG)/summary; tail -n 40 $(CI_LOG)/$(1).log; fi; }
 
