@@ -260,9 +260,9 @@ twelve runs take 3.2 s together. With beats on every slot the lane fill is
      - 57,088
      - 18,184
    * - ``+test=faults +seed=5``
-     - 37,576
+     - 37,528
      - 12,188
-     - 4,706
+     - 4,156
    * - ``+test=edges +seed=6``
      - 15,793
      - 16,384
@@ -288,9 +288,9 @@ twelve runs take 3.2 s together. With beats on every slot the lane fill is
      - 16,384
      - 7,160
    * - ``+test=faults +seed=12``
-     - 37,584
+     - 37,544
      - 12,188
-     - 4,617
+     - 4,433
 
 Mutants
 -------

@@ -1093,6 +1093,7 @@ module dtl_partition_tb;
 
     // a residue fault in the first beat after a gap that followed fresh
     // pixels, which must not mark the next pixel fresh
+    random_rates();
     send_read(READ_RESYNC, 16);
     idle(5 * SLOT_CYCLES);
     flags_timed = 1'b1;
