@@ -76,6 +76,20 @@ reason = "both resets assert asynchronously and release through reset synchroniz
 
 [[crossing]]
 scheme = "other"
+from = ["core_rst_n"]
+to = ["u_cmd_decode.ready_q", "u_merge.out_valid", "u_merge.out_sof"]
+modes = ["func", "idle"]
+reason = "the pin registers take the core reset's assertion through the synchronizer's clear within one core period, as the interface specifies, and its release only from the synchronizer's second stage"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_part[*].u_partition.scan_in"]
+modes = ["func", "idle"]
+reason = "each partition takes its scan inputs only in shift mode, and scan_en is held low in the functional modes"
+
+[[crossing]]
+scheme = "other"
 from = ["core_rst_n", "rd_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
