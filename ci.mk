@@ -9,10 +9,12 @@ ci_step = { printf '%s\n' "== $(1)"; if $(2) > $(CI_LOG)/$(1).log 2>&1; then ech
 
 .PHONY: ci ci-function ci-unit ci-flow ci-early ci-checks ci-routed ci-equiv ci-summary
 
+# The flow runs first, because the top's sign-off configuration reads the bump points that
+# it writes.
 ci:
 	rm -rf $(CI_LOG)
 	mkdir -p $(CI_LOG)
-	-$(MAKE) --no-print-directory ci-function ci-unit ci-flow ci-early ci-checks ci-routed ci-equiv
+	-$(MAKE) --no-print-directory ci-flow ci-function ci-unit ci-early ci-checks ci-routed ci-equiv
 	$(MAKE) --no-print-directory ci-summary
 
 ci-function:

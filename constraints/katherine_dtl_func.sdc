@@ -146,11 +146,11 @@ if {$constraint_mode ne "shift"} {
   # chain shifts there. Paths from a scan input and to a scan output are bounded by the
   # shift period alone, at which they are used, and the shift mode times them in full.
   set_max_delay 10000.0 -from [get_ports scan_in*]
-  # see above
+  # scan outputs bounded by the shift period for the same reason
   set_max_delay 10000.0 -to [get_ports scan_out*]
-  # no hold check in the functional modes, see above
+  # no hold check from scan inputs in the functional modes
   set_false_path -hold -from [get_ports scan_in*]
-  # see above
+  # no hold check to scan outputs in the functional modes
   set_false_path -hold -to [get_ports scan_out*]
 }
 
