@@ -233,7 +233,7 @@ Results
 The bench's list of runs holds each test once, and the four that draw the
 most from their seed twice. Every run passes in Verilator, and every test also
 passes on seeds 1 to 16 and, on seed 3, in the four-state simulator. The
-twelve runs take 3.2 s together. With beats on every slot the lane fill is
+twelve runs take 3.0 s of simulation together. With beats on every slot the lane fill is
 100.0%.
 
 .. list-table::
