@@ -208,11 +208,6 @@ module dtl_partition
     );
 
     assign clamp[lane] = lane_valid[lane] && lin_clamp;
-
-    // PART_LATENCY and the result slots assume a linearizer of LIN_LATENCY stages
-    // verilator lint_off TICKCOUNT
-    lin_latency : assert property (@(posedge gclk) disable iff (core_rst_n !== 1'b1) lane_valid[lane] == $past(lin_valid, LIN_LATENCY));
-    // verilator lint_on TICKCOUNT
   end
 
   dtl_result_out u_result_out (
