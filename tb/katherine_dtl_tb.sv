@@ -839,8 +839,10 @@ module katherine_dtl_tb;
     return 1'b1;
   endfunction
 
+  // Outputs are judged from the first release of the core reset on: before the reset has
+  // acted, at the first edge after power-up, the pin registers hold whatever they woke with.
   always @(posedge core_clk) begin
-    if (core_reset_age < 2 && out_valid === 1'b1) begin
+    if (core_release_cycle > 0 && core_reset_age < 2 && out_valid === 1'b1) begin
       check_out_beat();
     end
     else if (core_reset_age < 2 && out_valid !== 1'b0 && counting_flags) begin
@@ -1096,7 +1098,7 @@ module katherine_dtl_tb;
   int model_index = 0;
 
   always @(posedge core_clk)
-    if (model_check && core_reset_age < 2 && out_valid === 1'b1) begin
+    if (model_check && core_release_cycle > 0 && core_reset_age < 2 && out_valid === 1'b1) begin
       model_index++;
       if (model_index > int'(workload_results[0]))
         fail("more output beats than the model gives");
