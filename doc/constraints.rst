@@ -175,8 +175,16 @@ every output carries 4 fF. Minimum delays are 0.
      -
      - 250 ps
 
-Scan chains can hold registers of either clock, so the scan ports are timed
-against both clocks, with 35% of the core period for the tester's side.
+Every chain keeps to one clock: chains 0 to 5 run through the partitions and
+the top's ``core_clk`` flops, and chains 6 and 7 hold the ``rd_clk`` flops.
+Each scan port is timed against its chain's clock, with 35% of the core
+period for the tester's side, and ``scan_en``, which reaches both domains,
+against both. In the functional modes ``scan_en`` is held low, so no scan
+flop takes its scan input there. The paths from scan inputs and to scan
+outputs, which cross the die, are then bounded by the shift period alone
+(10 ns) and not checked for hold; the shift mode times them in full. The
+resets have plain zero input delays, because their bound below counts from
+the port.
 
 Every partition input is launched, and every output captured, by a register
 of the top that stands in the strip beside the partition's edge. The top's
@@ -222,6 +230,9 @@ the other.
        reaches through those clears and the test-mode bypass
      - the assertion is asynchronous, and the release is timed inside each
        synchronizer
+   * - ``scan_in``, to ``scan_out`` (functional modes)
+     - every register and port that they reach
+     - ``scan_en`` is held low, so the paths are used only in shift, at 10 ns
 
 The partition has one clock and no exceptions. Case analysis on the test and
 readout pins is the only other constraint that removes paths.
