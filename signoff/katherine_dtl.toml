@@ -69,17 +69,17 @@ from = ["u_rd_fifo.storage_q*", "u_rd_fifo.gap_q*", "u_rd_fifo.frame_q*"]
 reason = "FIFO words are read only after the synchronized write pointer shows them written"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_cmd_decode.ready_q", "u_merge.out_valid", "u_merge.out_sof", "u_safety.safety_flag*", "u_pop_ctrl.merge_enable_q"]
+modes = ["func", "idle"]
+reason = "the pin registers and the merge gate's enable take the core reset's assertion through the synchronizer's clear within one core period, as the interface specifies, and its release only from the synchronizer's second stage"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rd_rst_n"]
 modes = ["func", "idle"]
 reason = "both resets assert asynchronously and release through reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_cmd_decode.ready_q", "u_merge.out_valid", "u_merge.out_sof"]
-modes = ["func", "idle"]
-reason = "the pin registers take the core reset's assertion through the synchronizer's clear within one core period, as the interface specifies, and its release only from the synchronizer's second stage"
 
 [[crossing]]
 scheme = "other"
