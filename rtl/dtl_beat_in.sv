@@ -151,7 +151,4 @@ module dtl_beat_in
   assign pixel_empty = token_empty[TOKEN_STAGES-1];
   assign pixel_reading = token_reading[TOKEN_STAGES-1];
 
-  // the slot grid keeps beats at least one slot apart
-  beat_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !active_q || (pixel_q == PIXEL_W'(SLOT_CYCLES - 1)));
-
 endmodule

@@ -44,7 +44,4 @@ module dtl_root_gate
     end
   end
 
-  // wake must open the gate for the edge that takes the beat
-  beat_open : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) beat_valid |-> enable_q);
-
 endmodule

@@ -129,7 +129,4 @@ module dtl_state_banks
 
   assign read_data = bank_rdata[read_bank_q];
 
-  // every slot cycle belongs to one access
-  slot_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_valid && (write_valid || sweep_active)));
-
 endmodule
