@@ -63,7 +63,15 @@ Findings and fixes
        its cycle.
 
 The three checks were run again on the layout rebuilt from the fixed
-commit (byte for byte the same DEF): TOPFIX_RESULT.
+commit (byte for byte the same DEF), with ``--only
+gatesim,exceptions,crossings`` at ab673f6 and the configuration of the
+landing commit:
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 203 s
+   PASS  gatesim      18 of 18 items passed, 679 s
+   PASS  exceptions   3 of 3 items passed, 1064 s
 
 Figures
 -------
@@ -82,7 +90,18 @@ Figures
    * - mutants
      - 27 of 30, 20 of 20
 
-DRC_RESULT
+DRC
+---
+
+The deck runs on 555 windows of 10 um, a fifth of the die. It found markers
+of V6.S.1-2-3 in every window read, 200,769 of them in the first 292: the
+supply vias between M6 and M7 over the partitions, and those of the stack
+from M5 to M8 in the strips and channels, take the grid generator's default
+via arrays, whose cuts stand closer than the rule allows. A cut pitch of
+0.34 by 0.08 um on those connections is the fix. It changes the top's grid,
+so it waits for the next layout of the top. The other markers lie in rules
+that stock blocks break too (the supply grids' AUX rules, the cells' LIG
+rules) or in M6.W.2 (3,411), which the next run must sort out.
 
 Not judged by this run: the flat timing across the hierarchy, the flat clock
 skew and insertion, and the trunk layers, which the own checks measure.
