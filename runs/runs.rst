@@ -210,3 +210,8 @@ Records
 * ``dtl_partition-cts.rst``: partition clock tree.
 * ``dtl_partition-route.rst``: partition global and detailed routing.
 * ``katherine_dtl-route.rst``: top clock tree, routing, ECO and fill.
+* ``dtl_partition-signoff.rst``: the partition's whole sign-off run.
+* ``katherine_dtl-signoff.rst``: the top's whole sign-off run.
+
+``signoff.csv`` holds the main figures that the sign-off command recorded, and
+is written by it.
