@@ -402,6 +402,45 @@ the request registers at the fast corner. With the macro's 50 ps hold
 requirement, about one delay cell is needed at each input, against the five
 that the core was sized for.
 
+Top
+~~~
+
+The top's tree starts at ``core_clk`` in the middle of the north edge and
+reaches the six partitions' clock pins, the top's own registers and its root
+gates (read, merge and command). The partitions' clock pins are sinks with
+the insertion delay of their timing views, about 270 ps at SS, so the tree
+delays the top's registers to the partitions' registers instead of balancing
+the pins. The tree is built of the same SLVT buffers, with clock nets on M6
+and M7, the only layers free over the partitions, for 36 ps of slew, since
+one buffer input of the longer top wires reached 46.3 ps at an aim of 40. The
+``rd_clk`` tree reaches the write side of the FIFOs in the south strip.
+
+The root gates sit near the root of the tree, about 250 ps ahead of the
+registers, so their enables come from registers beside them. The merge gate's
+enable is registered from its next value for that reason.
+
+.. list-table:: Clock across the hierarchy, final layouts (SS unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - insertion to every register and SRAM, flat
+     - 650 ps
+     - 492.8 ps (324.5 ps at FF)
+   * - skew over every register and SRAM, flat
+     - 120 ps
+     - 51.4 ps (57.1 ps at FF)
+   * - partitions' clock pins
+     -
+     - 155 to 181 ps after the port
+   * - worst slew at a clock pin, every corner and mode
+     - 45 ps
+     - 44.6 ps (top), 42.3 ps (partition)
+   * - trunk wire on M6 and M7 (top)
+     - 95%
+     - 79.5%, 18.5% on M4 in the strips (open)
+
 Scan
 ----
 
