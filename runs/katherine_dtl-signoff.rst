@@ -93,15 +93,25 @@ Figures
 DRC
 ---
 
-The deck runs on 555 windows of 10 um, a fifth of the die. It found markers
-of V6.S.1-2-3 in every window read, 200,769 of them in the first 292: the
-supply vias between M6 and M7 over the partitions, and those of the stack
-from M5 to M8 in the strips and channels, take the grid generator's default
-via arrays, whose cuts stand closer than the rule allows. A cut pitch of
-0.34 by 0.08 um on those connections is the fix. It changes the top's grid,
-so it waits for the next layout of the top. The other markers lie in rules
-that stock blocks break too (the supply grids' AUX rules, the cells' LIG
-rules) or in M6.W.2 (3,411), which the next run must sort out.
+The deck ran on 555 windows of 10 um, a fifth of the die, in 3 h 14 min,
+and the run ended ``SIGNOFF FAIL`` on gatesim, crossings, exceptions (fixed
+above) and DRC, with ``levels`` open:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 11648 s
+           fail rule/M6.W.2: 2823 of 'Max. vertical width of M6 : 640nm' at (656.56, 2.28) in katherine_dtl ...
+           fail rule/V6.S.1-2-3: 167507 of 'Min. spacing between V6 : 45nm' at (656.75, 5.98) in katherine_dtl ...
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL katherine_dtl (not signed off): 23 passed; failed: gatesim, crossings, drc, exceptions; open: levels
+
+The supply vias between M6 and M7 over the partitions, and those of the
+stack from M5 to M8 in the strips and channels, take the grid generator's
+default via arrays, whose cuts stand closer than V6.S allows. A cut pitch of
+0.34 by 0.08 um on those connections is the fix. The M6 width markers start
+at the south edge near x = 656 um and are not explained yet. Both change the
+top's grid, so they wait for the next layout of the top. The run wrote the
+top's main figures to ``runs/signoff.csv``.
 
 Not judged by this run: the flat timing across the hierarchy, the flat clock
 skew and insertion, and the trunk layers, which the own checks measure.

@@ -12,3 +12,33 @@ dtl_partition,power_mw,69.382
 dtl_partition,setup_slack_ns,0.015241
 dtl_partition,synth_cells,70855
 dtl_partition,wire_length_um,462572
+katherine_dtl,bench_cal_race_new,8
+katherine_dtl,bench_cal_race_old,27
+katherine_dtl,bench_cal_write_idle_cycles,8
+katherine_dtl,bench_cal_write_read_cycles,7
+katherine_dtl,bench_clamp_beats,4841
+katherine_dtl,bench_cycles,13137
+katherine_dtl,bench_faults_injected,53
+katherine_dtl,bench_idle_end_ns,17438.4
+katherine_dtl,bench_idle_start_ns,16438.8
+katherine_dtl,bench_lane_fill_pct,94.291
+katherine_dtl,bench_latency_max_cycles,55
+katherine_dtl,bench_latency_min_cycles,51
+katherine_dtl,bench_pop_latency_beats,1536
+katherine_dtl,bench_pop_latency_max_cycles,44
+katherine_dtl,bench_pop_latency_min_cycles,44
+katherine_dtl,bench_workload_end_ns,16368.8
+katherine_dtl,bench_workload_start_ns,6988.99
+katherine_dtl,cell_area_um2,3248.76
+katherine_dtl,core_area_um2,269992
+katherine_dtl,die_area_um2,272387
+katherine_dtl,excepted_endpoints,2056
+katherine_dtl,exceptions,17
+katherine_dtl,hold_slack_ns,0.009296
+katherine_dtl,max_delays_ns,10.714
+katherine_dtl,period_ns,0.714
+katherine_dtl,power_mw,421.722
+katherine_dtl,setup_slack_ns,0.014415
+katherine_dtl,synth_cells,9135
+katherine_dtl,timed_endpoints,28131
+katherine_dtl,wire_length_um,215663
