@@ -49,6 +49,13 @@ set_dont_use {*xp*_ASAP7*}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/grt.congestion.rpt
+
+# clock layers
+# The incremental update reroutes the nets of clock buffers that the legalizer moved, and
+# gave trunk nets in the strips long runs on M4, outside the clock layers: a fifth of the
+# trunk's wire came out on M4. A full route from scratch holds every trunk net to M6 and M7
+# again, and the detailed router follows its guides.
+global_route -congestion_report_file $::env(BUILD_DIR)/reports/grt.congestion.rpt
 estimate_parasitics -global_routing
 
 report_stage grt

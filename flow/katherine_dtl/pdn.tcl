@@ -14,7 +14,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacked vias from M5 to M8 take a cut pitch of 0.078 um, since default arrays break the
+# V6 spacing, and at most 8 rows, so that each M6 landing pad stays under the 0.64 um
+# maximum M6 width.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 # default via arrays between M8 and M9 break the cut spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
