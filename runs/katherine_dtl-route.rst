@@ -147,3 +147,64 @@ are measured by the own clock checks.
 
 Not checked here: the flat timing across the hierarchy and the sign-off
 command's checks, which have records of their own.
+
+Seventh route: supply vias and clock layers (017e37e)
+-----------------------------------------------------
+
+The top's whole sign-off run of the sixth layout found two rules broken at
+the supply vias from the M5 straps to the M8 mesh, in the strips and the
+channels: V6.S.1-2-3, since the grid generator's default arrays set the V6
+cuts 34 nm apart against 45 nm, and M6.W.2, since each stack's M6 landing
+pad took the full 1.57 um height of the M8 strap against a 0.64 um maximum.
+Those connections now take a cut pitch of 0.078 um and at most 8 rows of
+cuts, which leaves M6 pads of at most 0.60 um. Read back from the
+floorplan's database, no two V6 cuts of the grid stand closer than 45 nm and
+no M6 pad is taller than 0.64 um (12,364 were before). The stacks carry a
+sixth as many V5 cuts as before. The smaller pads also free M6 tracks in the
+strips: the global router counts 1,512,502 M6 resources against 1,375,302.
+
+The same run's trunk share was 79.5% on M6-M7. The global route guides
+showed the cause: the incremental update after repair rerouted the nets of
+the clock buffers that the legalizer had moved, and gave trunk nets in the
+strips long runs on M4, whereas a full global route of the same database
+kept them on M6 and M7. The global route stage now ends with a full route
+after the incremental update.
+
+.. list-table:: Top at 017e37e (SS setup, FF hold with the fast corner's constraints)
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree
+     - Global route
+     - Detailed route
+     - ECO
+   * - WNS
+     - +3.1 ps
+     - +0.2 ps
+     - +4.0 ps
+     - +11.8 ps
+   * - TNS
+     - 0
+     - 0
+     - 0
+     - 0
+   * - hold at FF
+     -
+     -
+     - +8.3 ps
+     - +12.2 ps
+   * - router violations
+     -
+     -
+     - 0
+     - 0
+   * - standard cell area
+     - 3,539 um²
+     - 3,819 um²
+     - 3,819 um²
+     - 3,821 um²
+
+Detailed routing read +4.0 ps, below the ECO stage's 10 ps aim, so the ECO
+stage moved 8 cells to a faster threshold voltage, which gave +11.8 ps, and
+padded the endpoints that met hold narrowly (31 cells more). The trunk is now 97.35% on M6-M7 (own check
+trunk_layers on this layout).

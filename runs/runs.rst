@@ -201,6 +201,16 @@ the reasoning of each level.
      - 0
      - 3,812
      - top routing, sixth run
+   * - 017e37e
+     - katherine_dtl
+     - ECO and fill
+     - +11.8
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,821
+     - top routing, seventh run
 
 Records
 -------
