@@ -13,22 +13,39 @@ write_spef $::env(BUILD_DIR)/eco_input.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD_DIR)/eco_input.spef
 }
+
+# repair budgets
+# A level's script may define eco_repair_budgets, which tightens constraints for the repairs
+# alone; the constraints as written are read again before the stage's reports.
+set tightened [llength [info procs eco_repair_budgets]]
+if {$tightened} {
+  eco_repair_budgets
+}
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "before repair: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# The setup margin covers the port budgets, which follow the mean clock arrival and move by
-# up to 7 ps between a session of two corners and the slow corner alone.
-if {$setup_before < 10.0 || $hold_before < 0.0} {
+# margins
+# Each level's script sets the setup margin, the hold margin and the hold slack below which
+# the stage repairs. The setup margin covers at least the port budgets, which follow the mean
+# clock arrival and move by up to 7 ps between a session of two corners and the slow corner
+# alone.
+foreach name {eco_setup_margin eco_hold_margin eco_hold_trigger} {
+  if {![info exists $name]} {
+    error "the level's ECO script sets no $name"
+  }
+}
+puts "margins: setup $eco_setup_margin ps, hold $eco_hold_margin ps, repair below $eco_hold_trigger ps of hold"
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_trigger} {
   # cells, as in the earlier stages: SLVT only for what still fails, delay cells for hold
   global_route -start_incremental
-  repair_timing -setup -setup_margin 10
+  repair_timing -setup -setup_margin $eco_setup_margin
   unset_dont_use {*_SL}
   set_dont_use {SDFH*_SL ICG*_SL BUF*_SL}
-  repair_timing -setup -setup_margin 10 -few_cells
+  repair_timing -setup -setup_margin $eco_setup_margin -few_cells
   set_dont_use {*_SL}
   unset_dont_use {HB*xp*_ASAP7*}
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $eco_hold_margin
   set_dont_use {*xp*_ASAP7*}
   detailed_placement
   check_placement -verbose
@@ -36,6 +53,9 @@ if {$setup_before < 10.0 || $hold_before < 0.0} {
   detailed_route -output_drc $::env(BUILD_DIR)/reports/eco.drc -verbose 1
 } else {
   file copy -force $::env(BUILD_DIR)/reports/route.drc $::env(BUILD_DIR)/reports/eco.drc
+}
+if {$tightened} {
+  read_sdc $::env(SDC)
 }
 save_stage eco
 
