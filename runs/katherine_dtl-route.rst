@@ -208,3 +208,66 @@ Detailed routing read +4.0 ps, below the ECO stage's 10 ps aim, so the ECO
 stage moved 8 cells to a faster threshold voltage, which gave +11.8 ps, and
 padded the endpoints that met hold narrowly (31 cells more). The trunk is now 97.35% on M6-M7 (own check
 trunk_layers on this layout).
+
+Eighth layout: the ECO stage with the flat chip's port budgets (7171156)
+------------------------------------------------------------------------
+
+On the seventh layout, the own flat timing check failed: -4.22 ps of setup
+at SS on the command inputs (``cmd_data`` into ``u_cmd_decode``) and
+-0.41 ps of hold at FF on ``out_data[18]``, where the top's own sign-off
+timing read +9.4 ps and +41.9 ps. The port budgets follow the mean clock
+arrival of the registers, and flat across the hierarchy those are the
+chip's, the partitions' 72,504 flops included, so the reference moves against the
+top's own. The ECO stage now lets a level tighten its constraints for the
+repairs alone; the top's repairs see the core clock's input budgets 20 ps
+later and its outputs' hold 23 ps longer, and the stage's reports and
+sign-off read the constraints as written. Trials on the same routed
+database, each judged by the flat check:
+
+.. list-table:: Output hold asked of the repairs, and flat timing (own check flat_timing)
+   :header-rows: 1
+
+   * - Outputs' hold longer by
+     - Flat setup, SS
+     - Flat hold, FF
+   * - 50 ps (with the hold margin, 55 ps)
+     - -17.96 ps (outputs)
+     - +8.66 ps
+   * - 40 ps
+     - -15.46 ps (outputs)
+     - +8.66 ps
+   * - 0 (inputs only)
+     - +5.56 ps
+     - -0.41 ps
+   * - 23 ps
+     - +5.55 ps
+     - +8.66 ps
+
+Hold buffers at FF are two to three times slower at SS, so each ps of hold
+asked of the outputs costs their setup more than that. The last row is the
+stage as committed.
+
+.. list-table:: Top at 7171156 (SS setup, FF hold with the fast corner's constraints)
+   :header-rows: 1
+
+   * - Figure
+     - Detailed route
+     - ECO
+   * - WNS
+     - +4.0 ps
+     - +10.6 ps
+   * - TNS
+     - 0
+     - 0
+   * - hold at FF
+     - +8.3 ps
+     - +12.2 ps
+   * - router violations
+     - 0
+     - 0
+   * - standard cell area
+     - 3,819 um²
+     - 3,839 um² (353 hold buffers, 42 cells resized)
+
+The partition rebuilds byte for byte with the new stage (its margins are
+unchanged), apart from the date in its GDS header.

@@ -211,6 +211,16 @@ the reasoning of each level.
      - 0
      - 3,821
      - top routing, seventh run
+   * - 7171156
+     - katherine_dtl
+     - ECO and fill
+     - +10.6
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,839
+     - top routing, eighth run
 
 Records
 -------
