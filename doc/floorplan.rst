@@ -316,7 +316,10 @@ Top
 
 Vias between M6 and M7 are cut at a pitch of 0.078 um and between M8 and M9 at
 0.114 um, because the default arrays break the cut spacing of the kit's rule
-deck.
+deck. The stacked vias from M5 to M8 are cut at 0.078 um too, with at most 8
+rows, so that each stack's M6 landing pad stays under the deck's 0.64 um
+maximum M6 width; with the strap's full 1.6 um it broke that rule at every
+stack.
 
 Bumps
 ~~~~~
@@ -415,11 +418,18 @@ and M7, the only layers free over the partitions, for 36 ps of slew, since
 one buffer input of the longer top wires reached 46.3 ps at an aim of 40. The
 ``rd_clk`` tree reaches the write side of the FIFOs in the south strip.
 
+The global route stage ends with a full route after its incremental update.
+The update rerouted the nets of clock buffers that the legalizer had moved
+and gave trunk nets in the strips long runs on M4 (18.5% of the trunk); a
+full route keeps them to M6 and M7. In the strips, the M6 landing pads of the
+supply vias from M5 to M8 stand 0.6 um tall at most, which leaves M6 tracks
+free between the M8 straps for the trunk.
+
 The root gates sit near the root of the tree, about 250 ps ahead of the
 registers, so their enables come from registers beside them. The merge gate's
 enable is registered from its next value for that reason.
 
-.. list-table:: Clock across the hierarchy, final layouts (SS unless named)
+.. list-table:: Clock across the hierarchy, final layouts of 7171156 (SS unless named)
    :header-rows: 1
 
    * - Figure
@@ -427,19 +437,19 @@ enable is registered from its next value for that reason.
      - Measured
    * - insertion to every register and SRAM, flat
      - 650 ps
-     - 492.8 ps (324.5 ps at FF)
+     - 483.0 ps (314.7 ps at FF)
    * - skew over every register and SRAM, flat
      - 120 ps
-     - 51.4 ps (57.1 ps at FF)
+     - 47.3 ps (47.0 ps at FF)
    * - partitions' clock pins
      -
-     - 155 to 181 ps after the port
+     - 161 to 172 ps after the port (late arrival)
    * - worst slew at a clock pin, every corner and mode
      - 45 ps
-     - 44.6 ps (top), 42.3 ps (partition)
+     - 43.6 ps (top), 42.3 ps (partition)
    * - trunk wire on M6 and M7 (top)
      - 95%
-     - 79.5%, 18.5% on M4 in the strips (open)
+     - 97.35%
 
 Scan
 ----
