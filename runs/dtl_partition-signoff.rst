@@ -2,39 +2,50 @@ Partition sign-off
 ==================
 
 The whole sign-off run of ``dtl_partition`` (``signoff run
-signoff/dtl_partition.toml``) judged the final layout of 7892dc4: the
-routed, extracted and filled partition with its GDS, the synthesized and
-final netlists, the constraints of the three modes and both benches. It took
-95 minutes on three cores. The lock check was left to a run in the project's
-own checkout, since this run was made in a second work tree without the
-locked files beside it (``lock`` and ``frozen`` read N/A).
-
-Every check passed on its own items. The run still ended FAIL, because the
-pending list of the time held a row for each check that it had not yet run,
-and a row under which nothing fails is a failure in its own right:
+signoff/dtl_partition.toml``, ten jobs, 37 minutes) judged the final layout
+of the partition at ce2a6e8: the routed, extracted and filled partition with
+its GDS, the synthesized and final netlists, the constraints of the three
+modes and the partition bench. The layout is the one first built at 7892dc4;
+every commit since rebuilds the same netlists and DEF byte for byte. The run
+was made in a clean work tree with the locked files beside it, and it ended
+``SIGNOFF PASS``:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 68 s
-   PASS  size         2 of 2 items passed, 92 s
-   FAIL  placement    4 of 5 items passed, 102 s
-           fail pending/*: nothing fails under the pending row *:placement: remove the row
-   OPEN  structure    5 of 6 items passed, 112 s
-           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": cfg_data[63]
-   PASS  bench        15 of 15 items passed, 2388 s
-   FAIL  slack        54 of 55 items passed, 2721 s
-           fail pending/*: nothing fails under the pending row *:slack: remove the row
-   FAIL  drc          3 of 4 items passed, 5548 s
-           fail pending/*: nothing fails under the pending row *:drc: remove the row
-   PASS  mutants      2 of 2 items passed, 5696 s
-   OPEN  record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for dtl_partition: run once with --record, and commit it
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 74 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  size         2 of 2 items passed, 82 s
+   PASS  structure    7 of 7 items passed, 94 s
+   PASS  grid         7 of 7 items passed, 113 s
+   PASS  equiv        6 of 6 items passed, 360 s
+   PASS  macros       7 of 7 items passed, 367 s
+   PASS  crossings    4 of 4 items passed, 459 s
+   PASS  lvs          7 of 7 items passed, 528 s
+   PASS  coverage     3 of 3 items passed, 622 s
+   PASS  parasitics   3 of 3 items passed, 653 s
+   PASS  electrical   19 of 19 items passed, 654 s
+   PASS  slack        54 of 54 items passed, 660 s
+   PASS  corners      14 of 14 items passed, 662 s
+   PASS  bench        15 of 15 items passed, 808 s
+   PASS  rtl          7 of 7 items passed, 1229 s
+   PASS  routing      6 of 6 items passed, 1408 s
+   PASS  exceptions   3 of 3 items passed, 1766 s
+   PASS  constrained  26 of 26 items passed, 1767 s
+   PASS  clocks       15 of 15 items passed, 1767 s
+   PASS  sdc          32 of 32 items passed, 1768 s
+   PASS  gatesim      24 of 24 items passed, 1902 s
+   PASS  power        3 of 3 items passed, 1968 s
+   PASS  drc          3 of 3 items passed, 2064 s
+   PASS  mutants      2 of 2 items passed, 2112 s
+   PASS  ir           2 of 2 items passed, 2229 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dtl_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The pending list was cut to what is still open. ``cfg_data[63]`` is read by
-no configuration kind (the parity bit of a calibration word's last field,
-which the partition forms itself, and bit 31 of 1/a, which the interface
-ignores), and is now listed under ``[[allow]]``. The record run that writes
-``runs/signoff.csv`` followed with the checks that carry the main figures.
+The run before it, on the same layout, failed only ``record``: the row of
+``runs/signoff.csv`` lacked three figures (timed endpoints, exceptions,
+excepted endpoints), which a run of ``--only exceptions,constrained
+--record`` then wrote (81,239, 5 and 0).
 
 .. list-table:: Main figures of the run
    :header-rows: 1
@@ -43,30 +54,29 @@ ignores), and is now listed under ``[[allow]]``. The record run that writes
      - Value
    * - setup slack, SS (func, idle)
      - +15.2 ps
-   * - hold slack, FF
-     - +8.5 ps
-   * - shift mode setup, SS
-     - +9.02 ns
-   * - clock latency, skew, slew (partition alone)
-     - 282 ps, 25.9 ps, 27.1 ps
+   * - hold slack, worst corner
+     - +8.5 ps at FF
+   * - clock port skew, slew (partition alone)
+     - 8.6 ps at SS against 35.7 ps, 27.1 ps at TT
    * - utilization
      - 63.09%
    * - router violations, DRC violations
      - 0, 0 (50,733 markers in rules that stock blocks break too)
    * - static drop
-     - 0.19% (1.3 mV), limit 0.75%
+     - 0.18% on VDD (1.29 mV), 0.19% on VSS, limit 0.75%
    * - power in the partition bench's workload, TT
-     - 69.4 mW, of which 38.6 mW the SRAMs' own
+     - 69.4 mW
    * - coverage, lines and branches
-     - 100%, 100%
+     - 100% (396 of 396), 100% (175 of 175)
    * - mutants, all and control logic
-     - 29 of 30, 19 of 20
+     - 30 of 30, 20 of 20 (2 more of each proved equivalent)
    * - synthesized cells
      - 70,855
 
 Notes of the run: the SRAM has a typical view only, so paths that touch it
 and the drop are estimates; one set of RC rules serves the slow and the fast
-corner; the DRC deck ran on 77 of the die's 384 windows; the equivalence and
-RTL checks compared with ``scan_en`` and ``test_mode`` at 0, and the RTL
-check settled 2,403 of 37,204 compare points by 20,000 random cycles rather
-than a proof.
+corner; the DRC deck ran on 77 of the die's 384 windows (the seed's draw);
+the drop is static, with ideal supplies at the partition's M6 pins; the
+equivalence and RTL checks compared with ``scan_en`` and ``test_mode`` at
+0, and the RTL check settled 2,403 of 37,204 compare points by 20,000 random
+cycles rather than a proof; ``crossings`` did not search the shift mode.
