@@ -139,6 +139,15 @@ gives the clock alone, and after the tree it adds the register nearest the
 mean as reference pin. Every input is driven by ``BUFx2_ASAP7_75t_R`` and
 every output carries 4 fF. Minimum delays are 0.
 
+The top's own timing takes the mean over the top's registers, the partitions
+being blocks with timing views; flat across the hierarchy, the same
+constraints take it over every register of the chip, which moves the
+reference. On the layout of 017e37e the command inputs lost 13.6 ps of setup
+at SS that way, and a result output's hold at FF fell to -0.4 ps flat. The
+top's ECO stage therefore repairs against input budgets 20 ps later and an
+output hold 23 ps longer on the ``core_clk`` ports (scan ports excepted), and
+reports and signs off against the constraints as written.
+
 .. list-table:: Top
    :header-rows: 1
 
