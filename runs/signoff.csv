@@ -32,16 +32,16 @@ katherine_dtl,bench_pop_latency_max_cycles,44
 katherine_dtl,bench_pop_latency_min_cycles,44
 katherine_dtl,bench_workload_end_ns,16368.8
 katherine_dtl,bench_workload_start_ns,6988.99
-katherine_dtl,cell_area_um2,3248.76
+katherine_dtl,cell_area_um2,3275.7
 katherine_dtl,core_area_um2,269992
 katherine_dtl,die_area_um2,272387
 katherine_dtl,excepted_endpoints,2056
 katherine_dtl,exceptions,17
-katherine_dtl,hold_slack_ns,0.009296
+katherine_dtl,hold_slack_ns,0.011952
 katherine_dtl,max_delays_ns,10.714
 katherine_dtl,period_ns,0.714
-katherine_dtl,power_mw,421.722
-katherine_dtl,setup_slack_ns,0.014415
+katherine_dtl,power_mw,421.737
+katherine_dtl,setup_slack_ns,0.017429
 katherine_dtl,synth_cells,9135
 katherine_dtl,timed_endpoints,28131
-katherine_dtl,wire_length_um,215663
+katherine_dtl,wire_length_um,215939
