@@ -75,8 +75,8 @@ Figures
    * - cells of all levels
      - 432,227
 
-The branch left uncovered is the reset synchronizer's asynchronous clear
-under a running clock. The three surviving mutants are those of the test
+The branch left uncovered is the ``test_mode`` arm of the reset
+synchronizer (``rtl/dtl_reset_sync.sv``, line 20), which only scan takes. The three surviving mutants are those of the test
 plan (a bit of the first Newton step that no sum reaches, a bit of the
 trim table's clear, the command gate's enable terms), which change no
 output.
