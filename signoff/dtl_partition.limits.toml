@@ -39,3 +39,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 2.5
+
+# outline at 63% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 36600

@@ -89,3 +89,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_lane_fill_pct"
 min = 94.0
+
+# outline of six partitions in one row with channels of at most 10 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 275000
