@@ -14,6 +14,9 @@ synth_run = $(SYNTH) --run-record $(1).run.json $(SYNTH_SCRIPT) > $(1).log 2>&1 
 
 # place and route
 PNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
+# the abstract of a level, sourced by flow/common/views.tcl with abstract_lef set
+PNR_ABSTRACT_LEF := tools/abstract_lef.tcl
+export PNR_ABSTRACT_LEF
 
 # simulation
 SIM := poppy
