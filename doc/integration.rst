@@ -1,0 +1,610 @@
+Integration
+===========
+
+The logic die carries 48 instances of ``katherine_dtl``, which together serve
+the 1152 x 1024 pixel array, 24,576 pixels each. An instance is one hard
+block of 745.632 by 365.31 um (272,387 um²) that holds six hardened
+partitions, 72 SRAMs and the top's own logic. It takes six readout channels
+on ``rd_clk`` at its south edge and exchanges the command stream, the result
+stream and the safety flags with the die on ``core_clk`` at its north edge.
+It brings its own clock trees, reset synchronizers, scan chains and supply
+mesh, and it is fed from a bump array over its own area.
+
+Figures of the top marked 7171156 come from its layout of that commit. Flow
+changes after that commit rebuild the top, and those figures are replaced
+from its next clean build. Figures of the partition come from its layout
+first built at 7892dc4, which later commits rebuild byte for byte. The runs
+and records behind every figure are listed under Sources.
+
+Placement
+---------
+
+Every instance is placed in R0 (``N``). The pins, the channel order and the
+supply bumps below are given for that orientation, and no other orientation
+was built or checked. Mirroring about the Y axis would reverse the channel
+and slot order and would put VSS where VDD is expected at every bump site,
+because the bump array has an even number of columns. Mirroring about the X
+axis would put the readout on the north edge, whereas the specification
+places it on the south.
+
+Which pixels of the array form the six channels of an instance is set by the
+array sequencer. The block requires only that channel c arrive on the pins of
+channel c, channel 0 at the west end of the south edge. Channel c feeds
+partition c, and its results leave in output slots 2c and 2c+1 above the same
+partition, so the output keeps the order of the readout from west to east.
+
+Every signal pin lies on the outline as a shape of 0.024 by 0.24 um, on M5 on
+the north and south edges and on M4 on the west and east edges. The die
+reaches each pin from outside the instance, so the north and south edges each
+need a routing channel on the die. The west and east edges carry only the
+test pins, near the north corners. The pins sit on the M4 and M5 tracks of
+the block, 0.012 um plus a multiple of 0.048 um from its origin, and an origin
+on a multiple of 0.048 um keeps them on die tracks of the same offset.
+
+.. list-table:: Pins in R0, centres from the origin (final DEF, 7171156)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Position (um)
+     - Pins, in order
+   * - south
+     - M5
+     - x = 18.540 + 123.12c to 111.372 + 123.12c
+     - ``rd_valid[c]``, ``rd_sof[c]``, ``rd_data[48c]`` to ``rd_data[48c+47]``,
+       under partition c
+   * - south
+     - M5
+     - x = 372.060, 374.076
+     - ``rd_clk``, ``rd_rst_n``
+   * - north
+     - M5
+     - x = 18.924 to 110.988, 142.044 to 234.108, 264.588 to 310.284,
+       435.036 to 480.876, 511.404 to 603.468, 634.524 to 726.588
+     - ``out_data[32p]`` to ``out_data[32p+31]`` for p = 0 to 5 (slots 2p and
+       2p+1)
+   * - north
+     - M5
+     - x = 315.996, 321.084
+     - ``out_valid``, ``out_sof``
+   * - north
+     - M5
+     - x = 326.652 to 363.708
+     - ``safety_flag[0]`` to ``safety_flag[7]``
+   * - north
+     - M5
+     - x = 368.796, 372.828
+     - ``core_rst_n``, ``core_clk``
+   * - north
+     - M5
+     - x = 374.604, 376.428, 377.772 to 431.244
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``cmd_data[31]``
+   * - west
+     - M4
+     - y = 345.804, 347.388, 349.020 to 360.204
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[7]``
+   * - east
+     - M4
+     - y = 345.996 to 360.012
+     - ``scan_out[0]`` to ``scan_out[7]``
+
+In the layout of 7171156 the instance has 558 pins and no supply pins. The
+pipeline never stalls, and the output beat with the last pixel of a readout
+beat leaves exactly ``LATENCY`` = 44 core cycles after the beat is popped from
+its crossing FIFO (own checks, fixed_latency, every one of 1,536 beats).
+Counted from the ``rd_clk`` edge that takes the beat, the crossing and the
+slot phase add a varying wait, and the top bench measured 51 to 55 core cycles
+(top run, workload). To align the rows of the 48 instances, the die should
+therefore align on ``out_sof`` and ``out_valid`` rather than count from the
+readout.
+
+Layers
+------
+
+The top routes signals on M2 to M7 and its clock nets on M6 and M7, and the
+partitions route signals on M2 to M6 and their clock nets on M5 and M6
+(routing settings of ``flow/katherine_dtl`` and ``flow/dtl_partition``). The
+partitions' abstracts close M1 to M6 over each partition, so M7 is the only
+signal layer over them. In the final DEF (7171156), signal wiring lies on M1
+to M7 only.
+
+.. list-table:: Layers over an instance
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Signal wire of the top (um, top run, 7171156)
+   * - M1, M2
+     - cell pins and supply rails, signals on M2
+     - 0 and 53,669
+   * - M3, M4
+     - signals, and the west and east pins on M4
+     - 38,820 and 69,574
+   * - M5
+     - signals, the north and south pins, supply straps in the strips
+     - 9,339
+   * - M6
+     - signals, clock trunks, the partitions' supply pins
+     - 40,731
+   * - M7
+     - signals and clock trunks over the partitions, supply straps from the
+       partitions' pins to M8
+     - 3,806
+   * - M8, M9
+     - supply mesh only
+     - 0
+   * - above M9
+     - not used
+     -
+
+No layer up to M9 is free for routing of the die over an instance. The 2.4 um
+gaps between the mesh straps on M8 and M9 hold no shape of the block, but no
+run of the block had die wiring there, so its coupling and its effect on the
+drop are unchecked.
+
+Supply
+------
+
+The mesh on M8 and M9 joins the M5 straps of the strips through stacked vias
+and the M6 supply pins of each partition through M7 straps of 0.544 um at a
+pitch of 8 um (``flow/katherine_dtl/pdn.tcl``). The mesh lies wholly inside
+the outline, so neighbouring instances share no supply metal and the channels
+of the die need a supply of their own.
+
+.. list-table:: Supply mesh (final DEF, 7171156)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VSS centres (um)
+     - VDD centres (um)
+   * - M8
+     - west to east
+     - 1.6
+     - y = 2.28 + 8k
+     - y = 6.28 + 8k
+   * - M9
+     - north to south
+     - 1.6
+     - x = 2.28 + 8k
+     - x = 6.28 + 8k
+
+The die brings VDD and VSS to a bump array over each instance of 18 by 9 bumps
+at a pitch of 40 um, the first at x = 32.816 and y = 22.655 um. The bump at
+the south-west corner is VDD, and the rails alternate like a checkerboard, so
+the nearest neighbours of every bump along both axes are of the other rail.
+Each pad is 16 um wide and lands on the two M9 straps of its own rail that it
+covers (``flow/katherine_dtl/bumps.tcl``). That makes 81 bumps for each rail.
+The drop analysis feeds each rail at three points, 6 um apart, on each of
+those straps (486 points a rail) as ideal sources, so the grid of the die is
+everything from the supply to those points.
+
+In the workload of the top run the instance draws 421.7 mW at TT (7171156),
+which at 0.7 V is 0.60 A on each rail and 7.4 mA a bump on average, and
+29 A for the 48 instances. Sustained readout draws more (see Power), and
+the grid of the die should be sized for that.
+
+Static drop
+-----------
+
+The specification allows 2.5% of static drop on each rail, added over the
+levels. The block splits its part as 0.75% in the partition and 1.75% at the
+top. Percentages are of 0.7 V, at which the drop analysis runs.
+
+.. list-table:: Static drop at TT
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - partition, from its M6 supply pins
+     - 0.18% (1.29 mV)
+     - 0.19% (1.34 mV)
+     - 0.75%
+     - partition run
+   * - top, from the bump points to every cell and partition pin
+     - 1.15% (8.04 mV)
+     - 0.94% (6.6 mV)
+     - 1.75%
+     - top run, 7171156
+   * - both levels, the worse rail of each
+     - 1.34% (9.4 mV)
+     -
+     - 2.5%
+     - own checks, ir_split, 7171156
+   * - left for the die, from the supply to the bump points
+     - 1.16% (8.1 mV)
+     -
+     -
+     - 2.5% less the line above
+
+The die's 1.16% is the part of the block's allotment that the block leaves
+unused. It holds only while the block stays at its measured drop, and a later
+layout of the block must not exceed it.
+
+The drop analysis took the power of the workload in the top run, 421.7 mW,
+which averages the whole bench run, idle and configuration phases included,
+and counts each partition with the 69.4 mW of its own bench. Sustained readout
+draws more. The idle check measured 445.6 mW in the standard cells alone, and
+the specification's 2.5 mW for each of the 72 SRAMs brings that to about
+626 mW. Scaled linearly to that power, the drop of the block would be about 2.0%,
+which leaves about 0.5% for the die. The die should plan on that estimate
+until a drop analysis at sustained power replaces it.
+
+Clocks
+------
+
+``core_clk`` comes from the die's clock network to the pin at the centre of
+the north edge. ``rd_clk`` comes from the array sequencer to the pin at the
+centre of the south edge. Both are plain ports, and every tree below them is
+inside the instance. The specification's insertion and skew limits (650 ps
+and 120 ps) count from the ``core_clk`` pin to every register and SRAM of the
+instance, across the hierarchy.
+
+.. list-table:: Clock arrival after the pin
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``core_clk`` at every register and SRAM, flat
+     - 435.7 to 483.0 ps
+     - 335.2 to 379.1 ps
+     - 267.7 to 314.7 ps
+     - own checks, clock_insertion, 7171156
+   * - ``core_clk`` skew over the same, flat
+     - 47.3 ps
+     - 44.0 ps
+     - 47.0 ps
+     - own checks, clock_skew, 7171156
+   * - ``core_clk`` at the clock pins of the partitions
+     - 158.3 to 171.8 ps
+     - 121.1 to 134.8 ps
+     - 97.7 to 111.6 ps
+     - own checks, clock_insertion, 7171156
+   * - ``core_clk``, mean over the top's own registers
+     - 414.5 ps
+     - 322.5 ps
+     - 267.7 ps
+     - top run, 7171156
+   * - ``rd_clk``, mean over its registers
+     - 222.0 ps
+     - 170.8 ps
+     - 140.5 ps
+     - top run, 7171156
+
+The own checks take the late arrival with its derates, and the top run the
+midpoint of early and late. The port budgets count from that midpoint,
+averaged over the registers (see Port budgets). The registers of the die that
+drive ``cmd_valid`` and ``cmd_data``, or capture ``cmd_ready``, the result
+stream and the flags, meet the budgets as written when their clock arrives as
+those of the instance do, about 414 ps after its ``core_clk`` pin at SS. The
+278 port registers on ``core_clk`` lie within 12.2 ps of that mean at SS, and
+the 301 on ``rd_clk`` within 10.3 ps of theirs (top run, 7171156). Across the
+hierarchy the mean over every register of the instance lies later, because the
+registers of the partitions arrive later than those of the top. The ECO stage
+of 7171156 therefore repaired against ``core_clk`` input budgets 20 ps later
+and an output hold 23 ps longer, so that both references are met
+(``runs/katherine_dtl-route.rst``, eighth layout).
+
+The clock ports were timed with the same driver as every input
+(``BUFx2_ASAP7_75t_R``). The worst clock slew inside the instance is 43.6 ps
+at SS against the 45 ps limit (own checks, clock_slew, 7171156), so the
+clock edge at the pin should be no slower than that driver gives.
+
+The crossing between ``rd_clk`` and ``core_clk`` lies wholly inside the
+instance. Gray-coded FIFO pointers, the flush handshake and the overrun
+toggle each pass a two-flop synchronizer, and every path between the clocks
+is bounded by one core period (714 ps) without clock latency, with no hold
+check (Constraints chapter, Exceptions). The die needs no phase or frequency
+relation between the two clocks. A beat is popped at most once per slot of
+2.86 ns, so sustained readout at 330 MHz fills 94.3% of the slots, and a
+beat rate above 350 MHz overruns the FIFO and raises ``safety_flag[3]``.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer inside the instance. Any pulse asserts them, so the reset nets of
+the die must be free of glitches. Both clocks must run for at least the
+minimum length, which the Interface chapter (Resets) gives and which is
+repeated here. A reset held low from power-up counts as asserted at power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - north, x = 368.796 um
+     - 32 ``core_clk`` and 8 ``rd_clk`` cycles
+     - the whole core side, both sides of every FIFO, the configuration, and
+       the pixel state by the clear sweep after the release
+   * - ``rd_rst_n``
+     - south, x = 374.076 um
+     - 12 ``rd_clk`` and 32 ``core_clk`` cycles
+     - both sides of every FIFO, after which the readout resynchronizes
+
+After the release of ``core_rst_n``, ``cmd_ready`` rises at the 293rd
+``core_clk`` edge, or the 294th if the release falls into the synchronizer's
+resolution window, and beats are dropped until then. The own check reset_x
+saw ``cmd_ready`` rise at edge 294 on the final netlists (7171156). The
+readout is then taken up at the next ``rd_sof`` that all six channels carry.
+
+The reset pins take plain zero input delays, and the path from each pin to
+the clear pins of its synchronizers is bounded by 714 ps without clock
+latency. The die therefore times its reset nets to neither clock. In
+``test_mode`` both synchronizers pass their pin straight through, so that
+scan controls the resets.
+
+Configuration
+-------------
+
+The host configures an instance through the command stream after every core
+reset, with packets as the Interface chapter (Command stream) encodes them.
+
+#. Hold ``scan_en`` and ``test_mode`` at 0, run both clocks and assert both
+   resets for at least their minimum lengths.
+#. Release the resets and wait for ``cmd_ready``, which rises after the clear
+   sweep of every partition.
+#. Write the trim table entries (``TRIM_WRITE``) and the temperature scale
+   (``TEMP_WRITE``) of each partition, or of all six with partition field 7.
+#. Write the calibration words (``CAL_WRITE``). They are not double-buffered,
+   so they are written with the readout stopped.
+#. Send ``COMMIT`` as the last command. It loads the trim tables and
+   temperature scales at the first pixel of the next closing or
+   resynchronizing read. With the readout stopped, every command after it
+   waits for that load, and ``cmd_ready`` falls once the configuration
+   pipeline is full and stays 0 until the readout starts.
+#. Start the readout with ``rd_sof`` in all six channels. The first read is
+   resynchronizing and gives no output, and the frame closed at the next
+   ``rd_sof`` leaves with ``out_sof`` on its first beat.
+
+A calibration write is accepted every 8 core cycles with the readout stopped
+and every 7 during a read that closes no frame (top bench, idle run). All
+1,024 words broadcast to the six partitions therefore take about 5.9 us at
+1.4 GHz, and 1,024 different words for each partition about 35 us. A
+malformed header raises ``safety_flag[6]`` and is discarded alone.
+
+Scan
+----
+
+An instance has eight scan chains, each on one clock, so none needs a
+lockup latch. Chain n (n from 0 to 5) runs from ``scan_in[n]`` through the
+eight chains of partition n and then through a sixth of the top's
+``core_clk`` flops to ``scan_out[n]``. Chains 6 and 7 hold the top's
+``rd_clk`` flops. Every scan flop drives the next from its inverting output,
+and the table gives whether a whole chain inverts.
+
+.. list-table:: Scan chains (own checks, scan_shift, 7171156)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Inverts
+   * - 0
+     - ``core_clk``
+     - 12,369
+     - yes
+   * - 1
+     - ``core_clk``
+     - 12,359
+     - yes
+   * - 2 to 5
+     - ``core_clk``
+     - 12,364 each
+     - no
+   * - 6, 7
+     - ``rd_clk``
+     - 1,354 each
+     - no
+
+The chains hold 76,892 flops. Every flop of the instance is in a chain except
+the four of the two reset synchronizers, which have an asynchronous reset
+and no scan twin. The 72 SRAMs are outside the chains and have no test logic
+of their own. The check shifted every chain through the final netlists with
+both clocks at 10 ns, ``scan_en`` and ``test_mode`` at 1 and both resets at
+1. One load of the longest chain takes 124 us at 100 MHz.
+
+Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+``test_mode`` holds every clock gate open and bypasses the reset
+synchronizers. Both pins are held at 0 in functional use. ``scan_en``
+reaches the scan flops through buffer trees of 360 buffers at the top and
+882 in each partition (Floorplan chapter, Scan), timed in the shift mode
+only. No capture mode is constrained, and no test patterns were generated.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers of the
+instance on the clock of the port, through the register nearest that mean as
+reference pin (``constraints/katherine_dtl_func.sdc``, Constraints chapter,
+Ports). Minimum delays are 0. The instance was closed with every input driven
+by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF. The drivers and
+loads of the die must be no worse, or its timing must replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``rd_valid``, ``rd_sof``, ``rd_data``
+     - ``rd_clk``
+     - 1200 ps
+     -
+   * - ``cmd_valid``, ``cmd_data``
+     - ``core_clk``
+     - 320 ps
+     -
+   * - ``cmd_ready``
+     - ``core_clk``
+     -
+     - 320 ps
+   * - ``out_valid``, ``out_sof``, ``out_data``
+     - ``core_clk``
+     -
+     - 357 ps
+   * - ``safety_flag``
+     - ``core_clk``
+     -
+     - 390 ps
+   * - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``
+     - ``core_clk``
+     - 250 ps
+     - 250 ps
+   * - ``scan_in[6]``, ``[7]``, ``scan_out[6]``, ``[7]``
+     - ``rd_clk``
+     - 250 ps
+     - 250 ps
+   * - ``scan_en``
+     - both
+     - 250 ps
+     -
+   * - ``core_rst_n``, ``rd_rst_n``
+     - ``core_clk``, ``rd_clk``
+     - 0, bounded by 714 ps to the synchronizers
+     -
+
+``test_mode`` is a constant in every mode. In the functional modes the scan
+ports are bounded by the shift period alone, since ``scan_en`` is held at 0
+there, and the shift mode times them in full at 10 ns. Against these budgets
+the top run met setup at SS by 17.4 ps and hold at FF by 12.0 ps, and flat
+across the hierarchy setup met by 5.55 ps and hold by 8.66 ps (own checks,
+flat_timing), all on 7171156.
+
+Power
+-----
+
+.. list-table:: Power at TT
+   :header-rows: 1
+
+   * - Figure
+     - One instance
+     - 48 instances
+     - Run
+   * - whole workload run, SRAMs included
+     - 421.7 mW (six partitions 416.3 mW)
+     - 20.2 W
+     - top run, 7171156
+   * - standard cells in sustained readout (full load)
+     - 445.6 mW (six partitions 438.4 mW, top 7.3 mW)
+     - 21.4 W
+     - own checks, idle_power, 7171156
+   * - standard cells with clocks running and no readout (idle)
+     - 3.96 mW, 0.9% of full load (limit 15%)
+     - 0.19 W
+     - own checks, idle_power, 7171156
+   * - one partition in its own bench, SRAMs included
+     - 69.4 mW
+     -
+     - partition run
+
+The two full-load figures differ in window and in what they count. The top run
+averages the whole bench run and counts each partition with the 69.4 mW of its
+own bench. The idle check takes only the sustained readout window of the
+workload of the top bench, with the activity of partition 0 for all six, and
+leaves the SRAMs out. In idle the root gate of every partition and the gate of
+every SRAM stay closed, so the SRAMs are not clocked.
+
+Estimates
+---------
+
+These figures rest on models that the kit does not fully provide, and are
+estimates:
+
+* The SRAM ``fakeram_256x64`` has a typical timing view only, which every
+  corner reuses with its own derate of 0.90 early and 1.15 late. Paths
+  through the SRAMs, their power and the drop that follows from it are
+  estimates.
+* One set of RC rules serves every corner. The SPEF of SS, TT and FF is one
+  extraction, and the top run read 31.77 pF of wire at each corner.
+* The kit gives no resistance for M8 and M9. The kit build derives 0.338 and
+  0.356 ohm a square from its extraction rules, and the drop analysis takes
+  0.4 on both (Constraints chapter, Kit views).
+* Activity comes from simulation without cell delays, so glitch power is
+  left out, and the drop is static.
+* The top run read each partition through its timing views, written from
+  the partition's routed database before its ECO stage and fill. Flat timing
+  reads both final netlists with their extractions.
+* The sign-off DRC ran on a draw of windows, 555 of 2,775 at the top and 77
+  of 384 in the partition. The DRC of the die covers the rest.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of each level into
+``build/handoff/<level>/``, from the level's final database after the ECO
+stage and fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use on the die
+   * - GDS
+     - merged with the kit's cells, and at the top with the partition's GDS
+   * - LEF
+     - placement and routing of the instances
+   * - Liberty at SS, TT and FF
+     - timing of the paths of the die to the ports
+   * - netlist with physical-only cells
+     - LVS
+   * - netlist without physical-only cells
+     - simulation, equivalence and timing
+   * - SPEF
+     - timing with the parasitics of the instance, one extraction for every
+       corner
+   * - SDC for each mode (``func``, ``idle``, ``shift``)
+     - the budgets and exceptions of ``constraints/``, standalone
+   * - manifest
+     - the list of the views
+   * - trunk-layer and derate report
+     - the clock trunks' layers and the derates in effect, which the
+       specification's hand-off asks for
+
+The constraints in ``constraints/`` call the sign-off command's procedure
+for the mean clock arrival, so the die takes the standalone SDC of each mode
+instead. The figures in this chapter were measured on the layouts named
+above, not on these views.
+
+Sources
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Named here
+     - Run
+     - Layout
+     - Record
+   * - top run
+     - the top's whole sign-off run, SIGNOFF PASS, at 5bf1e63
+     - top of 7171156, with the partition below
+     - ``runs/katherine_dtl-signoff.rst``
+   * - partition run
+     - the partition's whole sign-off run, SIGNOFF PASS, at ce2a6e8
+     - partition first built at 7892dc4
+     - ``runs/dtl_partition-signoff.rst``
+   * - own checks
+     - the own checks of ``make signoff`` (``checks/``), 30 passed, at
+       5bf1e63
+     - top of 7171156 and the partition
+     - README, Targets
+   * - final DEF
+     - the top's final stage
+     - top of 7171156
+     - ``runs/katherine_dtl-route.rst``, eighth layout
+   * - top bench
+     - the top bench's runs in the top run
+     - RTL frozen at ab673f6
+     - ``runs/signoff.csv``
