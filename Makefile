@@ -153,6 +153,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sha
 # netlists above, with the kit views, $(PNR) and the stamp macro.
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
+include flow/clock_report.mk
 include flow/handoff.mk
 else
 floorplan place checks:

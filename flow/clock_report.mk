@@ -1,0 +1,70 @@
+# clock trunk and derate report of both levels, for the hand-off
+# Each mode and corner of a level is one timer session on the final layout and its parasitics,
+# read from CLOCK_REPORT_INPUT. The session at SS in the functional mode also measures the
+# clock trees. Trunk layers and the target share are those of the trunk_layers check.
+CLOCK_REPORT_INPUT ?= $(BUILD)
+CLOCK_REPORT_OUT := $(BUILD)/clock_report
+CLOCK_REPORT_CORNERS := SS TT FF
+CLOCK_REPORT_MODES := func idle shift
+CLOCK_REPORT_SECONDS := 1200
+CLOCK_REPORT_TOOL := timeout $(CLOCK_REPORT_SECONDS) openroad -no_init -exit -threads 2
+CLOCK_REPORT_SCRIPTS := checks/clock_report.tcl checks/clock_common.tcl flow/common/kit.tcl
+clock_report_file = $(BUILD)/handoff/$(1)/clock_report.txt
+
+# The top reads the partition's abstract and the timing view of each corner.
+clock_report_views_$(PARTITION) :=
+clock_report_views_$(TOP) = $(CLOCK_REPORT_INPUT)/$(PARTITION)/$(PARTITION).lef \
+  $(CLOCK_REPORT_INPUT)/$(PARTITION)/$(PARTITION)_$(1).lib
+clock_report_env_$(PARTITION) :=
+clock_report_env_$(TOP) = MACRO_LEFS="$(MACRO_LEFS) $(CLOCK_REPORT_INPUT)/$(PARTITION)/$(PARTITION).lef" \
+  LIBS_$(1)="$(LIBS_$(1)) $(CLOCK_REPORT_INPUT)/$(PARTITION)/$(PARTITION)_$(1).lib"
+
+# $(1) level, $(2) corner, $(3) constraint file, $(4) written constraints, $(5) trunk wire or nothing, $(6) log
+clock_report_session = $(call clock_report_env_$(1),$(2)) LEVEL=$(1) CORNER=$(2) SDC=$(3) \
+  DEF=$(CLOCK_REPORT_INPUT)/$(1)/final.def SPEF=$(CLOCK_REPORT_INPUT)/$(1)/final_$(2).spef \
+  SDC_OUTPUT=$(4) TRUNK_OUTPUT=$(5) $(CLOCK_REPORT_TOOL) checks/clock_report.tcl > $(6) 2>&1 \
+  || { grep -E '^(Error|\[ERROR)' $(6) | head -n 5; echo "FAIL clock_report $(1): the session at $(2) stopped, see $(6)"; false; }
+
+# $(1) level, $(2) folder of the sessions, $(3) modes, $(4) corners, $(5) report
+clock_report_format = python3 checks/clock_report.py --level $(1) --def $(CLOCK_REPORT_INPUT)/$(1)/final.def \
+  --spef $(CLOCK_REPORT_INPUT)/$(1)/final.spef --sessions $(2) --modes "$(3)" --corners "$(4)" \
+  --trunk-layers "$(trunk_layers_$(1))" --target $(TRUNK_SHARE_PCT) --output $(5) \
+  --sources "$(wildcard constraints/$(1)_*.sdc) $(CLOCK_REPORT_SCRIPTS) checks/clock_report.py flow/clock_report.mk"
+
+# $(1) level, $(2) corner, $(3) mode
+define clock_report_mode
+$(CLOCK_REPORT_OUT)/$(1)/$(3)_$(2).done: $(CLOCK_REPORT_INPUT)/$(1)/final.def $(CLOCK_REPORT_INPUT)/$(1)/final_$(2).spef \
+  constraints/$(1)_$(3).sdc constraints/$(1)_func.sdc $(call clock_report_views_$(1),$(2)) $(CLOCK_REPORT_SCRIPTS)
+	@mkdir -p $$(@D)
+	@rm -f $$(@D)/$(3)_$(2).sdc $(if $(filter SS_func,$(2)_$(3)),$$(@D)/trunk.txt)
+	@echo "clock report session $(1) $(3) $(2)"
+	@$$(call clock_report_session,$(1),$(2),constraints/$(1)_$(3).sdc,$$(@D)/$(3)_$(2).sdc,$(if \
+	  $(filter SS_func,$(2)_$(3)),$$(@D)/trunk.txt),$$(@D)/$(3)_$(2).log)
+	@touch $$@
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(CLOCK_REPORT_CORNERS),$(foreach mode,$(CLOCK_REPORT_MODES),\
+  $(eval $(call clock_report_mode,$(level),$(corner),$(mode))))))
+
+# The report is written again on every call, so that it names the current commit.
+define clock_report_level
+$(call clock_report_file,$(1)): FORCE $(foreach corner,$(CLOCK_REPORT_CORNERS),$(foreach mode,$(CLOCK_REPORT_MODES),\
+  $(CLOCK_REPORT_OUT)/$(1)/$(mode)_$(corner).done)) checks/clock_report.py
+	@$$(call clock_report_format,$(1),$(CLOCK_REPORT_OUT)/$(1),$(CLOCK_REPORT_MODES),$(CLOCK_REPORT_CORNERS),$$@)
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_report_level,$(level))))
+
+.PHONY: clock-report clock-report-bad
+
+clock-report: $(foreach level,$(LEVELS),$(call clock_report_file,$(level)))
+
+# The partition's functional constraints with a derate on the library's setup and hold times,
+# for which the table has no row
+CLOCK_REPORT_BAD := $(CLOCK_REPORT_OUT)/bad
+CLOCK_REPORT_BAD_SDC := tests/cases/clock_report_check_derate.sdc
+clock_report_bad_session = $(call clock_report_session,$(PARTITION),SS,$(CLOCK_REPORT_BAD_SDC),$(1)/func_SS.sdc,,$(1)/session.log)
+clock_report_bad_format = $(call clock_report_format,$(PARTITION),$(1),func,SS,$(1)/clock_report.txt)
+
+clock-report-bad:
+	@rm -rf $(CLOCK_REPORT_BAD)
+	@mkdir -p $(CLOCK_REPORT_BAD)
+	@$(call clock_must_fail,{ $(call clock_report_bad_session,$(CLOCK_REPORT_BAD)) && $(call clock_report_bad_format,$(CLOCK_REPORT_BAD)); },$(CLOCK_REPORT_BAD)/verdict.out,tests/cases/clock_report_check_derate.expect)
