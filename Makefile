@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= python3
 SYNTH_THREADS ?= 8
 

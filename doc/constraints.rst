@@ -142,11 +142,15 @@ every output carries 4 fF. Minimum delays are 0.
 The top's own timing takes the mean over the top's registers, the partitions
 being blocks with timing views; flat across the hierarchy, the same
 constraints take it over every register of the chip, which moves the
-reference. On the layout of 017e37e the command inputs lost 13.6 ps of setup
-at SS that way, and a result output's hold at FF fell to -0.4 ps flat. The
-top's ECO stage therefore repairs against input budgets 20 ps later and an
-output hold 23 ps longer on the ``core_clk`` ports (scan ports excepted), and
-reports and signs off against the constraints as written.
+reference later. The top's ECO stage therefore repairs against the
+``core_clk`` ports' budgets moved by that distance (scan ports excepted), and
+reports and signs off against the constraints as written. The stage derives
+the distance from the layout at hand. A partition register's flat arrival is
+the arrival at its instance's clock pin plus the mean arrival inside the
+partition, which the partition's views stage writes for each corner and for
+clock slews of 0 to 60 ps at its port. The flat mean less the arrival at the
+reference pin of the stage's own session gives the input budgets' shift at
+SS and the output hold's at FF, which the stage prints in its log.
 
 .. list-table:: Top
    :header-rows: 1

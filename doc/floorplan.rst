@@ -581,7 +581,7 @@ fails on a missing or unreadable input and on any of these:
      - as above, ``rd_*`` by channel and ``out_data`` by slot
    * - layers
      - signals up to M6, supply pins on M6 only
-     - signals up to M7, supply up to M9, no supply pins
+     - signals up to M7, supply up to M9, supply pins on M8 and M9
    * - scan
      - every flop without an asynchronous reset
      - every flop without an asynchronous reset

@@ -47,7 +47,7 @@ set targets {
   }
   katherine_dtl {
     width {723.3 768.0} height {354.3 376.3}
-    signal_layer M7 supply_layer M9 supply_pins none keepout 0.27
+    signal_layer M7 supply_layer M9 supply_pins {M8 M9} keepout 0.27
   }
 }
 set target [dict get $targets $level]
@@ -285,7 +285,7 @@ foreach bterm [$block getBTerms] {
       set layer [$box getTechLayer]
       if {[$layer getRoutingLevel] > $limit} {
         incr high_pins
-      } elseif {$supply && [$layer getName] ne [dict get $target supply_pins]} {
+      } elseif {$supply && [$layer getName] ni [dict get $target supply_pins]} {
         incr high_pins
       }
     }

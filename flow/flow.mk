@@ -4,15 +4,15 @@
 # change reruns the flow from the first stage that it touches.
 OPENROAD ?= openroad -no_init -exit
 PLACE_THREADS := 8
-ABSTRACT_CORNERS := SS TT FF
-abstract_role_SS := slow
-abstract_role_TT := typical
-abstract_role_FF := fast
+VIEW_CORNERS := SS TT FF
+view_role_SS := slow
+view_role_TT := typical
+view_role_FF := fast
 ABSTRACT := $(BUILD)/$(PARTITION)
 FLOW_COMMON := $(addprefix flow/common/,kit.tcl pins.tcl scan.tcl stage.tcl)
 FLOW_LATE := $(addprefix flow/common/,chains.tcl clock.tcl)
 
-.PHONY: floorplan place cts grt route eco final gds abstract checks
+.PHONY: floorplan place cts grt route eco final gds views checks
 
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/place.png) $(BUILD)/$(TOP)/bumps.toml
@@ -22,14 +22,14 @@ route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route.odb $(BUILD)/$(level)/r
 eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco.odb)
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.png)
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
-abstract: $(ABSTRACT)/abstract.done
+views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/views.done)
 
 # The top sees the partition as a macro, through its abstract and the timing
 # view of each corner.
 flow_views_$(PARTITION) :=
-flow_views_$(TOP) := $(ABSTRACT)/abstract.done
+flow_views_$(TOP) := $(ABSTRACT)/views.done
 flow_env = FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call synth_netlist,$(1)) SDC=$(call sdc_func,$(1)) \
-  $(if $(flow_views_$(1)),MACRO_LEFS="$(MACRO_LEFS) $(ABSTRACT)/$(PARTITION).lef" \
+  $(if $(flow_views_$(1)),PARTITION_VIEWS=$(ABSTRACT) MACRO_LEFS="$(MACRO_LEFS) $(ABSTRACT)/$(PARTITION).lef" \
     LIBS_SS="$(LIBS_SS) $(ABSTRACT)/$(PARTITION)_SS.lib" LIBS_TT="$(LIBS_TT) $(ABSTRACT)/$(PARTITION)_TT.lib" \
     LIBS_FF="$(LIBS_FF) $(ABSTRACT)/$(PARTITION)_FF.lib")
 flow_run = $(call flow_env,$(1)) THREADS=$(3) $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
@@ -40,7 +40,7 @@ flow_picture = QT_QPA_PLATFORM=offscreen $(call flow_env,$(1)) DEF=$(BUILD)/$(1)
 define flow_level
 $(BUILD)/$(1)/floorplan.sha: FORCE $(call synth_netlist,$(1)) $(flow_views_$(1)) | $(KIT_DONE)
 	$$(call stamp,$(call synth_netlist,$(1)) $(call sdc_func,$(1)) $(FLOW_COMMON) flow/$(1)/setup.tcl \
-	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(KIT)/inputs.sha $(if $(flow_views_$(1)),$(ABSTRACT)/abstract.sha),"$(PNR)")
+	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(KIT)/inputs.sha $(if $(flow_views_$(1)),$(ABSTRACT)/views.sha),"$(PNR)")
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
 	$$(call flow_run,$(1),floorplan,$(THREADS))
@@ -96,22 +96,25 @@ $(BUILD)/$(TOP)/bumps.toml: $(BUILD)/$(TOP)/place.odb flow/$(TOP)/bumps.tcl
 	$(call flow_env,$(TOP)) DEF=$(BUILD)/$(TOP)/place.def BUMPS=$@ $(OPENROAD) flow/$(TOP)/bumps.tcl \
 	  > $(BUILD)/$(TOP)/bumps.log 2>&1 || { tail -n 30 $(BUILD)/$(TOP)/bumps.log; exit 1; }
 
-# partition views
-# The views are written from the routed partition with its extracted parasitics, so the
-# top sees the partition's own clock insertion. Each corner's timing view is written in a
-# session of its own, from constraints without the driving cell, which would otherwise be
-# counted into every arc.
-$(ABSTRACT)/abstract.sha: FORCE $(BUILD)/$(PARTITION)/route.odb
-	$(call stamp,$(BUILD)/$(PARTITION)/route.sha flow/$(PARTITION)/abstract.tcl $(call sdc_func,$(PARTITION)),\
-	  $(foreach corner,$(ABSTRACT_CORNERS),$(corner)=$(abstract_role_$(corner))))
+# views
+# Each level's abstract and timing views are written from its final database with its
+# extracted parasitics, so that the level above sees the layout that it integrates. Each
+# corner's timing view is written in a session of its own, from constraints without the
+# driving cell, which would otherwise be counted into every arc.
+define views_level
+$(BUILD)/$(1)/views.sha: FORCE $(BUILD)/$(1)/final.odb
+	$$(call stamp,$(BUILD)/$(1)/final.sha flow/common/views.tcl $(PNR_ABSTRACT_LEF) $(call sdc_func,$(1)),\
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(view_role_$(corner))))
 
-$(ABSTRACT)/abstract.done: $(ABSTRACT)/abstract.sha
-	grep -v set_driving_cell $(call sdc_func,$(PARTITION)) > $(ABSTRACT)/abstract.sdc
-	$(foreach corner,$(ABSTRACT_CORNERS),CORNER=$(corner) SIGNOFF_ROLE=$(abstract_role_$(corner)) \
-	  $(call flow_env,$(PARTITION)) SDC=$(ABSTRACT)/abstract.sdc \
-	  THREADS=$(THREADS) $(PNR) flow/$(PARTITION)/abstract.tcl > $(ABSTRACT)/abstract_$(corner).log 2>&1 \
-	  || { tail -n 30 $(ABSTRACT)/abstract_$(corner).log; exit 1; };)
-	touch $@
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha
+	grep -v set_driving_cell $(call sdc_func,$(1)) > $(BUILD)/$(1)/views.sdc
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) SIGNOFF_ROLE=$(view_role_$(corner)) LEVEL=$(1) \
+	  $(call flow_env,$(1)) SDC=$(BUILD)/$(1)/views.sdc \
+	  THREADS=$(THREADS) $(PNR) flow/common/views.tcl > $(BUILD)/$(1)/views_$(corner).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/views_$(corner).log; exit 1; };)
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_level,$(level))))
 
 # floorplan targets
 # The check holds each placed level to the floorplan and scan targets. Each case

@@ -6,7 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # mesh and strips
 # The mesh is 1.6 um straps on M8 and M9, one pair every 8 um, so that every 16 um bump pad
 # covers two straps of its own rail on M9. The strips' rails reach it through M5 straps.
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
