@@ -7,27 +7,39 @@ CI_CHECKS ?= lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
 ci_step = { printf '%s\n' "== $(1)"; if $(2) > $(CI_LOG)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_LOG)/summary; tail -n 3 $(CI_LOG)/$(1).log; else echo "fail $(1)" >> $(CI_LOG)/summary; tail -n 40 $(CI_LOG)/$(1).log; fi; }
 
-.PHONY: ci ci-function ci-unit ci-flow ci-early ci-checks ci-routed ci-equiv ci-summary
+.PHONY: ci ci-function ci-unit ci-flow ci-early ci-layout ci-checks ci-routed ci-equiv ci-summary
+.PHONY: $(foreach level,$(CI_LEVELS),ci-function-$(level) ci-early-$(level))
 
-# The flow runs first, because the top's sign-off configuration reads the bump points that
-# it writes.
+# The function checks and the unit test need no layout, so they run beside the flow. The
+# layout steps follow it, the early runs of both levels side by side, since the top's sign-off
+# configuration reads the bump points that the flow writes. At most 14 threads run at once:
+# the flow's 8 and the function checks' 3 each.
 ci:
 	rm -rf $(CI_LOG)
 	mkdir -p $(CI_LOG)
-	-$(MAKE) --no-print-directory ci-flow ci-function ci-unit ci-early ci-checks ci-routed ci-equiv
+	-$(MAKE) --no-print-directory -O -j 4 $(foreach level,$(CI_LEVELS),ci-function-$(level)) ci-unit ci-layout
 	$(MAKE) --no-print-directory ci-summary
 
-ci-function:
-	@$(foreach level,$(CI_LEVELS),$(call ci_step,function-$(level),signoff run signoff/$(level).toml --only $(CI_CHECKS) --out build/signoff/ci-$(level) -j 4);)
+ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
+
+$(foreach level,$(CI_LEVELS),ci-function-$(level)):
+	@$(call ci_step,function-$(@:ci-function-%=%),signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_CHECKS) --out build/signoff/ci-$(@:ci-function-%=%) -j 3)
 
 ci-unit:
 	@$(call ci_step,linearizer-unit,bash tests/linearizer/run.sh)
 
-ci-flow:
-	@$(call ci_step,flow,$(MAKE) --no-print-directory place gds route eco final)
+ci-layout:
+	-$(MAKE) --no-print-directory ci-flow
+	-$(MAKE) --no-print-directory -O -j 2 ci-early
+	-$(MAKE) --no-print-directory ci-checks ci-routed ci-equiv
 
-ci-early:
-	@$(foreach level,$(CI_LEVELS),$(call ci_step,early-$(level),signoff run signoff/$(level).toml --early build/$(level)/place.def --out build/signoff/ci-early-$(level) -j 4);)
+ci-flow:
+	@$(call ci_step,flow,$(MAKE) --no-print-directory THREADS=8 place gds route eco final views)
+
+ci-early: $(foreach level,$(CI_LEVELS),ci-early-$(level))
+
+$(foreach level,$(CI_LEVELS),ci-early-$(level)):
+	@$(call ci_step,early-$(@:ci-early-%=%),signoff run signoff/$(@:ci-early-%=%).toml --early build/$(@:ci-early-%=%)/place.def --out build/signoff/ci-early-$(@:ci-early-%=%) -j 3)
 
 ci-checks:
 	@$(call ci_step,floorplan-checks,$(MAKE) --no-print-directory checks)

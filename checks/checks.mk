@@ -19,17 +19,41 @@ own_bad_step = { printf '%s\n' "== $(1)"; if $(2) > $(OWN_LOG)/$(1).log 2>&1; th
 
 include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
-.PHONY: signoff signoff-runs own-checks own-summary
+.PHONY: signoff signoff-runs signoff-verdicts own-checks own-summary
+
+# The whole sign-off runs build what they read first, at the flow's fixed thread counts, and
+# run at SIGNOFF_JOBS cores. SIGNOFF_FLAGS passes more options to both runs, such as
+# --release or --record.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
+SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/views.done) \
+  $(BUILD)/$(TOP)/bumps.toml
 
 signoff:
 	-$(MAKE) --no-print-directory signoff-runs
-	$(MAKE) --no-print-directory own-checks
+	-$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory signoff-verdicts
 
 # whole sign-off runs, one level at a time, the partition first since the top
 # reads its verdict
-signoff-runs:
-	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION) -j 4 || true
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 4 || true
+signoff-runs: $(SIGNOFF_INPUTS)
+	@mkdir -p $(BUILD)/signoff
+	@for level in $(PARTITION) $(TOP); do \
+	  echo "== signoff $$level"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/signoff/$$level.log 2>&1; \
+	  grep -E '^(FAIL|ERROR|OPEN)' $(BUILD)/signoff/$$level.log; tail -n 1 $(BUILD)/signoff/$$level.log; \
+	done
+
+# Only SIGNOFF PASS at both levels and no failed own check count as signed off.
+signoff-verdicts:
+	@for level in $(PARTITION) $(TOP); do \
+	  printf '%s: ' $$level; tail -n 1 $(BUILD)/signoff/$$level.log 2>/dev/null || echo "no run"; \
+	done
+	@$(MAKE) --no-print-directory own-summary
+	@for level in $(PARTITION) $(TOP); do \
+	  tail -n 1 $(BUILD)/signoff/$$level.log 2>/dev/null | grep -q '^SIGNOFF PASS' || exit 1; \
+	done
 
 own-checks:
 	rm -rf $(OWN_LOG)
