@@ -26,19 +26,20 @@ lappend lines [format "instances fakeram_256x64 %d" $srams]
 foreach port [lsort -unique [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]] {
   set count [dict create trunk 0 leaf 0]
   set length {}
-  set unrouted {}
+  set unrouted [dict create trunk 0 leaf 0]
   dict for {name kind} [clock_tree_nets $port] {
     dict incr count $kind
     set wire [wire_by_layer [$block findNet $name]]
     if {![dict size $wire]} {
-      lappend unrouted $name
+      dict incr unrouted $kind
     }
     dict for {layer um} $wire {
       dict set length $kind $layer [expr {$um + ([dict exists $length $kind $layer] ? [dict get $length $kind $layer] : 0.0)}]
     }
   }
-  if {[llength $unrouted]} {
-    error "$port: [llength $unrouted] nets of the tree have no routed wire, for example [lindex $unrouted 0]"
+  if {[dict get $unrouted trunk] || [dict get $unrouted leaf]} {
+    error [format "%s: %d of %d trunk nets and %d of %d leaf nets have no routed wire" $port \
+      [dict get $unrouted trunk] [dict get $count trunk] [dict get $unrouted leaf] [dict get $count leaf]]
   }
   if {![dict exists $length trunk]} {
     error "$port has no trunk wire"

@@ -7,7 +7,7 @@ CLOCK_REPORT_OUT := $(BUILD)/clock_report
 CLOCK_REPORT_CORNERS := SS TT FF
 CLOCK_REPORT_MODES := func idle shift
 CLOCK_REPORT_SECONDS := 1200
-CLOCK_REPORT_TOOL := timeout $(CLOCK_REPORT_SECONDS) openroad -no_init -exit -threads 2
+CLOCK_REPORT_TOOL = timeout $(CLOCK_REPORT_SECONDS) $(CLOCK_CHECK_TOOL)
 CLOCK_REPORT_SCRIPTS := checks/clock_report.tcl checks/clock_common.tcl flow/common/kit.tcl
 clock_report_file = $(BUILD)/handoff/$(1)/clock_report.txt
 
@@ -58,13 +58,29 @@ $(foreach level,$(LEVELS),$(eval $(call clock_report_level,$(level))))
 clock-report: $(foreach level,$(LEVELS),$(call clock_report_file,$(level)))
 
 # The partition's functional constraints with a derate on the library's setup and hold times,
-# for which the table has no row
+# for which the table has no row, and the partition's layout with its clock nets unrouted
 CLOCK_REPORT_BAD := $(CLOCK_REPORT_OUT)/bad
 CLOCK_REPORT_BAD_SDC := tests/cases/clock_report_check_derate.sdc
-clock_report_bad_session = $(call clock_report_session,$(PARTITION),SS,$(CLOCK_REPORT_BAD_SDC),$(1)/func_SS.sdc,,$(1)/session.log)
+clock_report_bad_session = $(call clock_report_session,$(PARTITION),SS,$(2),$(1)/func_SS.sdc,$(3),$(1)/session.log)
 clock_report_bad_format = $(call clock_report_format,$(PARTITION),$(1),func,SS,$(1)/clock_report.txt)
 
-clock-report-bad:
-	@rm -rf $(CLOCK_REPORT_BAD)
-	@mkdir -p $(CLOCK_REPORT_BAD)
-	@$(call clock_must_fail,{ $(call clock_report_bad_session,$(CLOCK_REPORT_BAD)) && $(call clock_report_bad_format,$(CLOCK_REPORT_BAD)); },$(CLOCK_REPORT_BAD)/verdict.out,tests/cases/clock_report_check_derate.expect)
+clock-report-bad: clock-report-bad-derate clock-report-bad-unrouted
+
+.PHONY: clock-report-bad-derate clock-report-bad-unrouted
+
+clock-report-bad-derate:
+	@rm -rf $(CLOCK_REPORT_BAD)/derate
+	@mkdir -p $(CLOCK_REPORT_BAD)/derate
+	@$(call clock_must_fail,{ $(call clock_report_bad_session,$(CLOCK_REPORT_BAD)/derate,$(CLOCK_REPORT_BAD_SDC),) \
+	  && $(call clock_report_bad_format,$(CLOCK_REPORT_BAD)/derate); },\
+	  $(CLOCK_REPORT_BAD)/derate/verdict.out,tests/cases/clock_report_check_derate.expect)
+
+clock-report-bad-unrouted: CLOCK_REPORT_INPUT = $(CLOCK_REPORT_BAD)/unrouted
+clock-report-bad-unrouted:
+	@rm -rf $(CLOCK_REPORT_BAD)/unrouted
+	@mkdir -p $(CLOCK_REPORT_BAD)/unrouted/$(PARTITION)
+	@test -r $(BUILD)/$(PARTITION)/final.def
+	@awk -f tests/cases/clock_report_unrouted.awk $(BUILD)/$(PARTITION)/final.def > $(CLOCK_REPORT_INPUT)/$(PARTITION)/final.def
+	@ln -s $(abspath $(BUILD)/$(PARTITION)/final.spef) $(CLOCK_REPORT_INPUT)/$(PARTITION)/final_SS.spef
+	@$(call clock_must_fail,{ $(call clock_report_bad_session,$(CLOCK_REPORT_INPUT),$(call sdc_func,$(PARTITION)),$(CLOCK_REPORT_INPUT)/trunk.txt); },\
+	  $(CLOCK_REPORT_INPUT)/verdict.out,tests/cases/clock_report_unrouted.expect)
