@@ -184,7 +184,7 @@ def derate_rows(columns, tables):
         # a factor that was never set is 1.0, and a scoped one falls back on the global factor
         return 1.0 if scope == "all" else None
 
-    def rows_for(label, scope_label, kind, scope, edge, path, compute):
+    def rows_for(label, scope_label, edge, path, compute):
         split = any(compute(column, "rise") != compute(column, "fall") for column in columns)
         found = []
         for transition in (TRANSITIONS if split else (None,)):
@@ -202,7 +202,7 @@ def derate_rows(columns, tables):
             scope_label = {"cell_delay": "all cells", "net_delay": "all nets"}[kind] if scope == "all" else scope
             for edge in EDGES:
                 for path in PATHS:
-                    rows += rows_for(label, scope_label, kind, scope, edge, path,
+                    rows += rows_for(label, scope_label, edge, path,
                                      lambda column, transition, kind=kind, scope=scope, edge=edge, path=path:
                                      value(column, kind, scope, edge, path, transition))
 
@@ -217,7 +217,7 @@ def derate_rows(columns, tables):
                 if early is None or late is None:
                     return None
                 return round(late - (2.0 - early), 6) + 0.0
-            rows += rows_for("aging in late cell derate", scope_label, "cell_delay", scope, "late", path, aging)
+            rows += rows_for("aging in late cell derate", scope_label, "late", path, aging)
     return rows
 
 
