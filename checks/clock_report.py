@@ -244,7 +244,7 @@ def uncertainty_rows(columns, tables):
     return rows
 
 
-def derate_section(columns, tables, instances):
+def derate_section(columns, tables, instances, srams):
     lines = [
         "Derates, clock uncertainty and aging",
         "",
@@ -259,7 +259,11 @@ def derate_section(columns, tables, instances):
     ]
     for name, count in sorted(instances.items()):
         placed = f"{count} instances" if count else "no instance at this level"
-        lines.append(f"The SRAM {name} has a typical view only and gets its own cell derate ({placed}).")
+        if name in srams:
+            lines.append(f"The SRAM {name} has a typical view only and gets its own cell derate ({placed}).")
+        else:
+            lines.append(f"The hardened block {name} ({placed}) is timed by its timing views, and the global cell")
+            lines.append("derates apply to their arcs as well.")
     if instances:
         lines.append("")
 
@@ -311,6 +315,7 @@ def main():
     parser.add_argument("--corners", required=True)
     parser.add_argument("--trunk-layers", required=True)
     parser.add_argument("--target", type=float, required=True)
+    parser.add_argument("--sram", required=True, help="SRAM cells, which get their own cell derate")
     parser.add_argument("--sources", default="", help="files whose local changes the report names")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -344,7 +349,7 @@ def main():
             "",
         ]
         lines += trunk_lines
-        lines += derate_section(columns, tables, trunk[3])
+        lines += derate_section(columns, tables, trunk[3], args.sram.split())
     except ReportError as error:
         print(f"FAIL clock_report {args.level}: {error}")
         return 1

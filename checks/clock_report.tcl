@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] clock_common.tcl]
-require_env LEVEL CORNER SDC DEF SPEF SDC_OUTPUT
+require_env LEVEL CORNER SDC DEF SPEF SDC_OUTPUT SRAM_CELLS
 set level $::env(LEVEL)
 read_level $::env(DEF) $::env(SPEF) $::env(CORNER)
 set block [ord::get_db_block]
@@ -20,9 +20,21 @@ if {![info exists ::env(TRUNK_OUTPUT)] || $::env(TRUNK_OUTPUT) eq ""} {
 }
 
 # trunk and leaf wire by layer
+# macros, the SRAM always named
+set macros {}
+foreach name $::env(SRAM_CELLS) {
+  dict set macros $name 0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict incr macros [$master getName]
+  }
+}
 set lines {}
-set srams [llength [instances_of fakeram_256x64]]
-lappend lines [format "instances fakeram_256x64 %d" $srams]
+dict for {name count} $macros {
+  lappend lines [format "instances %s %d" $name $count]
+}
 foreach port [lsort -unique [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]] {
   set count [dict create trunk 0 leaf 0]
   set length {}

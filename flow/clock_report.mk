@@ -22,13 +22,13 @@ clock_report_env_$(TOP) = MACRO_LEFS="$(MACRO_LEFS) $(CLOCK_REPORT_INPUT)/$(PART
 # $(1) level, $(2) corner, $(3) constraint file, $(4) written constraints, $(5) trunk wire or nothing, $(6) log
 clock_report_session = $(call clock_report_env_$(1),$(2)) LEVEL=$(1) CORNER=$(2) SDC=$(3) \
   DEF=$(CLOCK_REPORT_INPUT)/$(1)/final.def SPEF=$(CLOCK_REPORT_INPUT)/$(1)/final_$(2).spef \
-  SDC_OUTPUT=$(4) TRUNK_OUTPUT=$(5) $(CLOCK_REPORT_TOOL) checks/clock_report.tcl > $(6) 2>&1 \
+  SDC_OUTPUT=$(4) TRUNK_OUTPUT=$(5) SRAM_CELLS="$(SRAM_CELLS)" $(CLOCK_REPORT_TOOL) checks/clock_report.tcl > $(6) 2>&1 \
   || { grep -E '^(Error|\[ERROR)' $(6) | head -n 5; echo "FAIL clock_report $(1): the session at $(2) stopped, see $(6)"; false; }
 
 # $(1) level, $(2) folder of the sessions, $(3) modes, $(4) corners, $(5) report
 clock_report_format = python3 checks/clock_report.py --level $(1) --def $(CLOCK_REPORT_INPUT)/$(1)/final.def \
   --spef $(CLOCK_REPORT_INPUT)/$(1)/final.spef --sessions $(2) --modes "$(3)" --corners "$(4)" \
-  --trunk-layers "$(trunk_layers_$(1))" --target $(TRUNK_SHARE_PCT) --output $(5) \
+  --trunk-layers "$(trunk_layers_$(1))" --target $(TRUNK_SHARE_PCT) --sram "$(SRAM_CELLS)" --output $(5) \
   --sources "$(wildcard constraints/$(1)_*.sdc) $(CLOCK_REPORT_SCRIPTS) checks/clock_report.py flow/clock_report.mk"
 
 # $(1) level, $(2) corner, $(3) mode
