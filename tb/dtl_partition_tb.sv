@@ -1092,17 +1092,24 @@ module dtl_partition_tb;
     int words [3];
 
     // a residue fault in the first beat after a gap that followed fresh
-    // pixels, which must not mark the next pixel fresh
+    // pixels, which must not mark the next pixel fresh. Each lane takes its
+    // own, aimed by the lane's name, because the lanes flag in one pulse.
+    // Beats 16 to 31 are still fresh when the second lane's gap begins.
     random_rates();
-    send_read(READ_RESYNC, 16);
-    idle(5 * SLOT_CYCLES);
-    flags_timed = 1'b1;
-    bit_index = STATE_SUM_LSB + random_below(SUM_W);
-    arm(FAULT_READ, 64'd1 << bit_index);
-    send_beat(1'b1, 1'b1, 1'b0, next_readings(0));
-    expect_fault_flags(last_beat_cycle, 0, bit_index);
-    drain();
-    check_flags("residue fault after fresh pixels", 1, 1, 0, 0, 1, 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int beat = lane; beat < 16 * (lane + 1); beat++)
+        send_beat(beat == 0, 1'b1, 1'b0, next_readings(beat));
+      idle(5 * SLOT_CYCLES);
+      flags_timed = 1'b1;
+      bit_index = STATE_SUM_LSB + random_below(SUM_W);
+      arm(FAULT_READ, 64'd1 << bit_index, 1, $sformatf("g_lane[%0d]", lane));
+      send_beat(1'b1, 1'b1, 1'b0, next_readings(0));
+      expect_fault_flags(last_beat_cycle, 0, bit_index);
+      drain();
+      if (armed)
+        fail($sformatf("read fault for lane %0d not taken", lane));
+      check_flags($sformatf("residue fault after fresh pixels in lane %0d", lane), 1, 1, 0, 0, 1, 1);
+    end
     mark_state_unknown();
 
     start_frames();
@@ -1129,8 +1136,8 @@ module dtl_partition_tb;
       end
     end
     drain();
-    if (injected != injections + 1)
-      fail($sformatf("%0d of %0d read faults taken", injected - 1, injections));
+    if (injected != injections + LANES)
+      fail($sformatf("%0d of %0d read faults taken", injected - LANES, injections));
     mark_state_unknown();
     check_flags("state read faults", parity_due, parity_due, 0, 0, residue_due, residue_due);
 
@@ -1294,6 +1301,22 @@ module dtl_partition_tb;
       pixel_known[pixel] = 1'b0;
   endfunction
 
+  // sums across the whole 21-bit range, placed by read faults that replace a
+  // state word in both lanes as it is read. Entry 15 is never written, so it
+  // keeps the value of the clear sweep.
+  localparam int WIDE_BEATS = 16;
+  localparam int WIDE_ENTRY = 8;
+  localparam int VECTOR_ENTRY = 9;
+  localparam int CLEARED_ENTRY = 15;
+  localparam logic [SUM_W-1:0] SUM_MAX = '1;
+
+  // first Newton step: closed sum, a and 1/a words on which a partial
+  // product of u moves a result (tests/linearizer/first_step_vectors.py)
+  localparam int VECTORS = 3;
+  localparam logic [SUM_W-1:0] VECTOR_SUM [VECTORS] = '{21'd1024, 21'd1024, 21'd1024};
+  localparam logic [31:0] VECTOR_A [VECTORS] = '{32'h0023_6050, 32'h0262_ff20, 32'h03d3_18a0};
+  localparam logic [31:0] VECTOR_INV_A [VECTORS] = '{32'h0010_0388, 32'h0010_00eb, 32'h0010_001b};
+
   // sums around the clamp threshold and the peak of the curve, the largest and
   // smallest trims, and dark counts above the count. Each beat takes one trim
   // entry, and its eight pixels count at rates around that entry's edge.
@@ -1339,7 +1362,7 @@ module dtl_partition_tb;
       end
       queue_cfg(CFG_CAL, word, value);
     end
-    for (int entry = 0; entry < TRIM_ENTRIES; entry++)
+    for (int entry = 0; entry < CLEARED_ENTRY; entry++)
       queue_cfg(CFG_TRIM, entry, trim_entry(a_word[entry]) | (entry == 7 ? 64'ha500_0000_0000_0000 : 64'd0));
     queue_cfg(CFG_TEMP, 0, 64'd4096);
     wait_cfg_idle();
@@ -1360,6 +1383,91 @@ module dtl_partition_tb;
     send_read(READ_CLOSING);
     drain();
     check_no_flags("linearizer edges");
+
+    wide_sums();
+  endtask
+
+  function automatic logic [31:0] state_word(pixel_state_t state);
+    logic [30:0] fields;
+    fields = {1'b0, state.fresh, state.residue, state.sum, state.last};
+    return {^fields, fields};
+  endfunction
+
+  function automatic pixel_state_t stored_pixel(logic [SUM_W-1:0] sum, logic [READING_W-1:0] last);
+    pixel_state_t state;
+    state.last = last;
+    state.sum = sum;
+    state.residue = residue_of(sum);
+    state.fresh = 1'b0;
+    return state;
+  endfunction
+
+  // word j of beat b holds pixels 8b+4j+2h+l in half h of lane l. Both lanes
+  // take the same readings there, so they close the same sums.
+  task automatic send_replaced_beat(bit sof, int beat, int word_in_beat, logic [SUM_W-1:0] even_sum,
+                                    int even_delta, logic [SUM_W-1:0] odd_sum, int odd_delta);
+    logic [BEAT_W-1:0] data;
+    pixel_state_t half_state [2];
+    data = next_readings(beat);
+    for (int half = 0; half < 2; half++) begin
+      int reading;
+      int pixel;
+      reading = 4 * word_in_beat + 2 * half;
+      pixel = READINGS * beat + reading;
+      data[READING_W*(reading+1) +: READING_W] = data[READING_W*reading +: READING_W];
+      counter[pixel + 1] = counter[pixel];
+      half_state[half] = stored_pixel(half ? odd_sum : even_sum,
+                                      counter[pixel] - READING_W'(half ? odd_delta : even_delta));
+      for (int lane = 0; lane < LANES; lane++) begin
+        pixel_state[pixel + lane] = half_state[half];
+        pixel_known[pixel + lane] = 1'b1;
+      end
+    end
+    arm_replace(FAULT_READ, {state_word(half_state[1]), state_word(half_state[0])}, '1, LANES, "",
+                2 * beat + word_in_beat);
+    send_beat(sof, 1'b0, 1'b0, data);
+    idle(SLOT_CYCLES);
+    if (armed)
+      fail($sformatf("state row %0d not replaced in both lanes", 2 * beat + word_in_beat));
+  endtask
+
+  task automatic wide_sums();
+    logic [63:0] value;
+
+    // calibration of beats 0 to 15, without dark counts
+    for (int beat = 0; beat < WIDE_BEATS; beat++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        value[15:0] = {1'b0, 4'(WIDE_ENTRY), 11'd0};
+        value[31:16] = {1'b0, 4'(WIDE_ENTRY), 11'd0};
+        value[47:32] = {1'b0, 4'(VECTOR_ENTRY + beat % VECTORS), 11'd0};
+        value[63:48] = {1'b0, 4'(CLEARED_ENTRY), 11'd0};
+        queue_cfg(CFG_CAL, 2 * beat + lane, value);
+      end
+    end
+    // a = 2^-23 keeps y = 2 sum below the clamp threshold for every sum
+    queue_cfg(CFG_TRIM, WIDE_ENTRY, {32'h000f_ffff, 32'h0000_8000});
+    for (int vector = 0; vector < VECTORS; vector++)
+      queue_cfg(CFG_TRIM, VECTOR_ENTRY + vector, {VECTOR_INV_A[vector], VECTOR_A[vector]});
+    wait_cfg_idle();
+    queue_cfg(CFG_COMMIT, 0, '0);
+
+    // sums within 63 of 2^21, half of them wrapping in this read, and random
+    // sums in the odd halves
+    for (int beat = 0; beat < WIDE_BEATS; beat++) begin
+      int margin;
+      int delta;
+      margin = beat < WIDE_BEATS / 2 ? random_below(8) : random_below(63);
+      delta = beat % 2 == 0 ? random_range(margin + 1, 63) : random_below(margin + 1);
+      send_replaced_beat(1'b0, beat, 0, SUM_MAX - SUM_W'(margin), delta, SUM_W'(random32()), random_below(64));
+    end
+
+    // closing read: the wrapped sums close through entry 8, the vectors through
+    // their own entries and sums next to 2^21 through the cleared entry
+    for (int beat = 0; beat < WIDE_BEATS; beat++)
+      send_replaced_beat(beat == 0, beat, 1, VECTOR_SUM[beat % VECTORS], 0,
+                         SUM_MAX - SUM_W'(random_below(1024)), 0);
+    drain();
+    check_no_flags("wide sums");
   endtask
 
   // gaps between beats, with configuration work in them

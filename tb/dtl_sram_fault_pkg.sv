@@ -10,6 +10,8 @@ package dtl_sram_fault_pkg;
   bit armed = 1'b0;
   fault_target_e target = FAULT_READ;
   logic [63:0] flip_mask = 64'd0;
+  logic [63:0] replace_mask = 64'd0;
+  logic [63:0] replace_value = 64'd0;
   int remaining = 0;
   string instance_match = "";
   int address_match = -1;
@@ -27,11 +29,20 @@ package dtl_sram_fault_pkg;
                               string instance_name = "", int address = -1);
     target = where;
     flip_mask = mask;
+    replace_mask = 64'd0;
     remaining = count;
     instance_match = instance_name;
     address_match = address;
     armed = (count > 0);
     applied_address.delete();
+  endfunction
+
+  // the same match, with the bits under mask replaced by value instead
+  function automatic void arm_replace(fault_target_e where, logic [63:0] value, logic [63:0] mask,
+                                      int count = 1, string instance_name = "", int address = -1);
+    arm(where, 64'd0, count, instance_name, address);
+    replace_mask = mask;
+    replace_value = value;
   endfunction
 
   function automatic void disarm();
@@ -52,7 +63,8 @@ package dtl_sram_fault_pkg;
   endfunction
 
   // mask to apply to one access, zero when nothing is armed for it
-  function automatic logic [63:0] flip(fault_target_e access, string name, logic [7:0] address);
+  function automatic logic [63:0] flip(fault_target_e access, string name, logic [7:0] address,
+                                       logic [63:0] data = 64'd0);
     if (!armed || access != target)
       return 64'd0;
     if (address_match >= 0 && int'(address) != address_match)
@@ -66,7 +78,7 @@ package dtl_sram_fault_pkg;
     last_instance = name;
     last_address = int'(address);
     applied_address.push_back(int'(address));
-    return flip_mask;
+    return flip_mask | ((data ^ replace_value) & replace_mask);
   endfunction
 
 endpackage

@@ -17,11 +17,11 @@ module fakeram_256x64 (
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= wd_in ^ dtl_sram_fault_pkg::flip(dtl_sram_fault_pkg::FAULT_STORE, instance_name, addr_in);
+        mem[addr_in] <= wd_in ^ dtl_sram_fault_pkg::flip(dtl_sram_fault_pkg::FAULT_STORE, instance_name, addr_in, wd_in);
         rd_out <= mem[addr_in];
       end
       else begin
-        rd_out <= mem[addr_in] ^ dtl_sram_fault_pkg::flip(dtl_sram_fault_pkg::FAULT_READ, instance_name, addr_in);
+        rd_out <= mem[addr_in] ^ dtl_sram_fault_pkg::flip(dtl_sram_fault_pkg::FAULT_READ, instance_name, addr_in, mem[addr_in]);
       end
     end
   end
