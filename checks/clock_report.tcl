@@ -19,7 +19,6 @@ if {![info exists ::env(TRUNK_OUTPUT)] || $::env(TRUNK_OUTPUT) eq ""} {
   exit
 }
 
-# trunk and leaf wire by layer
 # macros, the SRAM always named
 set macros {}
 foreach name $::env(SRAM_CELLS) {
@@ -35,6 +34,8 @@ set lines {}
 dict for {name count} $macros {
   lappend lines [format "instances %s %d" $name $count]
 }
+
+# trunk and leaf wire by layer
 foreach port [lsort -unique [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]] {
   set count [dict create trunk 0 leaf 0]
   set length {}
