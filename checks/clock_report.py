@@ -354,10 +354,18 @@ def main():
         print(f"FAIL clock_report {args.level}: {error}")
         return 1
 
-    os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
-    with open(args.output + ".new", "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    os.replace(args.output + ".new", args.output)
+    # an unchanged report keeps its date, for the targets that depend on it
+    text = "\n".join(lines) + "\n"
+    try:
+        with open(args.output) as handle:
+            unchanged = handle.read() == text
+    except OSError:
+        unchanged = False
+    if not unchanged:
+        os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
+        with open(args.output + ".new", "w") as handle:
+            handle.write(text)
+        os.replace(args.output + ".new", args.output)
     for clock, share in shares.items():
         print(f"trunk share {args.level} {clock} {share:.2f}% on {'-'.join(layers)}")
     print(f"report written to {args.output}")
