@@ -10,8 +10,8 @@ require_files $::env(NETLIST)
 read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
 
-# Each file is read after the one before is written off, since none may depend on
-# another. A name that matches nothing is a warning, which the verdict counts.
+# The files are read one after another into the same session. A name that matches
+# nothing is only a warning, which the verdict counts.
 foreach sdc $::env(SDC_FILES) {
   require_files $sdc
   set name [file tail $sdc]

@@ -20,8 +20,7 @@ handoff_manifests := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST.sha2
 .PHONY: handoff handoff-views
 handoff-views: $(handoff_manifests)
 
-handoff: handoff-views
-	@$(MAKE) --no-print-directory check-handoff
+handoff: handoff-views check-handoff
 
 # $(1) level
 define handoff_level
