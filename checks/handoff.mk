@@ -37,7 +37,7 @@ handoff_readback = rm -rf $(3) && mkdir -p $(3) && { \
   for corner in $(4); do \
     { $(call handoff_session,layout,$(1),$$corner,$(2),$(3)) && $(call handoff_session,view,$(1),$$corner,$(2),$(3)) \
       && python3 checks/handoff_check.py liberty --level $(1) --corner $$corner --layout $(3)/$$corner/layout.figures \
-        --view $(3)/$$corner/view.figures --tolerance-ps $(HANDOFF_TOLERANCE_PS) --tolerance-pct $(HANDOFF_TOLERANCE_PCT); }; \
+        --view $(3)/$$corner/view.figures --sdc $(2)/$(1)_func_$$corner.sdc --tolerance-ps $(HANDOFF_TOLERANCE_PS) --tolerance-pct $(HANDOFF_TOLERANCE_PCT); }; \
   done; } > $(3)/readback.log 2>&1; \
   grep -E '^(lef|sdc|liberty|FAIL)' $(3)/readback.log; ! grep -q '^FAIL' $(3)/readback.log
 
@@ -50,7 +50,9 @@ check-handoff: $(handoff_manifests)
 	  $(HANDOFF_CHECK_CORNERS)) || status=1;) exit $$status
 
 # The partition's views with one pin moved to the other edge in the abstract, one setup
-# arc 5 ps longer at SS and a port that the shift constraints name but the netlist lacks.
+# arc 5 ps longer and one clock-to-output arc 12 ps shorter at SS, and a port that the shift
+# constraints name but the netlist lacks. The shorter arc shows that the allowance for late
+# output arrivals that read later from a view lets no earlier one pass.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 check-handoff-bad: $(HANDOFF)/$(PARTITION)/MANIFEST.sha256
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views

@@ -204,17 +204,68 @@ def figures(path):
     return found
 
 
+def sdc_commands(path):
+    with open(path) as sdc:
+        text = sdc.read().replace("\\\n", " ")
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.startswith("#")]
+
+
+def late_derate_spread(commands):
+    """Share of a late arc by which a view can read later than its layout.
+
+    A view's delay arcs are nominal, and the level above derates each of them whole as a
+    data cell. Inside the level, the clock tree's cells and every net take their own late
+    derates, so a view's late arrival at an output exceeds the layout's by at most the data
+    cell derate less the smaller of those two, over the data cell derate."""
+    late = {"data": 1.0, "clock": 1.0, "net": 1.0}
+    for command in commands:
+        words = command.split()
+        if words[0] != "set_timing_derate" or "-late" not in words or "[" in command:
+            continue
+        value = float(words[-1])
+        if "-net_delay" in words:
+            late["net"] = value
+        elif "-clock" in words:
+            late["clock"] = value
+        elif "-data" in words:
+            late["data"] = value
+        else:
+            late["data"] = late["clock"] = value
+    return (late["data"] - min(late["clock"], late["net"])) / late["data"]
+
+
+def latency_free_ports(commands):
+    """Ports whose bound is a maximum delay that ignores clock latency, which no view holds."""
+    ports = set()
+    for command in commands:
+        if command.startswith("set_max_delay") and "-ignore_clock_latency" in command:
+            start = command.find("-from")
+            end = command.find("-to", start)
+            if start >= 0:
+                ports.update(re.findall(r"get_ports \{([^}]+)\}", command[start:end if end > 0 else None]))
+    return ports
+
+
 def check_liberty(args):
     layout = figures(args.layout)
     view = figures(args.view)
+    commands = sdc_commands(args.sdc)
+    spread = late_derate_spread(commands)
+    latency_free = latency_free_ports(commands)
     failures = 0
     largest = {}
     compared = 0
+    pessimistic = []
     for port in sorted(layout):
         if port not in view:
             failures += fail(f"liberty {args.level} {args.corner}: no figure for {port} from the view")
             continue
         kind = layout[port][0]
+        if port in latency_free:
+            print(f"liberty {args.level} {args.corner}: {port} is bounded by a maximum delay that ignores clock "
+                  f"latency, which the constraints hold and the view cannot (late {kind} {layout[port][1]} ps in "
+                  f"the layout, {view[port][1]} ps from the view)")
+            continue
         for side, expected, found in zip(("late", "early"), layout[port][1:], view[port][1:]):
             if expected == "none" and found == "none":
                 continue
@@ -223,14 +274,24 @@ def check_liberty(args):
                                  f"layout, {found} from the view")
                 continue
             compared += 1
-            difference = abs(float(found) - float(expected))
+            signed = float(found) - float(expected)
+            difference = abs(signed)
             if difference > largest.get(f"{side} {kind}", (-1.0, None))[0]:
                 largest[f"{side} {kind}"] = (difference, port)
-            if difference > args.tolerance_ps and difference > abs(float(expected)) * args.tolerance_pct / 100:
-                failures += fail(f"liberty {args.level} {args.corner}: {port} {side} {kind} {expected} ps in "
-                                 f"the layout, {found} ps from the view")
+            if difference <= args.tolerance_ps or difference <= abs(float(expected)) * args.tolerance_pct / 100:
+                continue
+            if side == "late" and kind == "arrival" and 0 < signed <= spread * float(found):
+                pessimistic.append((signed, port))
+                continue
+            failures += fail(f"liberty {args.level} {args.corner}: {port} {side} {kind} {expected} ps in "
+                             f"the layout, {found} ps from the view")
     print(f"liberty {args.level} {args.corner}: {compared} figures of {len(layout)} ports, {failures} beyond "
           f"{args.tolerance_ps} ps and {args.tolerance_pct}%")
+    if pessimistic:
+        worst, port = max(pessimistic)
+        print(f"liberty {args.level} {args.corner}: {len(pessimistic)} late output arrivals read later from the "
+              f"view, by up to {worst:.3f} ps ({port}), within the {100 * spread:.1f}% that the level above's "
+              f"data cell derate adds to the level's clock tree and nets")
     for name, (difference, port) in sorted(largest.items()):
         print(f"liberty {args.level} {args.corner}: largest difference of {name} {difference:.3f} ps ({port})")
     worst = max((difference for difference, _ in largest.values()), default=0.0)
@@ -255,6 +316,7 @@ def main():
     liberty.add_argument("--corner", required=True)
     liberty.add_argument("--layout", required=True)
     liberty.add_argument("--view", required=True)
+    liberty.add_argument("--sdc", required=True)
     liberty.add_argument("--tolerance-ps", type=float, required=True)
     liberty.add_argument("--tolerance-pct", type=float, required=True)
     args = parser.parse_args()

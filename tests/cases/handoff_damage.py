@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies a level's hand-off views with three faults that the readback must find."""
+"""Copies a level's hand-off views with four faults that the readback must find."""
 
 import hashlib
 import os
@@ -10,6 +10,8 @@ MOVED_PIN = "beat_valid"
 SLOWER_PIN = "beat_valid"
 SLOWER_PS = 5.0
 SLOWER_CORNER = "SS"
+FASTER_PIN = "res_data[0]"
+FASTER_PS = 12.0
 MISSING_PORT = ("res_valid", "res_ready")
 MISSING_FILE = "shift_SS"
 
@@ -29,20 +31,34 @@ def damaged_lef(text, level):
 
 def damaged_liberty(text):
     lines = text.split("\n")
-    inside_pin = False
-    inside_setup = False
-    changed = 0
+    pin = None
+    arc = None
+    table = None
+    slower = faster = 0
     for number, line in enumerate(lines):
         if re.match(r'\s*pin\("', line):
-            inside_pin = line.strip() == f'pin("{SLOWER_PIN}") {{'
-        if inside_pin and "timing_type" in line:
-            inside_setup = "setup_rising" in line
-        if inside_pin and inside_setup and re.match(r'\s*(values\()?"', line):
-            lines[number] = re.sub(r"-?\d+(\.\d+)?(?=[,\"])",
-                                   lambda match: f"{float(match.group(0)) + SLOWER_PS:g}", line)
-            changed += 1
-    if not changed:
+            pin = re.match(r'\s*pin\("([^"]+)"\)', line).group(1)
+        if "timing_type" in line:
+            arc = line.split(":")[1].strip(" ;")
+        table_start = re.match(r"\s*(\w+)\(", line)
+        if table_start and table_start.group(1) not in ("values", "index_1", "index_2"):
+            table = table_start.group(1)
+        if not re.match(r'\s*(values\()?"', line):
+            continue
+        if pin == SLOWER_PIN and arc == "setup_rising":
+            shift = SLOWER_PS
+            slower += 1
+        elif pin == FASTER_PIN and arc == "rising_edge" and table in ("cell_rise", "cell_fall"):
+            shift = -FASTER_PS
+            faster += 1
+        else:
+            continue
+        lines[number] = re.sub(r"-?\d+(\.\d+)?(?=[,\"])",
+                               lambda match: f"{float(match.group(0)) + shift:g}", line)
+    if not slower:
         raise SystemExit(f"no setup arc of {SLOWER_PIN}")
+    if not faster:
+        raise SystemExit(f"no clock-to-output arc of {FASTER_PIN}")
     return "\n".join(lines)
 
 
@@ -80,7 +96,8 @@ def main():
     with open(os.path.join(target, "MANIFEST.sha256"), "w") as listing:
         listing.write("\n".join(manifest) + "\n")
     print(f"{level}: {MOVED_PIN} moved to the north edge, the setup arc of {SLOWER_PIN} {SLOWER_PS:g} ps longer "
-          f"at {SLOWER_CORNER}, {MISSING_PORT[1]} named in place of {MISSING_PORT[0]} in the {MISSING_FILE} constraints")
+          f"and the clock-to-output arc of {FASTER_PIN} {FASTER_PS:g} ps shorter at {SLOWER_CORNER}, "
+          f"{MISSING_PORT[1]} named in place of {MISSING_PORT[0]} in the {MISSING_FILE} constraints")
 
 
 if __name__ == "__main__":
