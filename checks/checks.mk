@@ -29,8 +29,9 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/views.done) \
   $(BUILD)/$(TOP)/bumps.toml
 
+# The hand-off views are built beside the whole runs, since their sessions take two threads.
 signoff:
-	-$(MAKE) --no-print-directory signoff-runs
+	-$(MAKE) --no-print-directory -j 2 signoff-runs handoff-views
 	-$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory signoff-verdicts
 

@@ -20,7 +20,7 @@ handoff_manifests := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST.sha2
 .PHONY: handoff handoff-views
 handoff-views: $(handoff_manifests)
 
-handoff: handoff-views check-handoff
+handoff: handoff-views clock-report check-handoff
 
 # $(1) level
 define handoff_level
@@ -47,7 +47,7 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(BUILD)/$(1)/final.od
 	$(call flow_env,$(1)) LEVEL=$(1) OUT=$$(@D) THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_netlist.tcl \
 	  > $(HANDOFF_LOG)/$(1)/netlist.log 2>&1 || { tail -n 30 $(HANDOFF_LOG)/$(1)/netlist.log; exit 1; }
 
-$(HANDOFF)/$(1)/MANIFEST.sha256: $(call handoff_files,$(1))
+$(HANDOFF)/$(1)/MANIFEST.sha256: $(call handoff_files,$(1)) $(call clock_report_file,$(1))
 	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F).new && mv $$(@F).new $$(@F)
 	cat $$@
 endef
