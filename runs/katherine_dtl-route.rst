@@ -271,3 +271,70 @@ stage as committed.
 
 The partition rebuilds byte for byte with the new stage (its margins are
 unchanged), apart from the date in its GDS header.
+
+Ninth layout: views from the final partition, derived port budget shifts (ef2c08a)
+-----------------------------------------------------------------------------------
+
+The partition's abstract and timing views are now written from its final
+database with its own parasitics, so the top integrates the layout that its
+GDS carries. The partition itself rebuilds byte for byte. The top's grid
+also gives supply pins on M8 and M9, for its own abstract.
+
+The ECO stage's budget shifts are no longer constants. The partition's views
+stage writes the mean clock arrival of its 12,096 ``core_clk`` registers for
+clock slews of 0 to 60 ps at its port (268.5 to 279.6 ps at SS), and the
+top's stage adds the arrival and slew at each partition's clock pin. From
+its log:
+
+.. code-block:: text
+
+   core_clk at SS: mean arrival 412.6 ps at the top's 1682 registers, 422.9 ps flat at 74258
+   core_clk at FF: mean arrival 271.1 ps at the top's 1682 registers, 276.8 ps flat at 74258
+   repair budgets: core_clk inputs 13.3 ps later (SS), outputs' hold 7.1 ps longer (FF), from {g_part[4].u_cfg_port.cfg_data[42]$_DFFE_PP_/CLK}
+
+The shift counts from the reference pin that the stage's own session of two
+corners chose, and not from the top's mean. Taken from the mean, and with the
+partition's arrival for an ideal clock edge, the first trials gave 7.1 and
+3.9 ps, and flat setup on the command inputs stayed at +4.56 ps. On the same
+path, the top's own timing read 12.3 ps more slack than flat timing.
+
+.. list-table:: Flat timing across the hierarchy (own check flat_timing)
+   :header-rows: 1
+
+   * - ECO repairs against
+     - Flat setup, SS
+     - Flat hold, FF
+   * - 20 ps and 23 ps (constants, 7171156)
+     - +5.55 ps
+     - +8.66 ps
+   * - 7.1 and 3.9 ps (from the means, ideal clock edge)
+     - +4.56 ps
+     - +4.01 ps
+   * - 10.3 and 5.7 ps (from the means, clock slew at the pins)
+     - +4.56 ps
+     - +5.52 ps
+   * - 13.3 and 7.1 ps (from the session's reference pin, as committed)
+     - +8.85 ps
+     - +5.77 ps
+
+.. list-table:: Top at ef2c08a (SS setup, FF hold with the fast corner's constraints)
+   :header-rows: 1
+
+   * - Figure
+     - Detailed route
+     - ECO
+   * - WNS
+     - +13.5 ps
+     - +16.7 ps
+   * - TNS
+     - 0
+     - 0
+   * - hold at FF
+     - +8.5 ps
+     - +12.2 ps
+   * - router violations
+     - 0
+     - 0
+   * - standard cell area
+     - 3,785.7 um²
+     - 3,789.9 um² (80 hold buffers)
