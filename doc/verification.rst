@@ -435,16 +435,18 @@ own simulation, so no exclusion is set.
 Mutants
 ~~~~~~~
 
-The sign-off mutation check (``--only lock,design,bench,coverage,mutants``)
-catches 27 of 30 mutants over all modules and 20 of 20 in control logic with
-the default draw. The nine runs take 9.7 s of simulation together. The three survivors
-change no output under any input that the Interface chapter allows, so no
-test can catch them. The first two follow from the arithmetic. The third
-rests on reading the command decoder and the configuration pipeline, not on a
-proof. A calibration bank read on every beat instead of closing beats only
-survived the draw before and is now caught by the command rate check of the
-idle run, since it delays calibration writes during reads that close no
-frame.
+The sign-off mutation check, run as ``signoff run signoff/katherine_dtl.toml
+--only lock,design,bench,coverage,mutants -j 2`` with the default draw,
+catches 27 of 30 mutants over all modules, with 1 more proved equivalent,
+and 20 of 20 in control logic, with 1 proved equivalent and 2 set aside.
+The nine runs take 9.4 s of simulation together, and reach 725 of 725
+lines and 317 of 318 branches. The three survivors change no output under
+any input that the Interface chapter allows, so no test at the ports can
+catch them. The first two follow from the arithmetic. The third rests on
+reading the command decoder and the configuration pipeline, not on a proof.
+A calibration bank read on every beat instead of closing beats only survived
+the draw before and is now caught by the command rate check of the idle run,
+since it delays calibration writes during reads that close no frame.
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +467,18 @@ frame.
        With the gate always open, each register behind it loads only with
        such a word or operation, or loads the 0 that it already holds.
 
+The third mutant breaks a specified rule all the same. The Top level chapter
+(Root clock gates) gives the enable of ``u_cmd_gate`` as the core reset, a
+word in the buffer or the head register, or an operation pending or open,
+and the Specification chapter (Clocks and modes) places that gate at the
+root of the command logic. The rule concerns the gated clock alone, and
+every register behind the gate holds its value through the extra edges, so
+no port shows it. A count of the gate's edges in the idle run would have to
+reach inside the design, which the bench does not do, so that the same bench
+runs on the RTL, on the mutated design and on the netlists. The mutant would
+show only in the idle power, as the clock power of the decoder, the
+configuration pipeline and the six port registers.
+
 Vectors
 -------
 
@@ -477,7 +491,9 @@ Not covered
 
 * A closed sum above 63 times the number of reads in a frame. The largest sum
   of 2^21 - 1 needs 33,000 reads and is covered by the linearizer vectors.
-* The wrap of the 21-bit sum and its residue, for the same reason.
+* The wrap of the 21-bit sum and its residue, for the same reason. The
+  partition bench places such sums in the state words (Partition
+  verification, Wide sums).
 * A calibration write in exactly the cycle of the read of its word. The
   ports cannot place it, so the bench accepts old or new, and the partition
   bench drives that cycle.
