@@ -296,10 +296,45 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in the
-control logic. The last run caught 30 of 30 and 20 of 20, with 4 more proved
-equivalent, and the twelve runs reach 100% of the RTL's 396 lines and 175
-branches. Earlier draws left the survivors below. Each changes nothing in
-ordinary traffic, and each is now caught by a rule of the specification.
+control logic, and ``--seed N`` gives another draw. The runs below were made
+with ``signoff run signoff/dtl_partition.toml --only
+lock,design,bench,coverage,mutants -j 2``, with ``--seed 2`` where the table
+says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Core cycles
+     - All modules
+     - Control logic
+     - Lines
+     - Branches
+   * - ``--seed 2``, before the wide sums
+     - 411,209
+     - 26 of 30, 1 set aside
+     - 19 of 20, 6 equivalent, 1 set aside
+     - 396 of 396
+     - 175 of 175
+   * - ``--seed 2``, with the wide sums
+     - 412,049
+     - 28 of 30, 1 set aside
+     - 20 of 20, 6 equivalent, 1 set aside
+     - 396 of 396
+     - 175 of 175
+   * - default
+     - 412,049
+     - 30 of 30, 2 equivalent
+     - 20 of 20, 2 equivalent
+     - 396 of 396
+     - 175 of 175
+
+Core cycles are those of the twelve runs together. The check reports
+2.97 s of simulation for them before the wide sums, and 2.72 s and 3.34 s
+in the two runs after, on a shared machine.
+
+Earlier draws left the survivors below. Each changes nothing in ordinary
+traffic, and each is now caught by a rule of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -343,13 +378,27 @@ ordinary traffic, and each is now caught by a rule of the specification.
      - a read without ``beat_sof`` after a reset lands on the pixels of a
        later beat, and the next closing read gives other results
      - sweep
-   * - U2 fresh bit loaded in idle cycles instead of with each pixel
+   * - U2 fresh bit loaded in idle cycles instead of with each pixel, in
+       either lane
      - the fresh bit of the last idle cycle masks the residue check of the
-       next beat, so a residue fault after fresh pixels raises no flag
+       next beat, so a residue fault after fresh pixels raises no flag. The
+       two lanes flag in one pulse, so each lane takes a fault of its own
      - faults
+   * - bit 8 of the stored sum stuck at 0 at the adder of the sum and its
+       carry past 2^21, in lane 0
+     - every sum with bit 8 set loses 256. Four reads close at most 252, so
+       no sum of ordinary traffic has that bit. The wide sums show it as
+       wrong results and residue flags in the closing read
+     - edges
+   * - bit 10 of the lowest partial product of the first Newton step's u,
+       in lane 1
+     - the three first-step vectors of the wide sums give results one count
+       off (572 for 571, 11,687 for 11,686 and 21,872 for 21,873)
+     - edges
 
-A second draw (``--seed 2``) left seven survivors. The last three rows above
-came from it, and the four below are not caught:
+The last three rows come from the ``--seed 2`` draw. Each was seen to fail
+the bench on that draw's mutated design before the run above. Before the
+wide sums that draw left these three and the two below, which remain:
 
 .. list-table::
    :header-rows: 1
@@ -357,26 +406,98 @@ came from it, and the four below are not caught:
 
    * - Mutant
      - Reason
-   * - one bit of a partial product of the first Newton step's u
-     - no result of the runs changes. The second step squares the error
-       that the first leaves, which is taken to hide a small error in u, but
-       this was not proved
    * - ``res_data`` bit 23 stuck at 1 while ``res_valid`` is 0
-     - the specification leaves ``res_data`` open while ``res_valid`` is 0
-   * - one bit of the constant that the sweep writes into the shadow trim
-     - a cleared entry keeps 1/a at 0, which gives a count of 0 for any a,
-       and the changed a leaves every sum far below the clamp threshold, so
-       no output changes
-   * - bit 8 of the sum stuck at 0 in the adder that detects the wrap past 2^21
-     - it changes the wrap only for a sum within 256 of 2^21, which needs
-       about 33,000 reads (see below)
+     - the specification leaves ``res_data`` open while ``res_valid`` is 0.
+       The Interface chapter (Partition interface) gives ``res_data`` as
+       carrying results when ``res_valid`` is 1, the Partition chapter (Beat
+       handling) places each result in a cycle with ``res_valid``, and the
+       top's capture register takes ``res_data`` only in those cycles (Top
+       level chapter, Merge). The sign-off check counts an output in every
+       cycle, so this mutant stays a survivor. A check that ``res_data``
+       holds between results would test a choice of the RTL, not a rule.
+   * - bit 13 of the value that the clear sweep writes into the shadow trim
+       table, which is bit 13 of a
+     - no input changes an output. The Partition chapter (Clear sweep) clears
+       every entry to 0, and a commit copies an entry that was never written
+       into the active table. Its 1/a is then 0, so its count is 0 for any a
+       and its result 0. a reaches only the clamp, and with a = 2^13 (2^-25)
+       the largest sum 2^21 - 1 gives a y_full of at most 2^20, against a
+       ``Y_MAX`` of 6,171,736. Bits 16 to 31 of a would clamp a sum near
+       2^21, which the wide sums check on entry 15. Bits 0 to 15 of a and
+       every bit of 1/a change no output.
+
+The plan gave two wrong reasons before. The sum bit was said to change only
+the wrap of a sum within 256 of 2^21, but it changes every sum whose bit 8
+is set, from 256 up, and no run reached one. The partial product was said
+to be hidden by the second Newton step, but 496 of the 1,520 values of y on
+which that bit moves u also move x2, and a 1/a word near 2^20 carries that
+to the result.
+
+Wide sums
+~~~~~~~~~
+
+The edges run ends with a frame whose sums span the whole 21-bit range,
+which counting would take about 33,000 reads to reach. A read fault armed
+with ``arm_replace`` replaces a state word as it is read, in both lanes in
+the same cycle, and the bench sets the same pixel state in its reference.
+The two pixels of a half take the same reading in both lanes, so the lanes
+close the same sums. An accumulating read of 16 beats replaces word 0 of
+each beat with sums within 63 of 2^21, which wrap past 2^21 in every other
+beat, and with random sums in the odd half. The closing read that follows
+checks their residues and closes them through entry 8 (a = 2^-23, 1/a near
+2^20), which keeps y below the clamp threshold for every sum. It replaces
+word 1 of each beat with a closed sum of 1,024 for one of the three
+first-step vectors (entries 9 to 11), and with sums within 1,024 of 2^21
+for entry 15, which is never written after the reset and must give 0
+without a clamp.
+
+The first-step vectors come from ``tests/linearizer/first_step_vectors.py``.
+For one bit of one partial product of u it runs the bit-exact model over
+every y below ``Y_MAX``, keeps the values for which the inverted bit moves u
+and then x2, and picks the smallest 1/a word from 2^20 up that carries the
+change to the result. The bench types in three of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y
+     - a
+     - 1/a
+     - Result
+   * - 144,901
+     - ``0023_6050``
+     - ``0010_0388``
+     - 571
+   * - 2,502,642
+     - ``0262_ff20``
+     - ``0010_00eb``
+     - 11,686
+   * - 4,010,378
+     - ``03d3_18a0``
+     - ``0010_001b``
+     - 21,873
+
+Weaknesses
+~~~~~~~~~~
+
+* The first-step vectors are aimed at bit 10 of the lowest partial product.
+  By the search, bits 0 to 5 of that product move u for no y below
+  ``Y_MAX`` and so change no output, while bits 6 to 9 move x2 for 24 to
+  252 values of y each. Such a bit is seen only where one of the three
+  vectors or random traffic meets one of its values, and the script gives
+  vectors for it when a draw leaves it.
+* The residue fault after fresh pixels matches the SRAM model's instance
+  name by lane (``g_lane[l]``), the only name inside the design that the
+  partition bench uses. A netlist that renamed the lanes would leave the
+  fault untaken, which fails the run.
+* Sums above 252 are reached only in the 16 beats of the wide sums, not by
+  counting.
 
 Not covered
 -----------
 
-* A sum near 2^21 and its wrap. A pixel gains at most 63 counts per read, so
-  the largest sum needs about 33,000 reads. The linearizer's own vectors cover
-  the largest sums.
+* A sum near 2^21 reached by counting, which needs about 33,000 reads. The
+  wide sums place such sums in the state words instead.
 * Scan. ``scan_en`` and ``test_mode`` are held at 0, and the shift simulation
   is a separate check.
 * ``LANES`` = 1, which only the output order check below runs.
