@@ -30,7 +30,7 @@ ci-unit:
 
 ci-layout:
 	-$(MAKE) --no-print-directory ci-flow
-	-$(MAKE) --no-print-directory -O -j 2 ci-early
+	-$(MAKE) --no-print-directory -O ci-early
 	-$(MAKE) --no-print-directory ci-checks ci-routed ci-equiv
 
 ci-flow:
