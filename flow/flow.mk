@@ -74,6 +74,15 @@ $(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),route,grt)))
 $(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),eco,route,flow/common/eco.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),final,eco,flow/common/final.tcl)))
 
+# files that the final stage and the views stage write beside their results
+define side_files
+$(addprefix $(BUILD)/$(1)/,final.def final.v final.spef $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef)): \
+  $(BUILD)/$(1)/final.odb ;
+$(addprefix $(BUILD)/$(1)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).arrival)): \
+  $(BUILD)/$(1)/views.done ;
+endef
+$(foreach level,$(LEVELS),$(eval $(call side_files,$(level))))
+
 $(BUILD)/%/route.png: $(BUILD)/%/route.odb flow/picture.tcl
 	$(call flow_picture,$*,route)
 
