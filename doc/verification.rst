@@ -475,9 +475,15 @@ root of the command logic. The rule concerns the gated clock alone, and
 every register behind the gate holds its value through the extra edges, so
 no port shows it. A count of the gate's edges in the idle run would have to
 reach inside the design, which the bench does not do, so that the same bench
-runs on the RTL, on the mutated design and on the netlists. The mutant would
-show only in the idle power, as the clock power of the decoder, the
-configuration pipeline and the six port registers.
+runs on the RTL, on the mutated design and on the netlists. The own check
+command_gate of ``make signoff`` therefore holds the rule outside the bench.
+It runs the workload run of the idle power check with activity traced at the
+edges of its idle window and takes the time at which the gate's enable
+(``cmd_enable``) is 1 in that window, against a limit of 0.5%. The design
+reads 0.00%. Its bad input is this mutant, applied to a copy of the RTL as
+``tests/cases/command_gate_stuck_enable.patch``, which reads 100% and fails.
+The sign-off mutation check still counts the mutant as a survivor, since it
+judges the bench alone.
 
 Vectors
 -------
