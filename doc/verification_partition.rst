@@ -196,7 +196,9 @@ resynchronizing and an accumulating read.
        Y_MAX - 1 (sum 63), and at Y_MAX for a frame of two reads (sum 126),
        with the largest entry (a = 2^-6 - 2^-38, clamping from sum 24) and the
        smallest (a = 2^-20). Dark rates 0 and 2,047, temperature scales 1.0,
-       0xffff and 0, an entry with the unused bits of 1/a set.
+       0xffff and 0, an entry with the unused bits of 1/a set. A last frame
+       replaces state words as they are read, for sums across the 21-bit
+       range and their wrap past 2^21 (Mutants, Wide sums).
      - R4
    * - ``+test=gaps``
      - Random gaps of 1 to 200 slots in every kind of read, a single-beat
