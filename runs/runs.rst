@@ -221,6 +221,26 @@ the reasoning of each level.
      - 0
      - 3,839
      - top routing, eighth run
+   * - ef2c08a
+     - katherine_dtl
+     - detailed route
+     - +13.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 3,786
+     - top routing, ninth run
+   * - ef2c08a
+     - katherine_dtl
+     - ECO and fill
+     - +16.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,790
+     - top routing, ninth run
 
 Records
 -------
@@ -232,6 +252,8 @@ Records
 * ``katherine_dtl-route.rst``: top clock tree, routing, ECO and fill.
 * ``dtl_partition-signoff.rst``: the partition's whole sign-off run.
 * ``katherine_dtl-signoff.rst``: the top's whole sign-off run.
+* ``handoff-clock-report.rst``: the trunk-layer and derate report of the
+  hand-off views.
 
 ``signoff.csv`` holds the main figures that the sign-off command recorded, and
 is written by it.
