@@ -88,7 +88,8 @@ on a multiple of 0.048 um keeps them on die tracks of the same offset.
      - y = 345.996 to 360.012
      - ``scan_out[0]`` to ``scan_out[7]``
 
-In the layout of 7171156 the instance has 558 pins and no supply pins. The
+The instance has 558 signal pins, and its supply pins are the straps of
+its mesh on M8 and M9 (the abstract of the hand-off). The
 pipeline never stalls, and the output beat with the last pixel of a readout
 beat leaves exactly ``LATENCY`` = 44 core cycles after the beat is popped from
 its crossing FIFO (own checks, fixed_latency, every one of 1,536 beats).
@@ -287,10 +288,11 @@ those of the instance do, about 414 ps after its ``core_clk`` pin at SS. The
 278 port registers on ``core_clk`` lie within 12.2 ps of that mean at SS, and
 the 301 on ``rd_clk`` within 10.3 ps of theirs (top run, 7171156). Across the
 hierarchy the mean over every register of the instance lies later, because the
-registers of the partitions arrive later than those of the top. The ECO stage
-of 7171156 therefore repaired against ``core_clk`` input budgets 20 ps later
-and an output hold 23 ps longer, so that both references are met
-(``runs/katherine_dtl-route.rst``, eighth layout).
+registers of the partitions arrive later than those of the top. The top's
+ECO stage derives that distance from the layout at hand and repairs against
+``core_clk`` input budgets later and an output hold longer by it, so that
+both references are met (13.3 ps at SS and 7.1 ps at FF on the layout of
+ef2c08a, ``runs/katherine_dtl-route.rst``, ninth layout).
 
 The clock ports were timed with the same driver as every input
 (``BUFx2_ASAP7_75t_R``). The worst clock slew inside the instance is 43.6 ps
@@ -340,7 +342,11 @@ readout is then taken up at the next ``rd_sof`` that all six channels carry.
 
 The reset pins take plain zero input delays, and the path from each pin to
 the clear pins of its synchronizers is bounded by 714 ps without clock
-latency. The die therefore times its reset nets to neither clock. In
+latency. The die therefore times its reset nets to neither clock. The
+standalone constraints of the hand-off hold that bound, but the Liberty
+views cannot, since it ignores the insertion delay inside the instance: from
+a view the reset pins read 146 to 370 ps more slack than in the layout
+(``runs/handoff-views.rst``). In
 ``test_mode`` both synchronizers pass their pin straight through, so that
 scan controls the resets.
 
@@ -574,8 +580,15 @@ stage and fill:
 
 The constraints in ``constraints/`` call the sign-off command's procedure
 for the mean clock arrival, so the die takes the standalone SDC of each mode
-instead. The figures in this chapter were measured on the layouts named
-above, not on these views.
+and corner instead, in which the port budgets count from the registers that
+the procedure chose. ``make handoff`` reads every view back against the
+level's final layout (``runs/handoff-views.rst``). The Liberty views agree
+with the layout's own timing within 1 ps or 1%, except that late output
+arrivals read up to 4.5% later, since the die's data cell derate then also
+applies to the instance's clock tree and nets. They are written from the
+functional constraints, so ``scan_en`` and ``test_mode`` have no arcs and
+shift timing comes from the shift constraints alone. Views that rest on the
+SRAM's typical-only model say so in their first comment.
 
 Sources
 -------
