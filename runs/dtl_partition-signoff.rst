@@ -80,3 +80,33 @@ the drop is static, with ideal supplies at the partition's M6 pins; the
 equivalence and RTL checks compared with ``scan_en`` and ``test_mode`` at
 0, and the RTL check settled 2,403 of 37,204 compare points by 20,000 random
 cycles rather than a proof; ``crossings`` did not search the shift mode.
+
+Other draws of the DRC windows
+------------------------------
+
+The deck runs on a draw of windows, 77 of the partition's 384. Two other
+draws, ``signoff run signoff/dtl_partition.toml --only drc --seed 2`` and
+``--seed 3`` (three jobs each, 36 and 35 minutes), on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - DRC violations
+     - Markers in rules that stock blocks break too
+   * - default (whole run)
+     - 77 of 384
+     - 0
+     - 50,733
+   * - ``--seed 2``
+     - 77 of 384
+     - 0
+     - 52,057
+   * - ``--seed 3``
+     - 77 of 384
+     - 0
+     - 50,403
+
+The three draws together cover at most 231 of the 384 windows; how far they
+overlap was not measured. They found nothing to fix.
