@@ -1,6 +1,47 @@
 Partition sign-off
 ==================
 
+Release run from a clean checkout
+---------------------------------
+
+``make signoff`` was run on a clean checkout of 40fee1c with an empty
+``build/``. It built the kit's views, synthesis, both layouts, their views
+and the hand-off views in 19 minutes (at eight threads for the flow), and
+stopped at the whole runs, because the sign-off command refuses
+``--record`` together with ``--release``. ``make signoff-runs
+SIGNOFF_FLAGS=--release`` then ran the whole runs on that build, at twelve
+jobs. The partition's release run took 40 minutes and ended ``SIGNOFF
+PASS``, with its figures within the record of ``runs/signoff.csv``, which
+therefore stands:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 504 s
+   PASS  coverage     3 of 3 items passed, 509 s
+   PASS  bench        15 of 15 items passed, 510 s
+   PASS  lvs          7 of 7 items passed, 707 s
+   PASS  slack        54 of 54 items passed, 892 s
+   PASS  power        3 of 3 items passed, 1692 s
+   PASS  rtl          7 of 7 items passed, 1700 s
+   PASS  routing      6 of 6 items passed, 2112 s
+   PASS  gatesim      24 of 24 items passed, 2219 s
+   PASS  drc          3 of 3 items passed, 2328 s
+   PASS  ir           2 of 2 items passed, 2405 s
+   PASS  mutants      2 of 2 items passed, 2406 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dtl_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goal on the outline reads ``36257 (at most 36600)``. The layout is the
+one first built at 7892dc4 (final DEF checksum a02f16b4c2a42d8f), so every
+layout figure below stands. The bench gained the wide sums and the
+first-step vectors since the run below; lines and branches stay at 100%,
+and the default draw of mutants catches 30 of 30 and 20 of 20.
+
+Earlier whole run (ce2a6e8)
+---------------------------
+
 The whole sign-off run of ``dtl_partition`` (``signoff run
 signoff/dtl_partition.toml``, ten jobs, 37 minutes) judged the final layout
 of the partition at ce2a6e8: the routed, extracted and filled partition with
