@@ -1,6 +1,115 @@
 Top sign-off
 ============
 
+Release run from a clean checkout
+---------------------------------
+
+The top's release run (``--release``, twelve jobs, 86 minutes, most of them
+in DRC, beside two other draws of DRC windows) followed the partition's on
+the same clean build of 40fee1c (``runs/dtl_partition-signoff.rst``). It
+judged the layout of ef2c08a, the ninth (``runs/katherine_dtl-route.rst``):
+the partition's views written from its final database, and the ECO's port
+budget shifts derived from the layout. It ended ``SIGNOFF PASS``, with every
+figure within the record:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 212 s
+   PASS  crossings    10 of 10 items passed, 286 s
+   PASS  equiv        6 of 6 items passed, 364 s
+   PASS  bench        13 of 13 items passed, 891 s
+   PASS  gatesim      18 of 18 items passed, 935 s
+   PASS  clocks       21 of 21 items passed, 960 s
+   PASS  grid         7 of 7 items passed, 1003 s
+   PASS  coverage     3 of 3 items passed, 1026 s
+   PASS  power        4 of 4 items passed, 1126 s
+   PASS  routing      6 of 6 items passed, 1590 s
+   PASS  lvs          7 of 7 items passed, 1652 s
+   PASS  ir           2 of 2 items passed, 1855 s
+   PASS  mutants      2 of 2 items passed, 1971 s
+   PASS  drc          3 of 3 items passed, 5148 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS katherine_dtl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The goals read ``94.291 (at least 94)`` for the lane fill and ``2.7239e+05
+(at most 2.75e+05)`` for the outline. ``levels`` read the partition's
+release run.
+
+.. list-table:: Figures of the release run, against the run of 7171156
+   :header-rows: 1
+
+   * - Figure
+     - 7171156
+     - ef2c08a (release)
+   * - setup slack, SS, functional modes
+     - +17.4 ps
+     - +24.6 ps
+   * - hold slack, worst corner
+     - +12.0 ps at FF
+     - +12.0 ps at FF
+   * - mean ``core_clk`` arrival at the top's registers, SS
+     - 414 ps
+     - 414 ps
+   * - static drop at the bumps
+     - 1.15% on VDD, 0.94% on VSS
+     - 1.17% on VDD (8.2 mV), 0.99% on VSS, limit 1.75%
+   * - DRC violations
+     - 0 (555 of 2,775 windows)
+     - 0 (555 of 2,775 windows)
+   * - power in the top bench's workload, TT
+     - 421.7 mW
+     - 421.7 mW, of which 416.3 mW in the six partitions
+   * - wire length
+     - 215,939 um
+     - 215,833 um
+   * - coverage, lines and branches
+     - 100%, 99.7%
+     - 100%, 99.7%
+   * - mutants, all and control logic
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
+The ECO of the ninth layout asked the outputs for 7.1 ps more hold instead of
+23 ps, so it inserted 80 hold buffers rather than 353, and the command inputs
+kept more setup. The survivors are the three of the test plan; the command
+gate's enable terms are now caught outside the bench, by the own check
+command_gate.
+
+Other draws of the DRC windows
+------------------------------
+
+Two other draws, ``signoff run signoff/katherine_dtl.toml --only drc --seed
+2`` and ``--seed 3`` (four jobs each, beside the release runs), on the same
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - DRC violations
+     - Markers in rules that stock blocks break too
+   * - default (release run)
+     - 555 of 2,775
+     - 0
+     - 559,970
+   * - ``--seed 2``
+     - 555 of 2,775
+     - 0
+     - 560,339
+   * - ``--seed 3``
+     - 555 of 2,775
+     - 0
+     - 556,277
+
+The three draws cover at most 1,665 of the 2,775 windows; how far they
+overlap was not measured.
+
+Earlier whole run (7171156, at 5bf1e63)
+---------------------------------------
+
 The whole sign-off run of ``katherine_dtl`` (``signoff run
 signoff/katherine_dtl.toml --record``, twelve jobs, 65 minutes) judged the
 final layout of 7171156 at 5bf1e63: the top with six copies of the routed
@@ -46,8 +155,8 @@ ended ``SIGNOFF PASS``:
    N/A   record       30 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS katherine_dtl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Figures
--------
+Figures of the earlier run
+--------------------------
 
 .. list-table::
    :header-rows: 1

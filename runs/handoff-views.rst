@@ -1,0 +1,121 @@
+Hand-off views
+==============
+
+``make handoff`` gathers each level's views in ``build/handoff/<level>/``
+from its final database, after the ECO stage and fill, and reads them back
+(own check handoff). The abstract and the Liberty views come from the views
+stage, which reads ``final.odb`` and ``final.spef`` in one session a corner,
+with the functional constraints less their driving cell. The partition's
+views are the ones that the top's flow integrates.
+
+The figures below come from the own check handoff of ``make signoff`` on the
+clean build of 40fee1c, run at eefd442, and equal those of the first readback
+on the same layouts (final DEF checksums a02f16b4c2a42d8f for the partition
+and 29cc1546e4e68476 for the top, the first 16 hex digits of their SHA-256).
+
+Abstracts and constraints
+-------------------------
+
+.. code-block:: text
+
+   lef dtl_partition: 114.48 by 316.71 um, 189 signal pins against 189 in the layout, 0 mismatches
+   lef katherine_dtl: 745.632 by 365.31 um, 558 signal pins against 558 in the layout, 0 mismatches
+   sdc: 9 files read, 0 faults
+
+Every signal pin of each abstract lies on the edge and layer of its pin in
+the final DEF. The partition's supply pins are its M6 straps, and the top's
+its M8 and M9 mesh. Each level's nine constraint files (three modes at
+three corners) read without a warning on the hand-off netlist, and none
+reads another file.
+
+Timing views
+------------
+
+Each corner has two sessions. The first times the final layout with its
+parasitics and the standalone constraints, and the second a one-cell
+wrapper of the Liberty view, with the same clocks, drivers, loads and port
+budgets, the budgets restated against the clock where they count from a
+register inside the level. The check compares the setup and hold slack at
+every input and the late and early arrival at every output.
+
+.. list-table:: Largest difference, view against layout (ps)
+   :header-rows: 1
+
+   * - Level and figure
+     - SS
+     - TT
+     - FF
+   * - partition, input slack, late and early
+     - 0.41, 0.29
+     - 0.47, 0.35
+     - 0.53, 0.38
+   * - partition, output arrival, early
+     - 0.65
+     - 0.17
+     - 0.27
+   * - partition, output arrival, late
+     - 3.27
+     - 3.20
+     - 10.28
+   * - top, input slack, late and early
+     - 0.32, 0.19
+     - 0.30, 0.16
+     - 0.30, 0.15
+   * - top, output arrival, early
+     - 1.22
+     - 0.53
+     - 0.57
+   * - top, output arrival, late
+     - 4.47
+     - 4.39
+     - 15.23
+
+The partition's views are held to 0.5 ps. Three kinds of figure exceed it:
+
+* Late output arrivals read later from the view, by 3.3 ps at SS and TT and
+  10.3 ps at FF. The view's delay arcs are nominal, and the level above
+  derates each of them whole as a data cell (1.10), while inside the
+  partition the clock tree takes 1.10 at SS and TT but 1.05 at FF, and every
+  net 1.05. Setting the layout session's late net derate to 1.10 took the
+  difference at SS to 0.23 ps. The top therefore times paths from the
+  partition's outputs a few ps late, which is safe for setup, and the flat
+  timing check across the hierarchy reads them without that allowance.
+* An early output arrival 0.65 ps early at SS (``part_flag[0]``) and an
+  input's late slack 0.53 ps short at FF (``scan_in[5]``). Derates do not
+  explain these, since early derates are equal for cells and nets. The
+  likely cause is the interpolation of the view's tables against the layout's
+  own slews and loads, which was not tested.
+
+The check allows the first kind up to the share that the data cell derate
+adds to the clock tree and the nets (4.5% of the arrival), and holds every
+other figure to 1 ps or 1%. The top's resets (``core_rst_n``, ``rd_rst_n``)
+are bounded by a maximum delay that ignores clock latency, which a view
+cannot hold. The check prints them and leaves them to the standalone
+constraints: from the view their slack reads 146 to 370 ps better than in the
+layout, about the insertion delay of the registers that they reach.
+
+Bad inputs
+----------
+
+``make check-handoff-bad`` damages a copy of the partition's views and must
+fail on each fault:
+
+.. code-block:: text
+
+   FAIL lef dtl_partition: pin beat_valid on the north edge, in the layout on the south edge
+   FAIL sdc dtl_partition_shift_SS.sdc: [WARNING STA-0366] port 'res_ready' not found.
+   FAIL liberty dtl_partition SS: beat_valid late slack 78.319 ps in the layout, 73.266 ps from the view
+   FAIL liberty dtl_partition SS: res_data[0] late arrival 447.819 ps in the layout, 436.881 ps from the view
+
+The last line comes from a clock-to-output arc made 12 ps shorter, and shows
+that the allowance for late arrivals that read later lets no earlier one
+pass.
+
+Not covered
+-----------
+
+* The views are written from the functional constraints. ``scan_en`` and
+  ``test_mode`` have no arcs, the resets and ``scan_in`` no hold checks, and
+  shift timing is not modelled. The standalone shift constraints hold it.
+* The partition's ``cfg_data[63]`` has no arc, since no configuration kind
+  reads it.
