@@ -10,11 +10,11 @@ stream and the safety flags with the die on ``core_clk`` at its north edge.
 It brings its own clock trees, reset synchronizers, scan chains and supply
 mesh, and it is fed from a bump array over its own area.
 
-Figures of the top marked 7171156 come from its layout of that commit. Flow
-changes after that commit rebuild the top, and those figures are replaced
-from its next clean build. Figures of the partition come from its layout
-first built at 7892dc4, which later commits rebuild byte for byte. The runs
-and records behind every figure are listed under Sources.
+Every figure comes from one clean build of 40fee1c. Its top is the layout
+of ef2c08a, and its partition the layout first built at 7892dc4, which later
+commits rebuild byte for byte (final DEF checksums 29cc1546e4e68476 and
+a02f16b4c2a42d8f, the first 16 hex digits of their SHA-256). The runs and
+records behind every figure are listed under Sources.
 
 Placement
 ---------
@@ -41,7 +41,7 @@ test pins, near the north corners. The pins sit on the M4 and M5 tracks of
 the block, 0.012 um plus a multiple of 0.048 um from its origin, and an origin
 on a multiple of 0.048 um keeps them on die tracks of the same offset.
 
-.. list-table:: Pins in R0, centres from the origin (final DEF, 7171156)
+.. list-table:: Pins in R0, centres from the origin (final DEF, ef2c08a)
    :header-rows: 1
 
    * - Edge
@@ -106,7 +106,7 @@ The top routes signals on M2 to M7 and its clock nets on M6 and M7, and the
 partitions route signals on M2 to M6 and their clock nets on M5 and M6
 (routing settings of ``flow/katherine_dtl`` and ``flow/dtl_partition``). The
 partitions' abstracts close M1 to M6 over each partition, so M7 is the only
-signal layer over them. In the final DEF (7171156), signal wiring lies on M1
+signal layer over them. In the final DEF (ef2c08a), signal wiring lies on M1
 to M7 only.
 
 .. list-table:: Layers over an instance
@@ -114,23 +114,23 @@ to M7 only.
 
    * - Layer
      - Use
-     - Signal wire of the top (um, top run, 7171156)
+     - Signal wire of the top (um, top run)
    * - M1, M2
      - cell pins and supply rails, signals on M2
-     - 0 and 53,669
+     - 0 and 53,268
    * - M3, M4
      - signals, and the west and east pins on M4
-     - 38,820 and 69,574
+     - 36,498 and 69,903
    * - M5
      - signals, the north and south pins, supply straps in the strips
-     - 9,339
+     - 10,648
    * - M6
      - signals, clock trunks, the partitions' supply pins
-     - 40,731
+     - 40,764
    * - M7
      - signals and clock trunks over the partitions, supply straps from the
        partitions' pins to M8
-     - 3,806
+     - 4,751
    * - M8, M9
      - supply mesh only
      - 0
@@ -152,7 +152,7 @@ pitch of 8 um (``flow/katherine_dtl/pdn.tcl``). The mesh lies wholly inside
 the outline, so neighbouring instances share no supply metal and the channels
 of the die need a supply of their own.
 
-.. list-table:: Supply mesh (final DEF, 7171156)
+.. list-table:: Supply mesh (final DEF, ef2c08a)
    :header-rows: 1
 
    * - Layer
@@ -181,9 +181,9 @@ The drop analysis feeds each rail at three points, 6 um apart, on each of
 those straps (486 points a rail) as ideal sources, so the grid of the die is
 everything from the supply to those points.
 
-In the workload of the top run the instance draws 421.7 mW at TT (7171156),
-which at 0.7 V is 0.60 A on each rail and 7.4 mA a bump on average, and
-29 A for the 48 instances. Sustained readout draws more (see Power), and
+In the workload of the top run the instance draws 421.7 mW at TT, which at
+0.7 V is 0.60 A on each rail and 7.4 mA a bump on average, and 29 A for the
+48 instances. Sustained readout draws more (see Power), and
 the grid of the die should be sized for that.
 
 Static drop
@@ -207,22 +207,22 @@ top. Percentages are of 0.7 V, at which the drop analysis runs.
      - 0.75%
      - partition run
    * - top, from the bump points to every cell and partition pin
-     - 1.15% (8.04 mV)
-     - 0.94% (6.6 mV)
+     - 1.17% (8.22 mV)
+     - 0.99% (6.92 mV)
      - 1.75%
-     - top run, 7171156
+     - top run
    * - both levels, the worse rail of each
-     - 1.34% (9.4 mV)
+     - 1.37% (9.6 mV)
      -
      - 2.5%
-     - own checks, ir_split, 7171156
+     - own checks, ir_split
    * - left for the die, from the supply to the bump points
-     - 1.16% (8.1 mV)
+     - 1.13% (7.9 mV)
      -
      -
      - 2.5% less the line above
 
-The die's 1.16% is the part of the block's allotment that the block leaves
+The die's 1.13% is the part of the block's allotment that the block leaves
 unused. It holds only while the block stays at its measured drop, and a later
 layout of the block must not exceed it.
 
@@ -231,9 +231,9 @@ which averages the whole bench run, idle and configuration phases included,
 and counts each partition with the 69.4 mW of its own bench. Sustained readout
 draws more. The idle check measured 445.6 mW in the standard cells alone, and
 the specification's 2.5 mW for each of the 72 SRAMs brings that to about
-626 mW. Scaled linearly to that power, the drop of the block would be about 2.0%,
-which leaves about 0.5% for the die. The die should plan on that estimate
-until a drop analysis at sustained power replaces it.
+626 mW. Scaled linearly to that power, the drop of the block would be about
+2.03%, which leaves about 0.47% for the die. The die should plan on that
+estimate until a drop analysis at sustained power replaces it.
 
 Clocks
 ------
@@ -254,30 +254,30 @@ instance, across the hierarchy.
      - FF
      - Run
    * - ``core_clk`` at every register and SRAM, flat
-     - 435.7 to 483.0 ps
-     - 335.2 to 379.1 ps
-     - 267.7 to 314.7 ps
-     - own checks, clock_insertion, 7171156
+     - 436.0 to 482.4 ps
+     - 332.1 to 378.7 ps
+     - 264.8 to 314.3 ps
+     - own checks, clock_insertion
    * - ``core_clk`` skew over the same, flat
-     - 47.3 ps
-     - 44.0 ps
-     - 47.0 ps
-     - own checks, clock_skew, 7171156
+     - 46.4 ps
+     - 46.6 ps
+     - 49.5 ps
+     - own checks, clock_skew
    * - ``core_clk`` at the clock pins of the partitions
-     - 158.3 to 171.8 ps
-     - 121.1 to 134.8 ps
-     - 97.7 to 111.6 ps
-     - own checks, clock_insertion, 7171156
+     - 156.7 to 171.2 ps
+     - 119.5 to 134.3 ps
+     - 96.1 to 111.2 ps
+     - own checks, clock_insertion
    * - ``core_clk``, mean over the top's own registers
-     - 414.5 ps
-     - 322.5 ps
-     - 267.7 ps
-     - top run, 7171156
+     - 413.9 ps
+     - 322.2 ps
+     - 267.5 ps
+     - top run
    * - ``rd_clk``, mean over its registers
-     - 222.0 ps
-     - 170.8 ps
-     - 140.5 ps
-     - top run, 7171156
+     - 222.9 ps
+     - 171.7 ps
+     - 141.5 ps
+     - top run
 
 The own checks take the late arrival with its derates, and the top run the
 midpoint of early and late. The port budgets count from that midpoint,
@@ -285,8 +285,8 @@ averaged over the registers (see Port budgets). The registers of the die that
 drive ``cmd_valid`` and ``cmd_data``, or capture ``cmd_ready``, the result
 stream and the flags, meet the budgets as written when their clock arrives as
 those of the instance do, about 414 ps after its ``core_clk`` pin at SS. The
-278 port registers on ``core_clk`` lie within 12.2 ps of that mean at SS, and
-the 301 on ``rd_clk`` within 10.3 ps of theirs (top run, 7171156). Across the
+278 port registers on ``core_clk`` lie within 13.3 ps of that mean at SS, and
+the 301 on ``rd_clk`` within 11.2 ps of theirs (top run). Across the
 hierarchy the mean over every register of the instance lies later, because the
 registers of the partitions arrive later than those of the top. The top's
 ECO stage derives that distance from the layout at hand and repairs against
@@ -296,7 +296,7 @@ ef2c08a, ``runs/katherine_dtl-route.rst``, ninth layout).
 
 The clock ports were timed with the same driver as every input
 (``BUFx2_ASAP7_75t_R``). The worst clock slew inside the instance is 43.6 ps
-at SS against the 45 ps limit (own checks, clock_slew, 7171156), so the
+at SS against the 45 ps limit (own checks, clock_slew), so the
 clock edge at the pin should be no slower than that driver gives.
 
 The crossing between ``rd_clk`` and ``core_clk`` lies wholly inside the
@@ -337,7 +337,7 @@ repeated here. A reset held low from power-up counts as asserted at power-up.
 After the release of ``core_rst_n``, ``cmd_ready`` rises at the 293rd
 ``core_clk`` edge, or the 294th if the release falls into the synchronizer's
 resolution window, and beats are dropped until then. The own check reset_x
-saw ``cmd_ready`` rise at edge 294 on the final netlists (7171156). The
+saw ``cmd_ready`` rise at edge 294 on the final netlists. The
 readout is then taken up at the next ``rd_sof`` that all six channels carry.
 
 The reset pins take plain zero input delays, and the path from each pin to
@@ -389,7 +389,7 @@ eight chains of partition n and then through a sixth of the top's
 ``rd_clk`` flops. Every scan flop drives the next from its inverting output,
 and the table gives whether a whole chain inverts.
 
-.. list-table:: Scan chains (own checks, scan_shift, 7171156)
+.. list-table:: Scan chains (own checks, scan_shift)
    :header-rows: 1
 
    * - Chain
@@ -423,9 +423,11 @@ both clocks at 10 ns, ``scan_en`` and ``test_mode`` at 1 and both resets at
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
 ``test_mode`` holds every clock gate open and bypasses the reset
 synchronizers. Both pins are held at 0 in functional use. ``scan_en``
-reaches the scan flops through buffer trees of 360 buffers at the top and
-882 in each partition (Floorplan chapter, Scan), timed in the shift mode
-only. No capture mode is constrained, and no test patterns were generated.
+reaches the scan flops through buffer trees that are built at placement
+(Floorplan chapter, Scan) and repaired for slew on the global routes, 822
+buffers at the top and 1,889 in each partition in the final netlists. The
+trees are timed in the shift mode only. No capture mode is constrained, and
+no test patterns were generated.
 
 Port budgets
 ------------
@@ -484,9 +486,9 @@ loads of the die must be no worse, or its timing must replace them.
 ``test_mode`` is a constant in every mode. In the functional modes the scan
 ports are bounded by the shift period alone, since ``scan_en`` is held at 0
 there, and the shift mode times them in full at 10 ns. Against these budgets
-the top run met setup at SS by 17.4 ps and hold at FF by 12.0 ps, and flat
-across the hierarchy setup met by 5.55 ps and hold by 8.66 ps (own checks,
-flat_timing), all on 7171156.
+the top run met setup at SS by 24.6 ps and hold at FF by 12.0 ps, and flat
+across the hierarchy setup met by 8.85 ps and hold by 5.77 ps (own checks,
+flat_timing).
 
 Power
 -----
@@ -501,15 +503,15 @@ Power
    * - whole workload run, SRAMs included
      - 421.7 mW (six partitions 416.3 mW)
      - 20.2 W
-     - top run, 7171156
+     - top run
    * - standard cells in sustained readout (full load)
      - 445.6 mW (six partitions 438.4 mW, top 7.3 mW)
      - 21.4 W
-     - own checks, idle_power, 7171156
+     - own checks, idle_power
    * - standard cells with clocks running and no readout (idle)
      - 3.96 mW, 0.9% of full load (limit 15%)
      - 0.19 W
-     - own checks, idle_power, 7171156
+     - own checks, idle_power
    * - one partition in its own bench, SRAMs included
      - 69.4 mW
      -
@@ -533,15 +535,16 @@ estimates:
   through the SRAMs, their power and the drop that follows from it are
   estimates.
 * One set of RC rules serves every corner. The SPEF of SS, TT and FF is one
-  extraction, and the top run read 31.77 pF of wire at each corner.
+  extraction, and the top run read 31.81 pF of wire at each corner.
 * The kit gives no resistance for M8 and M9. The kit build derives 0.338 and
   0.356 ohm a square from its extraction rules, and the drop analysis takes
   0.4 on both (Constraints chapter, Kit views).
 * Activity comes from simulation without cell delays, so glitch power is
   left out, and the drop is static.
 * The top run read each partition through its timing views, written from
-  the partition's routed database before its ECO stage and fill. Flat timing
-  reads both final netlists with their extractions.
+  the partition's final database with its own extraction. From a view, late
+  output arrivals read up to 10.3 ps later than in the layout (Hand-off
+  views), and flat timing reads both final netlists with their extractions.
 * The sign-off DRC ran on a draw of windows, 555 of 2,775 at the top and 77
   of 384 in the partition. The DRC of the die covers the rest.
 
@@ -601,22 +604,24 @@ Sources
      - Layout
      - Record
    * - top run
-     - the top's whole sign-off run, SIGNOFF PASS, at 5bf1e63
-     - top of 7171156, with the partition below
+     - the top's release run on the clean build of 40fee1c, SIGNOFF PASS
+       (30 checks)
+     - top of ef2c08a, with the partition below
      - ``runs/katherine_dtl-signoff.rst``
    * - partition run
-     - the partition's whole sign-off run, SIGNOFF PASS, at ce2a6e8
+     - the partition's release run on the clean build of 40fee1c, SIGNOFF
+       PASS (29 checks)
      - partition first built at 7892dc4
-     - ``runs/dtl_partition-signoff.rst``
+     - ``runs/dtl_partition-signoff.rst``, release run
    * - own checks
-     - the own checks of ``make signoff`` (``checks/``), 30 passed, at
-       5bf1e63
-     - top of 7171156 and the partition
+     - the own checks of ``make signoff`` (``checks/``) at eefd442 on the
+       same build, 17 checks and their bad inputs, 34 of 34 passed
+     - top of ef2c08a and the partition
      - README, Targets
    * - final DEF
      - the top's final stage
-     - top of 7171156
-     - ``runs/katherine_dtl-route.rst``, eighth layout
+     - top of ef2c08a
+     - ``runs/katherine_dtl-route.rst``, ninth layout
    * - top bench
      - the top bench's runs in the top run
      - RTL frozen at ab673f6
