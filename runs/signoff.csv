@@ -37,11 +37,11 @@ katherine_dtl,core_area_um2,269992
 katherine_dtl,die_area_um2,272387
 katherine_dtl,excepted_endpoints,2056
 katherine_dtl,exceptions,17
-katherine_dtl,hold_slack_ns,0.011952
+katherine_dtl,hold_slack_ns,0.011981
 katherine_dtl,max_delays_ns,10.714
 katherine_dtl,period_ns,0.714
 katherine_dtl,power_mw,421.737
-katherine_dtl,setup_slack_ns,0.017429
+katherine_dtl,setup_slack_ns,0.024552
 katherine_dtl,synth_cells,9135
 katherine_dtl,timed_endpoints,28131
 katherine_dtl,wire_length_um,215939
