@@ -506,6 +506,11 @@ cycle of 10 ns bounds their delay.
      - 3
      -
 
+The table gives the trees as an earlier placement built them. The repairs
+after placement and on the global routes add buffers for slew, so the final
+netlists of the current layouts hold 1,889 ``scan_en`` buffers in the
+partition and 822 at the top.
+
 .. list-table:: Scan flops and clock gates
    :header-rows: 1
 
