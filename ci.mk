@@ -7,17 +7,18 @@ CI_CHECKS ?= lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
 ci_step = { printf '%s\n' "== $(1)"; if $(2) > $(CI_LOG)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_LOG)/summary; tail -n 3 $(CI_LOG)/$(1).log; else echo "fail $(1)" >> $(CI_LOG)/summary; tail -n 40 $(CI_LOG)/$(1).log; fi; }
 
-.PHONY: ci ci-function ci-unit ci-flow ci-early ci-layout ci-checks ci-routed ci-equiv ci-summary
+.PHONY: ci ci-function ci-unit ci-place ci-after-place ci-late ci-early ci-layout ci-checks ci-routed ci-equiv ci-summary
 .PHONY: $(foreach level,$(CI_LEVELS),ci-function-$(level) ci-early-$(level))
 
-# The function checks and the unit test need no layout, so they run beside the flow. The
-# layout steps follow it, the early runs of both levels side by side, since the top's sign-off
-# configuration reads the bump points that the flow writes. At most 14 threads run at once:
-# the flow's 8 and the function checks' 3 each.
+# The partition's function checks and the unit test need no layout, so they run beside the
+# flow. The top's sign-off configuration reads the bump points that its placement writes, so
+# its function checks start once both levels are placed and run beside the rest of the flow.
+# The early runs of both levels then run side by side. At most 14 threads run at once: the
+# flow's 8 and the function checks' 3 each.
 ci:
 	rm -rf $(CI_LOG)
 	mkdir -p $(CI_LOG)
-	-$(MAKE) --no-print-directory -O -j 4 $(foreach level,$(CI_LEVELS),ci-function-$(level)) ci-unit ci-layout
+	-$(MAKE) --no-print-directory -O -j 4 ci-function-$(PARTITION) ci-unit ci-layout
 	$(MAKE) --no-print-directory ci-summary
 
 ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
@@ -29,12 +30,20 @@ ci-unit:
 	@$(call ci_step,linearizer-unit,bash tests/linearizer/run.sh)
 
 ci-layout:
-	-$(MAKE) --no-print-directory ci-flow
+	-$(MAKE) --no-print-directory ci-place
+	-$(MAKE) --no-print-directory -O ci-function-$(TOP) ci-after-place
+
+ci-after-place:
+	-$(MAKE) --no-print-directory ci-late
 	-$(MAKE) --no-print-directory -O ci-early
 	-$(MAKE) --no-print-directory ci-checks ci-routed ci-equiv
 
-ci-flow:
-	@$(call ci_step,flow,$(MAKE) --no-print-directory THREADS=8 place gds route eco final views)
+# both levels placed, and the partition's GDS, which the top's configuration names
+ci-place:
+	@$(call ci_step,flow-place,$(MAKE) --no-print-directory THREADS=8 place $(BUILD)/$(PARTITION)/final.gds)
+
+ci-late:
+	@$(call ci_step,flow,$(MAKE) --no-print-directory THREADS=8 gds route eco final views)
 
 ci-early: $(foreach level,$(CI_LEVELS),ci-early-$(level))
 
