@@ -252,6 +252,8 @@ Records
 * ``katherine_dtl-route.rst``: top clock tree, routing, ECO and fill.
 * ``dtl_partition-signoff.rst``: the partition's whole sign-off run.
 * ``katherine_dtl-signoff.rst``: the top's whole sign-off run.
+* ``release-1.0.rst``: the clean build of release 1.0, its whole runs and
+  own checks.
 * ``handoff-views.rst``: the hand-off views read back against the final
   layouts.
 * ``handoff-clock-report.rst``: the trunk-layer and derate report of the
