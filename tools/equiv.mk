@@ -65,7 +65,7 @@ define equiv_final_run
 endef
 
 define equiv_final_level
-equiv-final-$(1): | $(KIT_DONE)
+equiv-final-$(1): | $$$$(KIT_DONE)
 	$$(call equiv_final_run,$(1),$(EQUIV_NETLIST_$(1)),$(EQUIV_FINAL)/$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_final_level,$(level))))
@@ -75,7 +75,8 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_final_level,$(level))))
 # the check must fail on it with the line of the case's .expect file.
 EQUIV_CASES := $(sort $(wildcard tests/cases/equiv_*.expect))
 
-equiv-final-bad: | $(KIT_DONE)
+# KIT_DONE is set after this file is included, so it is expanded in the second phase.
+equiv-final-bad: | $$(KIT_DONE)
 	@test -n "$(EQUIV_CASES)" || { echo "no equivalence case in tests/cases"; exit 1; }
 	@test -f $(EQUIV_NETLIST_$(PARTITION)) || { echo "netlist $(EQUIV_NETLIST_$(PARTITION)) is missing"; exit 1; }
 	@for case in $(EQUIV_CASES); do \
