@@ -28,6 +28,13 @@ $(foreach level,$(CI_LEVELS),ci-function-$(level)):
 
 ci-unit:
 	@$(call ci_step,linearizer-unit,bash tests/linearizer/run.sh)
+	@$(call ci_step,make-prerequisites,python3 tests/make/prerequisites.py Makefile)
+	@$(call ci_step,make-prerequisites-bad,$(MAKE_PREREQUISITES_BAD))
+
+# the same test on the makefiles with one prerequisite named before its variable
+MAKE_PREREQUISITES_BAD = { ! python3 tests/make/prerequisites.py Makefile tests/cases/make_prerequisites_late.mk \
+  > $(CI_LOG)/make-prerequisites-late.log 2>&1 && grep -xF "$$(cat tests/cases/make_prerequisites_late.expect)" \
+  $(CI_LOG)/make-prerequisites-late.log; }
 
 ci-layout:
 	-$(MAKE) --no-print-directory ci-place

@@ -16,7 +16,9 @@ command_gate_run = python3 checks/command_gate.py --bench $(1) --plusargs "$(IDL
 
 .PHONY: check-command_gate check-command_gate-bad
 
-check-command_gate: $(IDLE_POWER_BENCH)
+# The bench's rule is in idle_power.mk, which is included after this file, so the
+# prerequisite is expanded in the second phase.
+check-command_gate: $$(IDLE_POWER_BENCH)
 	$(call command_gate_run,$(IDLE_POWER_BENCH),$(COMMAND_GATE)/design)
 
 # the enable's reset and decoder terms held at 1, a mutant that no port shows
