@@ -125,6 +125,42 @@ $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_level,$(level))))
 
+# shift-mode views
+# The die times scan shift through each instance from these. They are written like the
+# functional views, from the shift constraints less the driving cell, and the top reads the
+# partition's shift views in place of its functional ones. The shift constraints source the
+# functional ones, so the session gets one file with that text inlined.
+SHIFT_VIEW_CORNERS := SS FF
+sdc_shift = constraints/$(1)_shift.sdc
+shift_views_$(PARTITION) :=
+shift_views_$(TOP) := $(ABSTRACT)/views_shift.done
+shift_view_env = FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) LEVEL=$(1) SDC=$(BUILD)/$(1)/views_shift.sdc \
+  $(if $(shift_views_$(1)),MACRO_LEFS="$(MACRO_LEFS) $(ABSTRACT)/$(PARTITION).lef" \
+    $(foreach corner,$(SHIFT_VIEW_CORNERS),LIBS_$(corner)="$(LIBS_$(corner)) $(ABSTRACT)/$(PARTITION)_shift_$(corner).lib"))
+
+.PHONY: views-shift
+views-shift: $(foreach level,$(LEVELS),$(BUILD)/$(level)/views_shift.done)
+
+define views_shift_level
+$(BUILD)/$(1)/views_shift.sha: FORCE $(BUILD)/$(1)/final.odb $(shift_views_$(1))
+	$$(call stamp,$(BUILD)/$(1)/final.sha flow/common/views_shift.tcl $(call sdc_func,$(1)) $(call sdc_shift,$(1)) \
+	  $(if $(shift_views_$(1)),$(ABSTRACT)/views_shift.sha),$(foreach corner,$(SHIFT_VIEW_CORNERS),$(corner)=$(view_role_$(corner))))
+
+$(BUILD)/$(1)/views_shift.done: $(BUILD)/$(1)/views_shift.sha
+	awk -v functional=$(call sdc_func,$(1)) '/^source .*_func\.sdc/ { while ((getline line < functional) > 0) \
+	  if (line !~ /set_driving_cell/) print line; next } { print }' $(call sdc_shift,$(1)) > $(BUILD)/$(1)/views_shift.sdc
+	grep -q '^set constraint_mode shift' $(BUILD)/$(1)/views_shift.sdc
+	grep -q '^create_clock' $(BUILD)/$(1)/views_shift.sdc
+	! grep -qE 'set_driving_cell|_func\.sdc' $(BUILD)/$(1)/views_shift.sdc
+	$(foreach corner,$(SHIFT_VIEW_CORNERS),CORNER=$(corner) SIGNOFF_ROLE=$(view_role_$(corner)) $(call shift_view_env,$(1)) \
+	  THREADS=$(THREADS) $(PNR) flow/common/views_shift.tcl > $(BUILD)/$(1)/views_shift_$(corner).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/views_shift_$(corner).log; exit 1; };)
+	touch $$@
+
+$(addprefix $(BUILD)/$(1)/$(1)_shift_,$(addsuffix .lib,$(SHIFT_VIEW_CORNERS))): $(BUILD)/$(1)/views_shift.done ;
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_shift_level,$(level))))
+
 # floorplan targets
 # The check holds each placed level to the floorplan and scan targets. Each case
 # in tests/cases is a partition layout that must fail it, with the line that its
