@@ -4,11 +4,15 @@ Design review
 The plan was reviewed before any design work by readers who had no part in
 it and who worked concrete cases through it. A second reading of the plan
 against the requirements added four cases (S1 to S4), and the partition
-bench's fault run found one more (F1). Each row gives the
+bench's fault run found one more (F1). The flag mask of release 1.1 had one
+more independent reading, which found five faults (E1 to E5). Each row gives
+the
 failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Run names refer to the top bench
 (``katherine_dtl_tb``) and the partition bench (``dtl_partition_tb``) as
-listed in the verification chapters.
+listed in the verification chapters. The E rows name the checks of the top
+bench's ``mask`` run, planned for release 1.1 (Verification, Flag mask), and
+own checks of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +143,62 @@ listed in the verification chapters.
        them with valid parity, so the flipped fresh bit raises state parity.
      - partition run ``faults`` (a read fault on each of the 64 bits of a
        state word, the fresh bits included)
+   * - E1
+     - A flipped header bit turns ``COMMIT`` 0x40000000 into 0x50000000, a
+       mask of 0x00 that silences every class. A ``CAL_WRITE`` for a word
+       below 256 with bit 30 flipped becomes a mask too.
+     - high
+     - Bits 15:8 of a ``FLAG_MASK`` must be the complement of the mask and
+       bits 24:16 must be 0, so no single-bit image of a ``COMMIT`` header
+       is well formed. Four ``CAL_WRITE`` words stay open: with bit 30
+       flipped, the headers of words 255, 510, 765 and 1020 are the valid
+       masks 0xFF, 0xFE, 0xFD and 0xFC, and the reverse flip turns these
+       masks into ``CAL_WRITE`` headers. A host that writes ``FLAG_MASK``
+       with partition 6 closes the reverse case.
+     - run ``mask``, check ``mask_images``: every single-bit image of a
+       ``COMMIT`` header (each partition field) and of a ``CAL_WRITE``
+       header (each word, partitions 0 and 7) that lands on opcode 5 raises
+       the command flag once and leaves the mask as it was, except the four
+       words above, which must load their masks
+   * - E2
+     - With the command class masked, a corrupted mask write vanishes
+       unseen.
+     - high
+     - A ``FLAG_MASK`` with mask bit 6 clear is malformed, so the command
+       class cannot be masked.
+     - run ``mask``, check ``mask_command``: 0x500040BF (bit 6 clear) raises
+       the command flag and leaves the mask; after 0x5000BF40, which hides
+       every other class, a header with a wrong complement, one with bit 6
+       clear and one with a bit of 24:16 set each raise the command flag
+   * - E3
+     - Behind a ``COMMIT`` with readout stopped the mask waits until
+       readout resumes, and behind a ``CAL_WRITE`` the delay differs by a
+       cycle with readout running or stopped.
+     - medium
+     - The decoder takes a ``FLAG_MASK`` header without a configuration
+       slot, and the mask loads at that edge and governs from the next, so
+       the delay from issue depends on nothing else. Behind a ``COMMIT`` it
+       waits for the load only in order behind a second configuration
+       packet.
+     - run ``mask``, check ``mask_timing``: a ``FLAG_MASK`` alone, behind a
+       ``CAL_WRITE`` with readout running and with it stopped, and behind a
+       ``COMMIT`` with readout stopped, each issued at edge A + 2 and shown
+       at the pins from edge A + 3
+   * - E4
+     - The mask flops' enable brings new clock gates from synthesis. Their
+       test enable must be joined to ``test_mode``, or their chain stops in
+       shift.
+     - medium
+     - The ECO joins the test enable of every gate added for the mask
+       flops to ``test_mode``, as the floorplan script does for the others.
+     - own checks ``scan_shift``, ``floorplan`` (clock gates rule) and
+       ``clock_slew`` on the ECO layout
+   * - E5
+     - Masking framing hides the pulse that ends a readout reset.
+     - low
+     - Specified: a masked pulse is lost, the framing pulse that ends
+       either reset included, and the Interface chapter says so. A host that
+       masks framing must not wait for that pulse.
+     - run ``mask``, check ``mask_framing``: a readout reset with framing
+       masked gives no framing pulse, also after unmasking, and one with
+       framing unmasked gives exactly one

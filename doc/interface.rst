@@ -209,6 +209,9 @@ Command stream
 Commands are 32-bit words on a valid/ready stream. A word is accepted in a
 cycle in which ``cmd_valid`` and ``cmd_ready`` are both 1. A packet is a
 header word followed by 0 or 2 payload words. Packets are executed in order.
+A ``FLAG_MASK`` acts on the safety collector and needs no configuration
+slot, so it does not wait for configuration work ahead of it to complete
+(Safety flags, Flag mask).
 
 .. list-table:: Header word
    :header-rows: 1
@@ -250,10 +253,22 @@ header word followed by 0 or 2 payload words. Packets are executed in order.
      - none (partition field ignored)
      - none
      - schedules the load of every shadow copy into the active copy
+   * - 5
+     - ``FLAG_MASK``
+     - 7:0 mask, 15:8 its complement (partition field ignored)
+     - none
+     - writes the safety flag mask, bit k set reports class k
 
-A header with any other opcode, with partition 6 (except ``COMMIT``, whose
-partition field is ignored), or with a nonzero unused bit is malformed. It raises ``safety_flag[6]`` for one cycle and is
-discarded alone, so the next word is taken as a header.
+A header with any other opcode, with partition 6 (except ``COMMIT`` and
+``FLAG_MASK``, whose partition field is ignored), or with a nonzero unused
+bit is malformed. A ``FLAG_MASK`` header is also malformed if bits 15:8 are
+not the complement of bits 7:0 or if mask bit 6 is 0, so the command class
+cannot be masked (0x500000FF reports every class, 0x5000BF40 the command
+class alone). A malformed header raises ``safety_flag[6]`` for one cycle and
+is discarded alone, so the next word is taken as a header.
+
+``FLAG_MASK`` is defined as of release 1.1. Earlier releases treat opcode 5
+as malformed.
 
 Calibration words
 ~~~~~~~~~~~~~~~~~
@@ -285,9 +300,10 @@ including the last pixels of the previous frame that are still in the
 pipeline.
 
 A partition acknowledges a ``COMMIT`` only at that load. Packets are
-executed in order, so every command after a ``COMMIT`` waits for the load,
-and ``cmd_ready`` falls once the configuration pipeline is full. With
-readout stopped, the wait lasts until readout resumes.
+executed in order, so every configuration packet after a ``COMMIT`` waits
+for the load, and ``cmd_ready`` falls once the configuration pipeline is
+full. With readout stopped, the wait lasts until readout resumes. A
+``FLAG_MASK`` waits only for the words ahead of it (Flag mask).
 
 Safety flags
 ------------
@@ -324,11 +340,68 @@ Safety flags
      - a closed sum at or above the clamp threshold, 2^-16 below the peak of
        the dead-time curve (result is full scale)
 
-Each bit is a one-cycle pulse per event. Bits 0, 1, 2 and 7 are the OR of the
-six partitions, each through the same number of registers. A pixel that is
-not processed (dropped beat) raises nothing. A fresh pixel is checked for
-state parity only, since the clear sweep writes it with valid parity: an
-upset of the fresh bit of a written pixel therefore raises state parity.
+Each bit is a one-cycle pulse per event of a class that the flag mask
+reports. Bits 0, 1, 2 and 7 are the OR of the six partitions, each through
+the same number of registers. A pixel that is not processed (dropped beat)
+raises nothing. A fresh pixel is checked for state parity only, since the
+clear sweep writes it with valid parity: an upset of the fresh bit of a
+written pixel therefore raises state parity.
+
+Flag mask
+~~~~~~~~~
+
+As of release 1.1 the safety collector holds an 8-bit flag mask, written by
+``FLAG_MASK``. Bit k set reports class k at ``safety_flag[k]``, and bit k
+clear stops it. The mask acts at the input of the register at the pins, so a
+pulse of a masked class is lost. It is not held, and setting the bit again
+reports only later pulses. This includes the framing pulse that ends the
+resynchronization after either reset. Bit 6 is always 1, because a header
+that clears it is malformed.
+
+The core reset sets every bit of the mask, from the second ``core_clk`` edge
+after its assertion until the first ``FLAG_MASK`` after its release. A
+``FLAG_MASK`` accepted or issued before that second edge is overridden, and
+a packet cut short by the core reset is lost with the rest of the command
+stream. The readout reset leaves the mask as it is.
+
+The decoder takes the words of the stream in order, at most one per cycle.
+A word accepted at edge A is taken at edge A + 2 or one edge after the word
+ahead of it, whichever is later, unless it waits for the configuration
+pipeline. Every header with an opcode other than 5, and the last payload
+word of a packet, waits until that pipeline has room for an operation, which
+it has unless one operation is in progress and another waits behind it. A
+header with opcode 5, well formed or not, and the first payload word never
+wait.
+
+A ``FLAG_MASK`` is issued at the edge at which the decoder takes its header
+(edge I), and the mask loads at that edge. The timing is counted in
+``core_clk`` edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - I
+     - the mask loads. The pin register takes the flags of this edge
+       through the old mask.
+   * - I + 1
+     - the pin register takes its flags through the new mask from this
+       edge on, so ``safety_flag`` shows the new mask from here.
+
+A pulse that meets a ``FLAG_MASK`` of its class in the same cycle, that is,
+a pulse that the pin register takes at edge I, is judged by the old mask.
+The delay from I does not depend on readout, on the configuration pipeline
+or on the packets ahead. With the decoder empty (no word in it when the
+header is accepted at edge A), I is A + 2, and ``safety_flag`` shows the new
+mask from edge A + 3.
+
+Behind a ``COMMIT`` that waits for its load, a ``FLAG_MASK`` is issued
+without waiting for the load if the words between them hold at most one
+configuration packet, followed by nothing but ``FLAG_MASK`` headers.
+Otherwise it is issued after the load, in order. Because its partition field
+is ignored, the host can write a ``FLAG_MASK`` with partition 6: a flipped
+bit 30 then turns it into a malformed ``CAL_WRITE`` instead of a valid one.
 
 Resets
 ------
@@ -402,6 +475,15 @@ Contention
      - framing flag, drop, resynchronizing read at the next ``rd_sof``
    * - commands and readout at once
      - both are served; configuration work never stalls the readout
+   * - ``FLAG_MASK`` against a pulse of a class that it changes, in the
+       same cycle
+     - the pulse that the pin register takes at the edge that issues the
+       ``FLAG_MASK`` is judged by the old mask, later ones by the new
+   * - ``FLAG_MASK`` behind a ``COMMIT`` that waits for its load
+     - issued without waiting for the load in the cases that Flag mask
+       gives, otherwise in order after it
+   * - ``FLAG_MASK`` against a core reset
+     - the reset sets every mask bit, whatever the ``FLAG_MASK``
 
 Partition interface
 -------------------

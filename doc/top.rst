@@ -55,7 +55,7 @@ it serves.
      - north strip, data above each partition, ``out_valid`` and ``out_sof``
        at their pins
    * - ``dtl_safety``
-     - flag capture and OR
+     - flag capture, OR and flag mask
      - ``core_clk``
      - north strip, at the flag pins
    * - ``dtl_sync``, ``dtl_reset_sync``
@@ -407,6 +407,20 @@ word, completes an operation. A header and the last payload word wait in the
 head register while the configuration pipeline has no room, whether they
 complete an operation or not, so the buffer fills and ``cmd_ready`` falls.
 
+The head register also records whether the word carries opcode 5
+(``head_mask_q``). A header with opcode 5 needs no configuration slot, so it
+is taken in the first cycle in which it sits in the head register at a
+header position, without ``op_ready``, and it completes no operation. Its
+check, made when the word enters the head register, asks for bits 15:8 equal
+to the complement of bits 7:0, bit 6 set and bits 24:16 zero, the last from
+the group check on the way in. A well-formed one issues the mask write: at
+the edge that takes it, the mask flops of the safety collector load bits 7:0
+of the head word. The load enable is formed from head-register and
+assembly-state flops alone, so the write leaves the decoder at a fixed cycle
+whatever the configuration pipeline and the readout are doing, and the
+``op_ready`` path keeps its length. A malformed one raises the command flag
+like any other malformed header.
+
 Configuration pipeline
 ----------------------
 
@@ -484,6 +498,14 @@ pins forms each bit of ``safety_flag`` and is cleared from ``core_sync_n``:
      - decoder
      - 2 cycles after the cycle that takes the malformed header
 
+The flag mask (``flag_mask_q``, 8 flops on the free-running clock beside the
+pin register) is set to all ones by ``core_reset`` and loads a new value at
+the edge at which the decoder issues a ``FLAG_MASK``. The pin register takes
+each bit of the collector's result ANDed with its mask bit, which adds one
+AND gate to the paths into it, so a masked pulse is lost and the mask
+governs from the edge after the load. The mask bit of the command class is
+always 1, because the decoder takes a header that clears it as malformed.
+
 Root clock gates
 ----------------
 
@@ -514,7 +536,9 @@ The slot grid, the pop and address copies, the pointer synchronizers, the
 empty compare, the framing stage, the command buffer, the ``out_valid`` and
 ``out_sof`` registers and the safety collector stay on the ungated clock.
 Storage loads through enables, which synthesis turns into further clock
-gates, and the command buffer entries have gates of their own. In a
+gates, and the command buffer entries have gates of their own. The flag
+mask's load enable (core reset or a mask write) can also become such a gate,
+whose test enable must be joined to ``test_mode`` like every other. In a
 synthesis of the top alone, 4,236 of its 4,383 flops (96.6%) are behind a
 gate.
 

@@ -329,6 +329,87 @@ The bench takes ``out_data`` at its two-lane width of 192 bits, so it runs at
 benches (``tb/dtl_order_top_tb.sv``). The bench uses ns
 delays and needs a time precision of 1 ps (``timescale`` 1ns/1ps).
 
+Flag mask, planned for release 1.1
+----------------------------------
+
+Release 1.1 adds ``FLAG_MASK`` (Interface, Command stream and Flag mask).
+The bench's reference parses opcode 5 with its header check, keeps the mask,
+sets it at every core reset, and counts a flag pulse only if the mask in
+force at the pin register's edge reports its class. The errors run keeps
+0x52000000 among its malformed headers, which release 1.1 still rejects
+(its bits 15:8 are not the complement of bits 7:0, and mask bit 6 is 0).
+
+A tenth run, ``+test=mask``, checks the change. Edge A is the ``core_clk``
+edge that accepts the ``FLAG_MASK`` header and edge I the edge that issues
+it. Class 7 is raised on every output beat of a frame whose pixels all
+clamp, as in the edges run, so the cycle from which a mask governs shows on
+``safety_flag[7]`` beside ``out_valid``. Classes 0 to 2 come from read faults
+as in the faults run, 3 from an overrun, 4 and 5 from the errors run's
+framing faults, and 5 also from the end of every reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Check
+     - Stimulus and what it must show
+     - Review
+   * - ``mask_reset``
+     - From power-up, and after a core reset with a mask that hides classes
+       0 to 5 and 7, every class is reported before any ``FLAG_MASK``.
+     - reset value
+   * - ``mask_classes``
+     - Each class but 6 masked alone while it is being raised, then
+       unmasked. No pulse of that class leaves while it is masked, none of
+       them leaves after the unmasking, and the other classes keep every
+       pulse.
+     - loss, not hold
+   * - ``mask_images``
+     - Every single-bit image of a ``COMMIT`` header (each partition field)
+       and of a ``CAL_WRITE`` header (each word, partitions 0 and 7) that
+       lands on opcode 5, sent with a mask of 0x5F in force. Each raises
+       the command flag once and leaves the mask, except the images of words
+       255, 510, 765 and 1020, which must load 0xFF, 0xFE, 0xFD and 0xFC.
+     - E1
+   * - ``mask_command``
+     - 0x500040BF raises the command flag and leaves the mask. After
+       0x5000BF40, a header with a wrong complement, one with bit 6 clear
+       and one with a bit of 24:16 set each raise the command flag.
+     - E2
+   * - ``mask_timing``
+     - A ``FLAG_MASK`` alone, and one sent back to back behind a
+       ``CAL_WRITE`` with readout running, behind a ``CAL_WRITE`` with
+       readout stopped, and behind a ``COMMIT`` with readout stopped, each
+       into an empty pipeline, so that I is A + 2. The pin register takes
+       the flags of edge A + 2 through the old mask and those of A + 3 on
+       through the new, in both directions (a class hidden, then shown).
+       With readout stopped, the pulses come from the framing pulse that
+       ends a readout reset, whose edge a first pass with framing unmasked
+       measures.
+     - E3
+   * - ``mask_framing``
+     - A readout reset with framing masked gives no framing pulse, also
+       after the bit is set again, and one with framing unmasked gives
+       exactly one.
+     - E5
+   * - ``mask_core_reset``
+     - A core reset between the header and the payload of a ``CAL_WRITE``,
+       and at edges A, A + 1 and A + 2 of a ``FLAG_MASK`` that hides
+       framing and clamp. The cut packet is lost, the first word after the
+       sweep wait is taken as a header, and the mask is all ones after the
+       reset (the reset's framing pulse is reported).
+     - core reset
+   * - ``mask_after_reset``
+     - A ``FLAG_MASK`` accepted at the first edge at which ``cmd_ready`` is 1
+       after a core reset, and one accepted at the first ``core_clk`` edge
+       after the release of ``rd_rst_n``. Each governs from its A + 3.
+     - reset end
+
+The run adds to the forty seconds that all runs may take together, so it
+keeps each frame to the beats that its checks need. The layout ECO of the
+change is covered by the own checks ``scan_shift``, ``floorplan`` and
+``clock_slew`` on the ECO layout (Design review, E4).
+
 Figures
 -------
 
