@@ -40,3 +40,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; test_mode opens every clock gate for shift"
+
+# power and static drop at full load: the workload run's sustained readout,
+# between the FIGURE lines that the bench prints around it
+[power]
+from_ns = "readout_start_ns"
+to_ns = "readout_end_ns"

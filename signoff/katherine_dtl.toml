@@ -99,3 +99,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; test_mode opens every clock gate for shift"
+
+# power and static drop at full load: the workload run's sustained readout,
+# from the first output beat to the last input beat, as the bench prints them;
+# each partition brings its power from its own run's readout window
+[power]
+from_ns = "readout_start_ns"
+to_ns = "readout_end_ns"

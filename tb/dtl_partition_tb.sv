@@ -844,11 +844,15 @@ module dtl_partition_tb;
     start_frames();
     first_beat = last_beat_cycle + SLOT_CYCLES;
     beats_sent = 0;
+    // sustained readout: the pipeline is already full from the first
+    // frame's reads, and the window ends with the last input beat
+    $display("FIGURE readout_start_ns %0.1f", $realtime);
     for (int frame = 0; frame < 3; frame++) begin
       send_read(READ_CLOSING);
       send_read(READ_ACCUMULATE);
       beats_sent += 2 * BEATS_PER_READ;
     end
+    $display("FIGURE readout_end_ns %0.1f", $realtime);
     $display("FIGURE lane_fill_pct %0.1f",
              100.0 * real'(beats_sent) * SLOT_CYCLES / real'(last_beat_cycle + SLOT_CYCLES - first_beat));
     drain();

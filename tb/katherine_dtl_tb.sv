@@ -1077,6 +1077,8 @@ module katherine_dtl_tb;
   string test_name;
   longint workload_start_ps = 0;
   longint workload_end_ps = 0;
+  longint readout_start_ps = 0;
+  longint readout_end_ps = 0;
 
   task automatic start(bit with_commit = 1'b1);
     reset_both();
@@ -1100,6 +1102,8 @@ module katherine_dtl_tb;
   always @(posedge core_clk)
     if (model_check && core_release_cycle > 0 && core_reset_age < 2 && out_valid === 1'b1) begin
       model_index++;
+      if (model_index == 1)
+        readout_start_ps = now_ps();
       if (model_index > int'(workload_results[0]))
         fail("more output beats than the model gives");
       else if ({out_sof, out_data} !== workload_results[model_index][192:0])
@@ -1152,6 +1156,7 @@ module katherine_dtl_tb;
     for (int i = 1; i <= int'(workload_beats[0]); i++) begin
       drive_beat(workload_beats[i][299:294], workload_beats[i][293:288], workload_beats[i][287:0]);
     end
+    readout_end_ps = now_ps();
     drain();
     fill_measure = 1'b0;
     model_check = 1'b0;
@@ -1163,6 +1168,12 @@ module katherine_dtl_tb;
     fill = 100.0 * real'(fill_beats_total) / real'(fill_cycles_total);
     figure("workload_start_ns", real'(workload_start_ps) / 1000.0);
     figure("workload_end_ns", real'(workload_end_ps) / 1000.0);
+    // sustained readout: from the first output beat, when every stage is
+    // busy, to the last input beat
+    if (readout_start_ps == 0 || readout_end_ps <= readout_start_ps)
+      fail("no sustained readout window");
+    figure("readout_start_ns", real'(readout_start_ps) / 1000.0);
+    figure("readout_end_ns", real'(readout_end_ps) / 1000.0);
     figure("lane_fill_pct", fill);
     figure("cycles", real'((workload_end_ps - workload_start_ps) / core_ps(1)));
     figure("latency_min_cycles", real'(latency_min));
