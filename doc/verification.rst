@@ -426,6 +426,11 @@ Figures
    * - ``workload_start_ns``, ``workload_end_ns``
      - workload
      - sustained readout and its drain
+   * - ``readout_start_ns``, ``readout_end_ns``
+     - workload
+     - full load, from the first output beat to the last input beat, when
+       every stage is busy; the window of the power and drop analyses and of
+       the idle check's full-load power
    * - ``idle_start_ns``, ``idle_end_ns``
      - workload
      - clocks running, ``rd_valid`` 0, nothing in flight

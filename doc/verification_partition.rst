@@ -221,6 +221,10 @@ Figures
    * - ``lane_fill_pct``
      - workload
      - pixels per lane per core cycle over the sustained readout, in percent
+   * - ``readout_start_ns``, ``readout_end_ns``
+     - workload
+     - full load, over the last three frames of reads with the pipeline
+       already full; the window of the power and drop analyses
    * - ``idle_start_ns``, ``idle_end_ns``
      - workload
      - a window with the readout stopped and the pipeline drained, for the
