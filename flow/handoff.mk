@@ -1,7 +1,7 @@
 # hand-off views
 # Each level's views for chip integration are gathered in build/handoff/<level> from
 # its final database, after the ECO and fill. The abstract and the timing views come
-# from the views stage and are copied as they are.
+# from the views stages, functional and shift, and are copied as they are.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOG := $(HANDOFF)/logs
 HANDOFF_CORNERS := SS TT FF
@@ -12,9 +12,10 @@ handoff_role_TT := typical
 handoff_role_FF := fast
 
 handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+handoff_shift_libs = $(foreach corner,$(SHIFT_VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_shift_$(corner).lib)
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .spef .v _physical.v) $(call handoff_libs,$(1)) \
-  $(call handoff_sdcs,$(1))
+  $(call handoff_shift_libs,$(1)) $(call handoff_sdcs,$(1))
 handoff_manifests := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST.sha256)
 
 .PHONY: handoff handoff-views
@@ -37,6 +38,10 @@ $(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views.done
 	cp $(BUILD)/$(1)/$(1).lef $$@
 
 $(call handoff_libs,$(1)): $(HANDOFF)/$(1)/%.lib: $(BUILD)/$(1)/views.done
+	mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/$$*.lib $$@
+
+$(call handoff_shift_libs,$(1)): $(HANDOFF)/$(1)/%.lib: $(BUILD)/$(1)/views_shift.done
 	mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/$$*.lib $$@
 
