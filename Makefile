@@ -163,6 +163,7 @@ endif
 
 -include ci.mk
 include checks/checks.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level))

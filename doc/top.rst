@@ -399,26 +399,29 @@ edge after the assertion of the core reset to the end of the sweep wait.
 On the gated command clock the oldest word is decoded into a head register,
 with its header check, target mask and ``cfg_addr``, and the packet is
 assembled from that register. A header is checked as the Interface chapter,
-Command stream, gives, with the partition field of a ``COMMIT`` ignored for
-every value including 6. A malformed header is taken alone and raises
-``safety_flag[6]`` for one cycle. A valid header with payload is held while
+Command stream, gives, with the partition field of a ``COMMIT`` or a
+``FLAG_MASK`` ignored for every value including 6. A malformed header is
+taken alone and raises ``safety_flag[6]`` for one cycle. A valid header with payload is held while
 its two payload words arrive. A header without payload, or the last payload
 word, completes an operation. A header and the last payload word wait in the
 head register while the configuration pipeline has no room, whether they
 complete an operation or not, so the buffer fills and ``cmd_ready`` falls.
 
 The head register also records whether the word carries opcode 5
-(``head_mask_q``). A header with opcode 5 needs no configuration slot, so it
-is taken in the first cycle in which it sits in the head register at a
-header position, without ``op_ready``, and it completes no operation. Its
-check, made when the word enters the head register, asks for bits 15:8 equal
-to the complement of bits 7:0, bit 6 set and bits 24:16 zero, the last from
-the group check on the way in. A well-formed one issues the mask write: at
-the edge that takes it, the mask flops of the safety collector load bits 7:0
-of the head word. The load enable is formed from head-register and
-assembly-state flops alone, so the write leaves the decoder at a fixed cycle
-whatever the configuration pipeline and the readout are doing, and the
-``op_ready`` path keeps its length. A malformed one raises the command flag
+(``head_mask_q``) and whether it is a well-formed mask header
+(``head_mask_ok_q``). ``head_ok_q`` stays 0 for opcode 5, as in release 1.0,
+so the configuration path and its timing are unchanged. A header with opcode
+5 needs no configuration slot, so it is taken in the first cycle in which it
+sits in the head register at a header position, without ``op_ready``, and it
+completes no operation. Its check asks for bits 15:8 equal to the complement
+of bits 7:0, bit 6 set and bits 24:16 zero. The opcode and the check are
+taken on the way in, beside the zero groups, and kept in two more bits of
+each buffer entry (``mask_head_q``, ``mask_ok_q``), so that the decode of the
+head word for the other opcodes stays as it was. A well-formed header issues the mask write: at the edge that takes
+it, the mask flops of the safety collector load bits 7:0 of the head word.
+The load enable is formed from head-register and assembly-state flops alone,
+so the write leaves the decoder at a fixed cycle whatever the configuration
+pipeline and the readout are doing. A malformed one raises the command flag
 like any other malformed header.
 
 Configuration pipeline

@@ -1,0 +1,26 @@
+# release 1.1 sources
+# The released RTL, model and bench stay as they are, so that the release's
+# database can be rebuilt. The change is a patch applied to a copy of them in
+# build/eco/src, which designs/katherine_dtl_eco.json names. Patches apply
+# with no fuzz, so a patch that has drifted from the sources fails.
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := eco/flag_mask.patch $(wildcard eco/flag_mask_tb.patch)
+ECO_SOURCES := $(sort $(shell find rtl model tb tests/cases -type f ! -name '*.pyc'))
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/patched.done
+
+$(BUILD)/eco/src.sha: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_PATCHES))
+
+$(ECO_SRC)/patched.done: $(BUILD)/eco/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch \
+	    || { echo "FAIL $$patch does not apply to the released sources"; exit 1; }; \
+	done
+	touch $@
