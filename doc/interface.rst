@@ -360,14 +360,14 @@ that clears it is malformed.
 
 The core reset sets every bit of the mask, from the second ``core_clk`` edge
 after its assertion until the first ``FLAG_MASK`` after its release. A
-``FLAG_MASK`` accepted or issued before that second edge is overridden, and
+``FLAG_MASK`` accepted or issued up to that second edge is overridden, and
 a packet cut short by the core reset is lost with the rest of the command
 stream. The readout reset leaves the mask as it is.
 
 The decoder takes the words of the stream in order, at most one per cycle.
-A word accepted at edge A is taken at edge A + 2 or one edge after the word
-ahead of it, whichever is later, unless it waits for the configuration
-pipeline. Every header with an opcode other than 5, and the last payload
+A word accepted at edge A is taken at edge A + 2, or one edge after the
+word ahead of it is taken, whichever is later, unless it waits for the
+configuration pipeline. Every header with an opcode other than 5, and the last payload
 word of a packet, waits until that pipeline has room for an operation, which
 it has unless one operation is in progress and another waits behind it. A
 header with opcode 5, well formed or not, and the first payload word never
@@ -387,7 +387,8 @@ A ``FLAG_MASK`` is issued at the edge at which the decoder takes its header
        through the old mask.
    * - I + 1
      - the pin register takes its flags through the new mask from this
-       edge on, so ``safety_flag`` shows the new mask from here.
+       edge on, so the ``safety_flag`` value launched here is the first
+       that the new mask governs.
 
 A pulse that meets a ``FLAG_MASK`` of its class in the same cycle, that is,
 a pulse that the pin register takes at edge I, is judged by the old mask.
