@@ -189,8 +189,11 @@ own checks of ``make signoff``.
        test enable must be joined to ``test_mode``, or their chain stops in
        shift.
      - medium
-     - The ECO joins the test enable of every gate added for the mask
-       flops to ``test_mode``, as the floorplan script does for the others.
+     - The ECO joins the test enable of every gate that synthesis adds for
+       the change to ``test_mode``, as the floorplan script does for the
+       others. A synthesis of the changed top adds three: two for the mask
+       flops, and one where the head register's flops are regrouped among
+       gates whose generated names shift.
      - own checks ``scan_shift``, ``floorplan`` (clock gates rule) and
        ``clock_slew`` on the ECO layout
    * - E5
