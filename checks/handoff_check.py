@@ -252,17 +252,18 @@ def check_liberty(args):
     commands = sdc_commands(args.sdc)
     spread = late_derate_spread(commands)
     latency_free = latency_free_ports(commands)
+    label = f"{args.level} {args.corner}" if args.mode == "func" else f"{args.level} {args.mode} {args.corner}"
     failures = 0
     largest = {}
     compared = 0
     pessimistic = []
     for port in sorted(layout):
         if port not in view:
-            failures += fail(f"liberty {args.level} {args.corner}: no figure for {port} from the view")
+            failures += fail(f"liberty {label}: no figure for {port} from the view")
             continue
         kind = layout[port][0]
         if port in latency_free:
-            print(f"liberty {args.level} {args.corner}: {port} is bounded by a maximum delay that ignores clock "
+            print(f"liberty {label}: {port} is bounded by a maximum delay that ignores clock "
                   f"latency, which the constraints hold and the view cannot (late {kind} {layout[port][1]} ps in "
                   f"the layout, {view[port][1]} ps from the view)")
             continue
@@ -270,7 +271,7 @@ def check_liberty(args):
             if expected == "none" and found == "none":
                 continue
             if "none" in (expected, found):
-                failures += fail(f"liberty {args.level} {args.corner}: {port} {side} {kind} {expected} in the "
+                failures += fail(f"liberty {label}: {port} {side} {kind} {expected} in the "
                                  f"layout, {found} from the view")
                 continue
             compared += 1
@@ -283,19 +284,20 @@ def check_liberty(args):
             if side == "late" and kind == "arrival" and 0 < signed <= spread * float(found):
                 pessimistic.append((signed, port))
                 continue
-            failures += fail(f"liberty {args.level} {args.corner}: {port} {side} {kind} {expected} ps in "
+            failures += fail(f"liberty {label}: {port} {side} {kind} {expected} ps in "
                              f"the layout, {found} ps from the view")
-    print(f"liberty {args.level} {args.corner}: {compared} figures of {len(layout)} ports, {failures} beyond "
+    print(f"liberty {label}: {compared} figures of {len(layout)} ports, {failures} beyond "
           f"{args.tolerance_ps} ps and {args.tolerance_pct}%")
     if pessimistic:
         worst, port = max(pessimistic)
-        print(f"liberty {args.level} {args.corner}: {len(pessimistic)} late output arrivals read later from the "
+        print(f"liberty {label}: {len(pessimistic)} late output arrivals read later from the "
               f"view, by up to {worst:.3f} ps ({port}), within the {100 * spread:.1f}% that the level above's "
               f"data cell derate adds to the level's clock tree and nets")
     for name, (difference, port) in sorted(largest.items()):
-        print(f"liberty {args.level} {args.corner}: largest difference of {name} {difference:.3f} ps ({port})")
+        print(f"liberty {label}: largest difference of {name} {difference:.3f} ps ({port})")
     worst = max((difference for difference, _ in largest.values()), default=0.0)
-    print(f"figure handoff_liberty_difference_ps {args.level} {args.corner} {worst:.3f}")
+    key = args.corner if args.mode == "func" else f"{args.mode}_{args.corner}"
+    print(f"figure handoff_liberty_difference_ps {args.level} {key} {worst:.3f}")
     return failures
 
 
@@ -313,6 +315,7 @@ def main():
     sdc.add_argument("sdc", nargs="+")
     liberty = commands.add_parser("liberty")
     liberty.add_argument("--level", required=True)
+    liberty.add_argument("--mode", choices=("func", "shift"), default="func")
     liberty.add_argument("--corner", required=True)
     liberty.add_argument("--layout", required=True)
     liberty.add_argument("--view", required=True)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies a level's hand-off views with four faults that the readback must find."""
+"""Copies a level's hand-off views with five faults that the readback must find."""
 
 import hashlib
 import os
@@ -12,8 +12,11 @@ SLOWER_PS = 5.0
 SLOWER_CORNER = "SS"
 FASTER_PIN = "res_data[0]"
 FASTER_PS = 12.0
+HOLD_PIN = "scan_in[0]"
+HOLD_PS = 5.0
+HOLD_VIEW = "shift_SS"
 MISSING_PORT = ("res_valid", "res_ready")
-MISSING_FILE = "shift_SS"
+MISSING_FILE = "shift_TT"
 
 
 def damaged_lef(text, level):
@@ -29,12 +32,23 @@ def damaged_lef(text, level):
     return text[:start] + moved + text[end:]
 
 
-def damaged_liberty(text):
+# Each fault is a pin, a timing type, the tables to change (all if None), a shift in ps and
+# what the arc is called.
+FUNCTIONAL_FAULTS = [
+    (SLOWER_PIN, "setup_rising", None, SLOWER_PS, "setup arc"),
+    (FASTER_PIN, "rising_edge", ("cell_rise", "cell_fall"), -FASTER_PS, "clock-to-output arc"),
+]
+SHIFT_FAULTS = [
+    (HOLD_PIN, "hold_rising", None, HOLD_PS, "hold arc"),
+]
+
+
+def damaged_liberty(text, faults):
     lines = text.split("\n")
     pin = None
     arc = None
     table = None
-    slower = faster = 0
+    counts = [0] * len(faults)
     for number, line in enumerate(lines):
         if re.match(r'\s*pin\("', line):
             pin = re.match(r'\s*pin\("([^"]+)"\)', line).group(1)
@@ -45,20 +59,15 @@ def damaged_liberty(text):
             table = table_start.group(1)
         if not re.match(r'\s*(values\()?"', line):
             continue
-        if pin == SLOWER_PIN and arc == "setup_rising":
-            shift = SLOWER_PS
-            slower += 1
-        elif pin == FASTER_PIN and arc == "rising_edge" and table in ("cell_rise", "cell_fall"):
-            shift = -FASTER_PS
-            faster += 1
-        else:
-            continue
-        lines[number] = re.sub(r"-?\d+(\.\d+)?(?=[,\"])",
-                               lambda match: f"{float(match.group(0)) + shift:g}", line)
-    if not slower:
-        raise SystemExit(f"no setup arc of {SLOWER_PIN}")
-    if not faster:
-        raise SystemExit(f"no clock-to-output arc of {FASTER_PIN}")
+        for index, (fault_pin, fault_arc, tables, shift, _) in enumerate(faults):
+            if pin == fault_pin and arc == fault_arc and (tables is None or table in tables):
+                counts[index] += 1
+                lines[number] = re.sub(r"-?\d+(\.\d+)?(?=[,\"])",
+                                       lambda match: f"{float(match.group(0)) + shift:g}", line)
+                break
+    for count, (fault_pin, _, _, _, name) in zip(counts, faults):
+        if not count:
+            raise SystemExit(f"no {name} of {fault_pin}")
     return "\n".join(lines)
 
 
@@ -74,9 +83,13 @@ def main():
     names = open(os.path.join(source, "MANIFEST.sha256")).read().split()[1::2]
     changes = {
         f"{level}.lef": lambda text: damaged_lef(text, level),
-        f"{level}_{SLOWER_CORNER}.lib": damaged_liberty,
+        f"{level}_{SLOWER_CORNER}.lib": lambda text: damaged_liberty(text, FUNCTIONAL_FAULTS),
+        f"{level}_{HOLD_VIEW}.lib": lambda text: damaged_liberty(text, SHIFT_FAULTS),
         f"{level}_{MISSING_FILE}.sdc": damaged_sdc,
     }
+    missing = sorted(set(changes) - set(names))
+    if missing:
+        raise SystemExit(f"not in the manifest: {' '.join(missing)}")
     os.makedirs(target, exist_ok=True)
     manifest = []
     for name in names:
@@ -97,6 +110,7 @@ def main():
         listing.write("\n".join(manifest) + "\n")
     print(f"{level}: {MOVED_PIN} moved to the north edge, the setup arc of {SLOWER_PIN} {SLOWER_PS:g} ps longer "
           f"and the clock-to-output arc of {FASTER_PIN} {FASTER_PS:g} ps shorter at {SLOWER_CORNER}, "
+          f"the hold arc of {HOLD_PIN} {HOLD_PS:g} ps longer in the {HOLD_VIEW} view, "
           f"{MISSING_PORT[1]} named in place of {MISSING_PORT[0]} in the {MISSING_FILE} constraints")
 
 
