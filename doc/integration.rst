@@ -566,6 +566,8 @@ stage and fill:
      - placement and routing of the instances
    * - Liberty at SS, TT and FF
      - timing of the paths of the die to the ports
+   * - Liberty of the shift mode at SS and FF
+     - timing of scan shift through the instance (Shift views)
    * - netlist with physical-only cells
      - LVS
    * - netlist without physical-only cells
@@ -588,10 +590,79 @@ the procedure chose. ``make handoff`` reads every view back against the
 level's final layout (``runs/handoff-views.rst``). The Liberty views agree
 with the layout's own timing within 1 ps or 1%, except that late output
 arrivals read up to 4.5% later, since the die's data cell derate then also
-applies to the instance's clock tree and nets. They are written from the
-functional constraints, so ``scan_en`` and ``test_mode`` have no arcs and
-shift timing comes from the shift constraints alone. Views that rest on the
-SRAM's typical-only model say so in their first comment.
+applies to the instance's clock tree and nets. The views of SS, TT and FF
+are written from the functional constraints, and the shift views from the
+shift constraints. Views that rest on the SRAM's typical-only model say so
+in their first comment.
+
+Shift views
+-----------
+
+The die times scan shift at 100 MHz through each instance from
+``katherine_dtl_shift_SS.lib`` and ``katherine_dtl_shift_FF.lib`` (library
+``katherine_dtl_shift_<corner>``, cell ``katherine_dtl``), which it reads in
+place of the functional views in its shift mode. ``make views-shift`` writes
+them for both levels from the final database and its extraction, one session
+a corner, with the shift constraints less the driving cell. The partition's
+shift views are handed off as well, and the top's are written with them in
+place of the partition's functional views.
+
+The shift views carry setup arcs at the inputs, hold arcs at every input
+but the top's resets, clock-to-output arcs at the outputs, and the clock's
+pulse width, minimum period and insertion delay, all with both clocks at
+10 ns. ``scan_in`` and ``scan_out`` are timed like any other port.
+``scan_en`` and ``test_mode`` are held at 1 by case analysis, as in the
+shift constraints, so the views have no arc at either pin and hold only
+while the die keeps both at 1. The paths from ``scan_en`` to the scan flops
+are in no view, since no capture mode is constrained (Scan).
+
+Against the functional views, the partition's port arcs are unchanged,
+since its ``test_mode`` only holds the clock gates open. The top's
+shift views add hold arcs at ``scan_in``, which the functional constraints
+leave unchecked, and their reset arcs change, since ``test_mode`` bypasses
+the reset synchronizers. At both levels the minimum period is longer by the
+difference of the setup uncertainties (278 ps on ``core_clk``, 209 ps on
+``rd_clk``).
+
+Each shift view is read back against its level's own shift-mode timing of
+the final layout, with the standalone shift SDC of its corner, as the
+functional views are. The top's layout is timed with the partition's shift
+views. The figures below come from the own check handoff
+(``make check-handoff``) at ee9427f on the clean build of 40fee1c. Every
+figure agrees within 1 ps or 1%, except that late output arrivals read later
+from the view, as in the functional views, within the 4.5% allowed.
+
+.. list-table:: Largest difference, shift view against layout (ps)
+   :header-rows: 1
+
+   * - Level and figure
+     - SS
+     - FF
+   * - partition, input slack, late and early
+     - 0.41, 0.29
+     - 0.53, 0.38
+   * - partition, output arrival, early
+     - 0.65
+     - 0.27
+   * - partition, output arrival, late
+     - 3.27
+     - 10.28
+   * - top, input slack, late and early
+     - 0.32, 0.22
+     - 0.30, 0.15
+   * - top, output arrival, early
+     - 1.22
+     - 0.57
+   * - top, output arrival, late
+     - 4.47
+     - 15.23
+
+The partition's 370 figures over 187 ports and the top's 1,104 over 555 were
+compared at each corner. The top's resets are bounded by a maximum delay
+that ignores clock latency and are left to the standalone constraints, as
+in the functional views. Note that at the shift period an input's setup
+slack is 9.0 to 9.3 ns, so the 1% allowed on it is some 90 ps, far looser
+than the 0.53 ps measured.
 
 Sources
 -------
