@@ -24,3 +24,25 @@ $(ECO_SRC)/patched.done: $(BUILD)/eco/src.sha
 	    || { echo "FAIL $$patch does not apply to the released sources"; exit 1; }; \
 	done
 	touch $@
+
+# synthesis of the patched top
+# The explicit rules here take the place of the pattern rules of the Makefile,
+# whose stem would be eco/katherine_dtl.
+ECO_DESIGN := designs/$(TOP)_eco.json
+ECO_BUILD := $(BUILD)/eco/$(TOP)
+ECO_RTL = $(filter $(ECO_SRC)/rtl/%,$(call design_field,$(TOP)_eco,design["files"]))
+
+$(ECO_BUILD)/synth.sha: FORCE $(ECO_SRC)/patched.done | $(KIT_DONE)
+	$(call stamp,$(ECO_DESIGN) $(ECO_RTL) $(call sdc_func,$(TOP)) $(SYNTH_SDC_DIR)/sdc.tcl $(SYNTH_SCRIPT) $(KIT)/inputs.sha,\
+	  "$(SYNTH_DONT_USE)" "$(SYNTH_BLACKBOXES_$(TOP))" "$(SYNTH_SETTINGS)")
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sha
+	rm -rf $(@D)/synth
+	mkdir -p $(@D)/synth
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_RTL="$(ECO_RTL)" \
+	SYNTH_SDC=$(call sdc_func,$(TOP)) \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(TOP))" SYNTH_RESETS="$(call reset_ports,$(TOP))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(call synth_run,$(@D)/synth/synth)
+	cat $(@D)/synth/reports/summary.txt
