@@ -86,7 +86,9 @@
       "+test=config +seed=1",
       "+test=idle +seed=1",
       "+test=order +seed=1",
-      "+test=latency +seed=1"
+      "+test=latency +seed=1",
+      "+test=mask +seed=1",
+      "+test=mask_resets +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
