@@ -46,3 +46,49 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sha
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(call synth_run,$(@D)/synth/synth)
 	cat $(@D)/synth/reports/summary.txt
+
+# ECO layout
+# Each step reads the database of the step before, starting from the released top's final
+# database, and saves its own. The released database is only read.
+ECO_START := $(BUILD)/$(TOP)/final.odb
+ECO_COMMON := flow/katherine_dtl/eco_mask_common.tcl $(addprefix flow/common/,kit.tcl stage.tcl chains.tcl)
+eco_env = $(call flow_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/synth.v \
+  RELEASED_NETLIST=$(call synth_netlist,$(TOP)) ECO_START=$(ECO_START)
+eco_run = $(eco_env) THREADS=$(THREADS) $(PNR) flow/katherine_dtl/eco_mask_$(1).tcl > $(ECO_BUILD)/eco_$(1).log 2>&1 \
+  || { tail -n 30 $(ECO_BUILD)/eco_$(1).log; exit 1; }
+
+$(ECO_BUILD)/eco_netlist.sha: FORCE $(ECO_BUILD)/synth.v $(ECO_START) $(flow_views_$(TOP))
+	$(call stamp,$(ECO_BUILD)/synth.v $(call synth_netlist,$(TOP)) $(BUILD)/$(TOP)/final.sha $(ABSTRACT)/views.sha \
+	  $(call sdc_func,$(TOP)) $(ECO_COMMON) flow/katherine_dtl/eco_mask_netlist.tcl)
+
+$(ECO_BUILD)/eco_netlist.odb: $(ECO_BUILD)/eco_netlist.sha
+	$(call eco_run,netlist)
+
+define eco_step
+$(ECO_BUILD)/eco_$(1).sha: FORCE $(ECO_BUILD)/eco_$(2).odb
+	$$(call stamp,$(ECO_BUILD)/eco_$(2).sha $(ECO_COMMON) flow/katherine_dtl/eco_mask_$(1).tcl)
+
+$(ECO_BUILD)/eco_$(1).odb: $(ECO_BUILD)/eco_$(1).sha
+	$$(call eco_run,$(1))
+endef
+$(eval $(call eco_step,place,netlist))
+$(eval $(call eco_step,scan,place))
+$(eval $(call eco_step,route,scan))
+
+# fill and the hand-off files of the ECO layout
+$(ECO_BUILD)/final.sha: FORCE $(ECO_BUILD)/eco_route.odb
+	$(call stamp,$(ECO_BUILD)/eco_route.sha $(ECO_COMMON) flow/katherine_dtl/eco_mask_final.tcl flow/common/final.tcl)
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sha
+	$(call eco_run,final)
+
+$(addprefix $(ECO_BUILD)/,final.def final.v final.spef final.chains): $(ECO_BUILD)/final.odb ;
+
+# GDS, with the partition's as at the released top
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/stream.py $(gds_layouts_$(TOP))
+	DEF=$(ECO_BUILD)/final.def GDS=$@ CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(gds_layouts_$(TOP))" \
+	  $(eco_env) BLACK_BOXES="$(SRAM_CELLS)" $(PYTHON) flow/stream.py > $(ECO_BUILD)/gds.log 2>&1 \
+	  || { tail -n 30 $(ECO_BUILD)/gds.log; rm -f $@; exit 1; }
+	tail -n 1 $(ECO_BUILD)/gds.log
+
+eco: $(ECO_BUILD)/final.gds
