@@ -1,0 +1,96 @@
+source [file join $::env(FLOW_DIR) katherine_dtl eco_mask_common.tcl]
+source [file join $::env(FLOW_DIR) common clock.tcl]
+eco_open $::env(BUILD_DIR)/eco_scan.odb
+eco_begin route
+set block [ord::get_db_block]
+estimate_parasitics -placement
+report_paths route before
+
+# Every net with a pin on a new cell, and every net whose pins an edit changed, loses its
+# wiring and is routed again. All other wiring stays, M8 and M9 with the grid included.
+proc route_touched {round} {
+  set block [ord::get_db_block]
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set touched [expr {[odb::dbBoolProperty_find $net eco_touched] ne "NULL"}]
+    foreach iterm [$net getITerms] {
+      if {[eco_added [$iterm getInst]]} {
+        set touched 1
+        break
+      }
+    }
+    if {$touched} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted $net
+    }
+  }
+  puts "round $round, nets routed again: [llength $rerouted]"
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/eco_route.congestion.rpt
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/eco_route_$round.drc -verbose 1
+  foreach net $rerouted {
+    set property [odb::dbBoolProperty_find $net eco_touched]
+    if {$property ne "NULL"} {
+      odb::dbProperty_destroy $property
+    }
+  }
+}
+
+proc extract {} {
+  extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+  write_spef $::env(BUILD_DIR)/eco_route.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
+  }
+}
+
+# first route
+# The new nets are routed as they stand, so that repair sees extracted wiring on every net,
+# as the released ECO stage does.
+define_process_corner -ext_model_index 0 X
+global_route -start_incremental
+route_touched 1
+extract
+report_paths route routed
+
+# repair
+# Released cells are kept, and repair works on the nets of the change alone. The margins are
+# those of the released ECO stage: setup to 10 ps, SLVT only for what still fails, and hold
+# to 5 ps with delay cells. Hold is repaired against the fast corner's own constraints,
+# since this session's slow constraints put 10% on the capture clock at FF, which would buffer
+# released paths that meet sign-off and cost setup at the output ports.
+global_route -start_incremental
+set held [hold_released]
+set held_nets [hold_untouched_nets]
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 10
+unset_dont_use {*_SL}
+set_dont_use {SDFH*_SL ICG*_SL BUF*_SL}
+repair_timing -setup -setup_margin 10 -few_cells
+set_dont_use {*_SL}
+set ::env(SIGNOFF_ROLE) fast
+read_sdc $::env(SDC)
+unset_dont_use {HB*xp*_ASAP7*}
+repair_timing -hold -hold_margin 5
+set_dont_use {*xp*_ASAP7*}
+unset ::env(SIGNOFF_ROLE)
+read_sdc $::env(SDC)
+release_held [concat $held $held_nets]
+puts "repair cells: [mark_new_cells]"
+legalize_new_cells
+
+# second route, of the repaired nets
+route_touched 2
+check_placement -verbose
+
+# The database is written before extraction, since extraction drops the router's patches.
+save_stage eco_route
+extract
+report_paths route after
+eco_report route
+report_clock_tree eco_route
+puts "scan chains traced: [write_scan_chains [llength [get_ports scan_in*]] eco_route]"
