@@ -3,7 +3,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 
 --- a/tb/katherine_dtl_tb.sv
 +++ b/tb/katherine_dtl_tb.sv
-@@ -232,6 +232,96 @@
+@@ -232,6 +232,91 @@
    logic [31:0] held_words [$];
    int payload_left = 0;
  
@@ -18,23 +18,20 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    logic [7:0] value;
 +  } mask_load_t;
 +
-+  // Loads are kept by the time of the edge that issues them. Each word is
-+  // taken two edges after its acceptance or one edge after the word ahead,
-+  // which holds exactly wherever no word ahead waits for the configuration
-+  // pipeline.
++  // Loads are kept by the time of their issuing edge, which is exact only
++  // where no word ahead waits for the configuration pipeline.
 +  mask_load_t mask_loads [$];
 +  logic [7:0] mask_base = MASK_ALL;
 +  longint decoder_take_ps = 0;
 +
 +  // A mask write held behind a COMMIT issues at an edge that the ports do
-+  // not show, so the pins are not judged by the mask until a while after its
-+  // replay.
++  // not show, so the pins are not judged by the mask until after its replay.
 +  longint mask_unsure_until_ps = -1;
 +
-+  // classes whose pulses near a mask change may be reported or lost
++  // classes near a mask change
 +  logic [7:0] mask_fuzzy = '0;
 +
-+  // last mask write: acceptance and issue
++  // last mask write
 +  longint mask_accept_ps = -1;
 +  longint mask_issue_ps = -1;
 +  int mask_accept_cycle = -1;
@@ -48,8 +45,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    return word[31:28] == MASK_OPCODE && word[24:16] == 9'd0 && word[15:8] == ~word[7:0] && word[6];
 +  endfunction
 +
-+  // The mask that the pin register applied at the edge before the sampling
-+  // edge at sample_ps: loads issued at least one edge before that.
++  // mask of the pin register edge before the sampling edge
 +  function automatic logic [7:0] mask_at(longint sample_ps);
 +    logic [7:0] value;
 +    value = mask_base;
@@ -81,8 +77,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    mask_writes++;
 +  endfunction
 +
-+  // Behind a COMMIT that waits, a FLAG_MASK goes ahead if the words held
-+  // since form at most one configuration packet and end at a header.
++  // FLAG_MASK ahead of a waiting COMMIT
 +  function automatic bit mask_passes_commit();
 +    int i;
 +    int packets;
@@ -100,11 +95,11 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
    // pop latency: spans from the input register edge to the last output beat
    // with rd_clk locked, and the crossing of one marker beat whose channel
    // flag shows its pop
-@@ -264,11 +354,22 @@
+@@ -264,11 +349,22 @@
    int flag_low [FLAG_W];
    int flag_high [FLAG_W];
  
-+  // A pulse of a masked class is lost, so it is not expected at all.
++  // a masked pulse is lost
    function automatic void expect_flag(int bit_index, int low, int high);
 +    if (mask_fuzzy[bit_index])
 +      low = 0;
@@ -114,7 +109,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
      flag_high[bit_index] += high;
    endfunction
  
-+  // a pulse whose outcome the test has placed, whatever the mask
++  // pulses placed by the test
 +  function automatic void expect_pulses(int bit_index, int count);
 +    flag_low[bit_index] += count;
 +    flag_high[bit_index] += count;
@@ -123,7 +118,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
    // configuration execution
  
    function automatic void reset_reference();
-@@ -287,6 +388,7 @@
+@@ -287,6 +383,7 @@
      packet.delete();
      held_words.delete();
      payload_left = 0;
@@ -131,7 +126,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
    endfunction
  
    function automatic void write_cal(int p, int word, logic [63:0] value);
-@@ -332,11 +434,28 @@
+@@ -332,11 +429,28 @@
  
    // A word after a COMMIT is held until the load, because packets execute
    // in order and the COMMIT completes only at the load.
@@ -161,7 +156,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
      if (payload_left == 0) begin
        if (!header_ok(word)) begin
          expect_flag(FLAG_COMMAND, 1, 1);
-@@ -361,7 +480,7 @@
+@@ -361,7 +475,7 @@
      words = held_words;
      held_words.delete();
      foreach (words[i])
@@ -170,21 +165,21 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
    endfunction
  
    // readout processing
-@@ -509,6 +628,13 @@
+@@ -509,6 +623,13 @@
    int core_reset_age = 0;
    bit counting_flags = 1'b0;
  
 +  // first edge with cmd_ready 1 after the last core reset
 +  int ready_cycle = 0;
 +
-+  // every pulse at the pins, counted or not, and the edge that sampled the last
++  // pulses at the pins, counted or not
 +  int pulses [FLAG_W];
 +  int pulse_cycle [FLAG_W];
 +
    always @(posedge core_clk) begin
      core_cycle++;
      if (!core_rst_n || !rd_rst_n)
-@@ -544,6 +670,7 @@
+@@ -544,6 +665,7 @@
                         core_cycle - core_release_cycle));
        sweep_pending = 1'b0;
        sweep_done_ps = now_ps();
@@ -192,12 +187,12 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
        if (last_dropped_sof_ps >= 0 && sweep_done_ps - last_dropped_sof_ps < core_ps(16))
          bench_error("rd_sof at the end of the clear sweep");
      end
-@@ -564,6 +691,22 @@
+@@ -564,6 +686,22 @@
            flag_seen[i]++;
          else if (safety_flag[i] !== 1'b0)
            fail($sformatf("safety_flag[%0d] unknown", i));
 +
-+    // no pulse of a masked class, in any cycle
++    // no pulse of a masked class
 +    while (mask_loads.size() > 0 && mask_loads[0].issue_ps < now_ps() - core_ps(4))
 +      mask_base = mask_loads.pop_front().value;
 +    if (core_release_cycle > 0 && core_reset_age < 2 && !mask_unsure()) begin
@@ -215,7 +210,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
    end
  
    // command driver
-@@ -705,6 +848,7 @@
+@@ -705,6 +843,7 @@
      int latency_ps;
      int cycles;
      bit clamp_any;
@@ -223,7 +218,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
  
      // optional tail of a readout reset that did not come out
      while (expected.size() > 0 && expected[0].optional && out_group_index == 0
-@@ -732,6 +876,7 @@
+@@ -732,6 +871,7 @@
        fail($sformatf("out_sof %b on output beat %0d of readout beat %0d", out_sof, out_group_index, entry.beat));
  
      clamp_any = 1'b0;
@@ -231,7 +226,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
      for (int p = 0; p < PARTITIONS; p++) begin
        for (int j = 0; j < 2; j++) begin
          int r;
-@@ -767,6 +912,7 @@
+@@ -767,6 +907,7 @@
            mismatch_budget--;
            flag_low[FLAG_CLAMP]--;
            flag_high[FLAG_CLAMP]++;
@@ -239,7 +234,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
            continue;
          end
          if (seen !== want.result)
-@@ -779,6 +925,8 @@
+@@ -779,6 +920,8 @@
        expect_flag(FLAG_CLAMP, 1, 1);
        clamp_beats++;
      end
@@ -248,12 +243,11 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
  
      // lane fill over whole closed frames
      if (entry.frame_start && out_group_index == 0) begin
-@@ -815,6 +963,54 @@
+@@ -815,6 +958,52 @@
      end
    endfunction
  
-+  // The clamp flag leaves with the result beat that it belongs to, so in a
-+  // frame of clamped pixels every edge that launches a beat shows the mask.
++  // clamp flag beside each result beat
 +  bit clamp_exact = 1'b0;
 +
 +  typedef struct packed {
@@ -279,9 +273,8 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    return int'((to_ps - from_ps + core_ps(1) / 2) / core_ps(1));
 +  endfunction
 +
-+  // The pin register edge, counted from the acceptance of the last mask
-+  // write, from which the clamp beats show its new bit 7, if the beat just
-+  // before shows the old one; -1 where a gap in the beats hides the change.
++  // First pin register edge after A that shows the new bit 7, or -1 where
++  // a gap between result beats hides the change.
 +  function automatic int clamp_change_edge(logic old_bit, logic new_bit);
 +    int last_old;
 +    int first_new;
@@ -303,7 +296,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
    // A beat lost to a reset may have raised its clamp flags before the loss.
    function automatic void discard_head();
      closing_beat_t entry;
-@@ -848,6 +1044,8 @@
+@@ -848,6 +1037,8 @@
      else if (core_reset_age < 2 && out_valid !== 1'b0 && counting_flags) begin
        fail("out_valid unknown");
      end
@@ -312,19 +305,19 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
  
      // results must not wait past the bound, also in a readout gap
      if (expected.size() > 0 && core_reset_age < 2
-@@ -1918,6 +2116,665 @@
+@@ -1918,6 +2109,646 @@
      figure("faults_injected", real'(dtl_sram_fault_pkg::injected));
    endtask
  
 +  // flag mask: stimulus helpers
 +
-+  // rd_clk edge in core edges, for the locked readout of the mask runs
++  // last rd_clk edge in core edges
 +  int rd_edge_cycle = 0;
 +
 +  always @(posedge rd_clk)
 +    rd_edge_cycle = core_cycle;
 +
-+  // Returns just after the core edge with this number.
++  // returns just after that edge
 +  task automatic wait_edge(int edge_number);
 +    while (core_cycle < edge_number) begin
 +      @(posedge core_clk);
@@ -337,7 +330,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +      @(posedge core_clk);
 +  endtask
 +
-+  // words accepted back to back, the last at edge accept_edge
++  // words back to back, the last at accept_edge
 +  task automatic send_at(int accept_edge, logic [31:0] words [$]);
 +    wait_edge(accept_edge - 1 - words.size());
 +    if (core_cycle != accept_edge - 1 - words.size())
@@ -346,7 +339,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +      send_word(words[i]);
 +  endtask
 +
-+  // a mask write behind the words ahead, accepted at edge accept_edge
++  // mask write behind other words
 +  task automatic write_mask_at(int accept_edge, logic [31:0] ahead [$], logic [7:0] mask,
 +                               logic [2:0] partition = 3'd0);
 +    logic [31:0] words [$];
@@ -369,8 +362,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    return word ^ (32'd1 << flipped);
 +  endfunction
 +
-+  // Every pixel of the next read closes a sum of 24 to 63, which clamps with
-+  // a = 2^-6.
++  // sums of 24 to 63, which clamp at a = 2^-6
 +  function automatic void plan_clamp();
 +    for (int p = 0; p < PARTITIONS; p++)
 +      for (int n = 0; n < PIXELS; n++)
@@ -398,7 +390,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    endcase
 +  endtask
 +
-+  // mask changes of bit 7 seen on both sides, and their edge after acceptance
++  // mask changes seen on bit 7
 +  int clamp_changes = 0;
 +  int clamp_change_min = 1 << 30;
 +  int clamp_change_max = 0;
@@ -415,19 +407,17 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +                   issue_cycles()));
 +  endfunction
 +
-+  // flag mask: classes 0, 1, 2 and 7 in clamped frames, the headers' images
-+  // and malformed mask headers
++  // flag mask in clamped frames
 +
-+  // Faults of classes 0 to 2 at their beats, each class masked alone in
-+  // turn while the others go on. The masks of classes 0 and 1 are the
-+  // CAL_WRITE images that form masks, so that their values show.
++  // The masks of classes 0 and 1 are the CAL_WRITE images that form masks,
++  // so that their values show.
 +  task automatic mask_classes_read();
 +    plan_clamp();
 +    clamp_samples.delete();
 +    fork
 +      send_read(1'b1);
 +      begin
-+        // reset value: every class before the first mask write
++        // reset value
 +        fault_of_class(FLAG_STATE_PARITY, 10);
 +        fault_of_class(FLAG_CAL_PARITY, 20);
 +        fault_of_class(FLAG_RESIDUE, 30);
@@ -474,7 +464,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +        fault_of_class(FLAG_STATE_PARITY, 385);
 +        fault_of_class(FLAG_CAL_PARITY, 395);
 +
-+        // clamp masked alone, with the other classes going on
++        // clamp masked alone
 +        wait_beat(410);
 +        clamp_samples.delete();
 +        send_word(mask_header(8'h7f));
@@ -492,10 +482,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    mismatch_budget = 0;
 +  endtask
 +
-+  // Every single-bit image of a COMMIT header (each partition field) and of
-+  // a CAL_WRITE header (each word, partitions 0 and 7) that lands on opcode
-+  // 5. Only the images of words 255, 510, 765 and 1020 are masks, and the
-+  // base mask is written again after each of them.
++  // single-bit images of COMMIT and CAL_WRITE headers on opcode 5
 +  task automatic image_pass(logic [7:0] base, output int sent, output int well_formed);
 +    logic [31:0] images [$];
 +    for (int p = 0; p < 8; p++)
@@ -517,8 +504,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    end
 +  endtask
 +
-+  // Malformed mask headers, each with a mask whose bit 7 differs from the
-+  // mask in force, so that a load would show on the clamp flag.
++  // malformed mask headers
 +  task automatic malformed_masks(logic [7:0] mask);
 +    for (int b = 8; b < 16; b++)
 +      send_word(image(mask_header(mask), b));
@@ -548,7 +534,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    mask_classes_read();
 +    check_flags("mask classes");
 +
-+    // E1: images in two passes, with bit 7 of the base mask clear and set
++    // header images, bit 7 of the base mask clear and set
 +    flags_before = pulses[FLAG_COMMAND];
 +    fork
 +      begin
@@ -574,7 +560,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +      fail($sformatf("%0d command flags for %0d malformed images", image_flags, images_sent - images_masks));
 +    check_flags("mask images");
 +
-+    // E2 and the mask's edge with readout running, alone and behind a CAL_WRITE
++    // malformed masks, and the mask's edge with readout running
 +    plan_clamp();
 +    clamp_samples.delete();
 +    fork
@@ -624,9 +610,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    figure("mask_change_max_cycles", real'(clamp_change_max));
 +  endtask
 +
-+  // flag mask: readout resets and core resets, with rd_clk locked to the
-+  // core clock so that the framing pulse of a readout reset falls on a known
-+  // edge
++  // flag mask against resets
 +
 +  localparam int RD_RESET_EDGES = 13;
 +  localparam int LOCKED_RD_CYCLES = 2 * SLOT_CYCLES;
@@ -635,10 +619,10 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +  int framing_delay = -1;
 +  int ready_delay = -1;
 +
-+  // data of the bursts, which are all dropped
++  // data of dropped bursts
 +  logic [CHANNELS*BEAT_W-1:0] burst_data = '0;
 +
-+  // A readout reset of fixed length, asserted 0.3 ns after an rd_clk edge.
++  // With rd_clk locked, the framing pulse of this reset falls on a fixed edge.
 +  task automatic locked_rd_reset();
 +    @(posedge rd_clk);
 +    rd_reset_edge = core_cycle;
@@ -674,7 +658,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    idle_rd(1);
 +  endtask
 +
-+  // beats faster than the slots until the FIFO overruns
++  // overrun
 +  task automatic overrun_beats(int beats);
 +    rd_locked = 1'b0;
 +    rd_period_ns = 2.0;
@@ -688,8 +672,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    lock_readout(0.3);
 +  endtask
 +
-+  // A class masked alone while its bursts go on, the other classes with it,
-+  // and unmasked once its pulses have stopped: none is held.
++  // class masked in a burst, unmasked after it
 +  task automatic mask_burst(int class_index);
 +    int flags_before;
 +    logic [7:0] hidden;
@@ -723,9 +706,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    check_flags($sformatf("class %0d masked", class_index));
 +  endtask
 +
-+  // A readout reset whose framing pulse the pin register takes at edge P,
-+  // and a mask write issued at P, judged by the old mask, or at P - 1, by the
-+  // new one. The write is alone or behind a CAL_WRITE or a COMMIT.
++  // mask write issued at the framing pulse's edge or one edge before it
 +  task automatic framing_case(int ahead_kind, logic [7:0] mask, bit at_pulse_edge);
 +    logic [31:0] ahead [$];
 +    logic [7:0] old_mask;
@@ -767,7 +748,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    note($sformatf("%s: accepted at %0d, pulse %s at %0d", name, mask_accept_cycle,
 +                   wanted ? "seen" : "lost", pulse_edge + 1));
 +
-+    // the COMMIT loads at the first beat of a resynchronizing read
++    // load of the COMMIT
 +    if (ahead_kind == 2) begin
 +      idle_rd(10);
 +      drive_beat(ALL, ALL, burst_data);
@@ -776,9 +757,8 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    end
 +  endtask
 +
-+  // A core reset that meets its first edge at first_edge and is released
-+  // just after edge release_edge. Its framing pulse comes before cmd_ready
-+  // rises, so that every mask bit is set for it.
++  // The reset's framing pulse comes before cmd_ready rises, so every mask
++  // bit is set for it.
 +  task automatic core_reset_at(int first_edge, int release_edge);
 +    wait_edge(first_edge - 1);
 +    #(0.2);
@@ -789,8 +769,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    core_rst_n = 1'b1;
 +  endtask
 +
-+  // a core reset at edge A, A + 1 or A + 2 of a mask write that hides
-+  // framing and clamp
++  // core reset at edge A + offset
 +  task automatic core_reset_on_mask(int offset);
 +    int accept_edge;
 +    accept_edge = core_cycle + 6;
@@ -805,10 +784,8 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    check_flags($sformatf("core reset at edge A + %0d of a mask write", offset));
 +  endtask
 +
-+  // A core reset, alone or between a CAL_WRITE header and its payload, then
-+  // a mask write of framing as the first word after the sweep wait, at edge
-+  // A. A readout reset places its framing pulse at edge A + 2, judged by the
-+  // reset value, or at A + 3, judged by the new mask.
++  // The core reset's release is placed so that a readout reset's framing
++  // pulse meets edge A + 2 or A + 3 of the first mask write after it.
 +  task automatic mask_after_core_reset(bit mid_packet, logic [7:0] mask, bit at_issue_edge);
 +    int first_edge;
 +    int release_edge;
@@ -857,8 +834,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    check_flags("mask write after a core reset");
 +  endtask
 +
-+  // a mask write accepted at the first core edge after the release of
-+  // rd_rst_n, which judges the framing pulse of that reset
++  // mask write at the first edge after a readout reset
 +  task automatic mask_after_rd_reset(logic [7:0] mask);
 +    int flags_before;
 +    flags_before = pulses[FLAG_FRAMING];
@@ -885,14 +861,14 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    expect_flag(FLAG_FRAMING, 0, 2);
 +    lock_readout(0.3);
 +
-+    // reset value: classes 3 to 6 before any mask write
++    // reset value
 +    framing_beats(2, 1'b1);
 +    overrun_beats(80);
 +    send_word(header(4'd6, 3'd0, 25'd0));
 +    pause(bound_cycles());
 +    check_flags("reset value");
 +
-+    // the framing pulse of a readout reset, unmasked: its edge
++    // edge of a readout reset's framing pulse
 +    flags_before = pulses[FLAG_FRAMING];
 +    locked_rd_reset();
 +    pause(300);
@@ -901,7 +877,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +      bench_error("no single framing pulse after a readout reset");
 +    framing_delay = pulse_cycle[FLAG_FRAMING] - rd_reset_edge;
 +
-+    // E5: with framing masked no pulse, none after the unmasking
++    // readout reset with framing masked
 +    send_word(mask_header(8'hdf));
 +    wait_commands();
 +    flags_before = pulses[FLAG_FRAMING];
@@ -914,12 +890,12 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +      fail("framing pulse of a readout reset with framing masked");
 +    check_flags("readout reset, framing masked");
 +
-+    // each class masked alone while it is raised
++    // classes masked alone
 +    mask_burst(FLAG_FRAMING);
 +    mask_burst(FLAG_CHANNEL);
 +    mask_burst(FLAG_OVERRUN);
 +
-+    // E3: the mask's edge with readout stopped
++    // mask edge with readout stopped
 +    for (int ahead_kind = 0; ahead_kind < 3; ahead_kind++)
 +      for (int at_pulse_edge = 1; at_pulse_edge >= 0; at_pulse_edge--) begin
 +        framing_case(ahead_kind, 8'hdf, at_pulse_edge);
@@ -927,7 +903,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +      end
 +    check_flags("mask edge, readout stopped");
 +
-+    // core resets against a mask write, and a mask write as the first word
++    // core resets against mask writes
 +    for (int offset = 0; offset < 3; offset++)
 +      core_reset_on_mask(offset);
 +    mask_after_core_reset(1'b1, 8'hdf, 1'b0);
@@ -938,9 +914,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
 +    wait_commands();
 +    check_flags("mask write after a reset");
 +
-+    // reset value after a core reset in mid-packet with a mask of the
-+    // command class alone: every class, the first word after the sweep
-+    // wait a header
++    // reset value after a core reset in mid-packet
 +    send_word(mask_header(8'h40));
 +    wait_commands();
 +    pause(20);
@@ -978,7 +952,7 @@ mask at the pin register, and two runs check the mask (mask, mask_resets).
    task automatic finish_test();
      check_flags("end");
      if (latency_max - latency_min > 2 * SLOT_CYCLES)
-@@ -1954,6 +2811,8 @@
+@@ -1954,6 +2785,8 @@
        "edges": test_edges();
        "faults": test_faults();
        "latency": test_latency();
