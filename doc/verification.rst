@@ -329,86 +329,168 @@ The bench takes ``out_data`` at its two-lane width of 192 bits, so it runs at
 benches (``tb/dtl_order_top_tb.sv``). The bench uses ns
 delays and needs a time precision of 1 ps (``timescale`` 1ns/1ps).
 
-Flag mask, planned for release 1.1
-----------------------------------
+Flag mask, release 1.1
+----------------------
 
 Release 1.1 adds ``FLAG_MASK`` (Interface, Command stream and Flag mask).
-The bench's reference parses opcode 5 with its header check, keeps the mask,
-sets it at every core reset, and counts a flag pulse only if the mask in
-force at the pin register's edge reports its class. The errors run keeps
-0x52000000 among its malformed headers, which release 1.1 still rejects
-(its bits 15:8 are not the complement of bits 7:0, and mask bit 6 is 0).
+The released bench stays as it is, and ``eco/flag_mask_tb.patch`` changes it
+in the patched copy that ``make eco-src`` builds beside the RTL. The
+reference parses opcode 5 with its header check and keeps the mask by the
+edge that issues each write. A word is taken two edges after its acceptance,
+or one edge after the word ahead of it, which is exact wherever no word
+ahead waits for the configuration pipeline. A pulse is expected only if the
+mask that the pin register applies at its edge reports its class, and in
+every cycle of every run no pulse of a hidden class may leave. The core
+reset sets the reference's mask at its second edge. A ``FLAG_MASK`` held
+behind a ``COMMIT`` issues at an edge that the ports do not show, so this
+check pauses until 200 cycles after the reference's load. The errors run
+keeps 0x52000000 among its malformed headers, which release 1.1 still
+rejects (its bits 15:8 are not the complement of bits 7:0, and mask bit 6 is
+0).
 
-A tenth run, ``+test=mask``, checks the change. Edge A is the ``core_clk``
-edge that accepts the ``FLAG_MASK`` header and edge I the edge that issues
-it. Class 7 is raised on every output beat of a frame whose pixels all
-clamp, as in the edges run, so the cycle from which a mask governs shows on
-``safety_flag[7]`` beside ``out_valid``. Classes 0 to 2 come from read faults
-as in the faults run, 3 from an overrun, 4 and 5 from the errors run's
-framing faults, and 5 also from the end of every reset.
+Two runs check the change. Edge A is the ``core_clk`` edge that accepts the
+``FLAG_MASK`` header and edge I the edge that issues it.
+
+``+test=mask`` configures a = 0xffff_ffff (almost 2^-6) in every trim entry
+and closes sums of 24 to 63 in frames of one read, so that every pixel
+clamps and ``safety_flag[7]`` leaves beside every ``out_valid``. The bench
+compares bit 7 with the mask on every edge that launches a result beat, and
+requires it to be 0 on every other edge. Classes 0 to 2 come from read
+faults as in the faults run.
+
+``+test=mask_resets`` runs without a configuration, with ``rd_clk`` locked
+to two slots as in the latency run. A readout reset of 13 readout cycles,
+asserted 0.3 ns after an ``rd_clk`` edge, then gives its framing pulse at a
+fixed edge, which a first reset with framing unmasked measures: the bench
+samples it 134 core edges after the last edge before the assertion. Classes
+3 to 5 come from beats sent while the framing stage drops: two beats with
+``rd_sof`` in a row raise framing at count 1, a beat with ``rd_sof`` on one
+channel raises the channel flag, and beats every 2.0 ns overrun the FIFO.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 16 12 52 20
 
    * - Check
+     - Run
      - Stimulus and what it must show
      - Review
    * - ``mask_reset``
-     - From power-up, and after a core reset with a mask that hides classes
-       0 to 5 and 7, every class is reported before any ``FLAG_MASK``.
+     - mask, mask_resets
+     - From power-up, classes 0, 1, 2, 6 and 7 (mask) and 3 to 6
+       (mask_resets) are reported before any ``FLAG_MASK``. After a core
+       reset in mid-packet with 0x5000BF40 in force, every class is
+       reported again, from 32 calibration words and a closing read of 16
+       beats.
      - reset value
    * - ``mask_classes``
-     - Each class but 6 masked alone while it is being raised, then
-       unmasked. No pulse of that class leaves while it is masked, none of
-       them leaves after the unmasking, and the other classes keep every
+     - mask, mask_resets
+     - In one closing read, classes 0, 1 and 2 are masked alone in turn,
+       and 0 and 1 together, while faults of all three go on, 15 beats or
+       more from each mask write. The masks of classes 0 and 1 are the
+       ``CAL_WRITE`` images 0x500001FE, 0x5E0002FD and 0x5E0003FC, so that
+       their values show. Clamp is masked with 0x5000807F. Framing, channel
+       and overrun are each masked in the middle of a burst and unmasked
+       60 cycles after it. No pulse of the masked class leaves, none leaves
+       at the unmasking, and the other classes and later bursts keep every
        pulse.
      - loss, not hold
    * - ``mask_images``
-     - Every single-bit image of a ``COMMIT`` header (each partition field)
-       and of a ``CAL_WRITE`` header (each word, partitions 0 and 7) that
-       lands on opcode 5, sent with a mask of 0x5F in force. Each raises
-       the command flag once and leaves the mask, except the images of words
-       255, 510, 765 and 1020, which must load 0xFF, 0xFE, 0xFD and 0xFC.
+     - mask
+     - The 8 single-bit images of a ``COMMIT`` header that land on opcode 5
+       (each partition field) and the 2,048 of a ``CAL_WRITE`` header (each
+       word, partitions 0 and 7), in two passes with 0x5F and then 0xDF in
+       force, so that a load shows on bit 7 in one of them. Of the 4,112,
+       4,096 raise the command flag once each and leave the mask. The
+       images of words 255, 510, 765 and 1020 load 0xFF, 0xFE, 0xFD and
+       0xFC, and the base mask is written again behind each.
      - E1
    * - ``mask_command``
-     - 0x500040BF raises the command flag and leaves the mask. After
-       0x5000BF40, a header with a wrong complement, one with bit 6 clear
-       and one with a bit of 24:16 set each raise the command flag.
+     - mask
+     - 0x500040BF raises the command flag and leaves the mask, and a
+       malformed header after it is reported. After 0x5000BF40, 18
+       malformed headers of mask 0xC0 (each bit of 15:8 flipped, bit 6
+       cleared, each bit of 24:16 set) each raise the command flag and
+       leave clamp hidden. After 0x5C0000FF (partition 6), the same 18 of
+       mask 0x40 leave clamp shown.
      - E2
    * - ``mask_timing``
-     - A ``FLAG_MASK`` alone, and one sent back to back behind a
-       ``CAL_WRITE`` with readout running, behind a ``CAL_WRITE`` with
-       readout stopped, and behind a ``COMMIT`` with readout stopped, each
-       into an empty pipeline, so that I is A + 2. The pin register takes
-       the flags of edge A + 2 through the old mask and those of A + 3 on
-       through the new, in both directions (a class hidden, then shown).
-       With readout stopped, the pulses come from the framing pulse that
-       ends a readout reset, whose edge a first pass with framing unmasked
-       measures.
+     - mask, mask_resets
+     - With readout running, 24 writes of 0x7F and 0xFF, alone and back to
+       back behind a ``CAL_WRITE``. With readout stopped, 12 readout resets:
+       a write alone, behind a ``CAL_WRITE`` and behind a ``COMMIT`` that
+       waits for its load, of 0xDF and of 0xFF, issued at the edge of the
+       framing pulse or one edge before it. Each is issued at A + 2. The pin
+       register takes the flags of edge A + 2 through the old mask and those
+       of A + 3 on through the new, so a pulse at I keeps the old outcome.
      - E3
    * - ``mask_framing``
+     - mask_resets
      - A readout reset with framing masked gives no framing pulse, also
        after the bit is set again, and one with framing unmasked gives
        exactly one.
      - E5
    * - ``mask_core_reset``
-     - A core reset between the header and the payload of a ``CAL_WRITE``,
-       and at edges A, A + 1 and A + 2 of a ``FLAG_MASK`` that hides
-       framing and clamp. The cut packet is lost, the first word after the
-       sweep wait is taken as a header, and the mask is all ones after the
-       reset (the reset's framing pulse is reported).
+     - mask_resets
+     - A core reset whose first edge is A, A + 1 or A + 2 of 0x5000A05F,
+       which hides framing and clamp, and one whose first edge takes the
+       first payload word of a ``CAL_WRITE``. The reset's framing pulse is
+       reported, so the mask is all ones, and the first word after the
+       sweep wait is taken as a header.
      - core reset
    * - ``mask_after_reset``
-     - A ``FLAG_MASK`` accepted at the first edge at which ``cmd_ready`` is 1
-       after a core reset, and one accepted at the first ``core_clk`` edge
-       after the release of ``rd_rst_n``. Each governs from its A + 3.
+     - mask_resets
+     - 0x500020DF accepted at the first edge at which ``cmd_ready`` is 1
+       after a core reset, which is 294 edges after the edge before the
+       release, once after a reset in mid-packet. A readout reset places
+       its framing pulse at pin register edge A + 3, where the new mask
+       hides it, and after a second core reset at A + 2, where the reset
+       value reports it. 0x500000FF and
+       0x500020DF accepted at the first core edge after the release of
+       ``rd_rst_n`` report and hide that reset's framing pulse, which the
+       pin register takes at A + 28.
      - reset end
 
-The run adds to the forty seconds that all runs may take together, so it
-keeps each frame to the beats that its checks need. The layout ECO of the
-change is covered by the own checks ``scan_shift``, ``floorplan`` and
-``clock_slew`` on the ECO layout (Design review, E4).
+With readout running, 22 of the 24 writes fall where result beats stand on
+both sides of the change, and all 22 show it at A + 3
+(``mask_change_min_cycles`` and ``mask_change_max_cycles``). The other two
+fall into a gap between beats and are judged only cycle by cycle. A core
+reset is released 0.3 ns after an edge and the first ``FLAG_MASK`` waits at
+the port, so that its edge A is fixed and the readout reset can be placed
+against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Wall clock
+     - Figures
+   * - mask
+     - 14 us
+     - 0.6 s
+     - 4,112 images, 4,096 command flags, changes at A + 3
+   * - mask_resets
+     - 10 us
+     - 0.3 s
+     - framing pulse 134 edges after the readout reset, ``cmd_ready`` 294
+       edges after the core reset
+
+On the patched copy all eleven runs pass in 14.4 s of wall clock together,
+0.9 s of it in the two mask runs. The sign-off coverage check reaches 100% of lines (734 of
+734) and 99.7% of branches (320 of 321), with the same ``test_mode`` arm of
+``dtl_reset_sync`` left. The mutation check, with the default draw, catches
+27 of 30 mutants over all modules, with 1 more proved equivalent, and 20 of
+20 in control logic, with 1 proved equivalent and 2 set aside. The three
+survivors are those of release 1.0 (Mutants). The draw puts three mutants
+in the mask logic, and each is caught: a mask flop stuck at 1 by the mask
+run, and the opcode 5 bit of the head register stuck at 1 and the header
+position inverted in the mask write by the mask_resets run. The mask
+runs fail on the release 1.0 RTL, which takes every opcode 5 header as
+malformed, while the errors run passes there.
+
+The layout ECO of the change is covered by the own checks ``scan_shift``,
+``floorplan`` and ``clock_slew`` on the ECO layout (Design review, E4).
 
 Figures
 -------
