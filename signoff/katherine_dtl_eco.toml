@@ -7,6 +7,50 @@ synth = "build/eco/katherine_dtl/synth.v"
 def = "build/eco/katherine_dtl/final.def"
 gds = "build/eco/katherine_dtl/final.gds"
 
+# The ECO starts from the released top's final database, given as its DEF, which the
+# sign-off tools read. The partition does not change.
+[frozen]
+start = "build/katherine_dtl/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+except = [
+  # clock tree: the gates that synthesis adds for the changed enables (E4), the registers
+  # that move to them, and the new registers
+  "eco_clockgate*",
+  "u_safety.flag_mask_q*", "u_cmd_decode.g_entry*.mask_*", "u_cmd_decode.head_mask*",
+  "u_cmd_decode.head_word_q*", "u_cmd_decode.head_addr_q*", "u_cmd_decode.head_targets_q*",
+  "u_cmd_decode.head_ok_q*", "u_cmd_decode.head_short_q*", "u_cmd_decode.head_temp_q*",
+  "u_cmd_decode.hold_addr_q*", "u_cmd_decode.hold_targets_q*",
+  # placement and clock tree: the released logic, clock gates, delay cells and buffers of the
+  # replaced fan-in that nothing reads after the change, as the netlist step's list of removed
+  # cells (build/eco/katherine_dtl/reports/eco_netlist.removed) gives them
+  "_10233_", "_10243_", "_10244_", "_10245_", "_10280_", "_10281_", "_10283_", "_10284_",
+  "_10286_", "_10287_", "_10288_", "_10289_", "_10290_", "_10291_", "_10294_", "_10322_",
+  "_11977_", "_11978_", "_11981_", "_11982_", "_11992_", "_11994_", "_11995_", "_11996_",
+  "_11997_", "_11998_", "_11999_", "_12000_", "_12001_", "_12002_", "_12591_", "_12592_",
+  "_12593_", "_12594_", "_12595_", "_12596_", "_12597_", "_12598_", "_12599_", "_12600_",
+  "_12601_", "_12622_", "_12623_", "_12624_", "_12625_", "_12626_", "_12628_", "_12630_",
+  "_12631_", "_12632_", "_12633_", "_12634_", "_12635_", "_12636_", "_12637_", "_12638_",
+  "_12639_", "_12672_", "_12673_", "_12702_", "_12704_", "_12705_", "_13343_", "_13344_",
+  "_13345_", "_13346_", "_13347_", "_13348_", "_13349_", "_13350_", "_13351_", "_13352_",
+  "_13353_", "_13354_", "clockgate*_7", "clockgate*_8", "clockgate*_9", "clockgate*_121",
+  "clockgate*_122", "clockgate*_123", "clockgate*_124", "clockgate*_125", "clockgate*_126",
+  "clockgate*_127", "clockgate*_128", "clockgate*_129", "hold7674", "hold7677", "hold7725",
+  "hold7726", "hold7728", "hold7731", "hold7733", "hold7737", "hold7759", "hold7762", "hold7763",
+  "hold7766", "hold7767", "hold7770", "hold7771", "hold7789", "hold9620", "hold9624", "hold9630",
+  "hold9949", "hold9961", "hold9964", "hold9968", "hold9979", "hold9982", "hold9985", "hold9988",
+  "hold9989", "hold9990", "hold9994", "hold10002", "hold10003", "hold10363", "hold10365",
+  "hold10368", "hold10370", "hold10373", "hold10376", "hold10377", "hold10379", "hold10380",
+  "hold10382", "hold10385", "hold10389", "hold10390", "hold10395", "hold10402", "hold10406",
+  "hold10429", "hold10436", "hold10445", "hold10452", "hold10453", "hold10455", "hold10458",
+  "hold10459", "hold10463", "hold10464", "hold10466", "hold10473", "load_slew5687",
+  "rebuffer572", "rebuffer667", "rebuffer668", "rebuffer1194", "rebuffer2265", "rebuffer2267",
+  "rebuffer2269", "rebuffer2270", "rebuffer3947", "rebuffer3948", "rebuffer3949", "rebuffer4009",
+  "rebuffer4565", "rebuffer4652", "rebuffer4655", "rebuffer4675", "rebuffer4678", "rebuffer5012",
+  "rebuffer5737", "rebuffer5754", "rebuffer5760", "remap7561", "remap7562"
+]
+reason = "FLAG_MASK changes when the decoder takes a header, so the head and hold registers of the decoder load under new enables, which synthesis gives new clock gates, and the fan-in that the old enables and flag logic had is removed unread; the new registers are new clock sinks"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/katherine_dtl_func.sdc"]
