@@ -51,6 +51,32 @@ except = [
 ]
 reason = "FLAG_MASK changes when the decoder takes a header, so the head and hold registers of the decoder load under new enables, which synthesis gives new clock gates, and the fan-in that the old enables and flag logic had is removed unread; the new registers are new clock sinks"
 
+# ECO size
+# Both synthesized netlists, simulated on the same patterns, differ in the next state of 86
+# registers and the patched one has 14 more. The fan-in of these 100 registers down to the
+# logic that the released netlist already has is 130 cells, so the patch brings 144 cells.
+# The released top placed 18,996 cells (taps, fill and partitions aside) from its 9,135
+# synthesized ones, 2.08 a cell with scan, clock tree, port buffers and repair, which bounds
+# the cells added. The replaced fan-in is the patch less the 30 cells that synthesis adds
+# net, 114 cells or 237 placed. Released cells are locked. Each cell added or removed changes
+# its output net and one shared net on average, so at most 2 x (300 + 240) nets are routed
+# again.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 240
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1080
+
 [[mode]]
 name = "func"
 sdc = ["constraints/katherine_dtl_func.sdc"]
