@@ -602,6 +602,7 @@ foreach inst [added_instances] {
 # Cells whose outputs no longer reach a pin are removed, from the nets that the rewiring left,
 # back through their fan-in. Registers, partitions and tie cells that still drive are kept.
 set removed 0
+set removed_names {}
 set nets [lmap net $rewired {$net getName}]
 while {[llength $nets]} {
   set next {}
@@ -646,6 +647,7 @@ while {[llength $nets]} {
           disconnect_pin $iterm
         }
       }
+      lappend removed_names [$inst getName]
       odb::dbInst_destroy $inst
       incr removed
     }
@@ -656,6 +658,9 @@ while {[llength $nets]} {
   set nets $next
 }
 puts "dead cells removed: $removed"
+set record [open $::env(BUILD_DIR)/reports/eco_netlist.removed w]
+puts $record [join [lsort -dictionary $removed_names] "\n"]
+close $record
 
 # supply pins of the new cells
 global_connect
