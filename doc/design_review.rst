@@ -180,7 +180,8 @@ own checks of ``make signoff``.
        the delay from issue depends on nothing else. Behind a ``COMMIT`` it
        waits for the load only in order behind a second configuration
        packet.
-     - run ``mask``, check ``mask_timing``: a ``FLAG_MASK`` alone, behind a
+     - runs ``mask`` (readout running) and ``mask_resets`` (readout
+       stopped), check ``mask_timing``: a ``FLAG_MASK`` alone, behind a
        ``CAL_WRITE`` with readout running and with it stopped, and behind a
        ``COMMIT`` with readout stopped, each issued at edge A + 2 and shown
        at the pins from edge A + 3
@@ -202,6 +203,6 @@ own checks of ``make signoff``.
      - Specified: a masked pulse is lost, the framing pulse that ends
        either reset included, and the Interface chapter says so. A host that
        masks framing must not wait for that pulse.
-     - run ``mask``, check ``mask_framing``: a readout reset with framing
+     - run ``mask_resets``, check ``mask_framing``: a readout reset with framing
        masked gives no framing pulse, also after unmasking, and one with
        framing unmasked gives exactly one
