@@ -3,6 +3,8 @@ dtl_partition,bench_cycles,21839
 dtl_partition,bench_idle_end_ns,15560.2
 dtl_partition,bench_idle_start_ns,14132.2
 dtl_partition,bench_lane_fill_pct,100
+dtl_partition,bench_readout_end_ns,14098.6
+dtl_partition,bench_readout_start_ns,5325
 dtl_partition,cell_area_um2,14109.4
 dtl_partition,core_area_um2,35914.9
 dtl_partition,die_area_um2,36257
@@ -10,7 +12,7 @@ dtl_partition,excepted_endpoints,0
 dtl_partition,exceptions,5
 dtl_partition,hold_slack_ns,0.008517
 dtl_partition,period_ns,0.714
-dtl_partition,power_mw,69.382
+dtl_partition,power_mw,86.8952
 dtl_partition,setup_slack_ns,0.015241
 dtl_partition,synth_cells,70855
 dtl_partition,timed_endpoints,81239
@@ -30,6 +32,8 @@ katherine_dtl,bench_latency_min_cycles,51
 katherine_dtl,bench_pop_latency_beats,1536
 katherine_dtl,bench_pop_latency_max_cycles,44
 katherine_dtl,bench_pop_latency_min_cycles,44
+katherine_dtl,bench_readout_end_ns,16297.1
+katherine_dtl,bench_readout_start_ns,8583.35
 katherine_dtl,bench_workload_end_ns,16368.8
 katherine_dtl,bench_workload_start_ns,6988.99
 katherine_dtl,cell_area_um2,3275.7
@@ -40,7 +44,7 @@ katherine_dtl,exceptions,17
 katherine_dtl,hold_slack_ns,0.011981
 katherine_dtl,max_delays_ns,10.714
 katherine_dtl,period_ns,0.714
-katherine_dtl,power_mw,421.737
+katherine_dtl,power_mw,528.287
 katherine_dtl,setup_slack_ns,0.024552
 katherine_dtl,synth_cells,9135
 katherine_dtl,timed_endpoints,28131
