@@ -103,8 +103,9 @@ foreach file [lsearch -all -inline $::env(LIBS_SS) *_RVT_*] {
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> master]} {
       set name [family $master]
-    } elseif {[regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> pin]} {
-    } elseif {$name ne "" && [regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function]} {
+    }
+    regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> pin
+    if {$name ne "" && [regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function]} {
       if {![info exists functions($name,$pin)]} {
         regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $function {$value(\1)} expression
         set functions($name,$pin) [string map {* & + | ! ~} $expression]

@@ -88,6 +88,75 @@ foreach entry $run {
 }
 connect_pin $shift $previous
 
+# test pin leaves
+# The new cells' pins on the scan_en and test_mode trees move to a leaf buffer of their own,
+# since the leaf nearest to them cannot take fourteen more loads within the slew limit. The
+# buffer hangs on the net that feeds the nearest leaf, and is held from repair like the rest
+# of the tree.
+proc enable_leaf {port} {
+  set block [ord::get_db_block]
+  set tree {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  set leaves {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    dict set tree $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [eco_added $inst]} {
+        continue
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        lappend leaves $inst
+      }
+    }
+  }
+  set pins {}
+  foreach inst [added_instances] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $tree [$iterm getNet]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  if {![llength $pins]} {
+    return 0
+  }
+  set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $leaf]
+    }
+  }
+  set trunk [[[lindex $nearest 1] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] ${port}_tree_eco]
+  set output [odb::dbNet_create $block ${port}_tree_eco_out]
+  mark_added $buffer
+  mark_touched $output
+  connect_pin [$buffer findITerm A] $trunk
+  [$buffer findITerm Y] connect $output
+  foreach pin $pins {
+    disconnect_pin $pin
+    $pin connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $output setDoNotTouch 1
+  return [llength $pins]
+}
+puts "scan_en loads on their own leaf: [enable_leaf scan_en]"
+puts "test_mode loads on their own leaf: [enable_leaf test_mode]"
+legalize_new_cells
+
 estimate_parasitics -placement
 report_paths scan after
 eco_report scan
