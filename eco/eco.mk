@@ -7,7 +7,7 @@ ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := eco/flag_mask.patch $(wildcard eco/flag_mask_tb.patch)
 ECO_SOURCES := $(sort $(shell find rtl model tb tests/cases -type f ! -name '*.pyc'))
 
-.PHONY: eco-src
+.PHONY: eco-src eco-mask
 
 eco-src: $(ECO_SRC)/patched.done
 
@@ -91,4 +91,5 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/stream.py $(gds_layouts_$(TO
 	  || { tail -n 30 $(ECO_BUILD)/gds.log; rm -f $@; exit 1; }
 	tail -n 1 $(ECO_BUILD)/gds.log
 
-eco: $(ECO_BUILD)/final.gds
+# The released flow's eco target is the ECO stage of both levels' own flow.
+eco-mask: $(ECO_BUILD)/final.gds
