@@ -93,3 +93,15 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/stream.py $(gds_layouts_$(TO
 
 # The released flow's eco target is the ECO stage of both levels' own flow.
 eco-mask: $(ECO_BUILD)/final.gds
+
+# picture of the north strip around the cells that the change adds, signal wires left out
+eco_components = awk '/^COMPONENTS/ { on = 1; next } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" { print $$2 }' $(1) \
+  | grep -vE '^(FILLER|TAP|DECAP)' | sort
+$(ECO_BUILD)/eco_mask.png: $(ECO_BUILD)/final.odb flow/katherine_dtl/eco_mask_picture.tcl
+	$(call eco_components,$(BUILD)/$(TOP)/final.def) > $(ECO_BUILD)/released.names
+	$(call eco_components,$(ECO_BUILD)/final.def) > $(ECO_BUILD)/eco.names
+	comm -13 $(ECO_BUILD)/released.names $(ECO_BUILD)/eco.names > $(ECO_BUILD)/added.names
+	QT_QPA_PLATFORM=offscreen $(eco_env) DEF=$(ECO_BUILD)/final.def ADDED=$(ECO_BUILD)/added.names IMAGE=$@ \
+	  $(OPENROAD) flow/katherine_dtl/eco_mask_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	  || { tail -n 30 $(ECO_BUILD)/picture.log; exit 1; }
+	grep '^new cells' $(ECO_BUILD)/picture.log
