@@ -105,3 +105,41 @@ $(ECO_BUILD)/eco_mask.png: $(ECO_BUILD)/final.odb flow/katherine_dtl/eco_mask_pi
 	  $(OPENROAD) flow/katherine_dtl/eco_mask_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
 	  || { tail -n 30 $(ECO_BUILD)/picture.log; exit 1; }
 	grep '^new cells' $(ECO_BUILD)/picture.log
+
+# scan shift through every chain of the ECO's netlist, the 14 new flops in
+# chain 2 included (design review E4)
+ECO_SCAN_SHIFT := $(BUILD)/gatesim/scan_shift_eco
+.PHONY: check-scan_shift-eco
+check-scan_shift-eco: $(ECO_BUILD)/final.odb
+	python3 checks/scan_shift.py prepare --level $(TOP) --out $(ECO_SCAN_SHIFT) --platform $(PLATFORM_DIR) \
+	  --netlist $(ECO_BUILD)/final.v --chains $(ECO_BUILD)/final.chains \
+	  --partition-netlist $(BUILD)/$(PARTITION)/$(call gatesim_stage,$(PARTITION)).v \
+	  --partition-chains $(BUILD)/$(PARTITION)/$(call gatesim_stage,$(PARTITION)).chains \
+	  && { $(call gatesim,$(ECO_SCAN_SHIFT),scan_shift_tb,+chains=chains.txt); \
+	    python3 checks/scan_shift.py verdict --status $$? $(ECO_SCAN_SHIFT)/run.log; }
+
+# clock checks on the ECO layout
+# The clock checks read both levels from one folder, so this one holds the
+# released partition beside the ECO's top.
+ECO_CLOCK_INPUT := $(BUILD)/eco/clock_input
+ECO_CLOCK_CHECKS := clock_slew clock_insertion clock_skew trunk_layers
+.PHONY: check-clocks-eco
+check-clocks-eco: $(ECO_BUILD)/final.odb
+	rm -rf $(ECO_CLOCK_INPUT)
+	mkdir -p $(ECO_CLOCK_INPUT)
+	ln -s $(abspath $(BUILD)/$(PARTITION)) $(ECO_CLOCK_INPUT)/$(PARTITION)
+	ln -s $(abspath $(ECO_BUILD)) $(ECO_CLOCK_INPUT)/$(TOP)
+	@status=0; for check in $(ECO_CLOCK_CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check CLOCK_INPUT=$(ECO_CLOCK_INPUT) CLOCK_OUT=$(BUILD)/eco/clock_checks \
+	    || status=1; \
+	done; exit $$status
+
+# the floorplan targets on the ECO's top, the clock gates' test enable rule
+# among them
+.PHONY: check-floorplan-eco
+check-floorplan-eco: $(ECO_BUILD)/final.odb
+	mkdir -p $(BUILD)/eco/floorplan
+	$(call floorplan_run,$(TOP),$(ECO_BUILD)/final.def) > $(BUILD)/eco/floorplan/$(TOP).log 2>&1; status=$$?; \
+	grep -E '^(FAIL|Error)' $(BUILD)/eco/floorplan/$(TOP).log; \
+	grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/eco/floorplan/$(TOP).log || { echo "FAIL floorplan of the ECO unread"; status=1; }; \
+	exit $$status

@@ -166,13 +166,34 @@ and new fan-in, at the released top's 2.08 placed cells for each synthesized
 one, and two changed nets a cell. They were written after the development
 runs of the stage, not before its first run.
 
+Own checks of design review E4
+-------------------------------
+
+``make check-scan_shift-eco``, ``check-floorplan-eco`` and
+``check-clocks-eco`` run the own checks' scripts on the ECO's top, the
+clock checks with the released partition beside it (43 s, 1 s and 4 min):
+
+.. code-block:: text
+
+   katherine_dtl: 8 chains, 76906 flops (4402 scan flops of this level, all chained, and 48 partition chains), lengths 12369 12359 12378 12364 12364 12364 1354 1354
+   PASS scan_shift: 8 chains, 24820 cycles
+   PASS scan: 589 of 589 clock gates take their test enable from test_mode
+   18 passed, 0 failed
+   clock_slew worst by corner: SS 43.60, TT 37.80, FF 36.60 ps
+   clock_insertion worst by corner: SS 485.10, TT 378.70, FF 314.30 ps
+   clock_skew worst by corner: SS 49.20, TT 46.60, FF 49.50 ps
+   trunk_layers worst: 97.92 % at dtl_partition
+
+Chain 2 grew by the 14 new flops, and the flush passed every chain. The
+latest ``core_clk`` arrival at SS is now a mask flop (485.1 ps, against
+482.4 ps in the release), within the limit of 650 ps.
+
 Not run or open
 ---------------
 
 * The whole sign-off run with drc, and the release bars.
-* The own checks on the ECO layout, among them E4's scan shift
-  simulation, the floorplan check's test enable rule and the clock slew
-  check.
+* The other own checks on the ECO layout (flat timing, idle power, the
+  command gate, reset, hand-off views).
 * ``make signoff`` and ``make handoff`` of the ECO from a clean checkout,
   and the ECO stage in CI.
 * The worst hold path is now an ECO path (``cmd_data`` to
