@@ -181,10 +181,9 @@ The drop analysis feeds each rail at three points, 6 um apart, on each of
 those straps (486 points a rail) as ideal sources, so the grid of the die is
 everything from the supply to those points.
 
-In the workload of the top run the instance draws 421.7 mW at TT, which at
-0.7 V is 0.60 A on each rail and 7.4 mA a bump on average, and 29 A for the
-48 instances. Sustained readout draws more (see Power), and
-the grid of the die should be sized for that.
+In sustained readout the instance draws 528.3 mW at TT, which at 0.7 V is
+0.75 A on each rail and 9.3 mA a bump on average, and 36 A for the 48
+instances. The grid of the die should be sized for that.
 
 Static drop
 -----------
@@ -193,7 +192,7 @@ The specification allows 2.5% of static drop on each rail, added over the
 levels. The block splits its part as 0.75% in the partition and 1.75% at the
 top. Percentages are of 0.7 V, at which the drop analysis runs.
 
-.. list-table:: Static drop at TT
+.. list-table:: Static drop at TT, sustained readout
    :header-rows: 1
 
    * - Level
@@ -202,38 +201,36 @@ top. Percentages are of 0.7 V, at which the drop analysis runs.
      - Limit
      - Run
    * - partition, from its M6 supply pins
-     - 0.18% (1.29 mV)
-     - 0.19% (1.34 mV)
+     - 0.21% (1.47 mV)
+     - 0.22% (1.51 mV)
      - 0.75%
      - partition run
    * - top, from the bump points to every cell and partition pin
-     - 1.17% (8.22 mV)
-     - 0.99% (6.92 mV)
+     - 1.47% (10.30 mV)
+     - 1.24% (8.68 mV)
      - 1.75%
      - top run
    * - both levels, the worse rail of each
-     - 1.37% (9.6 mV)
+     - 1.69% (11.81 mV)
      -
      - 2.5%
      - own checks, ir_split
    * - left for the die, from the supply to the bump points
-     - 1.13% (7.9 mV)
+     - 0.81% (5.69 mV)
      -
      -
      - 2.5% less the line above
 
-The die's 1.13% is the part of the block's allotment that the block leaves
+Both analyses take the power of the sustained readout window of their
+workload run, from the first output beat to the last input beat at the top
+and over three frames of reads with a full pipeline in the partition. The
+top counts each partition with the 86.9 mW of the partition's own run, SRAMs
+included. The worst point of both rails at the top is a partition's supply
+pins, at the west end of the row for VDD and at the east end for VSS.
+
+The die's 0.81% is the part of the block's allotment that the block leaves
 unused. It holds only while the block stays at its measured drop, and a later
 layout of the block must not exceed it.
-
-The drop analysis took the power of the workload in the top run, 421.7 mW,
-which averages the whole bench run, idle and configuration phases included,
-and counts each partition with the 69.4 mW of its own bench. Sustained readout
-draws more. The idle check measured 445.6 mW in the standard cells alone, and
-the specification's 2.5 mW for each of the 72 SRAMs brings that to about
-626 mW. Scaled linearly to that power, the drop of the block would be about
-2.03%, which leaves about 0.47% for the die. The die should plan on that
-estimate until a drop analysis at sustained power replaces it.
 
 Clocks
 ------
@@ -500,29 +497,32 @@ Power
      - One instance
      - 48 instances
      - Run
-   * - whole workload run, SRAMs included
-     - 421.7 mW (six partitions 416.3 mW)
-     - 20.2 W
+   * - sustained readout, SRAMs included
+     - 528.3 mW (six partitions 521.4 mW, the top's own cells 6.9 mW)
+     - 25.4 W
      - top run
-   * - standard cells in sustained readout (full load)
-     - 445.6 mW (six partitions 438.4 mW, top 7.3 mW)
-     - 21.4 W
-     - own checks, idle_power
-   * - standard cells with clocks running and no readout (idle)
-     - 3.96 mW, 0.9% of full load (limit 15%)
-     - 0.19 W
-     - own checks, idle_power
-   * - one partition in its own bench, SRAMs included
-     - 69.4 mW
+   * - one partition in sustained readout in its own bench, SRAMs included
+     - 86.9 mW (SRAMs 40.2 mW)
      -
      - partition run
+   * - standard cells with clocks running and no readout (idle)
+     - 3.96 mW, 0.7% of full load (limit 15%)
+     - 0.19 W
+     - own checks, idle_power
 
-The two full-load figures differ in window and in what they count. The top run
-averages the whole bench run and counts each partition with the 69.4 mW of its
-own bench. The idle check takes only the sustained readout window of the
-workload of the top bench, with the activity of partition 0 for all six, and
-leaves the SRAMs out. In idle the root gate of every partition and the gate of
-every SRAM stay closed, so the SRAMs are not clocked.
+Both runs simulate the final netlist of their level at gate level and
+annotate every pin, over the workload's sustained readout window. The top
+takes each partition's power from the partition's own run, whose bench fills
+both lanes in every slot with random readings, so the partitions' activity in
+the top's workload itself is not simulated at gate level.
+
+The idle check compares two windows of the top bench's workload run, with
+the activity of partition 0 for all six and the SRAMs left out. It sets each
+register's output from the RTL simulation and propagates activity through the
+logic between registers, which overstates the switching of the arithmetic.
+Its full load, 575.0 mW in the standard cells, therefore serves as the
+reference of the idle ratio only. In idle the root gate of every partition
+and the gate of every SRAM stay closed, so the SRAMs are not clocked.
 
 Estimates
 ---------
