@@ -10,8 +10,8 @@ stream and the safety flags with the die on ``core_clk`` at its north edge.
 It brings its own clock trees, reset synchronizers, scan chains and supply
 mesh, and it is fed from a bump array over its own area.
 
-Every figure comes from one clean build of 40fee1c. Its top is the layout
-of ef2c08a, and its partition the layout first built at 7892dc4, which later
+Every figure comes from one clean build of a5c68c3, release 1.0.1. Its top
+is the layout of ef2c08a, and its partition the layout first built at 7892dc4, which later
 commits rebuild byte for byte (final DEF checksums 29cc1546e4e68476 and
 a02f16b4c2a42d8f, the first 16 hex digits of their SHA-256). The runs and
 records behind every figure are listed under Sources.
@@ -627,8 +627,8 @@ difference of the setup uncertainties (278 ps on ``core_clk``, 209 ps on
 Each shift view is read back against its level's own shift-mode timing of
 the final layout, with the standalone shift SDC of its corner, as the
 functional views are. The top's layout is timed with the partition's shift
-views. The figures below come from the own check handoff
-(``make check-handoff``) at ee9427f on the clean build of 40fee1c. Every
+views. The figures below come from the own check handoff of ``make signoff`` on
+the clean build of a5c68c3 (release 1.0.1). Every
 figure agrees within 1 ps or 1%, except that late output arrivals read later
 from the view, as in the functional views, within the 4.5% allowed.
 
@@ -675,18 +675,18 @@ Sources
      - Layout
      - Record
    * - top run
-     - the top's release run on the clean build of 40fee1c, SIGNOFF PASS
+     - the top's release run on the clean build of a5c68c3, SIGNOFF PASS
        (30 checks)
      - top of ef2c08a, with the partition below
      - ``runs/katherine_dtl-signoff.rst``
    * - partition run
-     - the partition's release run on the clean build of 40fee1c, SIGNOFF
+     - the partition's release run on the clean build of a5c68c3, SIGNOFF
        PASS (29 checks)
      - partition first built at 7892dc4
      - ``runs/dtl_partition-signoff.rst``, release run
    * - own checks
-     - the own checks of ``make signoff`` (``checks/``) at eefd442 on the
-       same build, 17 checks and their bad inputs, 34 of 34 passed
+     - the own checks of ``make signoff`` (``checks/``) on the same build,
+       17 checks and their bad inputs, 34 passed, 0 open, 0 failed
      - top of ef2c08a and the partition
      - README, Targets
    * - final DEF

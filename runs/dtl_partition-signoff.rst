@@ -1,8 +1,52 @@
 Partition sign-off
 ==================
 
-Release run from a clean checkout
----------------------------------
+Release 1.0.1 run
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of a5c68c3, with
+an empty ``build/``, rebuilt the layout of release 1.0 byte for byte (final
+DEF checksum a02f16b4c2a42d8f) and ran the partition's release run at twelve
+jobs in 37 minutes. It ended ``SIGNOFF PASS``, with every figure within the
+record:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 945 s
+   PASS  bench        15 of 15 items passed, 1177 s
+   PASS  power        3 of 3 items passed, 1906 s
+   PASS  drc          3 of 3 items passed, 2038 s
+   PASS  mutants      2 of 2 items passed, 2116 s
+   PASS  ir           2 of 2 items passed, 2210 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dtl_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Power and drop are now taken over the bench's sustained readout, its last
+three frames of reads with the pipeline full (5,325 to 14,099 ns), in place
+of the whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, whole run
+     - Release 1.0.1, sustained readout
+   * - power at TT, SRAMs included
+     - 69.38 mW
+     - 86.90 mW (SRAMs 40.20 mW)
+   * - drop, VDD
+     - 0.18% (1.29 mV)
+     - 0.21% (1.47 mV)
+   * - drop, VSS
+     - 0.19% (1.34 mV)
+     - 0.22% (1.51 mV)
+
+Every other figure equals release 1.0's: setup +15.2 ps at SS, hold +8.5 ps
+at FF, 70,855 cells after synthesis, 36,257 um².
+
+Release 1.0 run from a clean checkout
+-------------------------------------
 
 ``make signoff`` was run on a clean checkout of 40fee1c with an empty
 ``build/``. It built the kit's views, synthesis, both layouts, their views

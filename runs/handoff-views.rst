@@ -9,8 +9,8 @@ with the functional constraints less their driving cell. The partition's
 views are the ones that the top's flow integrates.
 
 The figures below come from the own check handoff of ``make signoff`` on the
-clean build of 40fee1c, run at eefd442, and equal those of the first readback
-on the same layouts (final DEF checksums a02f16b4c2a42d8f for the partition
+clean build of a5c68c3 (release 1.0.1), and equal those of release 1.0's
+clean build of 40fee1c and of the first readback on the same layouts (final DEF checksums a02f16b4c2a42d8f for the partition
 and 29cc1546e4e68476 for the top, the first 16 hex digits of their SHA-256).
 
 Abstracts and constraints
@@ -70,6 +70,42 @@ every input and the late and early arrival at every output.
      - 4.39
      - 15.23
 
+Shift views
+-----------
+
+Release 1.0.1 adds views of the shift mode at SS and FF for both levels,
+written like the functional ones from the shift constraints less the
+driving cell, the top's with the partition's shift views. They are read
+back the same way, against each level's shift-mode timing of its final
+layout with the standalone shift SDC:
+
+.. list-table:: Largest difference, shift view against layout (ps)
+   :header-rows: 1
+
+   * - Level and figure
+     - SS
+     - FF
+   * - partition, input slack, late and early
+     - 0.41, 0.29
+     - 0.53, 0.38
+   * - partition, output arrival, early and late
+     - 0.65, 3.27
+     - 0.27, 10.28
+   * - top, input slack, late and early
+     - 0.32, 0.22
+     - 0.30, 0.15
+   * - top, output arrival, early and late
+     - 1.22, 4.47
+     - 0.57, 15.23
+
+Every figure lies within 1 ps or 1%, late output arrivals aside, which read
+later within the 4.5% allowance as in the functional views. In shift mode
+an input's setup slack is about 9 ns, so 1% of it is about 90 ps, and the
+check holds the setup side of the shift views only that closely.
+
+Differences in the functional views
+-----------------------------------
+
 The partition's views are held to 0.5 ps. Three kinds of figure exceed it:
 
 * Late output arrivals read later from the view, by 3.3 ps at SS and TT and
@@ -103,9 +139,14 @@ fail on each fault:
 .. code-block:: text
 
    FAIL lef dtl_partition: pin beat_valid on the north edge, in the layout on the south edge
-   FAIL sdc dtl_partition_shift_SS.sdc: [WARNING STA-0366] port 'res_ready' not found.
+   FAIL sdc dtl_partition_shift_TT.sdc: [WARNING STA-0366] port 'res_ready' not found.
    FAIL liberty dtl_partition SS: beat_valid late slack 78.319 ps in the layout, 73.266 ps from the view
    FAIL liberty dtl_partition SS: res_data[0] late arrival 447.819 ps in the layout, 436.881 ps from the view
+   FAIL liberty dtl_partition shift SS: scan_in[0] early slack 78.684 ps in the layout, 73.803 ps from the view
+
+The missing port stands in the shift constraints at TT, since at SS it
+would stop the shift-mode layout session before the damaged hold arc of the
+shift view (5 ps longer at ``scan_in[0]``) is read.
 
 The last line comes from a clock-to-output arc made 12 ps shorter, and shows
 that the allowance for late arrivals that read later lets no earlier one
@@ -114,8 +155,7 @@ pass.
 Not covered
 -----------
 
-* The views are written from the functional constraints. ``scan_en`` and
-  ``test_mode`` have no arcs, the resets and ``scan_in`` no hold checks, and
-  shift timing is not modelled. The standalone shift constraints hold it.
+* ``scan_en`` and ``test_mode`` are constant in both the functional and the
+  shift views, so neither has an arc, and no capture mode is modelled.
 * The partition's ``cfg_data[63]`` has no arc, since no configuration kind
   reads it.

@@ -1,8 +1,53 @@
 Top sign-off
 ============
 
-Release run from a clean checkout
----------------------------------
+Release 1.0.1 run
+-----------------
+
+On the clean checkout of a5c68c3 that ``make signoff SIGNOFF_FLAGS=--release``
+built from an empty ``build/``, the top's release run followed the
+partition's (twelve jobs, 70 minutes, most of them in DRC) on the layout of
+release 1.0, byte for byte (final DEF checksum 29cc1546e4e68476). It ended
+``SIGNOFF PASS``, with every figure within the record:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 221 s
+   PASS  power        4 of 4 items passed, 1024 s
+   PASS  ir           2 of 2 items passed, 1583 s
+   PASS  mutants      2 of 2 items passed, 1873 s
+   PASS  drc          3 of 3 items passed, 4148 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF PASS katherine_dtl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Power and drop are now taken over the workload's sustained readout, from
+the first output beat to the last input beat (8,583 to 16,297 ns), with each
+partition at the 86.9 mW of its own run's readout window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, whole run
+     - Release 1.0.1, sustained readout
+   * - power at TT, partitions included
+     - 421.7 mW (partitions 416.3 mW)
+     - 528.3 mW (partitions 521.4 mW)
+   * - drop, VDD
+     - 1.17% (8.22 mV)
+     - 1.47% (10.30 mV), at the supply pins of partition 1
+   * - drop, VSS
+     - 0.99% (6.92 mV)
+     - 1.24% (8.68 mV), at the supply pins of partition 5
+
+Both rails stay within the top's 1.75%, so the grid was not changed. Every
+other figure equals release 1.0's: setup +24.6 ps at SS, hold +12.0 ps at
+FF, 215,833 um of signal wire.
+
+Release 1.0 run from a clean checkout
+-------------------------------------
 
 The top's release run (``--release``, twelve jobs, 86 minutes, most of them
 in DRC, beside two other draws of DRC windows) followed the partition's on

@@ -1,0 +1,25 @@
+Releases
+========
+
+A release is named by the commit whose clean build gave its figures: a
+checkout of that commit in a folder of its own, built from an empty
+``build/`` by ``make signoff`` as the README gives it. Later commits that
+change only documents and records keep the release's layouts, which the CI
+rebuilds byte for byte. The record of each release gives its steps, times,
+verdicts and main figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit of the clean build
+     - Final DEF checksums (partition, top)
+     - Record
+   * - 1.0
+     - 40fee1c (own checks at eefd442)
+     - a02f16b4c2a42d8f, 29cc1546e4e68476
+     - ``runs/release-1.0.rst``
+   * - 1.0.1
+     - a5c68c3
+     - a02f16b4c2a42d8f, 29cc1546e4e68476 (release 1.0's layouts)
+     - ``runs/release-1.0.1.rst``
