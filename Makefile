@@ -22,12 +22,14 @@ include tools/tools.mk
 # A stamp holds the checksum of a stage's inputs and is rewritten only when that
 # checksum changes, so stages follow content and not file dates. $(1) lists the
 # input files and $(2) the settings that also shape the result.
+# The scratch files carry the shell's process number, since two make runs can
+# check the same stamp at once (CI runs several goals side by side).
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.files
-	@{ sed 's/ .*//' $@.files; printf '%s\n' $(2); } | sha256sum > $@.new
-	@rm $@.files
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@scratch=$@.$$$$; sha256sum $(1) > $$scratch.files \
+	  && { sed 's/ .*//' $$scratch.files; printf '%s\n' $(2); } | sha256sum > $$scratch.new \
+	  && rm $$scratch.files \
+	  && if cmp -s $$scratch.new $@; then rm $$scratch.new; else mv $$scratch.new $@; fi
 endef
 
 # kit sources
