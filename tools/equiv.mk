@@ -27,21 +27,20 @@ for difference in differences[:1]:
 endef
 export EQUIV_FIRST_DIFFERENCE
 
-# $(1) level, $(2) netlist, $(3) work folder
+# $(1) level, $(2) netlist, $(3) work folder, $(4) RTL files, $(5) hints, $(6) synthesized netlist
 # The stages of the level's synthesis go along as hints. The checker believes
 # nothing in them, but without them it paired none of the partition's
 # registers and ended undecided. The outer time limit stops a checker that
 # overruns its own budget.
 define equiv_final_run
 	@test -f $(2) || { echo "$(1): netlist $(2) is missing"; exit 1; }
-	@test -f $(EQUIV_HINTS_$(1))/hints.lec || { echo "$(1): synthesis hints $(EQUIV_HINTS_$(1)) are missing"; exit 1; }
+	@test -f $(5)/hints.lec || { echo "$(1): synthesis hints $(5) are missing"; exit 1; }
 	@rm -rf $(3)
 	@mkdir -p $(3)/in
-	@cmp -s $(BUILD)/$(1)/synth.v $(EQUIV_HINTS_$(1))/../synth.v || \
-	  echo "$(1): note that the hints belong to another synthesis than $(BUILD)/$(1)/synth.v"
-	@cp -r $(EQUIV_HINTS_$(1)) $(3)/in/hints
+	@cmp -s $(6) $(5)/../synth.v || echo "$(1): note that the hints belong to another synthesis than $(6)"
+	@cp -r $(5) $(3)/in/hints
 	@EQUIV_TOP=$(1) EQUIV_WORK=$$(realpath $(3)) EQUIV_LIBS="$(realpath $(LIBS_SS))" \
-	  EQUIV_RTL="$(call rtl_files,$(1))" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+	  EQUIV_RTL="$(4)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
 	  EQUIV_REMOVE_PORTS="$(EQUIV_SCAN_OUTPUTS)" EQUIV_CONSTANTS="$(EQUIV_TEST_PORTS)" \
 	  EQUIV_SDC=$(call sdc_func,$(1)) EQUIV_SDC_DIR=$(SYNTH_SDC_DIR) \
 	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_RSS_GB=$(EQUIV_RSS_GB) \
@@ -66,7 +65,8 @@ endef
 
 define equiv_final_level
 equiv-final-$(1): | $$$$(KIT_DONE)
-	$$(call equiv_final_run,$(1),$(EQUIV_NETLIST_$(1)),$(EQUIV_FINAL)/$(1))
+	$$(call equiv_final_run,$(1),$(EQUIV_NETLIST_$(1)),$(EQUIV_FINAL)/$(1),$(call rtl_files,$(1)),$(EQUIV_HINTS_$(1)),\
+	  $(BUILD)/$(1)/synth.v)
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_final_level,$(level))))
 
@@ -92,3 +92,26 @@ equiv-final-bad: | $$(KIT_DONE)
 	  fi; \
 	  echo "$$base fails as expected: $$(grep -F "$$(cat $$case)" $(EQUIV_FINAL)/$$base.log | head -n 1)"; \
 	done
+
+# release 1.1
+# The flag mask ECO's final netlist against the patched RTL that its cells were synthesized
+# from, with that synthesis's hints. Its bad case is the released top's final netlist, which
+# lacks the mask and must differ from the patched RTL.
+EQUIV_ECO_HINTS := $(ECO_BUILD)/synth/equiv/in/hints
+
+.PHONY: equiv-eco equiv-eco-bad
+
+equiv-eco: $(ECO_BUILD)/final.odb | $$(KIT_DONE)
+	$(call equiv_final_run,$(TOP),$(ECO_BUILD)/final.v,$(EQUIV_FINAL)/$(TOP)_eco,$(ECO_RTL),$(EQUIV_ECO_HINTS),$(ECO_BUILD)/synth.v)
+
+equiv-eco-bad: $(ECO_BUILD)/final.odb $(BUILD)/$(TOP)/final.odb | $$(KIT_DONE)
+	@mkdir -p $(EQUIV_FINAL)
+	@if $(MAKE) -s --no-print-directory equiv-eco-released > $(EQUIV_FINAL)/$(TOP)_released.log 2>&1; then \
+	  cat $(EQUIV_FINAL)/$(TOP)_released.log; echo "the released netlist passed against the patched RTL, but must fail"; exit 1; \
+	fi
+	@grep -F "$$(cat tests/cases/eco_equiv_released.expect)" $(EQUIV_FINAL)/$(TOP)_released.log \
+	  || { tail -n 5 $(EQUIV_FINAL)/$(TOP)_released.log; echo "failed without the line of tests/cases/eco_equiv_released.expect"; exit 1; }
+
+.PHONY: equiv-eco-released
+equiv-eco-released:
+	$(call equiv_final_run,$(TOP),$(BUILD)/$(TOP)/final.v,$(EQUIV_FINAL)/$(TOP)_released,$(ECO_RTL),$(EQUIV_ECO_HINTS),$(ECO_BUILD)/synth.v)
