@@ -16,6 +16,32 @@ LEVELS := $(PARTITION) $(TOP)
 
 all: place
 
+# release 1.1
+# Sign-off, the own checks and the hand-off read release 1.1's top: the flag mask ECO
+# (eco/eco.mk) on the released top's final database, with the patched sources that it was
+# synthesized from. The partition and the released top are built as before, and the ECO starts
+# from the released top. TOP_LAYOUT=released reads the released top and its sources instead,
+# as release 1.0.1 was signed off.
+TOP_LAYOUT ?= eco
+ifneq ($(filter-out eco released,$(TOP_LAYOUT))$(words $(TOP_LAYOUT)),1)
+$(error TOP_LAYOUT is eco or released, not '$(TOP_LAYOUT)')
+endif
+ECO_SRC := $(BUILD)/eco/src
+ECO_BUILD := $(BUILD)/eco/$(TOP)
+ECO_DESIGN := designs/$(TOP)_eco.json
+top_is_eco := $(filter eco,$(TOP_LAYOUT))
+# each level's folder of the final layout, and the name of its sign-off configuration
+layout_$(PARTITION) := $(BUILD)/$(PARTITION)
+layout_$(TOP) := $(if $(top_is_eco),$(ECO_BUILD),$(BUILD)/$(TOP))
+layout = $(layout_$(1))
+signoff_name_$(PARTITION) := $(PARTITION)
+signoff_name_$(TOP) := $(TOP)$(if $(top_is_eco),_eco)
+# the top's design file, RTL folder and bench folder as signed off, and the step that writes them
+TOP_DESIGN := $(if $(top_is_eco),$(ECO_DESIGN),designs/$(TOP).json)
+TOP_RTL := $(if $(top_is_eco),$(ECO_SRC)/rtl,rtl)
+TOP_TB := $(if $(top_is_eco),$(ECO_SRC)/tb,tb)
+TOP_SOURCES := $(if $(top_is_eco),$(ECO_SRC)/patched.done)
+
 include tools/tools.mk
 
 # content stamps

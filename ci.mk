@@ -7,7 +7,7 @@ CI_CHECKS ?= lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
 ci_step = { printf '%s\n' "== $(1)"; if $(2) > $(CI_LOG)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_LOG)/summary; tail -n 3 $(CI_LOG)/$(1).log; else echo "fail $(1)" >> $(CI_LOG)/summary; tail -n 40 $(CI_LOG)/$(1).log; fi; }
 
-.PHONY: ci ci-function ci-unit ci-place ci-after-place ci-late ci-early ci-layout ci-checks ci-routed ci-equiv ci-summary
+.PHONY: ci ci-function ci-unit ci-place ci-after-place ci-late ci-early ci-layout ci-checks ci-routed ci-equiv ci-eco ci-summary
 .PHONY: $(foreach level,$(CI_LEVELS),ci-function-$(level) ci-early-$(level))
 
 # The partition's function checks and the unit test need no layout, so they run beside the
@@ -43,7 +43,7 @@ ci-layout:
 ci-after-place:
 	-$(MAKE) --no-print-directory ci-late
 	-$(MAKE) --no-print-directory -O ci-early
-	-$(MAKE) --no-print-directory ci-checks ci-routed ci-equiv
+	-$(MAKE) --no-print-directory ci-checks ci-routed ci-equiv ci-eco
 
 # both levels placed, and the partition's GDS, which the top's configuration names
 ci-place:
@@ -74,6 +74,16 @@ ci-routed:
 ci-equiv:
 	@$(call ci_step,equiv-final,$(MAKE) --no-print-directory equiv-final)
 	@$(call ci_step,equiv-final-bad,$(MAKE) --no-print-directory equiv-final-bad)
+
+# release 1.1: the flag mask ECO on the top's final database, the lock, design and bench
+# checks of its sign-off configuration on the patched sources, and the equivalence of its
+# netlist with them (with the released netlist, which must fail)
+ci-eco:
+	@$(call ci_step,eco-mask,$(MAKE) --no-print-directory THREADS=8 eco-mask)
+	@$(call ci_step,function-$(TOP)_eco,signoff run signoff/$(TOP)_eco.toml --only lock$(comma)design$(comma)bench \
+	  --out build/signoff/ci-$(TOP)_eco -j 3)
+	@$(call ci_step,equiv-eco,$(MAKE) --no-print-directory equiv-eco)
+	@$(call ci_step,equiv-eco-bad,$(MAKE) --no-print-directory equiv-eco-bad)
 
 ci-summary:
 	@passed=$$(grep -c '^pass' $(CI_LOG)/summary || true); failed=$$(grep -c '^fail' $(CI_LOG)/summary || true); \

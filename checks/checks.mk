@@ -26,8 +26,11 @@ include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 # --release or --record.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/views.done) \
-  $(BUILD)/$(TOP)/bumps.toml
+SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(call layout,$(level))/final.gds $(call layout,$(level))/views.done) \
+  $(BUILD)/$(TOP)/bumps.toml $(TOP_SOURCES)
+# Each level's run is named by its configuration: at the top, release 1.1's ECO
+# (signoff/katherine_dtl_eco.toml) unless TOP_LAYOUT=released.
+signoff_log = $(BUILD)/signoff/$(signoff_name_$(1)).log
 
 # The hand-off views are built beside the whole runs, since their sessions take two threads.
 signoff:
@@ -39,22 +42,19 @@ signoff:
 # reads its verdict
 signoff-runs: $(SIGNOFF_INPUTS)
 	@mkdir -p $(BUILD)/signoff
-	@for level in $(PARTITION) $(TOP); do \
-	  echo "== signoff $$level"; \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    > $(BUILD)/signoff/$$level.log 2>&1; \
-	  grep -E '^(FAIL|ERROR|OPEN)' $(BUILD)/signoff/$$level.log; tail -n 1 $(BUILD)/signoff/$$level.log; \
+	@for name in $(signoff_name_$(PARTITION)) $(signoff_name_$(TOP)); do \
+	  echo "== signoff $$name"; \
+	  signoff run signoff/$$name.toml --out $(BUILD)/signoff/$$name -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/signoff/$$name.log 2>&1; \
+	  grep -E '^(FAIL|ERROR|OPEN)' $(BUILD)/signoff/$$name.log; tail -n 1 $(BUILD)/signoff/$$name.log; \
 	done
 
 # Only SIGNOFF PASS at both levels and no failed own check count as signed off.
 signoff-verdicts:
-	@for level in $(PARTITION) $(TOP); do \
-	  printf '%s: ' $$level; tail -n 1 $(BUILD)/signoff/$$level.log 2>/dev/null || echo "no run"; \
-	done
+	@$(foreach level,$(LEVELS),printf '%s: ' $(signoff_name_$(level)); \
+	  tail -n 1 $(call signoff_log,$(level)) 2>/dev/null || echo "no run";)
 	@$(MAKE) --no-print-directory own-summary
-	@for level in $(PARTITION) $(TOP); do \
-	  tail -n 1 $(BUILD)/signoff/$$level.log 2>/dev/null | grep -q '^SIGNOFF PASS' || exit 1; \
-	done
+	@$(foreach level,$(LEVELS),tail -n 1 $(call signoff_log,$(level)) 2>/dev/null | grep -q '^SIGNOFF PASS' || exit 1;)
 
 own-checks:
 	rm -rf $(OWN_LOG)

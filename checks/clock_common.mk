@@ -1,7 +1,8 @@
 # clock tree checks of both levels
-# Each check reads the final database of each level from CLOCK_INPUT, which another folder
-# with the same names can replace.
-CLOCK_INPUT ?= $(BUILD)
+# Each check reads the final layout of each level from its folder (at the top, release 1.1's
+# ECO), or from CLOCK_INPUT/<level> where that is set.
+CLOCK_INPUT ?=
+clock_dir = $(if $(CLOCK_INPUT),$(CLOCK_INPUT)/$(1),$(call layout,$(1)))
 CLOCK_OUT := $(BUILD)/clock_checks
 CLOCK_CORNERS := SS TT FF
 CLOCK_MODES := func idle shift
@@ -13,8 +14,8 @@ clock_tool = timeout $(CLOCK_SECONDS) $(CLOCK_CHECK_TOOL)
 
 # The top reads the partition's abstract and timing views.
 clock_views_$(PARTITION) :=
-clock_views_$(TOP) = MACRO_LEFS="$(MACRO_LEFS) $(CLOCK_INPUT)/$(PARTITION)/$(PARTITION).lef" \
-  $(foreach corner,$(CLOCK_CORNERS),LIBS_$(corner)="$(LIBS_$(corner)) $(CLOCK_INPUT)/$(PARTITION)/$(PARTITION)_$(corner).lib")
+clock_views_$(TOP) = MACRO_LEFS="$(MACRO_LEFS) $(call clock_dir,$(PARTITION))/$(PARTITION).lef" \
+  $(foreach corner,$(CLOCK_CORNERS),LIBS_$(corner)="$(LIBS_$(corner)) $(call clock_dir,$(PARTITION))/$(PARTITION)_$(corner).lib")
 
 # $(1) script, $(2) log, $(3) level, $(4) settings
 # A session that stops prints its errors, and its missing figures fail the check.
@@ -30,14 +31,14 @@ clock_must_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "the check passed on 
 # Both levels are linked into one netlist, with the partition's parasitics read under each of
 # its instances. The skew and insertion checks share the session of each corner, which is
 # run again once the size or date of an input changes.
-clock_flat_inputs = $(CLOCK_INPUT)/$(TOP)/final.v $(CLOCK_INPUT)/$(TOP)/final_$(1).spef \
-  $(CLOCK_INPUT)/$(PARTITION)/final.v $(CLOCK_INPUT)/$(PARTITION)/final_$(1).spef \
+clock_flat_inputs = $(call clock_dir,$(TOP))/final.v $(call clock_dir,$(TOP))/final_$(1).spef \
+  $(call clock_dir,$(PARTITION))/final.v $(call clock_dir,$(PARTITION))/final_$(1).spef \
   constraints/$(TOP)_func.sdc checks/clock_flat.tcl checks/clock_common.tcl
 
 # $(1) corner, $(2) top netlist, $(3) log
 clock_flat_run = $(call clock_session,clock_flat.tcl,$(3),flat,CORNER=$(1) TOP=$(TOP) PARTITION=$(PARTITION) \
-  TOP_NETLIST=$(2) TOP_SPEF=$(CLOCK_INPUT)/$(TOP)/final_$(1).spef PARTITION_NETLIST=$(CLOCK_INPUT)/$(PARTITION)/final.v \
-  PARTITION_SPEF=$(CLOCK_INPUT)/$(PARTITION)/final_$(1).spef SDC=constraints/$(TOP)_func.sdc CLOCK=core_clk)
+  TOP_NETLIST=$(2) TOP_SPEF=$(call clock_dir,$(TOP))/final_$(1).spef PARTITION_NETLIST=$(call clock_dir,$(PARTITION))/final.v \
+  PARTITION_SPEF=$(call clock_dir,$(PARTITION))/final_$(1).spef SDC=constraints/$(TOP)_func.sdc CLOCK=core_clk)
 
 .PHONY: clock-flat
 clock-flat:
@@ -48,7 +49,7 @@ clock-flat:
 	    echo "flat arrival at $(corner) is current"; \
 	  else \
 	    rm -f $$log.inputs; \
-	    $(call clock_flat_run,$(corner),$(CLOCK_INPUT)/$(TOP)/final.v,$$log) && echo "$$inputs" > $$log.inputs; \
+	    $(call clock_flat_run,$(corner),$(call clock_dir,$(TOP))/final.v,$$log) && echo "$$inputs" > $$log.inputs; \
 	  fi; \
 	  sed -n '/arrival at registers/,/^figure clock_insertion/p' $$log;)
 
@@ -60,5 +61,5 @@ clock_flat_verdict = python3 checks/clock_figures.py $(1) --max $(2) --expect "$
 # The top's netlist with the buffers on the path to one partition's clock pin swapped for a
 # delay cell.
 clock_slow_feed = $(call clock_session,clock_case.tcl,$(1)/case.log,$(TOP),CASE=slow_feed TOP=$(TOP) \
-  NETLIST=$(CLOCK_INPUT)/$(TOP)/final.v FEED_PIN='$(CLOCK_FEED_PIN)' PATH_SCOPE=$(2) DELAY_CELL=$(CLOCK_DELAY_CELL) \
+  NETLIST=$(call clock_dir,$(TOP))/final.v FEED_PIN='$(CLOCK_FEED_PIN)' PATH_SCOPE=$(2) DELAY_CELL=$(CLOCK_DELAY_CELL) \
   OUTPUT=$(1)/slow_feed.v) && grep 'swapped for' $(1)/case.log

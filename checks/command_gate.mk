@@ -7,7 +7,7 @@ OWN_CHECKS += command_gate
 COMMAND_GATE := $(BUILD)/command_gate
 COMMAND_GATE_LIMIT_PCT := 0.5
 COMMAND_GATE_CASE := tests/cases/command_gate_stuck_enable
-COMMAND_GATE_BAD_SOURCES = $(patsubst rtl/%,$(COMMAND_GATE)/bad/rtl/%,$(IDLE_POWER_SOURCES))
+COMMAND_GATE_BAD_SOURCES = $(patsubst $(TOP_RTL)/%,$(COMMAND_GATE)/bad/rtl/%,$(IDLE_POWER_SOURCES))
 
 # $(1) bench, $(2) output folder
 command_gate_run = python3 checks/command_gate.py --bench $(1) --plusargs "$(IDLE_POWER_PLUSARGS)" \
@@ -22,10 +22,10 @@ check-command_gate: $$(IDLE_POWER_BENCH)
 	$(call command_gate_run,$(IDLE_POWER_BENCH),$(COMMAND_GATE)/design)
 
 # the enable's reset and decoder terms held at 1, a mutant that no port shows
-check-command_gate-bad:
+check-command_gate-bad: $(TOP_SOURCES)
 	rm -rf $(COMMAND_GATE)/bad
 	mkdir -p $(COMMAND_GATE)/bad
-	cp -r rtl $(COMMAND_GATE)/bad/rtl
+	cp -r $(TOP_RTL) $(COMMAND_GATE)/bad/rtl
 	patch -s -p1 -d $(COMMAND_GATE)/bad < $(COMMAND_GATE_CASE).patch
 	$(IDLE_POWER_VERILATOR) --cc --exe --build -j 2 -CFLAGS -O1 --output-split 20000 \
 	  --trace-saif --trace-underscore --trace-max-array 4096 --trace-max-width 4096 \

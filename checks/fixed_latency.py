@@ -56,12 +56,17 @@ def source_list(design, rtl):
     return files
 
 
+def bench_path(name, tb):
+    return tb / name[len("tb/"):] if name.startswith("tb/") else Path(name)
+
+
 def build(args, design):
     bench = design["bench"]
-    files = [Path("checks/clock_gate_cell.sv"), Path("tb/fakeram_256x64.sv")]
-    files += [Path(name) for name in bench["files"] if name != "tb/" + bench["top"] + ".sv"]
+    tb = Path(args.tb)
+    files = [Path("checks/clock_gate_cell.sv"), tb / "fakeram_256x64.sv"]
+    files += [bench_path(name, tb) for name in bench["files"] if name != "tb/" + bench["top"] + ".sv"]
     files += source_list(design, Path(args.rtl))
-    files += [Path(name) for name in bench["files"] if name == "tb/" + bench["top"] + ".sv"]
+    files += [bench_path(name, tb) for name in bench["files"] if name == "tb/" + bench["top"] + ".sv"]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         fail("missing source " + ", ".join(missing))
@@ -103,6 +108,7 @@ def run(args, executable):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--tb", default="tb")
     parser.add_argument("--out", required=True)
     parser.add_argument("--design", default="designs/katherine_dtl.json")
     parser.add_argument("--package", default="rtl/dtl_pkg.sv")

@@ -8,8 +8,8 @@ FLAT_TIMING_CORNERS := SS FF
 # Each level has one extraction, which serves every corner, because the kit's
 # extraction rules hold one.
 flat_timing_run = rm -rf $(2) && mkdir -p $(2) && for corner in $(FLAT_TIMING_CORNERS); do \
-  CORNER=$$corner TOP_NETLIST=$(BUILD)/$(TOP)/final.v PARTITION_NETLIST=$(BUILD)/$(PARTITION)/final.v \
-  TOP_SPEF=$(BUILD)/$(TOP)/final.spef PARTITION_SPEF=$(BUILD)/$(PARTITION)/final.spef \
+  CORNER=$$corner TOP_NETLIST=$(call layout,$(TOP))/final.v PARTITION_NETLIST=$(call layout,$(PARTITION))/final.v \
+  TOP_SPEF=$(call layout,$(TOP))/final.spef PARTITION_SPEF=$(call layout,$(PARTITION))/final.spef \
   SDC=$(1) REPORTS=$(2) timeout $(FLAT_TIMING_SECONDS) $(FLAT_TIMER) checks/flat_timing.tcl > $(2)/flat_timing_$$corner.log 2>&1 \
   || { grep -E -m 5 -i '^(\[?error)' $(2)/flat_timing_$$corner.log; echo "the run at $$corner stopped"; }; \
   done; python3 checks/flat_timing.py $(2)

@@ -10,7 +10,7 @@ floorplan_run = $(call flow_env,$(1)) LEVEL=$(1) STAGE=route DEF=$(2) $(OPENROAD
 check-floorplan:
 	@mkdir -p $(FLOORPLAN_OUT)
 	@status=0; $(foreach level,$(LEVELS), \
-	  $(call floorplan_run,$(level),$(BUILD)/$(level)/final.def) > $(FLOORPLAN_OUT)/$(level).log 2>&1 || status=1; \
+	  $(call floorplan_run,$(level),$(call layout,$(level))/final.def) > $(FLOORPLAN_OUT)/$(level).log 2>&1 || status=1; \
 	  grep -E '^(FAIL|Error)' $(FLOORPLAN_OUT)/$(level).log; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed' $(FLOORPLAN_OUT)/$(level).log || { echo "FAIL floorplan of $(level) unread"; status=1; };) \
 	exit $$status
@@ -22,7 +22,7 @@ check-floorplan-bad:
 	! $(call floorplan_run,$(PARTITION),tests/cases/floorplan_pin_edge.def) > $(FLOORPLAN_OUT)/pin_edge.log 2>&1
 	grep -E '^(FAIL|Error)' $(FLOORPLAN_OUT)/pin_edge.log
 	grep -qF "$$(cat tests/cases/floorplan_pin_edge.expect)" $(FLOORPLAN_OUT)/pin_edge.log
-	python3 tests/cases/partition_order.py $(BUILD)/$(TOP)/final.def $(FLOORPLAN_OUT)/order.def
+	python3 tests/cases/partition_order.py $(call layout,$(TOP))/final.def $(FLOORPLAN_OUT)/order.def
 	! $(call floorplan_run,$(TOP),$(FLOORPLAN_OUT)/order.def) > $(FLOORPLAN_OUT)/order.log 2>&1
 	grep -E '^(FAIL|Error)' $(FLOORPLAN_OUT)/order.log
 	grep -qF "$$(cat tests/cases/partition_order.expect)" $(FLOORPLAN_OUT)/order.log

@@ -9,14 +9,14 @@ gated_flops_run = $(call flow_env,$(1)) LEVEL=$(1) NETLIST=$(2) LIMIT=$(GATED_FL
 check-gated_flops:
 	@mkdir -p $(GATED_FLOPS_OUT)
 	@status=0; $(foreach level,$(LEVELS), \
-	  $(call gated_flops_run,$(level),$(BUILD)/$(level)/final.v) > $(GATED_FLOPS_OUT)/$(level).log 2>&1 || status=1; \
+	  $(call gated_flops_run,$(level),$(call layout,$(level))/final.v) > $(GATED_FLOPS_OUT)/$(level).log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|Error|[0-9]+ flops)' $(GATED_FLOPS_OUT)/$(level).log || { echo "FAIL gated flops of $(level) unread"; status=1; };) \
 	exit $$status
 
 # every clock gate of the routed partition bypassed
 check-gated_flops-bad:
 	@mkdir -p $(GATED_FLOPS_OUT)
-	$(call flow_env,$(PARTITION)) LEVEL=$(PARTITION) NETLIST=$(BUILD)/$(PARTITION)/final.v OUT=$(GATED_FLOPS_OUT)/bypassed.v \
+	$(call flow_env,$(PARTITION)) LEVEL=$(PARTITION) NETLIST=$(call layout,$(PARTITION))/final.v OUT=$(GATED_FLOPS_OUT)/bypassed.v \
 	  $(OPENROAD) tests/cases/gated_flops_bypass.tcl > $(GATED_FLOPS_OUT)/bypass.log 2>&1
 	! $(call gated_flops_run,$(PARTITION),$(GATED_FLOPS_OUT)/bypassed.v) > $(GATED_FLOPS_OUT)/bypassed.log 2>&1
 	grep -E '^(FAIL|Error)' $(GATED_FLOPS_OUT)/bypassed.log

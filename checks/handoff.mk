@@ -28,7 +28,7 @@ handoff_tag = $(if $(filter func,$(1)),$(2),$(1)_$(2))
 # database nor the parasitics.
 handoff_session = mkdir -p $(5)/$(call handoff_tag,$(6),$(3)) && $(if $(filter view,$(1)),,$(handoff_libs_$(6)_$(2))) \
   SESSION=$(1) LEVEL=$(2) CORNER=$(3) SDC=$(4)/$(2)_$(6)_$(3).sdc OUT=$(5)/$(call handoff_tag,$(6),$(3)) \
-  THREADS=$(HANDOFF_THREADS) DATABASE=$(BUILD)/$(2)/final.odb SPEF=$(4)/$(2).spef \
+  THREADS=$(HANDOFF_THREADS) DATABASE=$(call layout,$(2))/final.odb SPEF=$(4)/$(2).spef \
   VIEW=$(4)/$(2)_$(call handoff_tag,$(6),$(3)).lib NETLIST=$(4)/$(2).v \
   timeout $(HANDOFF_SECONDS) $(PNR) checks/handoff_timing.tcl > $(5)/$(call handoff_tag,$(6),$(3))/$(1).log 2>&1 \
   || { grep -E '^(Error|\[ERROR)' $(5)/$(call handoff_tag,$(6),$(3))/$(1).log | head -n 5; \
@@ -45,7 +45,7 @@ handoff_liberty = { $(call handoff_session,layout,$(1),$(4),$(2),$(3),$(5)) \
 # Every step runs, and the check fails on the first line that starts with FAIL.
 handoff_readback = rm -rf $(3) && mkdir -p $(3) && { \
   (cd $(2) && sha256sum --quiet -c MANIFEST.sha256) || echo "FAIL $(1): files differ from the manifest"; \
-  python3 checks/handoff_check.py lef --level $(1) --lef $(2)/$(1).lef --def $(BUILD)/$(1)/final.def \
+  python3 checks/handoff_check.py lef --level $(1) --lef $(2)/$(1).lef --def $(call layout,$(1))/final.def \
     --supply-layers "$(handoff_supply_layers_$(1))" --obstruction-layers "$(handoff_obstruction_layers_$(1))"; \
   $(handoff_libs_func_$(1)) LEVEL=$(1) CORNER=SS NETLIST=$(2)/$(1).v SDC_FILES="$(call handoff_sdcs_in,$(1),$(2))" \
     THREADS=$(HANDOFF_THREADS) timeout $(HANDOFF_SECONDS) $(OPENROAD) checks/handoff_sdc.tcl > $(3)/sdc.log 2>&1 \

@@ -5,8 +5,10 @@ IDLE_POWER := $(BUILD)/idle_power
 IDLE_POWER_LIMIT_PCT := 15
 IDLE_POWER_BENCH := $(IDLE_POWER)/obj/bench
 IDLE_POWER_TREE := $(IDLE_POWER)/tree/Vbench.tree.json
-IDLE_POWER_FILES := $(call design_field,$(TOP),design["files"] + design["bench"]["files"])
-IDLE_POWER_SOURCES := $(filter %_pkg.sv,$(IDLE_POWER_FILES)) tb/$(KIT_SRAM).sv checks/idle_power_icg.sv \
+# The top's RTL and bench are those that are signed off (TOP_RTL and TOP_TB in the Makefile).
+IDLE_POWER_FILES := $(patsubst rtl/%,$(TOP_RTL)/%,$(patsubst tb/%,$(TOP_TB)/%,\
+  $(call design_field,$(TOP),design["files"] + design["bench"]["files"])))
+IDLE_POWER_SOURCES := $(filter %_pkg.sv,$(IDLE_POWER_FILES)) $(TOP_TB)/$(KIT_SRAM).sv checks/idle_power_icg.sv \
   $(filter-out %_pkg.sv,$(IDLE_POWER_FILES))
 IDLE_POWER_BENCH_TOP := $(call design_field,$(TOP),[design["bench"]["top"]])
 IDLE_POWER_PLUSARGS := $(call design_field,$(TOP),[run for run in design["bench"]["plusargs"] if "+test=workload" in run.split()])
@@ -14,19 +16,19 @@ IDLE_POWER_PARTITION_SCOPE := TOP.$(IDLE_POWER_BENCH_TOP).dut.g_part[0].u_partit
 IDLE_POWER_TOP_SCOPE := TOP.$(IDLE_POWER_BENCH_TOP).dut
 
 # final netlists and typical parasitics of both levels
-IDLE_POWER_PARTITION_NETLIST ?= $(BUILD)/$(PARTITION)/final.v
-IDLE_POWER_PARTITION_SPEF ?= $(BUILD)/$(PARTITION)/final_TT.spef
-IDLE_POWER_TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
-IDLE_POWER_TOP_SPEF ?= $(BUILD)/$(TOP)/final_TT.spef
+IDLE_POWER_PARTITION_NETLIST ?= $(call layout,$(PARTITION))/final.v
+IDLE_POWER_PARTITION_SPEF ?= $(call layout,$(PARTITION))/final_TT.spef
+IDLE_POWER_TOP_NETLIST ?= $(call layout,$(TOP))/final.v
+IDLE_POWER_TOP_SPEF ?= $(call layout,$(TOP))/final_TT.spef
 
 # workload bench with activity files
 # The trace keeps names with a leading underscore, and wide vectors and large
 # arrays in full, since registers of every kind are looked up by name.
 IDLE_POWER_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-  --top-module $(IDLE_POWER_BENCH_TOP) --prefix Vbench -Itb -Irtl
+  --top-module $(IDLE_POWER_BENCH_TOP) --prefix Vbench -I$(TOP_TB) -I$(TOP_RTL)
 
-$(IDLE_POWER_BENCH): $(IDLE_POWER_SOURCES) checks/idle_power_main.cpp designs/$(TOP).json
+$(IDLE_POWER_BENCH): $(IDLE_POWER_SOURCES) checks/idle_power_main.cpp designs/$(TOP).json $(TOP_SOURCES)
 	rm -rf $(IDLE_POWER)/obj
 	mkdir -p $(IDLE_POWER)
 	$(IDLE_POWER_VERILATOR) --cc --exe --build -j 2 -CFLAGS -O1 --output-split 20000 \
@@ -35,7 +37,7 @@ $(IDLE_POWER_BENCH): $(IDLE_POWER_SOURCES) checks/idle_power_main.cpp designs/$(
 	  > $(IDLE_POWER)/build.log 2>&1 || { tail -n 20 $(IDLE_POWER)/build.log; exit 1; }
 
 # declared ranges, since the trace numbers every vector from bit 0
-$(IDLE_POWER_TREE): $(IDLE_POWER_SOURCES) designs/$(TOP).json
+$(IDLE_POWER_TREE): $(IDLE_POWER_SOURCES) designs/$(TOP).json $(TOP_SOURCES)
 	rm -rf $(@D)
 	$(IDLE_POWER_VERILATOR) --json-only --Mdir $(@D) $(IDLE_POWER_SOURCES) > $(IDLE_POWER)/tree.log 2>&1 \
 	  || { tail -n 20 $(IDLE_POWER)/tree.log; exit 1; }
@@ -46,7 +48,7 @@ idle_power_run = python3 checks/idle_power.py --bench $(IDLE_POWER_BENCH) --tree
   --libs $(LIBS_TT) --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
   --level $(PARTITION) $(IDLE_POWER_PARTITION_NETLIST) $(IDLE_POWER_PARTITION_SPEF) $(call sdc_func,$(PARTITION)) - - \
   --level $(TOP) $(IDLE_POWER_TOP_NETLIST) $(IDLE_POWER_TOP_SPEF) $(call sdc_func,$(TOP)) \
-    $(BUILD)/$(PARTITION)/$(PARTITION)_TT.lib $(BUILD)/$(PARTITION)/$(PARTITION).lef \
+    $(call layout,$(PARTITION))/$(PARTITION)_TT.lib $(call layout,$(PARTITION))/$(PARTITION).lef \
   --out $(2)
 
 .PHONY: check-idle_power check-idle_power-bad

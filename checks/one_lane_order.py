@@ -28,10 +28,10 @@ def fail(message):
     sys.exit(1)
 
 
-def copy_rtl(destination, lanes, patch):
+def copy_rtl(destination, lanes, patch, rtl):
     if destination.exists():
         shutil.rmtree(destination)
-    shutil.copytree(ROOT / "rtl", destination / "rtl")
+    shutil.copytree(rtl, destination / "rtl")
     package = destination / "rtl" / "dtl_pkg.sv"
     text = package.read_text()
     text, count = LANES_LINE.subn(rf"\g<1>{lanes};", text)
@@ -45,10 +45,10 @@ def copy_rtl(destination, lanes, patch):
             fail(f"{patch.name} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
 
 
-def build(copy, level, bench, top, platform):
+def build(copy, level, bench, top, platform, tb):
     design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
     sources = [str(copy / path) for path in design["files"]]
-    sources += [str(ROOT / path) for path in BENCH_FILES + [bench]]
+    sources += [str(tb / Path(path).relative_to("tb")) for path in BENCH_FILES + [bench]]
     objects = copy / f"obj_{top}"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-SPECIFYIGN", "--timescale", "1ns/1ps", "-j", "2", "--threads", "1",
@@ -91,6 +91,8 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--patch", type=Path)
     parser.add_argument("--lanes", type=int, nargs="+", default=[1, 2])
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder to copy")
+    parser.add_argument("--tb", type=Path, default=ROOT / "tb", help="bench folder")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
@@ -105,9 +107,9 @@ def main():
     misses = []
     for lanes in args.lanes:
         copy = args.out.resolve() / f"lanes{lanes}"
-        copy_rtl(copy, lanes, patch)
+        copy_rtl(copy, lanes, patch, args.rtl.resolve())
         for level, bench, top in LEVELS:
-            binary, problem = build(copy, level, bench, top, platform)
+            binary, problem = build(copy, level, bench, top, platform, args.tb.resolve())
             if binary is None:
                 misses.append(f"{level} at LANES={lanes}: {problem}")
                 continue

@@ -8,8 +8,8 @@ RESET_X_CASES := $(sort $(wildcard tests/cases/reset_*.case))
 
 # $(1) level, $(2) run folder, $(3) more options
 reset_x_run = python3 checks/reset_x.py prepare --level $(1) --out $(2) --platform $(PLATFORM_DIR) \
-    --netlist $(BUILD)/$(1)/$(call gatesim_stage,$(1)).v \
-    --partition-netlist $(BUILD)/$(PARTITION)/$(call gatesim_stage,$(PARTITION)).v $(3) \
+    --netlist $(call layout,$(1))/$(call gatesim_stage,$(1)).v \
+    --partition-netlist $(call layout,$(PARTITION))/$(call gatesim_stage,$(PARTITION)).v $(3) \
   && { $(call gatesim,$(2),reset_x_tb,); \
     python3 checks/reset_x.py verdict --status $$? $(2)/run.log; }
 

@@ -9,9 +9,9 @@ SCAN_SHIFT_CASES := $(sort $(wildcard tests/cases/scan_*.case))
 
 # $(1) level, $(2) run folder, $(3) more options
 scan_shift_run = python3 checks/scan_shift.py prepare --level $(1) --out $(2) --platform $(PLATFORM_DIR) \
-    --netlist $(BUILD)/$(1)/$(call gatesim_stage,$(1)).v --chains $(BUILD)/$(1)/$(call gatesim_stage,$(1)).chains \
-    --partition-netlist $(BUILD)/$(PARTITION)/$(call gatesim_stage,$(PARTITION)).v \
-    --partition-chains $(BUILD)/$(PARTITION)/$(call gatesim_stage,$(PARTITION)).chains $(3) \
+    --netlist $(call layout,$(1))/$(call gatesim_stage,$(1)).v --chains $(call layout,$(1))/$(call gatesim_stage,$(1)).chains \
+    --partition-netlist $(call layout,$(PARTITION))/$(call gatesim_stage,$(PARTITION)).v \
+    --partition-chains $(call layout,$(PARTITION))/$(call gatesim_stage,$(PARTITION)).chains $(3) \
   && { $(call gatesim,$(2),scan_shift_tb,+chains=chains.txt); \
     python3 checks/scan_shift.py verdict --status $$? $(2)/run.log; }
 

@@ -13,7 +13,7 @@ trunk_layers_run = $(call clock_session,clock_trunk.tcl,$(3),$(1),LEVEL=$(1) DEF
 check-trunk_layers:
 	@rm -rf $(CLOCK_OUT)/trunk
 	@mkdir -p $(CLOCK_OUT)/trunk
-	@$(foreach level,$(LEVELS),$(call trunk_layers_run,$(level),$(CLOCK_INPUT)/$(level)/final.def,$(CLOCK_OUT)/trunk/$(level).log); \
+	@$(foreach level,$(LEVELS),$(call trunk_layers_run,$(level),$(call clock_dir,$(level))/final.def,$(CLOCK_OUT)/trunk/$(level).log); \
 	  sed -n -e '/^read /d' -e '/^\[WARNING/d' -e '/^The trunk of/,/^figure/p' $(CLOCK_OUT)/trunk/$(level).log;)
 	@python3 checks/clock_figures.py trunk_layers --min $(TRUNK_SHARE_PCT) --unit % --expect "$(LEVELS)" $(CLOCK_OUT)/trunk/*.log
 
@@ -22,7 +22,7 @@ check-trunk_layers-bad:
 	@rm -rf $(CLOCK_OUT)/trunk_bad
 	@mkdir -p $(CLOCK_OUT)/trunk_bad
 	@$(call clock_session,clock_case.tcl,$(CLOCK_OUT)/trunk_bad/case.log,$(PARTITION),CASE=trunk_m3 \
-	  DEF=$(CLOCK_INPUT)/$(PARTITION)/final.def OUTPUT=$(CLOCK_OUT)/trunk_bad/trunk_m3.def CLOCK_PORT=core_clk \
+	  DEF=$(call clock_dir,$(PARTITION))/final.def OUTPUT=$(CLOCK_OUT)/trunk_bad/trunk_m3.def CLOCK_PORT=core_clk \
 	  TRUNK_LAYERS="$(trunk_layers_$(PARTITION))")
 	@grep 'moved to M3' $(CLOCK_OUT)/trunk_bad/case.log
 	@$(call clock_must_fail,{ $(call trunk_layers_run,$(PARTITION),$(CLOCK_OUT)/trunk_bad/trunk_m3.def,\

@@ -3,7 +3,6 @@
 # database can be rebuilt. The change is a patch applied to a copy of them in
 # build/eco/src, which designs/katherine_dtl_eco.json names. Patches apply
 # with no fuzz, so a patch that has drifted from the sources fails.
-ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := eco/flag_mask.patch $(wildcard eco/flag_mask_tb.patch)
 ECO_SOURCES := $(sort $(shell find rtl model tb tests/cases -type f ! -name '*.pyc'))
 
@@ -25,11 +24,12 @@ $(ECO_SRC)/patched.done: $(BUILD)/eco/src.sha
 	done
 	touch $@
 
+# A rule that reads a patched file waits for the step above, which writes every one.
+$(addprefix $(ECO_SRC)/,$(ECO_SOURCES)): | $(ECO_SRC)/patched.done ;
+
 # synthesis of the patched top
 # The explicit rules here take the place of the pattern rules of the Makefile,
 # whose stem would be eco/katherine_dtl.
-ECO_DESIGN := designs/$(TOP)_eco.json
-ECO_BUILD := $(BUILD)/eco/$(TOP)
 ECO_RTL = $(filter $(ECO_SRC)/rtl/%,$(call design_field,$(TOP)_eco,design["files"]))
 
 $(ECO_BUILD)/synth.sha: FORCE $(ECO_SRC)/patched.done | $(KIT_DONE)
@@ -82,7 +82,12 @@ $(ECO_BUILD)/final.sha: FORCE $(ECO_BUILD)/eco_route.odb
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sha
 	$(call eco_run,final)
 
-$(addprefix $(ECO_BUILD)/,final.def final.v final.spef final.chains): $(ECO_BUILD)/final.odb ;
+$(addprefix $(ECO_BUILD)/,final.def final.v final.spef final.chains $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef)): \
+  $(ECO_BUILD)/final.odb ;
+
+# timing views and abstract of the ECO's top, functional and shift, as for the released top
+$(eval $(call views_level,$(TOP),$(ECO_BUILD)))
+$(eval $(call views_shift_level,$(TOP),$(ECO_BUILD)))
 
 # GDS, with the partition's as at the released top
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/stream.py $(gds_layouts_$(TOP))
@@ -105,41 +110,3 @@ $(ECO_BUILD)/eco_mask.png: $(ECO_BUILD)/final.odb flow/katherine_dtl/eco_mask_pi
 	  $(OPENROAD) flow/katherine_dtl/eco_mask_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
 	  || { tail -n 30 $(ECO_BUILD)/picture.log; exit 1; }
 	grep '^new cells' $(ECO_BUILD)/picture.log
-
-# scan shift through every chain of the ECO's netlist, the 14 new flops in
-# chain 2 included (design review E4)
-ECO_SCAN_SHIFT := $(BUILD)/gatesim/scan_shift_eco
-.PHONY: check-scan_shift-eco
-check-scan_shift-eco: $(ECO_BUILD)/final.odb
-	python3 checks/scan_shift.py prepare --level $(TOP) --out $(ECO_SCAN_SHIFT) --platform $(PLATFORM_DIR) \
-	  --netlist $(ECO_BUILD)/final.v --chains $(ECO_BUILD)/final.chains \
-	  --partition-netlist $(BUILD)/$(PARTITION)/$(call gatesim_stage,$(PARTITION)).v \
-	  --partition-chains $(BUILD)/$(PARTITION)/$(call gatesim_stage,$(PARTITION)).chains \
-	  && { $(call gatesim,$(ECO_SCAN_SHIFT),scan_shift_tb,+chains=chains.txt); \
-	    python3 checks/scan_shift.py verdict --status $$? $(ECO_SCAN_SHIFT)/run.log; }
-
-# clock checks on the ECO layout
-# The clock checks read both levels from one folder, so this one holds the
-# released partition beside the ECO's top.
-ECO_CLOCK_INPUT := $(BUILD)/eco/clock_input
-ECO_CLOCK_CHECKS := clock_slew clock_insertion clock_skew trunk_layers
-.PHONY: check-clocks-eco
-check-clocks-eco: $(ECO_BUILD)/final.odb
-	rm -rf $(ECO_CLOCK_INPUT)
-	mkdir -p $(ECO_CLOCK_INPUT)
-	ln -s $(abspath $(BUILD)/$(PARTITION)) $(ECO_CLOCK_INPUT)/$(PARTITION)
-	ln -s $(abspath $(ECO_BUILD)) $(ECO_CLOCK_INPUT)/$(TOP)
-	@status=0; for check in $(ECO_CLOCK_CHECKS); do \
-	  $(MAKE) --no-print-directory check-$$check CLOCK_INPUT=$(ECO_CLOCK_INPUT) CLOCK_OUT=$(BUILD)/eco/clock_checks \
-	    || status=1; \
-	done; exit $$status
-
-# the floorplan targets on the ECO's top, the clock gates' test enable rule
-# among them
-.PHONY: check-floorplan-eco
-check-floorplan-eco: $(ECO_BUILD)/final.odb
-	mkdir -p $(BUILD)/eco/floorplan
-	$(call floorplan_run,$(TOP),$(ECO_BUILD)/final.def) > $(BUILD)/eco/floorplan/$(TOP).log 2>&1; status=$$?; \
-	grep -E '^(FAIL|Error)' $(BUILD)/eco/floorplan/$(TOP).log; \
-	grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/eco/floorplan/$(TOP).log || { echo "FAIL floorplan of the ECO unread"; status=1; }; \
-	exit $$status

@@ -1,8 +1,9 @@
 # clock trunk and derate report of both levels, for the hand-off
 # Each mode and corner of a level is one timer session on the final layout and its parasitics,
-# read from CLOCK_REPORT_INPUT. The session at SS in the functional mode also measures the
-# clock trees. Trunk layers and the target share are those of the trunk_layers check.
-CLOCK_REPORT_INPUT ?= $(BUILD)
+# read from the level's final layout folder, or from CLOCK_REPORT_INPUT/<level> where that is
+# set. The session at SS in the functional mode also measures the clock trees. Trunk layers and the target share are those of the trunk_layers check.
+CLOCK_REPORT_INPUT ?=
+clock_report_dir = $(if $(CLOCK_REPORT_INPUT),$(CLOCK_REPORT_INPUT)/$(1),$(call layout,$(1)))
 CLOCK_REPORT_OUT := $(BUILD)/clock_report
 CLOCK_REPORT_CORNERS := SS TT FF
 CLOCK_REPORT_MODES := func idle shift
@@ -13,27 +14,27 @@ clock_report_file = $(BUILD)/handoff/$(1)/clock_report.txt
 
 # The top reads the partition's abstract and the timing view of each corner.
 clock_report_views_$(PARTITION) :=
-clock_report_views_$(TOP) = $(CLOCK_REPORT_INPUT)/$(PARTITION)/$(PARTITION).lef \
-  $(CLOCK_REPORT_INPUT)/$(PARTITION)/$(PARTITION)_$(1).lib
+clock_report_views_$(TOP) = $(call clock_report_dir,$(PARTITION))/$(PARTITION).lef \
+  $(call clock_report_dir,$(PARTITION))/$(PARTITION)_$(1).lib
 clock_report_env_$(PARTITION) :=
-clock_report_env_$(TOP) = MACRO_LEFS="$(MACRO_LEFS) $(CLOCK_REPORT_INPUT)/$(PARTITION)/$(PARTITION).lef" \
-  LIBS_$(1)="$(LIBS_$(1)) $(CLOCK_REPORT_INPUT)/$(PARTITION)/$(PARTITION)_$(1).lib"
+clock_report_env_$(TOP) = MACRO_LEFS="$(MACRO_LEFS) $(call clock_report_dir,$(PARTITION))/$(PARTITION).lef" \
+  LIBS_$(1)="$(LIBS_$(1)) $(call clock_report_dir,$(PARTITION))/$(PARTITION)_$(1).lib"
 
 # $(1) level, $(2) corner, $(3) constraint file, $(4) written constraints, $(5) trunk wire or nothing, $(6) log
 clock_report_session = $(call clock_report_env_$(1),$(2)) LEVEL=$(1) CORNER=$(2) SDC=$(3) \
-  DEF=$(CLOCK_REPORT_INPUT)/$(1)/final.def SPEF=$(CLOCK_REPORT_INPUT)/$(1)/final_$(2).spef \
+  DEF=$(call clock_report_dir,$(1))/final.def SPEF=$(call clock_report_dir,$(1))/final_$(2).spef \
   SDC_OUTPUT=$(4) TRUNK_OUTPUT=$(5) SRAM_CELLS="$(SRAM_CELLS)" $(CLOCK_REPORT_TOOL) checks/clock_report.tcl > $(6) 2>&1 \
   || { grep -E '^(Error|\[ERROR)' $(6) | head -n 5; echo "FAIL clock_report $(1): the session at $(2) stopped, see $(6)"; false; }
 
 # $(1) level, $(2) folder of the sessions, $(3) modes, $(4) corners, $(5) report
-clock_report_format = python3 checks/clock_report.py --level $(1) --def $(CLOCK_REPORT_INPUT)/$(1)/final.def \
-  --spef $(CLOCK_REPORT_INPUT)/$(1)/final.spef --sessions $(2) --modes "$(3)" --corners "$(4)" \
+clock_report_format = python3 checks/clock_report.py --level $(1) --def $(call clock_report_dir,$(1))/final.def \
+  --spef $(call clock_report_dir,$(1))/final.spef --sessions $(2) --modes "$(3)" --corners "$(4)" \
   --trunk-layers "$(trunk_layers_$(1))" --target $(TRUNK_SHARE_PCT) --sram "$(SRAM_CELLS)" --output $(5) \
   --sources "$(wildcard constraints/$(1)_*.sdc) $(CLOCK_REPORT_SCRIPTS) checks/clock_report.py flow/clock_report.mk"
 
 # $(1) level, $(2) corner, $(3) mode
 define clock_report_mode
-$(CLOCK_REPORT_OUT)/$(1)/$(3)_$(2).done: $(CLOCK_REPORT_INPUT)/$(1)/final.def $(CLOCK_REPORT_INPUT)/$(1)/final_$(2).spef \
+$(CLOCK_REPORT_OUT)/$(1)/$(3)_$(2).done: $(call clock_report_dir,$(1))/final.def $(call clock_report_dir,$(1))/final_$(2).spef \
   constraints/$(1)_$(3).sdc constraints/$(1)_func.sdc $(call clock_report_views_$(1),$(2)) $(CLOCK_REPORT_SCRIPTS)
 	@mkdir -p $$(@D)
 	@rm -f $$(@D)/$(3)_$(2).sdc $(if $(filter SS_func,$(2)_$(3)),$$(@D)/trunk.txt)

@@ -78,8 +78,6 @@ $(foreach level,$(LEVELS),$(eval $(call late_stage,$(level),final,eco,flow/commo
 define side_files
 $(addprefix $(BUILD)/$(1)/,final.def final.v final.spef $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef)): \
   $(BUILD)/$(1)/final.odb ;
-$(addprefix $(BUILD)/$(1)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).arrival)): \
-  $(BUILD)/$(1)/views.done ;
 endef
 $(foreach level,$(LEVELS),$(eval $(call side_files,$(level))))
 
@@ -110,20 +108,23 @@ $(BUILD)/$(TOP)/bumps.toml: $(BUILD)/$(TOP)/place.odb flow/$(TOP)/bumps.tcl
 # extracted parasitics, so that the level above sees the layout that it integrates. Each
 # corner's timing view is written in a session of its own, from constraints without the
 # driving cell, which would otherwise be counted into every arc.
+# $(1) level, $(2) folder of its final layout
 define views_level
-$(BUILD)/$(1)/views.sha: FORCE $(BUILD)/$(1)/final.odb
-	$$(call stamp,$(BUILD)/$(1)/final.sha flow/common/views.tcl $(PNR_ABSTRACT_LEF) $(call sdc_func,$(1)),\
+$(2)/views.sha: FORCE $(2)/final.odb
+	$$(call stamp,$(2)/final.sha flow/common/views.tcl $(PNR_ABSTRACT_LEF) $(call sdc_func,$(1)),\
 	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(view_role_$(corner))))
 
-$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha
-	grep -v set_driving_cell $(call sdc_func,$(1)) > $(BUILD)/$(1)/views.sdc
+$(2)/views.done: $(2)/views.sha
+	grep -v set_driving_cell $(call sdc_func,$(1)) > $(2)/views.sdc
 	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) SIGNOFF_ROLE=$(view_role_$(corner)) LEVEL=$(1) \
-	  $(call flow_env,$(1)) SDC=$(BUILD)/$(1)/views.sdc \
-	  THREADS=$(THREADS) $(PNR) flow/common/views.tcl > $(BUILD)/$(1)/views_$(corner).log 2>&1 \
-	  || { tail -n 30 $(BUILD)/$(1)/views_$(corner).log; exit 1; };)
+	  $(call flow_env,$(1)) BUILD_DIR=$(2) SDC=$(2)/views.sdc \
+	  THREADS=$(THREADS) $(PNR) flow/common/views.tcl > $(2)/views_$(corner).log 2>&1 \
+	  || { tail -n 30 $(2)/views_$(corner).log; exit 1; };)
 	touch $$@
+
+$(addprefix $(2)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).arrival)): $(2)/views.done ;
 endef
-$(foreach level,$(LEVELS),$(eval $(call views_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call views_level,$(level),$(BUILD)/$(level))))
 
 # shift-mode views
 # The die times scan shift through each instance from these. They are written like the
@@ -134,32 +135,33 @@ SHIFT_VIEW_CORNERS := SS FF
 sdc_shift = constraints/$(1)_shift.sdc
 shift_views_$(PARTITION) :=
 shift_views_$(TOP) := $(ABSTRACT)/views_shift.done
-shift_view_env = FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) LEVEL=$(1) SDC=$(BUILD)/$(1)/views_shift.sdc \
+shift_view_env = FLOW_DIR=flow BUILD_DIR=$(2) LEVEL=$(1) SDC=$(2)/views_shift.sdc \
   $(if $(shift_views_$(1)),MACRO_LEFS="$(MACRO_LEFS) $(ABSTRACT)/$(PARTITION).lef" \
     $(foreach corner,$(SHIFT_VIEW_CORNERS),LIBS_$(corner)="$(LIBS_$(corner)) $(ABSTRACT)/$(PARTITION)_shift_$(corner).lib"))
 
 .PHONY: views-shift
-views-shift: $(foreach level,$(LEVELS),$(BUILD)/$(level)/views_shift.done)
+views-shift: $(foreach level,$(LEVELS),$(call layout,$(level))/views_shift.done)
 
+# $(1) level, $(2) folder of its final layout
 define views_shift_level
-$(BUILD)/$(1)/views_shift.sha: FORCE $(BUILD)/$(1)/final.odb $(shift_views_$(1))
-	$$(call stamp,$(BUILD)/$(1)/final.sha flow/common/views_shift.tcl $(call sdc_func,$(1)) $(call sdc_shift,$(1)) \
+$(2)/views_shift.sha: FORCE $(2)/final.odb $(shift_views_$(1))
+	$$(call stamp,$(2)/final.sha flow/common/views_shift.tcl $(call sdc_func,$(1)) $(call sdc_shift,$(1)) \
 	  $(if $(shift_views_$(1)),$(ABSTRACT)/views_shift.sha),$(foreach corner,$(SHIFT_VIEW_CORNERS),$(corner)=$(view_role_$(corner))))
 
-$(BUILD)/$(1)/views_shift.done: $(BUILD)/$(1)/views_shift.sha
+$(2)/views_shift.done: $(2)/views_shift.sha
 	awk -v functional=$(call sdc_func,$(1)) '/^source .*_func\.sdc/ { while ((getline line < functional) > 0) \
-	  if (line !~ /set_driving_cell/) print line; next } { print }' $(call sdc_shift,$(1)) > $(BUILD)/$(1)/views_shift.sdc
-	grep -q '^set constraint_mode shift' $(BUILD)/$(1)/views_shift.sdc
-	grep -q '^create_clock' $(BUILD)/$(1)/views_shift.sdc
-	! grep -qE 'set_driving_cell|_func\.sdc' $(BUILD)/$(1)/views_shift.sdc
-	$(foreach corner,$(SHIFT_VIEW_CORNERS),CORNER=$(corner) SIGNOFF_ROLE=$(view_role_$(corner)) $(call shift_view_env,$(1)) \
-	  THREADS=$(THREADS) $(PNR) flow/common/views_shift.tcl > $(BUILD)/$(1)/views_shift_$(corner).log 2>&1 \
-	  || { tail -n 30 $(BUILD)/$(1)/views_shift_$(corner).log; exit 1; };)
+	  if (line !~ /set_driving_cell/) print line; next } { print }' $(call sdc_shift,$(1)) > $(2)/views_shift.sdc
+	grep -q '^set constraint_mode shift' $(2)/views_shift.sdc
+	grep -q '^create_clock' $(2)/views_shift.sdc
+	! grep -qE 'set_driving_cell|_func\.sdc' $(2)/views_shift.sdc
+	$(foreach corner,$(SHIFT_VIEW_CORNERS),CORNER=$(corner) SIGNOFF_ROLE=$(view_role_$(corner)) $(call shift_view_env,$(1),$(2)) \
+	  THREADS=$(THREADS) $(PNR) flow/common/views_shift.tcl > $(2)/views_shift_$(corner).log 2>&1 \
+	  || { tail -n 30 $(2)/views_shift_$(corner).log; exit 1; };)
 	touch $$@
 
-$(addprefix $(BUILD)/$(1)/$(1)_shift_,$(addsuffix .lib,$(SHIFT_VIEW_CORNERS))): $(BUILD)/$(1)/views_shift.done ;
+$(addprefix $(2)/$(1)_shift_,$(addsuffix .lib,$(SHIFT_VIEW_CORNERS))): $(2)/views_shift.done ;
 endef
-$(foreach level,$(LEVELS),$(eval $(call views_shift_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call views_shift_level,$(level),$(BUILD)/$(level))))
 
 # floorplan targets
 # The check holds each placed level to the floorplan and scan targets. Each case
