@@ -49,3 +49,42 @@ katherine_dtl,setup_slack_ns,0.024552
 katherine_dtl,synth_cells,9135
 katherine_dtl,timed_endpoints,28131
 katherine_dtl,wire_length_um,215939
+katherine_dtl_eco,bench_cal_race_new,8
+katherine_dtl_eco,bench_cal_race_old,27
+katherine_dtl_eco,bench_cal_write_idle_cycles,8
+katherine_dtl_eco,bench_cal_write_read_cycles,7
+katherine_dtl_eco,bench_clamp_beats,4841
+katherine_dtl_eco,bench_cycles,13137
+katherine_dtl_eco,bench_faults_injected,53
+katherine_dtl_eco,bench_idle_end_ns,17438.4
+katherine_dtl_eco,bench_idle_start_ns,16438.8
+katherine_dtl_eco,bench_lane_fill_pct,94.291
+katherine_dtl_eco,bench_latency_max_cycles,55
+katherine_dtl_eco,bench_latency_min_cycles,51
+katherine_dtl_eco,bench_mask_change_max_cycles,3
+katherine_dtl_eco,bench_mask_change_min_cycles,3
+katherine_dtl_eco,bench_mask_changes_seen,24
+katherine_dtl_eco,bench_mask_framing_delay_cycles,134
+katherine_dtl_eco,bench_mask_image_flags,4096
+katherine_dtl_eco,bench_mask_images,4112
+katherine_dtl_eco,bench_mask_ready_delay_cycles,294
+katherine_dtl_eco,bench_pop_latency_beats,1536
+katherine_dtl_eco,bench_pop_latency_max_cycles,44
+katherine_dtl_eco,bench_pop_latency_min_cycles,44
+katherine_dtl_eco,bench_readout_end_ns,16297.1
+katherine_dtl_eco,bench_readout_start_ns,8583.35
+katherine_dtl_eco,bench_workload_end_ns,16368.8
+katherine_dtl_eco,bench_workload_start_ns,6988.99
+katherine_dtl_eco,cell_area_um2,3239.59
+katherine_dtl_eco,core_area_um2,269992
+katherine_dtl_eco,die_area_um2,272387
+katherine_dtl_eco,excepted_endpoints,2060
+katherine_dtl_eco,exceptions,17
+katherine_dtl_eco,hold_slack_ns,0.001652
+katherine_dtl_eco,max_delays_ns,10.714
+katherine_dtl_eco,period_ns,0.714
+katherine_dtl_eco,power_mw,528.291
+katherine_dtl_eco,setup_slack_ns,0.015204
+katherine_dtl_eco,synth_cells,9165
+katherine_dtl_eco,timed_endpoints,28226
+katherine_dtl_eco,wire_length_um,217334
