@@ -51,7 +51,8 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sha
 # Each step reads the database of the step before, starting from the released top's final
 # database, and saves its own. The released database is only read.
 ECO_START := $(BUILD)/$(TOP)/final.odb
-ECO_COMMON := flow/katherine_dtl/eco_mask_common.tcl $(addprefix flow/common/,kit.tcl stage.tcl chains.tcl)
+ECO_COMMON := flow/katherine_dtl/eco_mask_common.tcl flow/katherine_dtl/eco_mask_budgets.tcl \
+  $(addprefix flow/common/,kit.tcl stage.tcl chains.tcl)
 eco_env = $(call flow_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/synth.v \
   RELEASED_NETLIST=$(call synth_netlist,$(TOP)) ECO_START=$(ECO_START)
 eco_run = $(eco_env) THREADS=$(THREADS) $(PNR) flow/katherine_dtl/eco_mask_$(1).tcl > $(ECO_BUILD)/eco_$(1).log 2>&1 \
