@@ -75,10 +75,11 @@ endef
 $(eval $(call eco_step,place,netlist))
 $(eval $(call eco_step,scan,place))
 $(eval $(call eco_step,route,scan))
+$(eval $(call eco_step,hold,route))
 
 # fill and the hand-off files of the ECO layout
-$(ECO_BUILD)/final.sha: FORCE $(ECO_BUILD)/eco_route.odb
-	$(call stamp,$(ECO_BUILD)/eco_route.sha $(ECO_COMMON) flow/katherine_dtl/eco_mask_final.tcl flow/common/final.tcl)
+$(ECO_BUILD)/final.sha: FORCE $(ECO_BUILD)/eco_hold.odb
+	$(call stamp,$(ECO_BUILD)/eco_hold.sha $(ECO_COMMON) flow/katherine_dtl/eco_mask_final.tcl flow/common/final.tcl)
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.sha
 	$(call eco_run,final)

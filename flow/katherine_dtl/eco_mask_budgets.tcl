@@ -1,8 +1,9 @@
 # Port budgets of the flat chip for the repairs of the flag mask ECO. The procedures are those
-# of the released top's ECO stage (flow/katherine_dtl/eco.tcl), which stays as it is so that
-# the release rebuilds; the ECO's repairs need them too, since its command paths from the
-# input ports meet the top's own budgets but not the flat chip's, which are later by the
-# distance between the two mean clock arrivals.
+# of the released top's ECO stage (flow/katherine_dtl/eco.tcl), with the corner of the hold
+# shift as an argument; that stage stays as it is, so that the release rebuilds. The ECO's
+# repairs need them too, since its command paths from the input ports meet the top's own
+# budgets but not the flat chip's, which are later by the distance between the two mean clock
+# arrivals.
 
 # port budgets of the flat chip
 # Flat across the hierarchy, the port budgets follow the mean clock arrival of every register
@@ -84,7 +85,7 @@ proc flat_mean_arrival {clock corner} {
 
 # This session's budgets count from the reference pin that the constraints chose over both
 # corners, so each shift is the flat mean less that pin's arrival at its corner.
-proc eco_repair_budgets {} {
+proc eco_repair_budgets {{hold_corner FF}} {
   set written [file join $::env(BUILD_DIR) eco_written.sdc]
   write_sdc $written
   set channel [open $written]
@@ -107,9 +108,9 @@ proc eco_repair_budgets {} {
   }
   set reference [get_pins $references]
   set input_shift [expr {[flat_mean_arrival core_clk SS] - [midway_arrival $reference core_clk SS]}]
-  set hold_shift [expr {[flat_mean_arrival core_clk FF] - [midway_arrival $reference core_clk FF]}]
-  puts [format "repair budgets: core_clk inputs %.1f ps later (SS), outputs' hold %.1f ps longer (FF), from %s" \
-    $input_shift $hold_shift $references]
+  set hold_shift [expr {[flat_mean_arrival core_clk $hold_corner] - [midway_arrival $reference core_clk $hold_corner]}]
+  puts [format "repair budgets: core_clk inputs %.1f ps later (SS), outputs' hold %.1f ps longer (%s), from %s" \
+    $input_shift $hold_shift $hold_corner $references]
 
   set count 0
   foreach line $budgets {

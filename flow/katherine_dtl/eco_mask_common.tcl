@@ -3,10 +3,11 @@ source [file join $::env(FLOW_DIR) common stage.tcl]
 source [file join $::env(FLOW_DIR) common chains.tcl]
 set_thread_count $::env(THREADS)
 
-# Opens the database that a step starts from, at both corners, with the functional
-# constraints and the layers of the released routing.
-proc eco_open {database} {
-  read_libraries {SS FF}
+# Opens the database that a step starts from, at its corners (SS and FF unless given), with
+# the functional constraints and the layers of the released routing.
+proc eco_open {database {corners {SS FF}}} {
+  set ::eco_corners $corners
+  read_libraries $corners
   read_db $database
   source [file join $::env(PLATFORM_DIR) setRC.tcl]
   set ::clock_tree_built 1
@@ -111,28 +112,32 @@ proc report_paths {step when} {
     if {$pins ne "all"} {
       report_checks -path_delay max -corner SS -to $pins -digits 1 -fields {slew cap fanout} -sort_by_slack \
         >> $::env(BUILD_DIR)/reports/eco_$step.$when.$group.rpt
-      report_checks -path_delay min -corner FF -to $pins -digits 1 -fields {slew cap fanout} -sort_by_slack \
+      report_checks -path_delay min -corner [lindex $::eco_corners end] -to $pins -digits 1 -fields {slew cap fanout} \
+        -sort_by_slack \
         >> $::env(BUILD_DIR)/reports/eco_$step.$when.$group.rpt
     }
-    foreach corner {SS FF} {
+    foreach corner $::eco_corners {
       append line [format "  %s setup %7s hold %7s" $corner [worst_slack_to $pins $corner max] \
         [worst_slack_to $pins $corner min]]
     }
     puts $out $line
   }
-  set role [array get ::env SIGNOFF_ROLE]
-  set ::env(SIGNOFF_ROLE) fast
-  read_sdc $::env(SDC)
-  dict for {group pins} [path_groups] {
-    puts $out [format "%-6s %-7s  FF hold, fast constraints %7s" $when $group [worst_slack_to $pins FF min]]
+  if {"FF" in $::eco_corners} {
+    set role [array get ::env SIGNOFF_ROLE]
+    set ::env(SIGNOFF_ROLE) fast
+    read_sdc $::env(SDC)
+    dict for {group pins} [path_groups] {
+      puts $out [format "%-6s %-7s  FF hold, fast constraints %7s" $when $group [worst_slack_to $pins FF min]]
+    }
+    unset ::env(SIGNOFF_ROLE)
+    array set ::env $role
+    read_sdc $::env(SDC)
   }
-  unset ::env(SIGNOFF_ROLE)
-  array set ::env $role
-  read_sdc $::env(SDC)
   close $out
 }
 
 proc eco_begin {step} {
+  set ::eco_step $step
   file mkdir $::env(BUILD_DIR)/reports
   foreach file [glob -nocomplain $::env(BUILD_DIR)/reports/eco_$step.*] {
     file delete $file
@@ -385,4 +390,47 @@ proc legalize_new_cells {} {
     }
   }
   check_placement -verbose
+}
+
+# Every net with a pin on a new cell, and every net whose pins an edit changed, loses its
+# wiring and is routed again. All other wiring stays, M8 and M9 with the grid included.
+proc route_touched {round} {
+  set block [ord::get_db_block]
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set touched [expr {[odb::dbBoolProperty_find $net eco_touched] ne "NULL"}]
+    foreach iterm [$net getITerms] {
+      if {[eco_added [$iterm getInst]]} {
+        set touched 1
+        break
+      }
+    }
+    if {$touched} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted $net
+    }
+  }
+  puts "round $round, nets routed again: [llength $rerouted]"
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/eco_$::eco_step.congestion.rpt
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/eco_${::eco_step}_$round.drc -verbose 1
+  foreach net $rerouted {
+    set property [odb::dbBoolProperty_find $net eco_touched]
+    if {$property ne "NULL"} {
+      odb::dbProperty_destroy $property
+    }
+  }
+}
+
+# parasitics of the step's wiring, for each of its corners
+proc extract {step} {
+  extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+  write_spef $::env(BUILD_DIR)/eco_$step.spef
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $::env(BUILD_DIR)/eco_$step.spef
+  }
 }

@@ -1,8 +1,8 @@
 source [file join $::env(FLOW_DIR) katherine_dtl eco_mask_common.tcl]
-eco_open $::env(BUILD_DIR)/eco_route.odb
+eco_open $::env(BUILD_DIR)/eco_hold.odb
 eco_begin final
 foreach corner {SS FF} {
-  read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
+  read_spef -corner $corner $::env(BUILD_DIR)/eco_hold.spef
 }
 report_paths final before
 

@@ -7,40 +7,6 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 report_paths route before
 
-# Every net with a pin on a new cell, and every net whose pins an edit changed, loses its
-# wiring and is routed again. All other wiring stays, M8 and M9 with the grid included.
-proc route_touched {round} {
-  set block [ord::get_db_block]
-  set rerouted {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set touched [expr {[odb::dbBoolProperty_find $net eco_touched] ne "NULL"}]
-    foreach iterm [$net getITerms] {
-      if {[eco_added [$iterm getInst]]} {
-        set touched 1
-        break
-      }
-    }
-    if {$touched} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend rerouted $net
-    }
-  }
-  puts "round $round, nets routed again: [llength $rerouted]"
-  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/eco_route.congestion.rpt
-  detailed_route -output_drc $::env(BUILD_DIR)/reports/eco_route_$round.drc -verbose 1
-  foreach net $rerouted {
-    set property [odb::dbBoolProperty_find $net eco_touched]
-    if {$property ne "NULL"} {
-      odb::dbProperty_destroy $property
-    }
-  }
-}
-
 # released drivers that the change loads
 # Repair keeps every released cell in its place and size, so a released net that gains sinks
 # of the change slows its released paths by the new wire, and the command paths from cmd_data
@@ -95,21 +61,13 @@ proc isolate_new_sinks {margin cell} {
   puts "released nets whose new sinks were isolated: $isolated"
 }
 
-proc extract {} {
-  extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-  write_spef $::env(BUILD_DIR)/eco_route.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
-  }
-}
-
 # first route
 # The new nets are routed as they stand, so that repair sees extracted wiring on every net,
 # as the released ECO stage does.
 define_process_corner -ext_model_index 0 X
 global_route -start_incremental
 route_touched 1
-extract
+extract route
 report_paths route routed
 
 # repair
@@ -151,7 +109,7 @@ check_placement -verbose
 
 # The database is written before extraction, since extraction drops the router's patches.
 save_stage eco_route
-extract
+extract route
 report_paths route after
 eco_report route
 report_clock_tree eco_route
