@@ -489,8 +489,9 @@ position inverted in the mask write by the mask_resets run. The mask
 runs fail on the release 1.0 RTL, which takes every opcode 5 header as
 malformed, while the errors run passes there.
 
-The layout ECO of the change is covered by the own checks ``scan_shift``,
-``floorplan`` and ``clock_slew`` on the ECO layout (Design review, E4).
+The own checks ``scan_shift``, ``floorplan`` and ``clock_slew`` run on the
+ECO layout (Design review, E4), as every own check of ``make signoff`` does
+in release 1.1.
 
 Figures
 -------

@@ -80,11 +80,11 @@ katherine_dtl_eco,core_area_um2,269992
 katherine_dtl_eco,die_area_um2,272387
 katherine_dtl_eco,excepted_endpoints,2060
 katherine_dtl_eco,exceptions,17
-katherine_dtl_eco,hold_slack_ns,0.001652
+katherine_dtl_eco,hold_slack_ns,0.004528
 katherine_dtl_eco,max_delays_ns,10.714
 katherine_dtl_eco,period_ns,0.714
 katherine_dtl_eco,power_mw,528.291
-katherine_dtl_eco,setup_slack_ns,0.015204
+katherine_dtl_eco,setup_slack_ns,0.02232
 katherine_dtl_eco,synth_cells,9165
 katherine_dtl_eco,timed_endpoints,28226
-katherine_dtl_eco,wire_length_um,217334
+katherine_dtl_eco,wire_length_um,217401
