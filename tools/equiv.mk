@@ -63,9 +63,10 @@ define equiv_final_run
 	  if [ $$code -ne 0 ]; then grep -E 'Verdict|diagnosis' run.log | cut -c1-300 | head -n 12; exit 1; fi
 endef
 
+# rtl_files is set after this file is included, so it is expanded in the recipe.
 define equiv_final_level
 equiv-final-$(1): | $$$$(KIT_DONE)
-	$$(call equiv_final_run,$(1),$(EQUIV_NETLIST_$(1)),$(EQUIV_FINAL)/$(1),$(call rtl_files,$(1)),$(EQUIV_HINTS_$(1)),\
+	$$(call equiv_final_run,$(1),$(EQUIV_NETLIST_$(1)),$(EQUIV_FINAL)/$(1),$$(call rtl_files,$(1)),$(EQUIV_HINTS_$(1)),\
 	  $(BUILD)/$(1)/synth.v)
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_final_level,$(level))))
