@@ -7,12 +7,14 @@ CI_CHECKS ?= lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
 ci_step = { printf '%s\n' "== $(1)"; if $(2) > $(CI_LOG)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_LOG)/summary; tail -n 3 $(CI_LOG)/$(1).log; else echo "fail $(1)" >> $(CI_LOG)/summary; tail -n 40 $(CI_LOG)/$(1).log; fi; }
 
-.PHONY: ci ci-function ci-unit ci-place ci-after-place ci-late ci-early ci-layout ci-checks ci-routed ci-equiv ci-eco ci-summary
+.PHONY: ci ci-function ci-unit ci-place ci-after-place ci-late ci-early ci-layout ci-checks ci-routed ci-equiv ci-eco
+.PHONY: ci-function-eco ci-summary
 .PHONY: $(foreach level,$(CI_LEVELS),ci-function-$(level) ci-early-$(level))
 
 # The partition's function checks and the unit test need no layout, so they run beside the
-# flow. The top's sign-off configuration reads the bump points that its placement writes, so
-# its function checks start once both levels are placed and run beside the rest of the flow.
+# flow. The top's sign-off configurations, the ECO's too, read the bump points that its
+# placement writes, so their function checks start once both levels are placed and run beside
+# the rest of the flow.
 # The early runs of both levels then run side by side. At most 14 threads run at once: the
 # flow's 8 and the function checks' 3 each.
 ci:
@@ -29,16 +31,17 @@ $(foreach level,$(CI_LEVELS),ci-function-$(level)):
 ci-unit:
 	@$(call ci_step,linearizer-unit,bash tests/linearizer/run.sh)
 	@$(call ci_step,make-prerequisites,python3 tests/make/prerequisites.py Makefile)
-	@$(call ci_step,make-prerequisites-bad,$(MAKE_PREREQUISITES_BAD))
+	@$(call ci_step,make-prerequisites-bad,$(call make_prerequisites_bad,make_prerequisites_late))
+	@$(call ci_step,make-recipe-bad,$(call make_prerequisites_bad,make_recipe_late))
 
-# the same test on the makefiles with one prerequisite named before its variable
-MAKE_PREREQUISITES_BAD = { ! python3 tests/make/prerequisites.py Makefile tests/cases/make_prerequisites_late.mk \
-  > $(CI_LOG)/make-prerequisites-late.log 2>&1 && grep -xF "$$(cat tests/cases/make_prerequisites_late.expect)" \
-  $(CI_LOG)/make-prerequisites-late.log; }
+# the same test on the makefiles with one prerequisite, or one recipe that $(eval) writes,
+# named before its variable
+make_prerequisites_bad = { ! python3 tests/make/prerequisites.py Makefile tests/cases/$(1).mk \
+  > $(CI_LOG)/$(1).log 2>&1 && grep -xF "$$(cat tests/cases/$(1).expect)" $(CI_LOG)/$(1).log; }
 
 ci-layout:
 	-$(MAKE) --no-print-directory ci-place
-	-$(MAKE) --no-print-directory -O ci-function-$(TOP) ci-after-place
+	-$(MAKE) --no-print-directory -O ci-function-$(TOP) ci-function-eco ci-after-place
 
 ci-after-place:
 	-$(MAKE) --no-print-directory ci-late
@@ -75,13 +78,17 @@ ci-equiv:
 	@$(call ci_step,equiv-final,$(MAKE) --no-print-directory equiv-final)
 	@$(call ci_step,equiv-final-bad,$(MAKE) --no-print-directory equiv-final-bad)
 
-# release 1.1: the flag mask ECO on the top's final database, the lock, design and bench
-# checks of its sign-off configuration on the patched sources, and the equivalence of its
-# netlist with them (with the released netlist, which must fail)
+# release 1.1
+# The lock, design and bench checks of the ECO's configuration need only the patched sources
+# and the bump points, so they run beside the flow like the top's. The ECO stage runs on the
+# top's final database, and its netlist is proved equal to the patched RTL (and the released
+# netlist must fail).
+ci-function-eco:
+	@$(call ci_step,function-$(TOP)_eco,$(MAKE) --no-print-directory eco-src \
+	  && signoff run signoff/$(TOP)_eco.toml --only lock$(comma)design$(comma)bench --out build/signoff/ci-$(TOP)_eco -j 3)
+
 ci-eco:
 	@$(call ci_step,eco-mask,$(MAKE) --no-print-directory THREADS=8 eco-mask)
-	@$(call ci_step,function-$(TOP)_eco,signoff run signoff/$(TOP)_eco.toml --only lock$(comma)design$(comma)bench \
-	  --out build/signoff/ci-$(TOP)_eco -j 3)
 	@$(call ci_step,equiv-eco,$(MAKE) --no-print-directory equiv-eco)
 	@$(call ci_step,equiv-eco-bad,$(MAKE) --no-print-directory equiv-eco-bad)
 
