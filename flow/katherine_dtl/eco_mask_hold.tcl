@@ -24,7 +24,7 @@ set held [hold_released]
 set held_nets [hold_untouched_nets]
 eco_repair_budgets TT
 unset_dont_use {HB*xp*_ASAP7*}
-repair_timing -hold -hold_margin 3 -setup_margin 10
+repair_timing -hold -hold_margin 1 -setup_margin 10
 set_dont_use {*xp*_ASAP7*}
 read_sdc $::env(SDC)
 release_held [concat $held $held_nets]

@@ -92,7 +92,8 @@ connect_pin $shift $previous
 # The new cells' pins on the scan_en and test_mode trees move to a leaf buffer of their own,
 # since the leaf nearest to them cannot take fourteen more loads within the slew limit. The
 # buffer hangs on the net that feeds the nearest leaf, and is held from repair like the rest
-# of the tree.
+# of the tree. A BUFx4f there left the fourteen SE pins at 75.6 ps at SS once routed, over
+# the 75 ps limit, so the leaf is a BUFx6f.
 proc enable_leaf {port} {
   set block [ord::get_db_block]
   set tree {}
@@ -137,7 +138,7 @@ proc enable_leaf {port} {
     }
   }
   set trunk [[[lindex $nearest 1] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] ${port}_tree_eco]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] ${port}_tree_eco]
   set output [odb::dbNet_create $block ${port}_tree_eco_out]
   mark_added $buffer
   mark_touched $output
