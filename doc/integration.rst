@@ -10,11 +10,69 @@ stream and the safety flags with the die on ``core_clk`` at its north edge.
 It brings its own clock trees, reset synchronizers, scan chains and supply
 mesh, and it is fed from a bump array over its own area.
 
-Every figure comes from one clean build of a5c68c3, release 1.0.1. Its top
-is the layout of ef2c08a, and its partition the layout first built at 7892dc4, which later
-commits rebuild byte for byte (final DEF checksums 29cc1546e4e68476 and
-a02f16b4c2a42d8f, the first 16 hex digits of their SHA-256). The runs and
-records behind every figure are listed under Sources.
+Every figure comes from one clean build of a5c68c3, release 1.0.1, unless
+Release 1.1 below gives it again. Its top is the layout of ef2c08a, and its
+partition the layout first built at 7892dc4, which later commits rebuild byte
+for byte (final DEF checksums 29cc1546e4e68476 and a02f16b4c2a42d8f, the
+first 16 hex digits of their SHA-256). The runs and records behind every
+figure are listed under Sources.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the flag mask (Interface chapter, Flag mask) by a
+functional ECO of the top's own logic in its north strip, between the
+command decoder and the safety collector (final DEF checksum
+b7706486aa023568). The pins, the outline, the layers, the supply mesh and
+bumps, the partitions and every constraint are those of release 1.0.1, and
+so are the figures that follow from them. The die sees one change of
+behaviour: a ``FLAG_MASK`` command can stop a class of flag pulses, and
+every class is reported from the core reset until the host masks it. The
+figures below are those that the ECO moves, from the working build of
+1a5cd4c (``runs/katherine_dtl-eco-mask.rst``). Release 1.1 is not yet named
+by a clean build (README, Status).
+
+.. list-table:: Figures that release 1.1 changes
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+     - Run
+   * - ``core_clk`` latest arrival, flat, SS
+     - 482.4 ps
+     - 485.2 ps (a mask flop)
+     - own checks, clock_insertion
+   * - ``core_clk`` skew, flat, SS and FF
+     - 46.4 ps, 49.5 ps
+     - 49.3 ps, 49.5 ps
+     - own checks, clock_skew
+   * - top's setup slack, SS
+     - +24.6 ps
+     - +22.3 ps
+     - top run
+   * - top's hold slack, FF and TT
+     - +12.0 ps (FF)
+     - +11.0 ps (FF), +5.4 ps (TT)
+     - top run
+   * - flat setup at SS, hold at FF
+     - +8.85 ps, +5.77 ps
+     - +8.10 ps, +5.18 ps
+     - own checks, flat_timing
+   * - scan chain 2, flops in all chains
+     - 12,364, 76,892
+     - 12,378, 76,906
+     - own checks, scan_shift
+   * - top's flops behind clock gates
+     - 96.58%
+     - 96.60% (4,256 of 4,406)
+     - own checks, gated_flops
+
+The top run here is the ECO's release run on the working build of 1a5cd4c
+(SIGNOFF PASS, 31 checks), and the own checks are those of ``make
+own-checks`` on the same build. Power, drop, clock slew and trunks, the
+ports' budgets and the hand-off views' agreement with the layout are as
+below.
 
 Placement
 ---------

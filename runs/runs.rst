@@ -241,6 +241,56 @@ the reasoning of each level.
      - 0
      - 3,790
      - top routing, ninth run
+   * - 4d5e344
+     - katherine_dtl (flag mask ECO)
+     - ECO and fill
+     - +15.2
+     - 0
+     - +5.1 (+1.7 at TT)
+     - 0
+     - 0
+     - 3,239.6
+     - flag mask ECO, first run
+   * - f134100
+     - katherine_dtl (flag mask ECO)
+     - ECO and fill
+     - +23.7
+     - 0
+     - +7.4 (-3.1 at TT)
+     - 0
+     - 0
+     - 3,240.9
+     - flag mask ECO, flat budgets and isolating buffers
+   * - e562023
+     - katherine_dtl (flag mask ECO)
+     - ECO, TT hold and fill
+     - +22.3
+     - 0
+     - +11.8 (+4.5 at TT)
+     - 0
+     - 0
+     - 3,241.3
+     - flag mask ECO, TT hold step
+   * - 2f62a4b
+     - katherine_dtl (flag mask ECO)
+     - clean build, ECO and fill
+     - +22.3
+     - 0
+     - +11.8 (+4.5 at TT)
+     - 0
+     - not run
+     - 3,241.3
+     - flag mask ECO, clean build (slew 75.6 ps at 14 SE pins)
+   * - 1a5cd4c
+     - katherine_dtl (flag mask ECO)
+     - ECO, TT hold and fill
+     - +22.3
+     - 0
+     - +11.0 (+5.4 at TT)
+     - 0
+     - 0
+     - 3,241.2
+     - flag mask ECO, whole run
 
 Records
 -------
@@ -254,6 +304,11 @@ Records
 * ``katherine_dtl-signoff.rst``: the top's whole sign-off run.
 * ``release-1.0.rst``: the clean build of release 1.0, its whole runs and
   own checks.
+* ``release-1.0.1.rst``: the clean build of release 1.0.1.
+* ``katherine_dtl-eco-mask.rst``: the flag mask ECO of release 1.1, its
+  steps, the flat timing miss of its first run, the TT hold miss of its
+  second, the slew miss of the clean build of 2f62a4b, and its whole
+  sign-off run.
 * ``handoff-views.rst``: the hand-off views read back against the final
   layouts.
 * ``handoff-clock-report.rst``: the trunk-layer and derate report of the
