@@ -22,10 +22,10 @@ The run below was made at 1a5cd4c on the working build of release 1.0's
 layouts, at eight threads. A clean checkout of 2f62a4b, one scan and hold
 change earlier, built the same layouts of release 1.0.1 and an ECO with the
 same final DEF as the working build of that commit, so the stage repeats
-exactly. Each step counts against its own start. Slack is setup at SS and hold at FF under the fast corner's own
-constraints (at TT under the slow role's in the hold step); the netlist and
-placement steps time on placement estimates, the later steps on extracted
-wiring.
+exactly. Each step counts against its own start. Slack is setup at SS and
+hold at FF under the fast corner's own constraints (at TT under the slow
+role's in the hold step); the netlist and placement steps time on placement
+estimates, the later steps on extracted wiring.
 
 .. list-table::
    :header-rows: 1
