@@ -8,7 +8,7 @@ CI_CHECKS ?= lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 ci_step = { printf '%s\n' "== $(1)"; if $(2) > $(CI_LOG)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_LOG)/summary; tail -n 3 $(CI_LOG)/$(1).log; else echo "fail $(1)" >> $(CI_LOG)/summary; tail -n 40 $(CI_LOG)/$(1).log; fi; }
 
 .PHONY: ci ci-function ci-unit ci-place ci-after-place ci-late ci-early ci-layout ci-checks ci-routed ci-equiv ci-eco
-.PHONY: ci-function-eco ci-summary
+.PHONY: ci-function-eco ci-released ci-summary
 .PHONY: $(foreach level,$(CI_LEVELS),ci-function-$(level) ci-early-$(level))
 
 # The partition's function checks and the unit test need no layout, so they run beside the
@@ -43,10 +43,15 @@ ci-layout:
 	-$(MAKE) --no-print-directory ci-place
 	-$(MAKE) --no-print-directory -O ci-function-$(TOP) ci-function-eco ci-after-place
 
+# Once routed, the checks on the released layouts and their equivalence run one after another,
+# beside the ECO stage and its equivalence (8 threads and one).
 ci-after-place:
 	-$(MAKE) --no-print-directory ci-late
 	-$(MAKE) --no-print-directory -O ci-early
-	-$(MAKE) --no-print-directory ci-checks ci-routed ci-equiv ci-eco
+	-$(MAKE) --no-print-directory -O -j 2 ci-released ci-eco
+
+ci-released:
+	-$(MAKE) --no-print-directory -j 1 ci-checks ci-routed ci-equiv
 
 # both levels placed, and the partition's GDS, which the top's configuration names
 ci-place:
