@@ -28,9 +28,9 @@ bumps, the partitions and every constraint are those of release 1.0.1, and
 so are the figures that follow from them. The die sees one change of
 behaviour: a ``FLAG_MASK`` command can stop a class of flag pulses, and
 every class is reported from the core reset until the host masks it. The
-figures below are those that the ECO moves, from the working build of
-1a5cd4c (``runs/katherine_dtl-eco-mask.rst``). Release 1.1 is not yet named
-by a clean build (README, Status).
+figures below are those that the ECO moves, from the clean build of
+69654cc, which names release 1.1 (``runs/release-1.1.rst``,
+``runs/katherine_dtl-eco-mask.rst``).
 
 .. list-table:: Figures that release 1.1 changes
    :header-rows: 1
@@ -68,9 +68,9 @@ by a clean build (README, Status).
      - 96.60% (4,256 of 4,406)
      - own checks, gated_flops
 
-The top run here is the ECO's release run on the working build of 1a5cd4c
+The top run here is the ECO's release run on the clean build of 69654cc
 (SIGNOFF PASS, 31 checks), and the own checks are those of ``make
-own-checks`` on the same build. Power, drop, clock slew and trunks, the
+signoff`` on the same build. Power, drop, clock slew and trunks, the
 ports' budgets and the hand-off views' agreement with the layout are as
 below.
 
@@ -686,7 +686,7 @@ Each shift view is read back against its level's own shift-mode timing of
 the final layout, with the standalone shift SDC of its corner, as the
 functional views are. The top's layout is timed with the partition's shift
 views. The figures below come from the own check handoff of ``make signoff`` on
-the clean build of a5c68c3 (release 1.0.1). Every
+the clean build of 69654cc (release 1.1), the top's from the ECO's layout. Every
 figure agrees within 1 ps or 1%, except that late output arrivals read later
 from the view, as in the functional views, within the 4.5% allowed.
 
@@ -706,11 +706,11 @@ from the view, as in the functional views, within the 4.5% allowed.
      - 3.27
      - 10.28
    * - top, input slack, late and early
-     - 0.32, 0.22
-     - 0.30, 0.15
+     - 0.41, 0.32
+     - 0.38, 0.26
    * - top, output arrival, early
      - 1.22
-     - 0.57
+     - 0.58
    * - top, output arrival, late
      - 4.47
      - 15.23

@@ -9,9 +9,13 @@ with the functional constraints less their driving cell. The partition's
 views are the ones that the top's flow integrates.
 
 The figures below come from the own check handoff of ``make signoff`` on the
-clean build of a5c68c3 (release 1.0.1), and equal those of release 1.0's
-clean build of 40fee1c and of the first readback on the same layouts (final DEF checksums a02f16b4c2a42d8f for the partition
-and 29cc1546e4e68476 for the top, the first 16 hex digits of their SHA-256).
+clean build of 69654cc (release 1.1): the partition's views from its final
+layout (final DEF checksum a02f16b4c2a42d8f, the first 16 hex digits of its
+SHA-256), the top's from the flag mask ECO's (b7706486aa023568). The
+partition's figures equal those of release 1.0.1 (a5c68c3) and release 1.0
+(40fee1c); the top's differ from those of the released top
+(29cc1546e4e68476) by at most 0.18 ps, at the command inputs, whose cones
+the ECO changed.
 
 Abstracts and constraints
 -------------------------
@@ -58,13 +62,13 @@ every input and the late and early arrival at every output.
      - 3.20
      - 10.28
    * - top, input slack, late and early
-     - 0.32, 0.19
-     - 0.30, 0.16
-     - 0.30, 0.15
+     - 0.41, 0.32
+     - 0.48, 0.29
+     - 0.38, 0.26
    * - top, output arrival, early
      - 1.22
      - 0.53
-     - 0.57
+     - 0.58
    * - top, output arrival, late
      - 4.47
      - 4.39
@@ -92,11 +96,11 @@ layout with the standalone shift SDC:
      - 0.65, 3.27
      - 0.27, 10.28
    * - top, input slack, late and early
-     - 0.32, 0.22
-     - 0.30, 0.15
+     - 0.41, 0.32
+     - 0.38, 0.26
    * - top, output arrival, early and late
      - 1.22, 4.47
-     - 0.57, 15.23
+     - 0.58, 15.23
 
 Every figure lies within 1 ps or 1%, late output arrivals aside, which read
 later within the 4.5% allowance as in the functional views. In shift mode

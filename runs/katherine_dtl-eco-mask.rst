@@ -139,6 +139,14 @@ SIGNOFF PASS: 31 checks passed, and antenna, rebuilt and faults had nothing
 to judge. The partition's release run on the clean build of 2f62a4b, the
 same layout as release 1.0.1, said SIGNOFF PASS with 29 checks.
 
+The clean build of 69654cc, which names release 1.1 (``runs/release-1.1.rst``),
+rebuilt the same final DEF and ran the same release run of the ECO's top
+from ``make signoff SIGNOFF_FLAGS=--release`` (70 minutes, nothing beside
+it): SIGNOFF PASS with 31 checks and every figure below unchanged, drc in
+4,208 s on 555 windows, with the same 560,282 markers in the rules that
+stock blocks break too. The partition's run there said SIGNOFF PASS with 29
+checks.
+
 .. code-block:: text
 
    PASS  electrical   19 of 19 items passed, 177 s
@@ -251,6 +259,10 @@ a mask flop (485.2 ps, against 482.4 ps in release 1.0.1). The hand-off
 views of the ECO's top read back with no figure beyond 1 ps and 1% at any
 corner or mode, and ``make handoff`` on the same build then ended with exit
 0, every view read back.
+
+The own checks of ``make signoff`` on the clean build of 69654cc, release
+1.1, passed 34 of 34 with the same figures, ir_split included, and its
+``make handoff`` ended with exit 0 (``runs/release-1.1.rst``).
 
 Not run or open
 ---------------

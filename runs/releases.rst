@@ -23,3 +23,8 @@ verdicts and main figures.
      - a5c68c3
      - a02f16b4c2a42d8f, 29cc1546e4e68476 (release 1.0's layouts)
      - ``runs/release-1.0.1.rst``
+   * - 1.1
+     - 69654cc
+     - a02f16b4c2a42d8f, b7706486aa023568 (the flag mask ECO of release
+       1.0.1's top, 29cc1546e4e68476)
+     - ``runs/release-1.1.rst``

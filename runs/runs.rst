@@ -291,6 +291,16 @@ the reasoning of each level.
      - 0
      - 3,241.2
      - flag mask ECO, whole run
+   * - 69654cc
+     - katherine_dtl (flag mask ECO)
+     - clean build, ECO, TT hold and fill
+     - +22.3
+     - 0
+     - +11.0 (+5.4 at TT)
+     - 0
+     - 0
+     - 3,241.2
+     - release 1.1, clean build
 
 Records
 -------
@@ -305,6 +315,8 @@ Records
 * ``release-1.0.rst``: the clean build of release 1.0, its whole runs and
   own checks.
 * ``release-1.0.1.rst``: the clean build of release 1.0.1.
+* ``release-1.1.rst``: the clean build of release 1.1, its whole runs and
+  own checks.
 * ``katherine_dtl-eco-mask.rst``: the flag mask ECO of release 1.1, its
   steps, the flat timing miss of its first run, the TT hold miss of its
   second, the slew miss of the clean build of 2f62a4b, and its whole
