@@ -15,8 +15,15 @@ ci_step = { printf '%s\n' "== $(1)"; if $(2) > $(CI_LOG)/$(1).log 2>&1; then ech
 # flow. The top's sign-off configurations, the ECO's too, read the bump points that its
 # placement writes, so their function checks start once both levels are placed and run beside
 # the rest of the flow.
-# The early runs of both levels then run side by side. At most 14 threads run at once: the
-# flow's 8 and the function checks' 3 each.
+# The early runs of both levels then run side by side.
+# The top's function checks (its mutants most of all) and the partition's early run are the
+# longest steps after placement, so they take 5 cores, the others 3. At most 16 threads run at
+# once, for the minutes in which the flow's 8 finish beside the top's 5 and the other function
+# checks' 3; beside the early runs 13, beside the ECO stage and the equivalence checks 15.
+ci_jobs_$(PARTITION) := 3
+ci_jobs_$(TOP) := 5
+ci_early_jobs_$(PARTITION) := 5
+ci_early_jobs_$(TOP) := 3
 ci:
 	rm -rf $(CI_LOG)
 	mkdir -p $(CI_LOG)
@@ -26,7 +33,7 @@ ci:
 ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
 
 $(foreach level,$(CI_LEVELS),ci-function-$(level)):
-	@$(call ci_step,function-$(@:ci-function-%=%),signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_CHECKS) --out build/signoff/ci-$(@:ci-function-%=%) -j 3)
+	@$(call ci_step,function-$(@:ci-function-%=%),signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_CHECKS) --out build/signoff/ci-$(@:ci-function-%=%) -j $(ci_jobs_$(@:ci-function-%=%)))
 
 ci-unit:
 	@$(call ci_step,linearizer-unit,bash tests/linearizer/run.sh)
@@ -63,7 +70,7 @@ ci-late:
 ci-early: $(foreach level,$(CI_LEVELS),ci-early-$(level))
 
 $(foreach level,$(CI_LEVELS),ci-early-$(level)):
-	@$(call ci_step,early-$(@:ci-early-%=%),signoff run signoff/$(@:ci-early-%=%).toml --early build/$(@:ci-early-%=%)/place.def --out build/signoff/ci-early-$(@:ci-early-%=%) -j 3)
+	@$(call ci_step,early-$(@:ci-early-%=%),signoff run signoff/$(@:ci-early-%=%).toml --early build/$(@:ci-early-%=%)/place.def --out build/signoff/ci-early-$(@:ci-early-%=%) -j $(ci_early_jobs_$(@:ci-early-%=%)))
 
 ci-checks:
 	@$(call ci_step,floorplan-checks,$(MAKE) --no-print-directory checks)
