@@ -147,6 +147,12 @@ it): SIGNOFF PASS with 31 checks and every figure below unchanged, drc in
 stock blocks break too. The partition's run there said SIGNOFF PASS with 29
 checks.
 
+On the same clean build, ``signoff run signoff/katherine_dtl_eco.toml
+--only drc --seed 2`` (four jobs at the lowest priority, 158 minutes) drew
+another 555 windows and found 0 violations (560,470 markers in the rules
+that stock blocks break too). A ``--seed 3`` draw was stopped unfinished.
+How far the two draws overlap was not measured.
+
 .. code-block:: text
 
    PASS  electrical   19 of 19 items passed, 177 s

@@ -178,9 +178,14 @@ layout within 1 ps or 1% but for late output arrivals, which read up to
 Not run or open
 ---------------
 
-* The DRC deck ran on the default draw of a fifth of the windows at each
-  level. On the ECO's top that is one draw, so not every window of the ECO's
-  strip was checked; the partition's layout is release 1.0.1's, whose two
+* The DRC deck ran on draws of a fifth of the windows. On the ECO's top,
+  beside the own checks and then CI at the lowest priority, ``signoff run
+  signoff/katherine_dtl_eco.toml --only drc --seed 2`` (four jobs, 158
+  minutes) found 0 violations on another 555 of the 2,775 windows (560,470
+  markers in the rules that stock blocks break too); a ``--seed 3`` draw
+  was stopped unfinished. The two draws cover at most 1,110 windows, and
+  how far they overlap, and so how many of the ECO's strip they reach, was
+  not measured. The partition's layout is release 1.0.1's, whose two
   further draws stand.
 * Design review E1 stays open for four ``CAL_WRITE`` words, which the
   change's header rule turns into valid masks under one flipped bit
