@@ -16,31 +16,42 @@ LEVELS := $(PARTITION) $(TOP)
 
 all: place
 
-# release 1.1
-# Sign-off, the own checks and the hand-off read release 1.1's top: the flag mask ECO
-# (eco/eco.mk) on the released top's final database, with the patched sources that it was
-# synthesized from. The partition and the released top are built as before, and the ECO starts
-# from the released top. TOP_LAYOUT=released reads the released top and its sources instead,
-# as release 1.0.1 was signed off.
-TOP_LAYOUT ?= eco
-ifneq ($(filter-out eco released,$(TOP_LAYOUT))$(words $(TOP_LAYOUT)),1)
-$(error TOP_LAYOUT is eco or released, not '$(TOP_LAYOUT)')
+# releases
+# Sign-off, the own checks and the hand-off read release 1.2's top by default: the header
+# rule ECO (eco/eco.mk) on release 1.1's final database, with the sources patched for both
+# changes. Release 1.1's top is the flag mask ECO on the released top's final database. The
+# partition and the released top are built as before, and each ECO starts from the layout
+# before it. TOP_LAYOUT=eco reads release 1.1's top and its sources, and TOP_LAYOUT=released
+# the released top and its sources, as release 1.0.1 was signed off.
+TOP_LAYOUT ?= header
+ifneq ($(filter-out header eco released,$(TOP_LAYOUT))$(words $(TOP_LAYOUT)),1)
+$(error TOP_LAYOUT is header, eco or released, not '$(TOP_LAYOUT)')
 endif
 ECO_SRC := $(BUILD)/eco/src
 ECO_BUILD := $(BUILD)/eco/$(TOP)
 ECO_DESIGN := designs/$(TOP)_eco.json
-top_is_eco := $(filter eco,$(TOP_LAYOUT))
+HEADER_SRC := $(BUILD)/eco_header/src
+HEADER_BUILD := $(BUILD)/eco_header/$(TOP)
+HEADER_DESIGN := designs/$(TOP)_eco_header.json
+top_folder_released := $(BUILD)/$(TOP)
+top_folder_eco := $(ECO_BUILD)
+top_folder_header := $(HEADER_BUILD)
+top_suffix_eco := _eco
+top_suffix_header := _eco_header
+top_sources_eco := $(ECO_SRC)
+top_sources_header := $(HEADER_SRC)
+top_sources := $(top_sources_$(TOP_LAYOUT))
 # each level's folder of the final layout, and the name of its sign-off configuration
 layout_$(PARTITION) := $(BUILD)/$(PARTITION)
-layout_$(TOP) := $(if $(top_is_eco),$(ECO_BUILD),$(BUILD)/$(TOP))
+layout_$(TOP) := $(top_folder_$(TOP_LAYOUT))
 layout = $(layout_$(1))
 signoff_name_$(PARTITION) := $(PARTITION)
-signoff_name_$(TOP) := $(TOP)$(if $(top_is_eco),_eco)
+signoff_name_$(TOP) := $(TOP)$(top_suffix_$(TOP_LAYOUT))
 # the top's design file, RTL folder and bench folder as signed off, and the step that writes them
-TOP_DESIGN := $(if $(top_is_eco),$(ECO_DESIGN),designs/$(TOP).json)
-TOP_RTL := $(if $(top_is_eco),$(ECO_SRC)/rtl,rtl)
-TOP_TB := $(if $(top_is_eco),$(ECO_SRC)/tb,tb)
-TOP_SOURCES := $(if $(top_is_eco),$(ECO_SRC)/patched.done)
+TOP_DESIGN := designs/$(TOP)$(top_suffix_$(TOP_LAYOUT)).json
+TOP_RTL := $(if $(top_sources),$(top_sources)/rtl,rtl)
+TOP_TB := $(if $(top_sources),$(top_sources)/tb,tb)
+TOP_SOURCES := $(if $(top_sources),$(top_sources)/patched.done)
 
 include tools/tools.mk
 

@@ -1,51 +1,66 @@
-# release 1.1 sources
+# sources
 # The released RTL, model and bench stay as they are, so that the release's
-# database can be rebuilt. The change is a patch applied to a copy of them in
-# build/eco/src, which designs/katherine_dtl_eco.json names. Patches apply
-# with no fuzz, so a patch that has drifted from the sources fails.
+# database can be rebuilt. Each change is a patch applied to a copy of them,
+# release 1.1's in build/eco/src and release 1.2's, after release 1.1's, in
+# build/eco_header/src, which the ECOs' design files name. Patches apply with
+# no fuzz, so a patch that has drifted from the sources fails.
 ECO_PATCHES := eco/flag_mask.patch $(wildcard eco/flag_mask_tb.patch)
+HEADER_PATCHES := $(ECO_PATCHES) eco/header_partition.patch $(wildcard eco/header_partition_tb.patch)
 ECO_SOURCES := $(sort $(shell find rtl model tb tests/cases -type f ! -name '*.pyc'))
 
-.PHONY: eco-src eco-mask
+.PHONY: eco-src eco-header-src eco-mask eco-header
 
 eco-src: $(ECO_SRC)/patched.done
 
-$(BUILD)/eco/src.sha: FORCE
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_PATCHES))
+eco-header-src: $(HEADER_SRC)/patched.done
 
-$(ECO_SRC)/patched.done: $(BUILD)/eco/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch \
-	    || { echo "FAIL $$patch does not apply to the released sources"; exit 1; }; \
+# $(1) folder of the copy, $(2) patches
+define eco_sources
+$(1).sha: FORCE
+	$$(call stamp,$(ECO_SOURCES) $(2),$(2))
+
+$(1)/patched.done: $(1).sha
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp --parents $(ECO_SOURCES) $(1)/
+	for patch in $(2); do \
+	  echo "applying $$$$patch"; \
+	  patch -d $(1) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$$$patch \
+	    || { echo "FAIL $$$$patch does not apply to the released sources"; exit 1; }; \
 	done
-	touch $@
+	touch $$@
 
 # A rule that reads a patched file waits for the step above, which writes every one.
-$(addprefix $(ECO_SRC)/,$(ECO_SOURCES)): | $(ECO_SRC)/patched.done ;
+$(addprefix $(1)/,$(ECO_SOURCES)): | $(1)/patched.done ;
+endef
+$(eval $(call eco_sources,$(ECO_SRC),$(ECO_PATCHES)))
+$(eval $(call eco_sources,$(HEADER_SRC),$(HEADER_PATCHES)))
 
-# synthesis of the patched top
+# synthesis of the patched tops
 # The explicit rules here take the place of the pattern rules of the Makefile,
 # whose stem would be eco/katherine_dtl.
 ECO_RTL = $(filter $(ECO_SRC)/rtl/%,$(call design_field,$(TOP)_eco,design["files"]))
+HEADER_RTL = $(filter $(HEADER_SRC)/rtl/%,$(call design_field,$(TOP)_eco_header,design["files"]))
 
-$(ECO_BUILD)/synth.sha: FORCE $(ECO_SRC)/patched.done | $(KIT_DONE)
-	$(call stamp,$(ECO_DESIGN) $(ECO_RTL) $(call sdc_func,$(TOP)) $(SYNTH_SDC_DIR)/sdc.tcl $(SYNTH_SCRIPT) $(KIT)/inputs.sha,\
-	  "$(SYNTH_DONT_USE)" "$(SYNTH_BLACKBOXES_$(TOP))" "$(SYNTH_SETTINGS)")
+# $(1) layout folder, $(2) folder of the sources, $(3) design file, $(4) name of the RTL list
+define eco_synthesis
+$(1)/synth.sha: FORCE $(2)/patched.done | $(KIT_DONE)
+	$$(call stamp,$(3) $$($(4)) $$(call sdc_func,$(TOP)) $$(SYNTH_SDC_DIR)/sdc.tcl $$(SYNTH_SCRIPT) $(KIT)/inputs.sha,\
+	  "$$(SYNTH_DONT_USE)" "$$(SYNTH_BLACKBOXES_$(TOP))" "$$(SYNTH_SETTINGS)")
 
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sha
-	rm -rf $(@D)/synth
-	mkdir -p $(@D)/synth
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_RTL="$(ECO_RTL)" \
-	SYNTH_SDC=$(call sdc_func,$(TOP)) \
-	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(TOP))" SYNTH_RESETS="$(call reset_ports,$(TOP))" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_THREADS=$(SYNTH_THREADS) \
-	  $(call synth_run,$(@D)/synth/synth)
-	cat $(@D)/synth/reports/summary.txt
+$(1)/synth.v: $(1)/synth.sha
+	rm -rf $$(@D)/synth
+	mkdir -p $$(@D)/synth
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$$(@D) SYNTH_RTL="$$($(4))" \
+	SYNTH_SDC=$$(call sdc_func,$(TOP)) \
+	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(TOP))" SYNTH_RESETS="$$(call reset_ports,$(TOP))" \
+	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	SYNTH_THREADS=$$(SYNTH_THREADS) \
+	  $$(call synth_run,$$(@D)/synth/synth)
+	cat $$(@D)/synth/reports/summary.txt
+endef
+$(eval $(call eco_synthesis,$(ECO_BUILD),$(ECO_SRC),$(ECO_DESIGN),ECO_RTL))
+$(eval $(call eco_synthesis,$(HEADER_BUILD),$(HEADER_SRC),$(HEADER_DESIGN),HEADER_RTL))
 
 # ECO layout
 # Each step reads the database of the step before, starting from the released top's final
@@ -112,3 +127,69 @@ $(ECO_BUILD)/eco_mask.png: $(ECO_BUILD)/final.odb flow/katherine_dtl/eco_mask_pi
 	  $(OPENROAD) flow/katherine_dtl/eco_mask_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
 	  || { tail -n 30 $(ECO_BUILD)/picture.log; exit 1; }
 	grep '^new cells' $(ECO_BUILD)/picture.log
+
+# release 1.2 layout
+# The header rule ECO starts from release 1.1's final database, with release 1.1's synthesis
+# as the netlist that it changes. The database holds the released synthesis's cells under
+# their own names and release 1.1's copies under theirs. The steps are release 1.1's, and the
+# scan step runs only where the netlist step brings new registers or clock gates.
+HEADER_START := $(ECO_BUILD)/final.odb
+header_env = $(call flow_env,$(TOP)) BUILD_DIR=$(HEADER_BUILD) NETLIST=$(HEADER_BUILD)/synth.v \
+  RELEASED_NETLIST=$(ECO_BUILD)/synth.v RELEASED_PREFIX=eco_ EARLIER_NETLIST=$(call synth_netlist,$(TOP)) \
+  ECO_START=$(HEADER_START) ECO_PREFIX=eco_header_
+header_run = $(header_env) THREADS=$(THREADS) $(PNR) flow/katherine_dtl/eco_mask_$(1).tcl > $(HEADER_BUILD)/eco_$(1).log 2>&1 \
+  || { tail -n 30 $(HEADER_BUILD)/eco_$(1).log; exit 1; }
+
+$(HEADER_BUILD)/eco_netlist.sha: FORCE $(HEADER_BUILD)/synth.v $(ECO_BUILD)/synth.v $(HEADER_START) $(flow_views_$(TOP))
+	$(call stamp,$(HEADER_BUILD)/synth.v $(ECO_BUILD)/synth.v $(call synth_netlist,$(TOP)) $(ECO_BUILD)/final.sha \
+	  $(ABSTRACT)/views.sha $(call sdc_func,$(TOP)) $(ECO_COMMON) flow/katherine_dtl/eco_mask_netlist.tcl)
+
+$(HEADER_BUILD)/eco_netlist.odb: $(HEADER_BUILD)/eco_netlist.sha
+	$(call header_run,netlist)
+
+# $(1) step, $(2) step before
+define header_step
+$(HEADER_BUILD)/eco_$(1).sha: FORCE $(HEADER_BUILD)/eco_$(2).odb
+	$$(call stamp,$(HEADER_BUILD)/eco_$(2).sha $(ECO_COMMON) flow/katherine_dtl/eco_mask_$(1).tcl)
+
+$(HEADER_BUILD)/eco_$(1).odb: $(HEADER_BUILD)/eco_$(1).sha
+	$$(call header_run,$(1))
+endef
+$(eval $(call header_step,place,netlist))
+$(eval $(call header_step,route,scan))
+$(eval $(call header_step,hold,route))
+
+# The scan step stitches new flops and is skipped, its database passed on unchanged, where the
+# netlist step found no new register and made no clock gate.
+$(HEADER_BUILD)/eco_scan.sha: FORCE $(HEADER_BUILD)/eco_place.odb
+	$(call stamp,$(HEADER_BUILD)/eco_place.sha $(ECO_COMMON) flow/katherine_dtl/eco_mask_scan.tcl)
+
+$(HEADER_BUILD)/eco_scan.odb: $(HEADER_BUILD)/eco_scan.sha
+	@test -s $(HEADER_BUILD)/reports/eco_netlist.registers
+	@test -f $(HEADER_BUILD)/reports/eco_netlist.gates
+	if grep -q '^new ' $(HEADER_BUILD)/reports/eco_netlist.registers || test -s $(HEADER_BUILD)/reports/eco_netlist.gates; then \
+	  $(call header_run,scan); \
+	else \
+	  echo "scan step skipped: no new register or clock gate" | tee $(HEADER_BUILD)/eco_scan.log; \
+	  cp $(HEADER_BUILD)/eco_place.odb $@; \
+	fi
+
+$(HEADER_BUILD)/final.sha: FORCE $(HEADER_BUILD)/eco_hold.odb
+	$(call stamp,$(HEADER_BUILD)/eco_hold.sha $(ECO_COMMON) flow/katherine_dtl/eco_mask_final.tcl flow/common/final.tcl)
+
+$(HEADER_BUILD)/final.odb: $(HEADER_BUILD)/final.sha
+	$(call header_run,final)
+
+$(addprefix $(HEADER_BUILD)/,final.def final.v final.spef final.chains $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef)): \
+  $(HEADER_BUILD)/final.odb ;
+
+$(eval $(call views_level,$(TOP),$(HEADER_BUILD)))
+$(eval $(call views_shift_level,$(TOP),$(HEADER_BUILD)))
+
+$(HEADER_BUILD)/final.gds: $(HEADER_BUILD)/final.odb flow/stream.py $(gds_layouts_$(TOP))
+	DEF=$(HEADER_BUILD)/final.def GDS=$@ CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(gds_layouts_$(TOP))" \
+	  $(header_env) BLACK_BOXES="$(SRAM_CELLS)" $(PYTHON) flow/stream.py > $(HEADER_BUILD)/gds.log 2>&1 \
+	  || { tail -n 30 $(HEADER_BUILD)/gds.log; rm -f $@; exit 1; }
+	tail -n 1 $(HEADER_BUILD)/gds.log
+
+eco-header: $(HEADER_BUILD)/final.gds

@@ -3,6 +3,28 @@ eco_open $::env(ECO_START)
 eco_begin netlist
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# An ECO that starts from the result of another clears its markings, so that its cells count
+# as released.
+set cleared 0
+foreach inst [$block getInsts] {
+  foreach name {eco_added eco_changed} {
+    set property [odb::dbBoolProperty_find $inst $name]
+    if {$property ne "NULL"} {
+      odb::dbProperty_destroy $property
+      incr cleared
+    }
+  }
+}
+foreach net [$block getNets] {
+  set property [odb::dbBoolProperty_find $net eco_touched]
+  if {$property ne "NULL"} {
+    odb::dbProperty_destroy $property
+    incr cleared
+  }
+}
+puts "markings of an earlier ECO cleared: $cleared"
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
 estimate_parasitics -placement
 report_paths netlist before
 
@@ -242,6 +264,17 @@ lassign [read_netlist $::env(RELEASED_NETLIST)] cells_released ports_released
 lassign [read_netlist $::env(NETLIST)] cells_patched ports_patched
 index_netlist released $cells_released $ports_released
 index_netlist patched $cells_patched $ports_patched
+
+# The database holds the logic of every netlist that it was built from: the released
+# synthesis under its own names, and, where the start is an earlier ECO's result, that ECO's
+# synthesis under the names that it gave its copies. EARLIER_NETLIST is then the released one.
+set references {}
+if {[info exists ::env(EARLIER_NETLIST)]} {
+  lassign [read_netlist $::env(EARLIER_NETLIST)] cells_earlier ports_earlier
+  index_netlist earlier $cells_earlier $ports_earlier
+  lappend references earlier ""
+}
+lappend references released [expr {[info exists ::env(RELEASED_PREFIX)] ? $::env(RELEASED_PREFIX) : ""}]
 interp recursionlimit {} 20000
 
 # changed registers
@@ -263,6 +296,9 @@ dict for {base state} $released_states {
   if {![dict exists $patched_states $base]} {
     error "the patched netlist has no register $base"
   }
+}
+if {![llength $changed] && ![llength $new_registers]} {
+  error "no register's next state differs on $patterns random patterns, so there is nothing to copy"
 }
 foreach tag {released patched} {
   set outputs_$tag {}
@@ -309,47 +345,70 @@ foreach inst [$block getInsts] {
     dict set database_registers [register_base $name] $inst
   }
 }
-foreach net [array names driver_released] {
-  lassign $driver_released($net) name pin
-  if {$name ne "PORT" && [family [lindex [dict get $cells_released $name] 0]] in {BUF HB1 HB2 HB3 HB4}} {
-    continue
+proc take_over {tag} {
+  upvar #0 driver_$tag driver cells_$tag cells released_net released_net
+  foreach net [array names driver] {
+    lassign $driver($net) name pin
+    if {$name ne "PORT" && [family [lindex [dict get $cells $name] 0]] in {BUF HB1 HB2 HB3 HB4}} {
+      continue
+    }
+    set key [structure $tag $net]
+    if {![info exists first($key)]} {
+      set first($key) 1
+      lappend released_net($key) [list $tag $net]
+    }
   }
-  set key [structure released $net]
-  if {![info exists released_net($key)]} {
-    set released_net($key) $net
-  }
+}
+foreach {tag prefix} $references {
+  set prefix_of($tag) $prefix
+  take_over $tag
 }
 
 # Released clock gates by the key of their clock input and the value of their enable. A gate
 # whose enable logic synthesis rebuilt with the same function is taken over whole, and the
 # tree below it with it.
-foreach name [dict keys $cells_released] {
-  lassign [dict get $cells_released $name] master pins
-  if {[family $master] eq "ICG"} {
-    set enable [logic_value released [dict get $pins ENA]]
-    if {$enable != 0 && $enable != $all_ones} {
-      set released_gate([structure released [dict get $pins CLK]],$enable) [dict get $pins GCLK]
+foreach {tag prefix} [lreverse $references] {
+  foreach name [dict keys [set cells_$tag]] {
+    lassign [dict get [set cells_$tag] $name] master pins
+    if {[family $master] eq "ICG"} {
+      set enable [logic_value $tag [dict get $pins ENA]]
+      if {$enable != 0 && $enable != $all_ones} {
+        set released_gate([structure $tag [dict get $pins CLK]],$enable) [list $tag [dict get $pins GCLK]]
+      }
     }
   }
 }
 
 proc database_net {key} {
-  global released_net driver_released database_cells database_registers cells_released
-  set block [ord::get_db_block]
+  global released_net
   if {![info exists released_net($key)]} {
     return ""
   }
-  lassign $driver_released($released_net($key)) name pin
+  foreach reference $released_net($key) {
+    set found [database_net_of {*}$reference]
+    if {$found ne ""} {
+      return $found
+    }
+  }
+  return ""
+}
+
+proc database_net_of {tag net} {
+  upvar #0 driver_$tag driver cells_$tag cells
+  global database_cells database_registers prefix_of
+  set block [ord::get_db_block]
+  lassign $driver($net) name pin
   if {$name eq "PORT"} {
     return [[$block findBTerm $pin] getNet]
   }
-  if {[is_register [lindex [dict get $cells_released $name] 0]]} {
+  if {[is_register [lindex [dict get $cells $name] 0]]} {
     set base [register_base $name]
     if {![dict exists $database_registers $base]} {
       return ""
     }
     set iterm [[dict get $database_registers $base] findITerm $pin]
   } else {
+    set name "$prefix_of($tag)$name"
     if {![dict exists $database_cells $name]} {
       return ""
     }
@@ -468,7 +527,8 @@ proc find_net {net} {
     set pins [lindex [dict get $cells_patched $name] 1]
     set gate "[structure patched [dict get $pins CLK]],[logic_value patched [dict get $pins ENA]]"
     if {[info exists released_gate($gate)]} {
-      set found [database_net [structure released $released_gate($gate)]]
+      lassign $released_gate($gate) tag clock
+      set found [database_net [structure $tag $clock]]
     }
   }
   return $found
@@ -510,12 +570,12 @@ proc copy_net {net} {
     set copies($net) [copy_net [dict get $pins A]]
     return $copies($net)
   }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_$name"]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "$::eco_prefix$name"]
   mark_added $inst
   $inst setLocation $target_x $target_y
   $inst setPlacementStatus PLACED
   incr copied
-  set output [odb::dbNet_create $block "eco_$net"]
+  set output [odb::dbNet_create $block "$::eco_prefix$net"]
   mark_touched $output
   [$inst findITerm $pin] connect $output
   set copies($net) $output
@@ -593,11 +653,14 @@ puts "cells copied from the patched netlist: $copied, register pins rewired: [ll
 
 # Synthesis maps clock gates to ICGx1, and the released layout's repair sized most of them to
 # ICGx4 (LVT). The new gates take that size, since repair leaves clock nets alone.
+set record [open $::env(BUILD_DIR)/reports/eco_netlist.gates w]
 foreach inst [added_instances] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+    puts $record [$inst getName]
   }
 }
+close $record
 
 # dead logic
 # Cells whose outputs no longer reach a pin are removed, from the nets that the rewiring left,
