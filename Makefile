@@ -203,6 +203,7 @@ endif
 -include ci.mk
 include checks/checks.mk
 include eco/eco.mk
+include tests/model/model.mk
 
 clean:
 	rm -rf $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level))
