@@ -193,3 +193,16 @@ $(HEADER_BUILD)/final.gds: $(HEADER_BUILD)/final.odb flow/stream.py $(gds_layout
 	tail -n 1 $(HEADER_BUILD)/gds.log
 
 eco-header: $(HEADER_BUILD)/final.gds
+
+# picture of the north strip, release 1.1's cells and release 1.2's in colours of their own
+$(HEADER_BUILD)/eco_header.png: $(HEADER_BUILD)/final.odb $(ECO_BUILD)/final.odb flow/katherine_dtl/eco_header_picture.tcl
+	$(call eco_components,$(BUILD)/$(TOP)/final.def) > $(HEADER_BUILD)/released.names
+	$(call eco_components,$(ECO_BUILD)/final.def) > $(HEADER_BUILD)/earlier.names
+	$(call eco_components,$(HEADER_BUILD)/final.def) > $(HEADER_BUILD)/eco.names
+	comm -13 $(HEADER_BUILD)/released.names $(HEADER_BUILD)/earlier.names > $(HEADER_BUILD)/added_earlier.names
+	comm -13 $(HEADER_BUILD)/earlier.names $(HEADER_BUILD)/eco.names > $(HEADER_BUILD)/added.names
+	QT_QPA_PLATFORM=offscreen $(header_env) DEF=$(HEADER_BUILD)/final.def ADDED=$(HEADER_BUILD)/added.names \
+	  ADDED_EARLIER=$(HEADER_BUILD)/added_earlier.names IMAGE=$@ \
+	  $(OPENROAD) -gui flow/katherine_dtl/eco_header_picture.tcl > $(HEADER_BUILD)/picture.log 2>&1 \
+	  || { tail -n 30 $(HEADER_BUILD)/picture.log; exit 1; }
+	grep '^highlight' $(HEADER_BUILD)/picture.log

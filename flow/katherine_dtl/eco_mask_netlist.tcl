@@ -367,7 +367,7 @@ foreach {tag prefix} $references {
 # Released clock gates by the key of their clock input and the value of their enable. A gate
 # whose enable logic synthesis rebuilt with the same function is taken over whole, and the
 # tree below it with it.
-foreach {tag prefix} [lreverse $references] {
+foreach tag [lreverse [dict keys $references]] {
   foreach name [dict keys [set cells_$tag]] {
     lassign [dict get [set cells_$tag] $name] master pins
     if {[family $master] eq "ICG"} {
@@ -625,16 +625,29 @@ proc on_tree {root net} {
   return 0
 }
 
-set rewired {}
-foreach base [concat $changed $new_registers] {
-  set name [lsearch -inline -glob [dict keys $cells_patched] "[string map {[ \\[ ] \\]} $base]\$*"]
+# A changed register whose clock enable is the same keeps its clock. Its gate's enable logic
+# can come out of synthesis in another form, which the structural keys would not match.
+proc register_pins {tag base} {
+  upvar #0 cells_$tag cells
+  set name [lsearch -inline -glob [dict keys $cells] "[string map {[ \\[ ] \\]} $base]\$*"]
   if {$name eq ""} {
     set name $base
   }
-  set pins [lindex [dict get $cells_patched $name] 1]
+  return [lindex [dict get $cells $name] 1]
+}
+
+set rewired {}
+set clocks_kept 0
+foreach base [concat $changed $new_registers] {
+  set pins [register_pins patched $base]
   set inst [dict get $database_registers $base]
   foreach pin {D CLK} {
     set iterm [$inst findITerm $pin]
+    if {$pin eq "CLK" && $base in $changed && [logic_value patched [dict get $pins CLK]]
+        == [logic_value released [dict get [register_pins released $base] CLK]]} {
+      incr clocks_kept
+      continue
+    }
     set found [find_net [dict get $pins $pin]]
     if {$found ne "" && [on_tree $found [$iterm getNet]]} {
       continue
@@ -649,7 +662,8 @@ foreach base [concat $changed $new_registers] {
     }
   }
 }
-puts "cells copied from the patched netlist: $copied, register pins rewired: [llength $rewired]"
+puts "cells copied from the patched netlist: $copied, register pins rewired: [llength $rewired],\
+  clocks kept with their enable: $clocks_kept"
 
 # Synthesis maps clock gates to ICGx1, and the released layout's repair sized most of them to
 # ICGx4 (LVT). The new gates take that size, since repair leaves clock nets alone.
