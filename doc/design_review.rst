@@ -5,14 +5,17 @@ The plan was reviewed before any design work by readers who had no part in
 it and who worked concrete cases through it. A second reading of the plan
 against the requirements added four cases (S1 to S4), and the partition
 bench's fault run found one more (F1). The flag mask of release 1.1 had one
-more independent reading, which found five faults (E1 to E5). Each row gives
-the
-failing case, its severity, the fix that the specification now carries, and
-the test or run that covers it. Run names refer to the top bench
-(``katherine_dtl_tb``) and the partition bench (``dtl_partition_tb``) as
-listed in the verification chapters. The E rows name the checks of the top
-bench's ``mask`` run, planned for release 1.1 (Verification, Flag mask), and
-own checks of ``make signoff``.
+more independent reading, which found five faults (E1 to E5). The header
+rule of release 1.2, which closes E1, had another, which found five more
+(G1 to G5). Each row gives the failing case, its severity, the fix that the
+specification now carries, and the test or run that covers it. Run names
+refer to the top bench (``katherine_dtl_tb``) and the partition bench
+(``dtl_partition_tb``) as listed in the verification chapters. The E rows
+name the checks of the top bench's mask runs of release 1.1 (Verification,
+Flag mask, release 1.1) and own checks of ``make signoff``. The G rows name
+the top bench's cases of release 1.2 by their plusarg, make targets and
+steps of release 1.2's ECO stage (Verification, Flag mask header, release
+1.2). A row marked open names a run that has not yet been made.
 
 .. list-table::
    :header-rows: 1
@@ -146,20 +149,24 @@ own checks of ``make signoff``.
    * - E1
      - A flipped header bit turns ``COMMIT`` 0x40000000 into 0x50000000, a
        mask of 0x00 that silences every class. A ``CAL_WRITE`` for a word
-       below 256 with bit 30 flipped becomes a mask too.
+       below 256 with bit 30 flipped becomes a mask too. Release 1.1's rule
+       still fails on four words. With bit 30 flipped, the ``CAL_WRITE``
+       headers of words 255, 510, 765 and 1020, in each of the seven valid
+       partition fields (28 headers), are the well-formed masks 0xFF, 0xFE,
+       0xFD and 0xFC, three of which hide a parity class.
      - high
-     - Bits 15:8 of a ``FLAG_MASK`` must be the complement of the mask and
-       bits 24:16 must be 0, so no single-bit image of a ``COMMIT`` header
-       is well formed. Four ``CAL_WRITE`` words stay open: with bit 30
-       flipped, the headers of words 255, 510, 765 and 1020 are the valid
-       masks 0xFF, 0xFE, 0xFD and 0xFC, and the reverse flip turns these
-       masks into ``CAL_WRITE`` headers. A host that writes ``FLAG_MASK``
-       with partition 6 closes the reverse case.
-     - run ``mask``, check ``mask_images``: every single-bit image of a
-       ``COMMIT`` header (each partition field) and of a ``CAL_WRITE``
-       header (each word, partitions 0 and 7) that lands on opcode 5 raises
-       the command flag once and leaves the mask as it was, except the four
-       words above, which must load their masks
+     - Release 1.1 requires bits 15:8 of a ``FLAG_MASK`` to be the
+       complement of the mask and bits 24:16 to be 0, so no single-bit image
+       of a ``COMMIT`` header is well formed. Release 1.2 also requires
+       partition field 6, which no other opcode but ``COMMIT`` accepts, so
+       no single-bit image of a well-formed header is a well-formed mask,
+       and no image of a mask is another well-formed header.
+     - Release 1.1: run ``mask``, check ``mask_images``, in which the
+       images of the four words load their masks and every other image
+       raises the command flag. Release 1.2: ``tests/model/header_images.py``
+       (``make header-images`` passes on release 1.2's model, and
+       ``make header-images-bad`` sees the 28 images on release 1.1's rule,
+       as it must), and the bench case ``+test=mask_images``, which is open.
    * - E2
      - With the command class masked, a corrupted mask write vanishes
        unseen.
@@ -206,3 +213,73 @@ own checks of ``make signoff``.
      - run ``mask_resets``, check ``mask_framing``: a readout reset with framing
        masked gives no framing pulse, also after unmasking, and one with
        framing unmasked gives exactly one
+   * - G1
+     - A host written for release 1.1 hides clamp with 0x5000807F. On
+       release 1.2 that header is malformed and raises the command flag,
+       the clamp pulses return, and a host that retries on the command flag
+       loops.
+     - medium
+     - The Interface and Integration chapters state the incompatibility.
+       Release 1.1 ignores the partition field of ``FLAG_MASK``, so the
+       0x5C form (0x5C0000FF, 0x5C00BF40) loads on both releases, and the
+       die's firmware must write it before release 1.2 parts are used.
+     - Bench cases ``+test=mask_images`` on release 1.2's sources (headers
+       of the release 1.1 form raise the command flag and leave the mask)
+       and ``+test=mask_forward`` on release 1.1's sources (the 0x5C form
+       loads). Open.
+   * - G2
+     - ``CAL_WRITE`` header 0x10000000 with bit 29 flipped is the
+       well-formed ``TEMP_WRITE`` 0x30000000, and its low payload word
+       0x5C003FC0 is then taken as a header, a mask of 0xC0 that hides
+       classes 0 to 5.
+     - medium
+     - The single-bit claim is limited to headers. Hosts write bit 15 of
+       every calibration field as 1, which the partition ignores, so every
+       calibration payload word has opcode 8 or more and is malformed as a
+       header. The 128 ``TRIM_WRITE`` a words that read as masks are named
+       in the Interface chapter as a known weakness.
+     - Bench case ``+test=mask_payload`` with the words above, written
+       with bit 15 clear (the mask loads) and with bit 15 set (command
+       flag, mask unchanged). Open.
+   * - G3
+     - Release 1.1's ECO stage starts from release 1.0's database, reads
+       release 1.0's synthesized netlist and release 1.1's patches, and
+       marks its own cells as new. Run on its own result it would take
+       release 1.1's 296 cells as new or stop for want of a new scan flop,
+       and adding the new patch to its list would keep release 1.1 from
+       being rebuilt as shipped.
+     - high
+     - Release 1.2 has an ECO stage of its own (``make eco-header``) with
+       its own source copy (``build/eco_header/src``, release 1.1's patches
+       and then its own), build folder, make target and sign-off
+       configuration (``signoff/katherine_dtl_eco_header.toml``). It starts
+       from release 1.1's final database with release 1.1's markings
+       cleared and skips the steps that the change does not need.
+     - Release 1.2's ECO stage, and a clean build that rebuilds releases
+       1.0.1, 1.1 and 1.2 byte for byte. Open.
+   * - G4
+     - The partition term, placed in the check on ``cmd_data`` as words
+       enter the buffer, adds sinks on ``cmd_data[27:25]``, where release
+       1.1's ECO had to isolate new sinks to keep flat setup. There it also
+       changes ``mask_ok_q`` on so few random patterns that the netlist
+       step's simulation would miss it.
+     - medium
+     - The term is on the load of ``head_mask_ok_q``, beside the head
+       register's other checks, where the partition field is already
+       decoded.
+     - The ECO netlist step's report of changed registers, which fails if
+       random patterns find none, and the equivalence of the ECO netlist
+       with release 1.2's sources (``make equiv-header``), with release
+       1.1's ECO netlist as the case that must fail
+       (``make equiv-header-bad``). Open.
+   * - G5
+     - 170 of release 1.1's 182 frozen exceptions are cells that release
+       1.1 removed, and its wildcards except exactly the cells that it
+       added, so a release 1.2 run with that table could not show that they
+       were left alone. Its goals (300 cells) bound nothing for a change of
+       a few cells.
+     - medium
+     - A frozen table of release 1.2's own, from release 1.1's final layout,
+       excepts only release 1.2's changes. The goals come from release
+       1.2's own synthesized change and are committed before its first run.
+     - The frozen and goals checks of release 1.2's sign-off run. Open.

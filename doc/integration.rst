@@ -74,6 +74,37 @@ signoff`` on the same build. Power, drop, clock slew and trunks, the
 ports' budgets and the hand-off views' agreement with the layout are as
 below.
 
+Release 1.2
+-----------
+
+Release 1.2 makes a ``FLAG_MASK`` header well formed only with partition
+field 6 (Interface chapter, Flag mask header), so that no single flipped bit
+turns another header into a mask. It is a functional ECO of the command
+decoder on release 1.1's final database, which adds no register and no
+clock gate. The pins, the outline, the partitions and the constraints stay
+those of release 1.1.
+
+The change is incompatible for hosts. A mask header of the release 1.1 form
+(a partition field other than 6, such as 0x5000807F) is malformed on
+release 1.2. It raises ``safety_flag[6]`` and leaves the mask as it was, so
+the class that the host meant to hide keeps reporting. A host that retries a
+mask write on the command flag would loop. Release 1.1 ignores the partition
+field of ``FLAG_MASK``, so it already accepts the release 1.2 encoding
+(0x5C0000FF reports every class, 0x5C00BF40 the command class alone). The
+die's firmware must write mask headers in that form before release 1.2 parts
+are used, and it then serves both releases.
+
+The firmware must also write bit 15 of every calibration field as 1, which
+every release ignores, so that a payload word taken as a header after a
+corrupted header is malformed. The a word of a trim table entry is not
+covered by this rule, and a narrow range of a stays a known weakness
+(Interface chapter, Trim table and temperature scale).
+
+Release 1.2 is not yet named by a clean build, so every figure in this
+chapter is that of release 1.0.1 or 1.1, as stated above. The sign-off
+figures of release 1.2, and any figure that its ECO moves, will be given in
+its release record in ``runs/`` once that build has run.
+
 Placement
 ---------
 
@@ -417,8 +448,9 @@ reset, with packets as the Interface chapter (Command stream) encodes them.
    sweep of every partition.
 #. Write the trim table entries (``TRIM_WRITE``) and the temperature scale
    (``TEMP_WRITE``) of each partition, or of all six with partition field 7.
-#. Write the calibration words (``CAL_WRITE``). They are not double-buffered,
-   so they are written with the readout stopped.
+#. Write the calibration words (``CAL_WRITE``), with bit 15 of every field
+   at 1. They are not double-buffered, so they are written with the readout
+   stopped.
 #. Send ``COMMIT`` as the last command. It loads the trim tables and
    temperature scales at the first pixel of the next closing or
    resynchronizing read. With the readout stopped, every command after it

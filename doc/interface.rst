@@ -221,7 +221,8 @@ slot, so it does not wait for configuration work ahead of it to complete
    * - 31:28
      - opcode
    * - 27:25
-     - partition: 0 to 5, or 7 for all six
+     - partition: 0 to 5, or 7 for all six (6 for ``FLAG_MASK`` as of
+       release 1.2)
    * - 24:0
      - per opcode, below; bits not used must be 0
 
@@ -255,20 +256,66 @@ slot, so it does not wait for configuration work ahead of it to complete
      - schedules the load of every shadow copy into the active copy
    * - 5
      - ``FLAG_MASK``
-     - 7:0 mask, 15:8 its complement (partition field ignored)
+     - 7:0 mask, 15:8 its complement, partition field as in Flag mask
+       header below
      - none
      - writes the safety flag mask, bit k set reports class k
 
-A header with any other opcode, with partition 6 (except ``COMMIT`` and
-``FLAG_MASK``, whose partition field is ignored), or with a nonzero unused
-bit is malformed. A ``FLAG_MASK`` header is also malformed if bits 15:8 are
-not the complement of bits 7:0 or if mask bit 6 is 0, so the command class
-cannot be masked (0x500000FF reports every class, 0x5000BF40 the command
-class alone). A malformed header raises ``safety_flag[6]`` for one cycle and
-is discarded alone, so the next word is taken as a header.
+A header with any other opcode, with a nonzero unused bit, or with
+partition 6 is malformed. ``COMMIT`` ignores its partition field, and the
+partition field of ``FLAG_MASK`` follows its own rule below. A ``FLAG_MASK``
+header is also malformed if bits 15:8 are not the complement of bits 7:0 or
+if mask bit 6 is 0, so the command class cannot be masked. A malformed
+header raises ``safety_flag[6]`` for one cycle and is discarded alone, so
+the next word is taken as a header.
+
+Flag mask header
+~~~~~~~~~~~~~~~~
 
 ``FLAG_MASK`` is defined as of release 1.1. Earlier releases treat opcode 5
-as malformed.
+as malformed. Release 1.1 ignores its partition field. As of release 1.2 a
+``FLAG_MASK`` header is well formed only with partition field 6, and every
+other rule of release 1.1 stays. A header of the release 1.1 form, with a
+partition field other than 6, is malformed in release 1.2. It raises the
+command flag and leaves the mask as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Partition field
+     - Every class reported
+     - Command class alone
+   * - 1.0.1 and earlier
+     - opcode 5 is malformed
+     -
+     -
+   * - 1.1
+     - ignored
+     - 0x500000FF or 0x5C0000FF
+     - 0x5000BF40 or 0x5C00BF40
+   * - 1.2
+     - must be 6
+     - 0x5C0000FF
+     - 0x5C00BF40
+
+The 0x5C form is accepted by both releases, and hosts write it (Integration
+chapter, Release 1.2). With partition field 6, a well-formed ``FLAG_MASK``
+header differs from every well-formed header of another opcode, and from
+every other well-formed mask, in at least two bits. One flipped bit of a
+well-formed header therefore never gives a well-formed mask, and one
+flipped bit of a mask never gives another well-formed header. Release 1.1
+does not have this property. There, with bit 30 flipped, the ``CAL_WRITE``
+headers of words 255, 510, 765 and 1020 in each of the seven valid
+partition fields (28 headers) read as the masks 0xFF, 0xFE, 0xFD and 0xFC.
+
+The property holds for headers only. A flipped header bit can shorten a
+packet (bit 29 turns a ``CAL_WRITE`` header into a well-formed
+``TEMP_WRITE``, and bit 28 a ``TRIM_WRITE`` header), and a malformed header
+is discarded alone. The decoder then takes the payload words as headers.
+The host keeps every calibration payload word malformed as a header
+(Calibration words), and the trim payload words are treated under Trim
+table and temperature scale.
 
 Calibration words
 ~~~~~~~~~~~~~~~~~
@@ -277,6 +324,11 @@ A partition holds 1,024 calibration words of four 16-bit fields. Field k
 (bits ``16k+15:16k``) of word w describes pixel ``8*(w >> 1) + (w & 1) + 2k``.
 A field holds the dark rate in bits 10:0 and the trim in bits 14:11. Bit 15
 is ignored on a write, because the partition stores its own parity there.
+The host must write bit 15 of every field as 1. Bits 31:28 of each payload
+word of a ``CAL_WRITE`` then form an opcode of 8 or more, so a payload word
+that the decoder takes as a header is malformed. A payload word written with
+bit 15 clear can read as a well-formed header (the low word 0x5C003FC0 is a
+mask of 0xC0, which hides classes 0 to 5).
 
 A calibration word is written into its bank in a cycle that no read uses.
 It takes effect at the pixel's next closing read. A write that reaches the
@@ -304,6 +356,19 @@ executed in order, so every configuration packet after a ``COMMIT`` waits
 for the load, and ``cmd_ready`` falls once the configuration pipeline is
 full. With readout stopped, the wait lasts until readout resumes. A
 ``FLAG_MASK`` waits only for the words ahead of it (Flag mask).
+
+When a shortened packet leaves the payload words of a ``TRIM_WRITE`` to be
+taken as headers, the 1/a word is malformed, because its bits 31:24, written
+as 0, give it opcode 0. The a word is a known weakness. As of release 1.2
+the a words of the form 0x5C00HHLL, with HH the complement of LL and bit 6
+of LL set, read as well-formed masks. These are 128 words from 0x5C0000FF to
+0x5C00BF40 (a from 0.0056152 to 0.0056154, about 2^-7.48). Such a word loads
+LL into the mask. The 1/a word behind it is then taken as a malformed header
+and raises the command flag, but the mask keeps the loaded value until the
+next ``FLAG_MASK``. A host can step such an a word by one (2^-38 in a),
+which leaves the form. Release 1.1 ignores the partition field, so there the
+same form in any value of bits 27:25 reads as a mask (1,024 words from
+0x500000FF to 0x5E00BF40).
 
 Safety flags
 ------------
@@ -400,9 +465,11 @@ mask from edge A + 3.
 Behind a ``COMMIT`` that waits for its load, a ``FLAG_MASK`` is issued
 without waiting for the load if the words between them hold at most one
 configuration packet, followed by nothing but ``FLAG_MASK`` headers.
-Otherwise it is issued after the load, in order. Because its partition field
-is ignored, the host can write a ``FLAG_MASK`` with partition 6: a flipped
-bit 30 then turns it into a malformed ``CAL_WRITE`` instead of a valid one.
+Otherwise it is issued after the load, in order.
+
+A ``FLAG_MASK`` of the 0x5C form with bit 30 flipped reads as a
+``CAL_WRITE`` with partition 6, which is malformed in every release, so the
+next two words are not taken as its payload.
 
 Resets
 ------

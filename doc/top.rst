@@ -399,9 +399,9 @@ edge after the assertion of the core reset to the end of the sweep wait.
 On the gated command clock the oldest word is decoded into a head register,
 with its header check, target mask and ``cfg_addr``, and the packet is
 assembled from that register. A header is checked as the Interface chapter,
-Command stream, gives, with the partition field of a ``COMMIT`` or a
-``FLAG_MASK`` ignored for every value including 6. A malformed header is
-taken alone and raises ``safety_flag[6]`` for one cycle. A valid header with payload is held while
+Command stream, gives, with the partition field of a ``COMMIT`` ignored for
+every value including 6. A malformed header is taken alone and raises
+``safety_flag[6]`` for one cycle. A valid header with payload is held while
 its two payload words arrive. A header without payload, or the last payload
 word, completes an operation. A header and the last payload word wait in the
 head register while the configuration pipeline has no room, whether they
@@ -417,8 +417,19 @@ completes no operation. Its check asks for bits 15:8 equal to the complement
 of bits 7:0, bit 6 set and bits 24:16 zero. The opcode and the check are
 taken on the way in, beside the zero groups, and kept in two more bits of
 each buffer entry (``mask_head_q``, ``mask_ok_q``), so that the decode of the
-head word for the other opcodes stays as it was. A well-formed header issues the mask write: at the edge that takes
-it, the mask flops of the safety collector load bits 7:0 of the head word.
+head word for the other opcodes stays as it was.
+
+From release 1.2 the check also asks for partition field 6 (``PART_NONE``).
+That term is ANDed into the load of ``head_mask_ok_q``, where the head
+register's other checks already decode the partition field. Placed on the
+way in, it would add sinks on ``cmd_data[27:25]``, whose paths release 1.1
+left with little margin, and it would change ``mask_ok_q`` on too few random
+patterns for the ECO's netlist step to find. The change adds no register and
+no clock gate. In release 1.1 the partition field of a ``FLAG_MASK`` is
+ignored for every value.
+
+A well-formed mask header issues the mask write. At the edge that takes it,
+the mask flops of the safety collector load bits 7:0 of the head word.
 The load enable is formed from head-register and assembly-state flops alone,
 so the write leaves the decoder at a fixed cycle whatever the configuration
 pipeline and the readout are doing. A malformed one raises the command flag

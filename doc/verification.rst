@@ -493,6 +493,73 @@ The own checks ``scan_shift``, ``floorplan`` and ``clock_slew`` run on the
 ECO layout (Design review, E4), as every own check of ``make signoff`` does
 in release 1.1.
 
+Flag mask header, release 1.2
+-----------------------------
+
+Release 1.2 makes a ``FLAG_MASK`` header well formed only with partition
+field 6 (Interface, Flag mask header). Its sources are a copy of their own
+(``make eco-header-src``), with ``eco/header_partition.patch`` applied after
+release 1.1's patches. That patch changes the decoder and the model's
+header rule, and the bench's changes for release 1.2 go into
+``eco/header_partition_tb.patch``, which is applied after it. Release 1.1's
+copy and its bench stay as they are.
+
+On release 1.2's sources every check of release 1.1 that writes a mask must
+write it in the 0x5C form, because the release 1.1 form is malformed there.
+The images of the four ``CAL_WRITE`` words that load masks in release 1.1's
+``mask_images`` check are malformed on release 1.2.
+
+The model test ``tests/model/header_images.py`` enumerates every well-formed
+header of the model by opcode and flips each of its 32 bits. It passes when
+no image of a header of another opcode is a well-formed mask and no image of
+a mask is any well-formed header. It also draws 4,000,000 random words and
+requires every well-formed one to be among those enumerated, and for
+release 1.2 it holds the count of well-formed headers to 466,168.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 46 20
+
+   * - Test
+     - Sources
+     - Stimulus and what it must show
+     - Review
+   * - ``make header-images``
+     - release 1.2 model
+     - The test above passes.
+     - E1
+   * - ``make header-images-bad``
+     - release 1.1 model
+     - The test fails, with the 28 bit-30 images of ``CAL_WRITE`` words
+       255, 510, 765 and 1020 as masks
+       (``tests/cases/header_images_release_1_1.expect``).
+     - E1
+   * - ``+test=mask_images``
+     - release 1.2
+     - Every single-bit image of a ``COMMIT`` or ``CAL_WRITE`` header that
+       lands on opcode 5, the 28 images above included, and mask headers of
+       the release 1.1 form each raise the command flag once and leave the
+       mask as it was. The 0x5C form loads.
+     - E1, G1
+   * - ``+test=mask_payload``
+     - release 1.2
+     - ``CAL_WRITE`` header 0x10000000 with bit 29 flipped (0x30000000),
+       followed by the low payload word 0x5C003FC0, loads mask 0xC0, as the
+       Interface chapter says of a field with bit 15 clear. The same word
+       with bit 15 of both fields set (0xDC00BFC0) raises the command flag
+       and leaves the mask.
+     - G2
+   * - ``+test=mask_forward``
+     - release 1.1
+     - Mask headers of the 0x5C form (0x5C0000FF, 0x5C00BF40) load on
+       release 1.1's RTL as they do on release 1.2's.
+     - G1
+
+Run on the patched models, the model test passes for release 1.2, over
+14,917,376 images in 19 s, and fails for release 1.1 with the expected
+line. The three bench cases have not yet been run, and the bench, coverage
+and mutation results of release 1.2 are given once they have.
+
 Figures
 -------
 
