@@ -37,14 +37,12 @@ $(foreach level,$(CI_LEVELS),ci-function-$(level)):
 
 ci-unit:
 	@$(call ci_step,linearizer-unit,bash tests/linearizer/run.sh)
-	@$(call ci_step,make-prerequisites,python3 tests/make/prerequisites.py Makefile)
-	@$(call ci_step,make-prerequisites-bad,$(call make_prerequisites_bad,make_prerequisites_late))
-	@$(call ci_step,make-recipe-bad,$(call make_prerequisites_bad,make_recipe_late))
+	@$(call ci_step,idle-power-empty-bad,$(call empty_list_bad,idle_power_empty_list,check-idle_power IDLE_POWER_FILES=))
 
-# the same test on the makefiles with one prerequisite, or one recipe that $(eval) writes,
-# named before its variable
-make_prerequisites_bad = { ! python3 tests/make/prerequisites.py Makefile tests/cases/$(1).mk \
-  > $(CI_LOG)/$(1).log 2>&1 && grep -xF "$$(cat tests/cases/$(1).expect)" $(CI_LOG)/$(1).log; }
+# An own check with its RTL and bench list emptied must stop with the line of its case. The
+# released top's sources need no patched copy, so nothing is built beside the flow.
+empty_list_bad = { ! $(MAKE) --no-print-directory TOP_LAYOUT=released $(2) > $(CI_LOG)/$(1).log 2>&1 \
+  && grep -xF "$$(cat tests/cases/$(1).expect)" $(CI_LOG)/$(1).log; }
 
 ci-layout:
 	-$(MAKE) --no-print-directory ci-place

@@ -17,6 +17,13 @@ own_step = { printf '%s\n' "== $(1)"; if $(2) > $(OWN_LOG)/$(1).log 2>&1; then \
 own_bad_step = { printf '%s\n' "== $(1)"; if $(2) > $(OWN_LOG)/$(1).log 2>&1; then echo "pass $(1)" >> $(OWN_LOG)/summary; \
   tail -n 3 $(OWN_LOG)/$(1).log; else echo "fail $(1)" >> $(OWN_LOG)/summary; tail -n 20 $(OWN_LOG)/$(1).log; fi; }
 
+# file lists
+# $(1) check, $(2) kind of list, $(3) files. A list that comes out empty, or that names a file
+# that is not there, stops the check before its tools run, since a tool given too few files can
+# still pass. Checks that form their lists in Python do the same with checks/file_list.py.
+check_files = test -n "$(strip $(3))" || { echo "FAIL $(1): empty $(2) list"; exit 1; }; \
+  for file in $(3); do test -f $$file || { echo "FAIL $(1): missing $(2) file $$file"; exit 1; }; done
+
 include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
 .PHONY: signoff signoff-runs signoff-verdicts own-checks own-summary

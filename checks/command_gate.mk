@@ -19,14 +19,17 @@ command_gate_run = python3 checks/command_gate.py --bench $(1) --plusargs "$(IDL
 # The bench's rule is in idle_power.mk, which is included after this file, so the
 # prerequisite is expanded in the second phase.
 check-command_gate: $$(IDLE_POWER_BENCH)
+	@$(call check_files,command_gate,RTL and bench,$(IDLE_POWER_FILES))
 	$(call command_gate_run,$(IDLE_POWER_BENCH),$(COMMAND_GATE)/design)
 
 # the enable's reset and decoder terms held at 1, a mutant that no port shows
 check-command_gate-bad: $(TOP_SOURCES)
+	@$(call check_files,command_gate,RTL and bench,$(IDLE_POWER_FILES))
 	rm -rf $(COMMAND_GATE)/bad
 	mkdir -p $(COMMAND_GATE)/bad
 	cp -r $(TOP_RTL) $(COMMAND_GATE)/bad/rtl
 	patch -s -p1 -d $(COMMAND_GATE)/bad < $(COMMAND_GATE_CASE).patch
+	@$(call check_files,command_gate,patched RTL and bench,$(COMMAND_GATE_BAD_SOURCES))
 	$(IDLE_POWER_VERILATOR) --cc --exe --build -j 2 -CFLAGS -O1 --output-split 20000 \
 	  --trace-saif --trace-underscore --trace-max-array 4096 --trace-max-width 4096 \
 	  --Mdir $(COMMAND_GATE)/bad/obj -o bench $(COMMAND_GATE_BAD_SOURCES) checks/idle_power_main.cpp \

@@ -7,6 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from file_list import check_files
+
 CHECK = "fixed_latency"
 
 
@@ -63,6 +65,8 @@ def bench_path(name, tb):
 def build(args, design):
     bench = design["bench"]
     tb = Path(args.tb)
+    check_files(CHECK, "RTL", source_list(design, Path(args.rtl)))
+    check_files(CHECK, "bench", [bench_path(name, tb) for name in bench["files"]])
     files = [Path("checks/clock_gate_cell.sv"), tb / "fakeram_256x64.sv"]
     files += [bench_path(name, tb) for name in bench["files"] if name != "tb/" + bench["top"] + ".sv"]
     files += source_list(design, Path(args.rtl))

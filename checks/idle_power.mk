@@ -29,6 +29,7 @@ IDLE_POWER_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
   --top-module $(IDLE_POWER_BENCH_TOP) --prefix Vbench -I$(TOP_TB) -I$(TOP_RTL)
 
 $(IDLE_POWER_BENCH): $(IDLE_POWER_SOURCES) checks/idle_power_main.cpp designs/$(TOP).json $(TOP_SOURCES)
+	@$(call check_files,idle_power,RTL and bench,$(IDLE_POWER_FILES))
 	rm -rf $(IDLE_POWER)/obj
 	mkdir -p $(IDLE_POWER)
 	$(IDLE_POWER_VERILATOR) --cc --exe --build -j 2 -CFLAGS -O1 --output-split 20000 \
@@ -38,6 +39,7 @@ $(IDLE_POWER_BENCH): $(IDLE_POWER_SOURCES) checks/idle_power_main.cpp designs/$(
 
 # declared ranges, since the trace numbers every vector from bit 0
 $(IDLE_POWER_TREE): $(IDLE_POWER_SOURCES) designs/$(TOP).json $(TOP_SOURCES)
+	@$(call check_files,idle_power,RTL and bench,$(IDLE_POWER_FILES))
 	rm -rf $(@D)
 	$(IDLE_POWER_VERILATOR) --json-only --Mdir $(@D) $(IDLE_POWER_SOURCES) > $(IDLE_POWER)/tree.log 2>&1 \
 	  || { tail -n 20 $(IDLE_POWER)/tree.log; exit 1; }
@@ -54,10 +56,12 @@ idle_power_run = python3 checks/idle_power.py --bench $(IDLE_POWER_BENCH) --tree
 .PHONY: check-idle_power check-idle_power-bad
 
 check-idle_power: $(IDLE_POWER_BENCH) $(IDLE_POWER_TREE)
+	@$(call check_files,idle_power,RTL and bench,$(IDLE_POWER_FILES))
 	$(call idle_power_run,checks/idle_power.windows,$(IDLE_POWER)/design)
 
 # the idle window replaced by the full-load window
 check-idle_power-bad: $(IDLE_POWER_BENCH) $(IDLE_POWER_TREE)
+	@$(call check_files,idle_power,RTL and bench,$(IDLE_POWER_FILES))
 	! $(call idle_power_run,tests/cases/idle_power_full_as_idle.windows,$(IDLE_POWER)/bad) > $(IDLE_POWER)/bad.out 2>&1
 	cat $(IDLE_POWER)/bad.out
 	grep -qF "$$(cat tests/cases/idle_power_full_as_idle.expect)" $(IDLE_POWER)/bad.out

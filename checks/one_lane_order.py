@@ -8,6 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from file_list import check_files
+
 ROOT = Path(__file__).resolve().parent.parent
 NAME = "one_lane_order"
 LANES_LINE = re.compile(r"^(\s*localparam int LANES = )\d+;", re.MULTILINE)
@@ -48,7 +50,10 @@ def copy_rtl(destination, lanes, patch, rtl):
 def build(copy, level, bench, top, platform, tb):
     design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
     sources = [str(copy / path) for path in design["files"]]
-    sources += [str(tb / Path(path).relative_to("tb")) for path in BENCH_FILES + [bench]]
+    bench_sources = [str(tb / Path(path).relative_to("tb")) for path in BENCH_FILES + [bench]]
+    check_files(NAME, f"{level} RTL", sources)
+    check_files(NAME, f"{level} bench", bench_sources)
+    sources += bench_sources
     objects = copy / f"obj_{top}"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-SPECIFYIGN", "--timescale", "1ns/1ps", "-j", "2", "--threads", "1",

@@ -4,6 +4,7 @@ import re
 import sys
 
 import scan_shift
+from file_list import check_files
 from scan_shift import PARTITION, TOP, SRAM_MODEL, cell_models, fail, read_text, regular_threshold
 
 OUTPUT_PINS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L"}
@@ -84,6 +85,7 @@ def prepare(args):
         files.append(os.path.join(out, "partition.v"))
     files.append(os.path.join(out, "netlist.v"))
     files.append(os.path.abspath(args.bench))
+    check_files(scan_shift.check_name, "simulation", files)
     with open(os.path.join(out, "files.f"), "w") as handle:
         if args.level == TOP:
             handle.write("+define+LEVEL_TOP\n")

@@ -3,6 +3,8 @@ import os
 import re
 import sys
 
+from file_list import check_files
+
 CELL_MODELS = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -206,6 +208,7 @@ def prepare(args):
         files.append(os.path.join(out, "partition.v"))
     files.append(os.path.join(out, "netlist.v"))
     files.append(os.path.abspath(args.bench))
+    check_files(check_name, "simulation", files)
     with open(os.path.join(out, "files.f"), "w") as handle:
         handle.write(f"+incdir+{out}\n")
         if args.level == TOP:
