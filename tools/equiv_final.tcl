@@ -7,6 +7,16 @@ foreach lib $env(EQUIV_LIBS) {
   read_liberty $lib
 }
 
+# RTL list
+if {![llength $env(EQUIV_RTL)]} {
+  error "empty RTL list"
+}
+foreach file $env(EQUIV_RTL) {
+  if {![file isfile $file]} {
+    error "missing RTL file $file"
+  }
+}
+
 # reference
 # The scan outputs are taken off, since the RTL ties them low and the
 # netlist drives them from the chains.

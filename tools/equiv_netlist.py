@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -31,11 +32,16 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
+    if not os.path.isfile(args.input):
+        sys.exit("error: missing netlist %s" % args.input)
     with open(args.input) as netlist:
         text = netlist.read()
+    if not text.strip():
+        sys.exit("error: empty netlist %s" % args.input)
 
     removed = set()
     dropped = 0
+    cells = 0
     in_top = False
     found_top = False
     output = []
@@ -75,10 +81,13 @@ def main():
                     sys.exit("error: physical cell %s %s has connections" % (master, name))
                 dropped += 1
                 continue
+            cells += 1
         output.append(statement)
 
     if not found_top:
         sys.exit("error: no module %s in %s" % (args.top, args.input))
+    if not cells:
+        sys.exit("error: no cell in module %s of %s" % (args.top, args.input))
     missing = set(args.remove_port) - removed
     if missing:
         sys.exit("error: no port %s in module %s" % (", ".join(sorted(missing)), args.top))
@@ -86,8 +95,8 @@ def main():
     with open(args.output, "w") as copy:
         copy.write("".join(output))
         copy.write("\n")
-    print("%s: removed ports %s, dropped %d physical cells"
-          % (args.output, " ".join(sorted(removed)) or "none", dropped))
+    print("%s: %d cells, removed ports %s, dropped %d physical cells"
+          % (args.output, cells, " ".join(sorted(removed)) or "none", dropped))
 
 
 if __name__ == "__main__":
