@@ -14,11 +14,9 @@ gds = "build/eco_header/katherine_dtl/final.gds"
 start = "build/eco/katherine_dtl/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-except = [
-  # the register whose load changes, and the hold buffer of its former data input, which the
-  # netlist step removes unread (build/eco_header/katherine_dtl/reports/eco_netlist.removed)
-  "u_cmd_decode.head_mask_ok_q*", "hold10902"
-]
+# The register whose load changes keeps its place and clock. The hold buffer of its former
+# data input is removed unread (build/eco_header/katherine_dtl/reports/eco_netlist.removed).
+except = ["hold10902"]
 reason = "a FLAG_MASK header needs partition field 6 from release 1.2, so the load of the decoder's head_mask_ok_q changes, and the logic that it read before is removed where nothing else reads it"
 
 # ECO size
