@@ -88,7 +88,8 @@
       "+test=order +seed=1",
       "+test=latency +seed=1",
       "+test=mask +seed=1",
-      "+test=mask_resets +seed=1"
+      "+test=mask_resets +seed=1",
+      "+test=mask_images,mask_payload +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
