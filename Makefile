@@ -203,6 +203,7 @@ endif
 -include ci.mk
 include checks/checks.mk
 include eco/eco.mk
+include eco/mask_forward.mk
 include tests/model/model.mk
 
 clean:

@@ -24,9 +24,12 @@ ci_jobs_$(PARTITION) := 3
 ci_jobs_$(TOP) := 5
 ci_early_jobs_$(PARTITION) := 5
 ci_early_jobs_$(TOP) := 3
+# Both patched copies of the sources are made first, since several steps below read them at
+# once and a copy is made again from nothing.
 ci:
 	rm -rf $(CI_LOG)
 	mkdir -p $(CI_LOG)
+	-$(MAKE) --no-print-directory eco-src eco-header-src > $(CI_LOG)/sources.log 2>&1
 	-$(MAKE) --no-print-directory -O -j 4 ci-function-$(PARTITION) ci-unit ci-layout
 	$(MAKE) --no-print-directory ci-summary
 
@@ -37,6 +40,10 @@ $(foreach level,$(CI_LEVELS),ci-function-$(level)):
 
 ci-unit:
 	@$(call ci_step,linearizer-unit,bash tests/linearizer/run.sh)
+	@$(call ci_step,header-images,$(MAKE) --no-print-directory header-images)
+	@$(call ci_step,header-images-bad,$(MAKE) --no-print-directory header-images-bad)
+	@$(call ci_step,mask-forward,$(MAKE) --no-print-directory mask-forward)
+	@$(call ci_step,mask-forward-bad,$(MAKE) --no-print-directory mask-forward-bad)
 	@$(call ci_step,idle-power-empty-bad,$(call empty_list_bad,idle_power_empty_list,check-idle_power IDLE_POWER_FILES=))
 
 # An own check with its RTL and bench list emptied must stop with the line of its case. The
@@ -87,18 +94,25 @@ ci-routed:
 ci-equiv:
 	@$(call ci_step,equiv-final,$(MAKE) --no-print-directory equiv-final)
 	@$(call ci_step,equiv-final-bad,$(MAKE) --no-print-directory equiv-final-bad)
+	@$(call ci_step,equiv-empty-bad,$(MAKE) --no-print-directory equiv-empty-bad)
 
-# release 1.1
-# The lock, design and bench checks of the ECO's configuration need only the patched sources
-# and the bump points, so they run beside the flow like the top's. The ECO stage runs on the
-# top's final database, and its netlist is proved equal to the patched RTL (and the released
-# netlist must fail).
+# releases 1.1 and 1.2
+# The lock, design and bench checks of the ECOs' configurations need only the patched sources
+# and the bump points, so they run beside the flow like the top's, one after the other. Each
+# ECO stage runs on the final database of the layout before it, release 1.2's on release
+# 1.1's, and its netlist is proved equal to its patched RTL (and the netlist before it must
+# fail).
 ci-function-eco:
-	@$(call ci_step,function-$(TOP)_eco,$(MAKE) --no-print-directory eco-src \
-	  && signoff run signoff/$(TOP)_eco.toml --only lock$(comma)design$(comma)bench --out build/signoff/ci-$(TOP)_eco -j 3)
+	@$(call ci_step,function-$(TOP)_eco,signoff run signoff/$(TOP)_eco.toml \
+	  --only lock$(comma)design$(comma)bench --out build/signoff/ci-$(TOP)_eco -j 3)
+	@$(call ci_step,function-$(TOP)_eco_header,signoff run signoff/$(TOP)_eco_header.toml \
+	  --only lock$(comma)design$(comma)bench --out build/signoff/ci-$(TOP)_eco_header -j 3)
 
 ci-eco:
 	@$(call ci_step,eco-mask,$(MAKE) --no-print-directory THREADS=8 eco-mask)
+	@$(call ci_step,eco-header,$(MAKE) --no-print-directory THREADS=8 eco-header)
+	@$(call ci_step,equiv-header,$(MAKE) --no-print-directory equiv-header)
+	@$(call ci_step,equiv-header-bad,$(MAKE) --no-print-directory equiv-header-bad)
 	@$(call ci_step,equiv-eco,$(MAKE) --no-print-directory equiv-eco)
 	@$(call ci_step,equiv-eco-bad,$(MAKE) --no-print-directory equiv-eco-bad)
 
