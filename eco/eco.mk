@@ -206,3 +206,14 @@ $(HEADER_BUILD)/eco_header.png: $(HEADER_BUILD)/final.odb $(ECO_BUILD)/final.odb
 	  $(OPENROAD) -gui flow/katherine_dtl/eco_header_picture.tcl > $(HEADER_BUILD)/picture.log 2>&1 \
 	  || { tail -n 30 $(HEADER_BUILD)/picture.log; exit 1; }
 	grep '^highlight' $(HEADER_BUILD)/picture.log
+
+# the decoder's header paths in release 1.1's top and in release 1.2's
+$(HEADER_BUILD)/reports/header_paths.txt: $(HEADER_BUILD)/final.odb $(ECO_BUILD)/final.odb flow/katherine_dtl/eco_header_paths.tcl
+	rm -f $@
+	$(header_env) DATABASE=$(ECO_BUILD)/final.odb SPEF=$(ECO_BUILD)/final.spef LABEL=before REPORT=$@ \
+	  $(PNR) flow/katherine_dtl/eco_header_paths.tcl > $(HEADER_BUILD)/header_paths_before.log 2>&1 \
+	  || { tail -n 30 $(HEADER_BUILD)/header_paths_before.log; exit 1; }
+	$(header_env) DATABASE=$(HEADER_BUILD)/final.odb SPEF=$(HEADER_BUILD)/final.spef LABEL=after REPORT=$@ \
+	  $(PNR) flow/katherine_dtl/eco_header_paths.tcl > $(HEADER_BUILD)/header_paths_after.log 2>&1 \
+	  || { tail -n 30 $(HEADER_BUILD)/header_paths_after.log; exit 1; }
+	cat $@
