@@ -88,3 +88,44 @@ katherine_dtl_eco,setup_slack_ns,0.02232
 katherine_dtl_eco,synth_cells,9165
 katherine_dtl_eco,timed_endpoints,28226
 katherine_dtl_eco,wire_length_um,217401
+katherine_dtl_eco_header,bench_cal_race_new,8
+katherine_dtl_eco_header,bench_cal_race_old,27
+katherine_dtl_eco_header,bench_cal_write_idle_cycles,8
+katherine_dtl_eco_header,bench_cal_write_read_cycles,7
+katherine_dtl_eco_header,bench_clamp_beats,4841
+katherine_dtl_eco_header,bench_cycles,13137
+katherine_dtl_eco_header,bench_faults_injected,53
+katherine_dtl_eco_header,bench_header_image_flags,14522
+katherine_dtl_eco_header,bench_header_images,14522
+katherine_dtl_eco_header,bench_idle_end_ns,17438.4
+katherine_dtl_eco_header,bench_idle_start_ns,16438.8
+katherine_dtl_eco_header,bench_lane_fill_pct,94.291
+katherine_dtl_eco_header,bench_latency_max_cycles,55
+katherine_dtl_eco_header,bench_latency_min_cycles,51
+katherine_dtl_eco_header,bench_mask_change_max_cycles,3
+katherine_dtl_eco_header,bench_mask_change_min_cycles,3
+katherine_dtl_eco_header,bench_mask_changes_seen,25
+katherine_dtl_eco_header,bench_mask_framing_delay_cycles,134
+katherine_dtl_eco_header,bench_mask_image_flags,4112
+katherine_dtl_eco_header,bench_mask_images,4112
+katherine_dtl_eco_header,bench_mask_ready_delay_cycles,294
+katherine_dtl_eco_header,bench_pop_latency_beats,1536
+katherine_dtl_eco_header,bench_pop_latency_max_cycles,44
+katherine_dtl_eco_header,bench_pop_latency_min_cycles,44
+katherine_dtl_eco_header,bench_readout_end_ns,16297.1
+katherine_dtl_eco_header,bench_readout_start_ns,8583.35
+katherine_dtl_eco_header,bench_workload_end_ns,16368.8
+katherine_dtl_eco_header,bench_workload_start_ns,6988.99
+katherine_dtl_eco_header,cell_area_um2,3241.86
+katherine_dtl_eco_header,core_area_um2,269992
+katherine_dtl_eco_header,die_area_um2,272387
+katherine_dtl_eco_header,excepted_endpoints,2060
+katherine_dtl_eco_header,exceptions,17
+katherine_dtl_eco_header,hold_slack_ns,0.005306
+katherine_dtl_eco_header,max_delays_ns,10.714
+katherine_dtl_eco_header,period_ns,0.714
+katherine_dtl_eco_header,power_mw,528.292
+katherine_dtl_eco_header,setup_slack_ns,0.023668
+katherine_dtl_eco_header,synth_cells,9177
+katherine_dtl_eco_header,timed_endpoints,28226
+katherine_dtl_eco_header,wire_length_um,217409
