@@ -13,9 +13,9 @@ refer to the top bench (``katherine_dtl_tb``) and the partition bench
 (``dtl_partition_tb``) as listed in the verification chapters. The E rows
 name the checks of the top bench's mask runs of release 1.1 (Verification,
 Flag mask, release 1.1) and own checks of ``make signoff``. The G rows name
-the top bench's cases of release 1.2 by their plusarg, make targets and
-steps of release 1.2's ECO stage (Verification, Flag mask header, release
-1.2). A row marked open names a run that has not yet been made.
+the top bench's cases of release 1.2, which run together as
+``+test=mask_images,mask_payload``, make targets and steps of release 1.2's
+ECO stage (Verification, Flag mask header, release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -72,14 +72,14 @@ steps of release 1.2's ECO stage (Verification, Flag mask header, release
        depended on the lane count.
      - medium
      - Lane l takes readings l, l+2, l+4 and l+6.
-     - output order check of every top run at two lanes; the check at one
-       lane is open, because the partition is built for two lanes only
+     - output order check of every top run at two lanes, and the own check
+       one_lane_order, which compares the order at one lane with that at two
    * - R7
      - The SRAM view charges energy on every clock edge, about 3.9 mW per
        macro when clocked freely.
      - medium
      - Each SRAM clock passes its own gate, enabled with the chip enable.
-     - sign-off power and ir checks (open, the layout stops at placement)
+     - sign-off power and ir checks
    * - R8
      - An instance derate replaces the global one, so the SRAM lost its
        aging, and the fast corner's clock paths went unaged.
@@ -166,7 +166,7 @@ steps of release 1.2's ECO stage (Verification, Flag mask header, release
        raises the command flag. Release 1.2: ``tests/model/header_images.py``
        (``make header-images`` passes on release 1.2's model, and
        ``make header-images-bad`` sees the 28 images on release 1.1's rule,
-       as it must), and the bench case ``+test=mask_images``, which is open.
+       as it must), and the bench case ``mask_images``.
    * - E2
      - With the command class masked, a corrupted mask write vanishes
        unseen.
@@ -223,10 +223,9 @@ steps of release 1.2's ECO stage (Verification, Flag mask header, release
        Release 1.1 ignores the partition field of ``FLAG_MASK``, so the
        0x5C form (0x5C0000FF, 0x5C00BF40) loads on both releases, and the
        die's firmware must write it before release 1.2 parts are used.
-     - Bench cases ``+test=mask_images`` on release 1.2's sources (headers
-       of the release 1.1 form raise the command flag and leave the mask)
-       and ``+test=mask_forward`` on release 1.1's sources (the 0x5C form
-       loads). Open.
+     - Bench case ``mask_images`` on release 1.2's sources (headers of the
+       release 1.1 form raise the command flag and leave the mask) and
+       ``make mask-forward`` on release 1.1's RTL (the 0x5C form loads).
    * - G2
      - ``CAL_WRITE`` header 0x10000000 with bit 29 flipped is the
        well-formed ``TEMP_WRITE`` 0x30000000, and its low payload word
@@ -238,9 +237,9 @@ steps of release 1.2's ECO stage (Verification, Flag mask header, release
        calibration payload word has opcode 8 or more and is malformed as a
        header. The 128 ``TRIM_WRITE`` a words that read as masks are named
        in the Interface chapter as a known weakness.
-     - Bench case ``+test=mask_payload`` with the words above, written
-       with bit 15 clear (the mask loads) and with bit 15 set (command
-       flag, mask unchanged). Open.
+     - Bench case ``mask_payload`` with the words above, written with bit
+       15 clear (the mask loads) and with bit 15 set (command flag, mask
+       unchanged).
    * - G3
      - Release 1.1's ECO stage starts from release 1.0's database, reads
        release 1.0's synthesized netlist and release 1.1's patches, and
@@ -255,8 +254,9 @@ steps of release 1.2's ECO stage (Verification, Flag mask header, release
        configuration (``signoff/katherine_dtl_eco_header.toml``). It starts
        from release 1.1's final database with release 1.1's markings
        cleared and skips the steps that the change does not need.
-     - Release 1.2's ECO stage, and a clean build that rebuilds releases
-       1.0.1, 1.1 and 1.2 byte for byte. Open.
+     - Release 1.2's ECO stage (``runs/katherine_dtl-eco-header.rst``), and
+       the clean build that rebuilds releases 1.0.1, 1.1 and 1.2 byte for
+       byte (``runs/release-1.2.rst``).
    * - G4
      - The partition term, placed in the check on ``cmd_data`` as words
        enter the buffer, adds sinks on ``cmd_data[27:25]``, where release
@@ -271,7 +271,7 @@ steps of release 1.2's ECO stage (Verification, Flag mask header, release
        random patterns find none, and the equivalence of the ECO netlist
        with release 1.2's sources (``make equiv-header``), with release
        1.1's ECO netlist as the case that must fail
-       (``make equiv-header-bad``). Open.
+       (``make equiv-header-bad``).
    * - G5
      - 170 of release 1.1's 182 frozen exceptions are cells that release
        1.1 removed, and its wildcards except exactly the cells that it
@@ -282,4 +282,4 @@ steps of release 1.2's ECO stage (Verification, Flag mask header, release
      - A frozen table of release 1.2's own, from release 1.1's final layout,
        excepts only release 1.2's changes. The goals come from release
        1.2's own synthesized change and are committed before its first run.
-     - The frozen and goals checks of release 1.2's sign-off run. Open.
+     - The frozen and goals checks of release 1.2's sign-off run.

@@ -534,14 +534,14 @@ release 1.2 it holds the count of well-formed headers to 466,168.
        255, 510, 765 and 1020 as masks
        (``tests/cases/header_images_release_1_1.expect``).
      - E1
-   * - ``+test=mask_images``
+   * - ``mask_images`` (run ``+test=mask_images,mask_payload``)
      - release 1.2
      - Every single-bit image of a ``COMMIT`` or ``CAL_WRITE`` header that
        lands on opcode 5, the 28 images above included, and mask headers of
        the release 1.1 form each raise the command flag once and leave the
        mask as it was. The 0x5C form loads.
      - E1, G1
-   * - ``+test=mask_payload``
+   * - ``mask_payload`` (the same run)
      - release 1.2
      - ``CAL_WRITE`` header 0x10000000 with bit 29 flipped (0x30000000),
        followed by the low payload word 0x5C003FC0, loads mask 0xC0, as the
@@ -549,16 +549,34 @@ release 1.2 it holds the count of well-formed headers to 466,168.
        with bit 15 of both fields set (0xDC00BFC0) raises the command flag
        and leaves the mask.
      - G2
-   * - ``+test=mask_forward``
+   * - ``make mask-forward`` (case ``mask_forward``, ``+release=1.1``)
      - release 1.1
      - Mask headers of the 0x5C form (0x5C0000FF, 0x5C00BF40) load on
        release 1.1's RTL as they do on release 1.2's.
      - G1
 
+The sign-off command runs at most 12 bench runs, so ``mask_images`` and
+``mask_payload`` share one, each case from its own reset. ``mask_images``
+sends every bit-28 image of a ``COMMIT`` header, in all eight partition
+fields, and every bit-30 image of the ``CAL_WRITE`` headers of words 255,
+510, 765, 1020 and three random words in the seven valid partition fields,
+one at a time and then back to back, and 28 masks of the release 1.1 form.
+The mask is read by its effect: faults of classes 0 to 2, misplaced
+``rd_sof`` beats for classes 4 and 5 and the clamp flag of every result
+beat. ``mask-forward-bad`` runs ``mask_forward`` on release 1.1's RTL with
+a decoder that rejects partition 6 for ``FLAG_MASK``
+(``tests/cases/mask_forward_partition_six.patch``) and must see it fail.
+
 Run on the patched models, the model test passes for release 1.2, over
 14,917,376 images in 19 s, and fails for release 1.1 with the expected
-line. The three bench cases have not yet been run, and the bench, coverage
-and mutation results of release 1.2 are given once they have.
+line. ``signoff run signoff/katherine_dtl_eco_header.toml --only
+design,bench,coverage,mutants,gatesim,frozen`` on the working build of
+a5ff915 passed every bench run (16 items), with 14,522 header images that
+each raised the command flag once, coverage of 100% of the lines and
+99.7% of the branches, and 27 of 30 and 20 of 20 mutants caught, the three
+that survive being release 1.1's. ``make mask-forward`` passes in about
+4 s, and ``make mask-forward-bad`` sees the case fail. CI runs the model
+test, ``mask-forward`` and both bad cases.
 
 Figures
 -------

@@ -1,7 +1,7 @@
 # hand-off views
 # Each level's views for chip integration are gathered in build/handoff/<level> from
-# its final database, after the ECO and fill, and at the top from release 1.1's flag mask ECO
-# (TOP_LAYOUT in the Makefile). The abstract and the timing views come from the views stages,
+# its final database, after the ECO and fill, and at the top from release 1.2's header rule
+# ECO (TOP_LAYOUT in the Makefile). The abstract and the timing views come from the views stages,
 # functional and shift, and are copied as they are.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOG := $(HANDOFF)/logs
