@@ -22,7 +22,7 @@ release 1.2's 8 in red, beside the command decoder's head registers.
 Steps
 -----
 
-The run below was made at f6b54cf on the working build of release 1.1's
+The run below was made at 9607b8f on the working build of release 1.1's
 layouts, at eight threads. The netlist step opens release 1.1's final
 database and clears the markings of release 1.1's added and changed cells
 and touched nets (382), so that its cells count as released. It maps the
@@ -130,9 +130,9 @@ Sign-off
 --------
 
 Development runs of ``signoff/katherine_dtl_eco_header.toml`` on the
-working build of f6b54cf, with ``--record``, in two parts: every check but
-the function checks and drc, and then design, bench, coverage, mutants,
-gatesim and frozen. The frozen check of the first part failed on an
+working build, with ``--record``, in two parts: every check but the
+function checks and drc at 9607b8f, and then design, bench, coverage,
+mutants, gatesim and frozen at a5ff915. The frozen check of the first part failed on an
 exception that matched no change (``u_cmd_decode.head_mask_ok_q*``, whose
 place and clock did not change), which f6b54cf removes. The goals check of
 the first part could not read ``bench_lane_fill_pct``, which only the
