@@ -100,10 +100,32 @@ corrupted header is malformed. The a word of a trim table entry is not
 covered by this rule, and a narrow range of a stays a known weakness
 (Interface chapter, Trim table and temperature scale).
 
-Release 1.2 is not yet named by a clean build, so every figure in this
-chapter is that of release 1.0.1 or 1.1, as stated above. The sign-off
-figures of release 1.2, and any figure that its ECO moves, will be given in
-its release record in ``runs/`` once that build has run.
+The ECO adds 8 cells and removes 1 beside the command decoder (final DEF
+checksum 51ee5f242f8f9f0b) and moves no released cell. The figures below
+are those that it moves, from the clean build of 65d1f10, which names
+release 1.2 (``runs/release-1.2.rst``, ``runs/katherine_dtl-eco-header.rst``).
+Every other figure of this chapter is that of release 1.1 or 1.0.1, as
+stated above, and the clean build of 65d1f10 gave it again.
+
+.. list-table:: Figures that release 1.2 changes
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Run
+   * - top's setup slack, SS
+     - +22.3 ps
+     - +23.7 ps
+     - release 1.2's top run
+   * - top's hold slack, FF and TT
+     - +11.0 ps (FF), +5.4 ps (TT)
+     - +11.0 ps (FF), +5.3 ps (TT)
+     - release 1.2's top run
+   * - top's cell area
+     - 3,241.2 um²
+     - 3,241.9 um²
+     - release 1.2's top run
 
 Placement
 ---------
@@ -718,7 +740,7 @@ Each shift view is read back against its level's own shift-mode timing of
 the final layout, with the standalone shift SDC of its corner, as the
 functional views are. The top's layout is timed with the partition's shift
 views. The figures below come from the own check handoff of ``make signoff`` on
-the clean build of 69654cc (release 1.1), the top's from the ECO's layout. Every
+the clean build of 65d1f10 (release 1.2), the top's from release 1.2's layout. Every
 figure agrees within 1 ps or 1%, except that late output arrivals read later
 from the view, as in the functional views, within the 4.5% allowed.
 
@@ -744,7 +766,7 @@ from the view, as in the functional views, within the 4.5% allowed.
      - 1.22
      - 0.58
    * - top, output arrival, late
-     - 4.47
+     - 4.46
      - 15.23
 
 The partition's 370 figures over 187 ports and the top's 1,104 over 555 were

@@ -9,13 +9,14 @@ with the functional constraints less their driving cell. The partition's
 views are the ones that the top's flow integrates.
 
 The figures below come from the own check handoff of ``make signoff`` on the
-clean build of 69654cc (release 1.1): the partition's views from its final
+clean build of 65d1f10 (release 1.2): the partition's views from its final
 layout (final DEF checksum a02f16b4c2a42d8f, the first 16 hex digits of its
-SHA-256), the top's from the flag mask ECO's (b7706486aa023568). The
-partition's figures equal those of release 1.0.1 (a5c68c3) and release 1.0
-(40fee1c); the top's differ from those of the released top
+SHA-256), the top's from the header rule ECO's (51ee5f242f8f9f0b). The
+partition's figures equal those of releases 1.0 (40fee1c), 1.0.1 (a5c68c3)
+and 1.1 (69654cc). The top's differ from those of release 1.1's top
+(b7706486aa023568) by at most 0.01 ps, and from those of the released top
 (29cc1546e4e68476) by at most 0.18 ps, at the command inputs, whose cones
-the ECO changed.
+the ECOs changed.
 
 Abstracts and constraints
 -------------------------
@@ -63,14 +64,14 @@ every input and the late and early arrival at every output.
      - 10.28
    * - top, input slack, late and early
      - 0.41, 0.32
-     - 0.48, 0.29
+     - 0.47, 0.29
      - 0.38, 0.26
    * - top, output arrival, early
      - 1.22
-     - 0.53
+     - 0.52
      - 0.58
    * - top, output arrival, late
-     - 4.47
+     - 4.46
      - 4.39
      - 15.23
 
@@ -99,7 +100,7 @@ layout with the standalone shift SDC:
      - 0.41, 0.32
      - 0.38, 0.26
    * - top, output arrival, early and late
-     - 1.22, 4.47
+     - 1.22, 4.46
      - 0.58, 15.23
 
 Every figure lies within 1 ps or 1%, late output arrivals aside, which read

@@ -10,7 +10,7 @@ sources of its own (``build/eco_header/src``), synthesizes that top and runs
 release 1.1's steps in ``build/eco_header/katherine_dtl``, each saving its
 database. Release 1.1's database is only read, and its stage, patches and
 copy are unchanged, so releases 1.0.1 and 1.1 are still built from the same
-checkout.
+checkout. The ECO's final DEF has the checksum 51ee5f242f8f9f0b.
 
 .. image:: katherine_dtl-eco-header.png
    :width: 640
@@ -170,6 +170,22 @@ bench gives.
      - 528.3 mW, 1.47%
      - 1.75%
 
+The clean build of 65d1f10, which names release 1.2 (``runs/release-1.2.rst``),
+rebuilt releases 1.0.1 and 1.1 and the same final DEF of this ECO, and its
+``make signoff SIGNOFF_FLAGS=--release`` ran the whole release run of this
+top (70 minutes): SIGNOFF PASS with 31 checks and the figures above, the
+frozen table (9 of 9 items), the goals (6 of 6) and the record (43 of 43)
+included, and drc in 4,219 s on 555 windows with no violation.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 238 s
+   PASS  bench        16 of 16 items passed, 608 s
+   PASS  drc          3 of 3 items passed, 4219 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       43 of 43 items passed, 0 s
+   SIGNOFF PASS katherine_dtl_eco_header: 31 passed; not applicable: antenna, rebuilt, faults
+
 The goals were set before the ECO's first layout run (926ceef), from the
 synthesized change: one register's load, whose data fan-in has 9 cells with
 no match in release 1.1's netlist and whose clock fan-in has at most 5, at
@@ -178,5 +194,8 @@ release 1.1's 2.06 placed cells for each synthesized one.
 Not run or open
 ---------------
 
-* The whole release run of release 1.2's top, drc included, from a clean
-  checkout.
+* The DRC deck ran on the release run's draw of 555 of the 2,775 windows,
+  not on every window. The origins of all 8 added cells lie in drawn
+  windows, read from the clips that the run wrote.
+* No gate-level simulation of the partitions in the top's workload, as in
+  earlier releases.

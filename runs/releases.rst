@@ -28,3 +28,8 @@ verdicts and main figures.
      - a02f16b4c2a42d8f, b7706486aa023568 (the flag mask ECO of release
        1.0.1's top, 29cc1546e4e68476)
      - ``runs/release-1.1.rst``
+   * - 1.2
+     - 65d1f10
+     - a02f16b4c2a42d8f, 51ee5f242f8f9f0b (the header rule ECO of release
+       1.1's top, b7706486aa023568)
+     - ``runs/release-1.2.rst``

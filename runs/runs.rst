@@ -301,6 +301,26 @@ the reasoning of each level.
      - 0
      - 3,241.2
      - release 1.1, clean build
+   * - 9607b8f
+     - katherine_dtl (header rule ECO)
+     - ECO, TT hold and fill
+     - +23.7
+     - 0
+     - +11.0 (+5.3 at TT)
+     - 0
+     - not run
+     - 3,241.9
+     - header rule ECO, development runs
+   * - 65d1f10
+     - katherine_dtl (header rule ECO)
+     - clean build, ECO, TT hold and fill
+     - +23.7
+     - 0
+     - +11.0 (+5.3 at TT)
+     - 0
+     - 0
+     - 3,241.9
+     - release 1.2, clean build
 
 Records
 -------
@@ -321,6 +341,11 @@ Records
   steps, the flat timing miss of its first run, the TT hold miss of its
   second, the slew miss of the clean build of 2f62a4b, and its whole
   sign-off run.
+* ``release-1.2.rst``: the clean build of release 1.2, its whole runs and
+  own checks.
+* ``katherine_dtl-eco-header.rst``: the header rule ECO of release 1.2 on
+  release 1.1's database, its steps, the clock gate that its first run
+  copied, its header paths and its sign-off runs.
 * ``handoff-views.rst``: the hand-off views read back against the final
   layouts.
 * ``handoff-clock-report.rst``: the trunk-layer and derate report of the
