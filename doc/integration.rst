@@ -442,11 +442,12 @@ repeated here. A reset held low from power-up counts as asserted at power-up.
      - 12 ``rd_clk`` and 32 ``core_clk`` cycles
      - both sides of every FIFO, after which the readout resynchronizes
 
-After the release of ``core_rst_n``, ``cmd_ready`` rises at the 293rd
-``core_clk`` edge, or the 294th if the release falls into the synchronizer's
-resolution window, and beats are dropped until then. The own check reset_x
-saw ``cmd_ready`` rise at edge 294 on the final netlists. The
-readout is then taken up at the next ``rd_sof`` that all six channels carry.
+After the release of ``core_rst_n``, ``cmd_ready`` is first sampled 1 at the
+294th ``core_clk`` edge, or the 295th if the release falls into the
+synchronizer's resolution window. A beat whose framing decision is registered
+before the 293rd edge is dropped. The own check reset_x saw ``cmd_ready``
+first sampled 1 at edge 294 on the final netlists. The readout is then taken
+up at the next ``rd_sof`` that all six channels carry.
 
 The reset pins take plain zero input delays, and the path from each pin to
 the clear pins of its synchronizers is bounded by 714 ps without clock

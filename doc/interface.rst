@@ -154,7 +154,8 @@ every pixel of the read, fresh or not.
 Resynchronization
 ~~~~~~~~~~~~~~~~~
 
-The top drops beats, and sets the framing flags given below, in these cases:
+The top drops beats in these cases, and raises for each the flag that Safety
+flags gives:
 
 * after the release of either reset, until the clear sweep has ended;
 * after a FIFO overrun;
@@ -503,17 +504,21 @@ accepted at the first edge is discarded. A result beat or flag pulse at the
 first edge is valid, and the four result beats of one readout beat can be
 cut short there. An assertion within the setup time of the reset
 synchronizer before an edge counts from the next edge. A partition ends its
-sweep within 288 cycles of the release at its own reset port. The top holds
-``cmd_ready`` at 0 and drops beats until 293 ``core_clk`` edges after the
-release of ``core_rst_n``, which covers the reset pipeline and every sweep.
-The readout is then taken up at the next ``rd_sof``.
+sweep within 288 cycles of the release at its own reset port. ``cmd_ready``
+is first sampled 1 at the 294th ``core_clk`` edge after the release of
+``core_rst_n`` (the 295th if the release falls into the synchronizer's
+resolution window), which covers the reset pipeline and every sweep. A beat
+whose framing decision (Top level, Framing) is registered before the 293rd
+``core_clk`` edge after the release is dropped. The readout is then taken up
+at the next ``rd_sof``.
 
 A reset of ``rd_rst_n`` alone drops beats on the write side from its
 assertion. The core side learns of it through a synchronizer, stops popping
-before either FIFO pointer is cleared, and then clears both pointers. Results
-already popped finish and leave the output. After release the core side
-resynchronizes at the next ``rd_sof``. The configuration, the calibration
-banks and the pixel state are kept, but the frame in progress is lost.
+before either FIFO pointer is cleared, and then clears both pointers. Beats
+already past the framing stage finish and leave the output, and the rest of
+the frame in progress is lost. After release the core side resynchronizes at
+the next ``rd_sof``. The configuration, the calibration banks and the pixel
+state are kept.
 
 While either reset is asserted or its release is still in its synchronizer,
 no transfer takes effect. Readout beats are dropped, and a core reset holds

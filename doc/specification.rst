@@ -131,7 +131,9 @@ Checking
 --------
 
 The sum carries its residue modulo 3. The lane adds the difference modulo 3
-to the stored residue and compares the sum modulo 3 with it on every read.
+to the stored residue and compares the sum modulo 3 with it on every read. A
+carry out of the 21-bit sum adds 1 to the residue, so a wrap of the sum
+raises no residue flag.
 Parity is checked on every state and calibration pixel that is read. Both
 are the codes of "Can knowledge regarding the presence of countermeasures
 against fault attacks simplify power attacks on cryptographic devices?"

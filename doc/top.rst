@@ -341,10 +341,11 @@ reset at the second edge, and the partitions' reset ports fall at the
 third. After the release the sweep counter waits 289 cycles, the
 partitions' 256-cycle clear sweep plus a margin of 32 cycles for the reset
 pipeline and the partitions' own input registers. During the
-wait ``cmd_ready`` is 0 and every beat is dropped. ``cmd_ready`` rises at the
-293rd ``core_clk`` edge after the release of ``core_rst_n`` (the 294th if the
-release falls into the synchronizer's resolution window), and readout is then
-taken up at the next agreeing ``rd_sof``.
+wait ``cmd_ready`` is 0 and every beat is dropped. The pin register launches
+``cmd_ready`` at the 293rd ``core_clk`` edge after the release of
+``core_rst_n``, so it is first sampled 1 at the 294th (the 295th if the
+release falls into the synchronizer's resolution window), and readout is
+then taken up at the next agreeing ``rd_sof``.
 
 A readout reset alone closes the input register at its assertion and runs the
 flush. Beats popped before the core side sees the request and not yet past

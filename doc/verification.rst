@@ -289,11 +289,8 @@ every check is still made at the ports.
 A written pixel whose fresh bit is upset is treated as fresh. It stores its
 reading, gives 0 in its result slot and raises state parity (Interface,
 Safety flags). The bench upsets the fresh bit of the odd pixel in the same
-read of all twelve lanes. A fault in one lane alone stops the run in
-Verilator, whose ``$past`` keeps one history for all iterations of a
-generate loop, so that the partition's linearizer latency assertion fails in
-the lane without the fault. The four-state simulator passes the one-lane
-fault.
+read of all twelve lanes. A fault in one lane alone is not among the bench's
+runs.
 
 Rounding ties of the first Newton step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,8 +470,8 @@ against it.
    * - mask_resets
      - 10 us
      - 0.3 s
-     - framing pulse 134 edges after the readout reset, ``cmd_ready`` 294
-       edges after the core reset
+     - framing pulse 134 edges after the readout reset, ``cmd_ready`` first
+       sampled 1 at the 294th edge after the core reset's release
 
 On the patched copy all eleven runs pass in 14.4 s of wall clock together,
 0.9 s of it in the two mask runs. The sign-off coverage check reaches 100% of lines (734 of
