@@ -174,3 +174,25 @@ equiv-header-bad: $(ECO_BUILD)/final.odb $(HEADER_BUILD)/synth.v | $$(KIT_DONE)
 
 equiv-header-eco:
 	$(call equiv_final_run,$(TOP),$(ECO_BUILD)/final.v,$(EQUIV_FINAL)/$(TOP)_eco_against_header,$(HEADER_RTL),$(EQUIV_HEADER_HINTS),$(HEADER_BUILD)/synth.v)
+
+# release 1.3
+# The cmd_ready ECO's final netlist against the RTL patched for all three changes, with the
+# hints of its own synthesis. Release 1.2's final netlist drives cmd_ready from its register
+# alone and must differ from that RTL.
+EQUIV_READY_HINTS := $(READY_BUILD)/synth/equiv/in/hints
+
+.PHONY: equiv-ready equiv-ready-bad equiv-ready-header
+
+equiv-ready: $(READY_BUILD)/final.odb | $$(KIT_DONE)
+	$(call equiv_final_run,$(TOP),$(READY_BUILD)/final.v,$(EQUIV_FINAL)/$(TOP)_eco_ready,$(READY_RTL),$(EQUIV_READY_HINTS),$(READY_BUILD)/synth.v)
+
+equiv-ready-bad: $(HEADER_BUILD)/final.odb $(READY_BUILD)/synth.v | $$(KIT_DONE)
+	@mkdir -p $(EQUIV_FINAL)
+	@if $(MAKE) -s --no-print-directory equiv-ready-header > $(EQUIV_FINAL)/$(TOP)_header_against_ready.log 2>&1; then \
+	  cat $(EQUIV_FINAL)/$(TOP)_header_against_ready.log; echo "release 1.2's netlist passed against release 1.3's RTL, but must fail"; exit 1; \
+	fi
+	@grep -F "$$(cat tests/cases/eco_equiv_ready.expect)" $(EQUIV_FINAL)/$(TOP)_header_against_ready.log \
+	  || { tail -n 5 $(EQUIV_FINAL)/$(TOP)_header_against_ready.log; echo "failed without the line of tests/cases/eco_equiv_ready.expect"; exit 1; }
+
+equiv-ready-header:
+	$(call equiv_final_run,$(TOP),$(HEADER_BUILD)/final.v,$(EQUIV_FINAL)/$(TOP)_header_against_ready,$(READY_RTL),$(EQUIV_READY_HINTS),$(READY_BUILD)/synth.v)
