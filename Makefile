@@ -17,15 +17,15 @@ LEVELS := $(PARTITION) $(TOP)
 all: place
 
 # releases
-# Sign-off, the own checks and the hand-off read release 1.2's top by default: the header
-# rule ECO (eco/eco.mk) on release 1.1's final database, with the sources patched for both
-# changes. Release 1.1's top is the flag mask ECO on the released top's final database. The
-# partition and the released top are built as before, and each ECO starts from the layout
-# before it. TOP_LAYOUT=eco reads release 1.1's top and its sources, and TOP_LAYOUT=released
-# the released top and its sources, as release 1.0.1 was signed off.
-TOP_LAYOUT ?= header
-ifneq ($(filter-out header eco released,$(TOP_LAYOUT))$(words $(TOP_LAYOUT)),1)
-$(error TOP_LAYOUT is header, eco or released, not '$(TOP_LAYOUT)')
+# Sign-off, the own checks and the hand-off read release 1.3's top by default: the cmd_ready
+# ECO (eco/eco.mk) on release 1.2's final database, with the sources patched for all three
+# changes. Release 1.2's top is the header rule ECO on release 1.1's final database, and
+# release 1.1's the flag mask ECO on the released top's. The partition and the released top
+# are built as before, and each ECO starts from the layout before it. TOP_LAYOUT=header,
+# eco or released reads release 1.2's, release 1.1's or the released top and its sources.
+TOP_LAYOUT ?= ready
+ifneq ($(filter-out ready header eco released,$(TOP_LAYOUT))$(words $(TOP_LAYOUT)),1)
+$(error TOP_LAYOUT is ready, header, eco or released, not '$(TOP_LAYOUT)')
 endif
 ECO_SRC := $(BUILD)/eco/src
 ECO_BUILD := $(BUILD)/eco/$(TOP)
@@ -33,13 +33,19 @@ ECO_DESIGN := designs/$(TOP)_eco.json
 HEADER_SRC := $(BUILD)/eco_header/src
 HEADER_BUILD := $(BUILD)/eco_header/$(TOP)
 HEADER_DESIGN := designs/$(TOP)_eco_header.json
+READY_SRC := $(BUILD)/eco_ready/src
+READY_BUILD := $(BUILD)/eco_ready/$(TOP)
+READY_DESIGN := designs/$(TOP)_eco_ready.json
 top_folder_released := $(BUILD)/$(TOP)
 top_folder_eco := $(ECO_BUILD)
 top_folder_header := $(HEADER_BUILD)
+top_folder_ready := $(READY_BUILD)
 top_suffix_eco := _eco
 top_suffix_header := _eco_header
+top_suffix_ready := _eco_ready
 top_sources_eco := $(ECO_SRC)
 top_sources_header := $(HEADER_SRC)
+top_sources_ready := $(READY_SRC)
 top_sources := $(top_sources_$(TOP_LAYOUT))
 # each level's folder of the final layout, and the name of its sign-off configuration
 layout_$(PARTITION) := $(BUILD)/$(PARTITION)
@@ -169,6 +175,12 @@ SYNTH_BLACKBOXES_$(PARTITION) :=
 SYNTH_BLACKBOXES_$(TOP) := $(PARTITION)
 synth_netlist = $(BUILD)/$(1)/synth.v
 sdc_func = constraints/$(1)_func.sdc
+# The partition's layout stages read the SRAM derate with which its layout was made (see
+# constraints/dtl_partition_layout.sdc), so that the released layout rebuilds. Everything
+# else reads the functional constraints.
+sdc_layout_$(PARTITION) := constraints/$(PARTITION)_layout.sdc
+sdc_layout_$(TOP) := $(call sdc_func,$(TOP))
+sdc_layout = $(sdc_layout_$(1))
 
 synth: $(foreach level,$(LEVELS),$(call synth_netlist,$(level)))
 
@@ -204,6 +216,7 @@ endif
 include checks/checks.mk
 include eco/eco.mk
 include eco/mask_forward.mk
+include eco/ready_reset.mk
 include tests/model/model.mk
 
 clean:

@@ -24,12 +24,12 @@ ci_jobs_$(PARTITION) := 3
 ci_jobs_$(TOP) := 5
 ci_early_jobs_$(PARTITION) := 5
 ci_early_jobs_$(TOP) := 3
-# Both patched copies of the sources are made first, since several steps below read them at
+# The patched copies of the sources are made first, since several steps below read them at
 # once and a copy is made again from nothing.
 ci:
 	rm -rf $(CI_LOG)
 	mkdir -p $(CI_LOG)
-	-$(MAKE) --no-print-directory eco-src eco-header-src > $(CI_LOG)/sources.log 2>&1
+	-$(MAKE) --no-print-directory eco-src eco-header-src eco-ready-src > $(CI_LOG)/sources.log 2>&1
 	-$(MAKE) --no-print-directory -O -j 4 ci-function-$(PARTITION) ci-unit ci-layout
 	$(MAKE) --no-print-directory ci-summary
 
@@ -44,6 +44,7 @@ ci-unit:
 	@$(call ci_step,header-images-bad,$(MAKE) --no-print-directory header-images-bad)
 	@$(call ci_step,mask-forward,$(MAKE) --no-print-directory mask-forward)
 	@$(call ci_step,mask-forward-bad,$(MAKE) --no-print-directory mask-forward-bad)
+	@$(call ci_step,ready-reset-bad,$(MAKE) --no-print-directory ready-reset-bad)
 	@$(call ci_step,idle-power-empty-bad,$(call empty_list_bad,idle_power_empty_list,check-idle_power IDLE_POWER_FILES=))
 
 # An own check with its RTL and bench list emptied must stop with the line of its case. The
@@ -96,21 +97,25 @@ ci-equiv:
 	@$(call ci_step,equiv-final-bad,$(MAKE) --no-print-directory equiv-final-bad)
 	@$(call ci_step,equiv-empty-bad,$(MAKE) --no-print-directory equiv-empty-bad)
 
-# releases 1.1 and 1.2
+# releases 1.1 to 1.3
 # The lock, design and bench checks of the ECOs' configurations need only the patched sources
 # and the bump points, so they run beside the flow like the top's, one after the other. Each
-# ECO stage runs on the final database of the layout before it, release 1.2's on release
-# 1.1's, and its netlist is proved equal to its patched RTL (and the netlist before it must
-# fail).
+# ECO stage runs on the final database of the layout before it, and its netlist is proved
+# equal to its patched RTL (and the netlist before it must fail).
 ci-function-eco:
 	@$(call ci_step,function-$(TOP)_eco,signoff run signoff/$(TOP)_eco.toml \
 	  --only lock$(comma)design$(comma)bench --out build/signoff/ci-$(TOP)_eco -j 3)
 	@$(call ci_step,function-$(TOP)_eco_header,signoff run signoff/$(TOP)_eco_header.toml \
 	  --only lock$(comma)design$(comma)bench --out build/signoff/ci-$(TOP)_eco_header -j 3)
+	@$(call ci_step,function-$(TOP)_eco_ready,signoff run signoff/$(TOP)_eco_ready.toml \
+	  --only lock$(comma)design$(comma)bench --out build/signoff/ci-$(TOP)_eco_ready -j 3)
 
 ci-eco:
 	@$(call ci_step,eco-mask,$(MAKE) --no-print-directory THREADS=8 eco-mask)
 	@$(call ci_step,eco-header,$(MAKE) --no-print-directory THREADS=8 eco-header)
+	@$(call ci_step,eco-ready,$(MAKE) --no-print-directory THREADS=8 eco-ready)
+	@$(call ci_step,equiv-ready,$(MAKE) --no-print-directory equiv-ready)
+	@$(call ci_step,equiv-ready-bad,$(MAKE) --no-print-directory equiv-ready-bad)
 	@$(call ci_step,equiv-header,$(MAKE) --no-print-directory equiv-header)
 	@$(call ci_step,equiv-header-bad,$(MAKE) --no-print-directory equiv-header-bad)
 	@$(call ci_step,equiv-eco,$(MAKE) --no-print-directory equiv-eco)

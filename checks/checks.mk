@@ -35,8 +35,8 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(call layout,$(level))/final.gds $(call layout,$(level))/views.done) \
   $(BUILD)/$(TOP)/bumps.toml $(TOP_SOURCES)
-# Each level's run is named by its configuration: at the top, release 1.2's ECO
-# (signoff/katherine_dtl_eco_header.toml) unless TOP_LAYOUT is eco or released.
+# Each level's run is named by its configuration: at the top, release 1.3's ECO
+# (signoff/katherine_dtl_eco_ready.toml) unless TOP_LAYOUT names another release.
 signoff_log = $(BUILD)/signoff/$(signoff_name_$(1)).log
 
 # The hand-off views are built beside the whole runs, since their sessions take two threads.

@@ -49,11 +49,12 @@ set_timing_derate -late -cell_delay -clock $clock_late
 
 # sram
 # Its view is typical only, and a derate on the cell replaces the global one,
-# so the late factor holds 10% for the missing corners and 5% of aging.
+# so both factors hold the 5% of variation and 10% for the missing corners,
+# and the late one 5% of aging too.
 set sram [get_lib_cells -quiet */fakeram_256x64]
 if {[llength $sram]} {
-  set_timing_derate -early -cell_delay 0.90 $sram
-  set_timing_derate -late -cell_delay 1.15 $sram
+  set_timing_derate -early -cell_delay 0.85 $sram
+  set_timing_derate -late -cell_delay 1.20 $sram
 }
 
 # test pins

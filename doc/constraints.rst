@@ -95,8 +95,12 @@ instead, 5% of the 650 ps insertion budget, which is 32.5 ps.
 
 The SRAM ``fakeram_256x64`` has a typical view only, which every corner
 reuses. A derate on a cell replaces the global one, so the SRAM's own derate
-holds the 10% that stands in for the missing corners and the 5% of aging:
-0.90 early and 1.15 late on its cell delays.
+adds up all the terms that apply to its cell delays: 5% of on-chip variation
+and 10% that stands in for the missing corners, early and late, and 5% of
+aging, late. That gives 0.85 early and 1.20 late in every setup and hold
+check, at every corner and in every mode. The SRAM's clock-to-output arc of
+218 ps in the typical view is timed at 261.6 ps in setup and at 185.3 ps in
+hold.
 
 Transition limits
 -----------------

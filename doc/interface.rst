@@ -494,16 +494,17 @@ that is low from power-up counts as asserted at power-up.
      - both sides of every crossing FIFO; the core side then resynchronizes
 
 A reset of the core alone stops the command stream and the output, empties
-the FIFOs, and after release runs the 256-cycle clear sweep. ``cmd_ready``,
-``out_valid``, ``out_sof`` and ``safety_flag`` come from registers at the
-pins, which the core reset clears at the first ``core_clk`` edge after its
-assertion. They are therefore 0 at every ``core_clk`` edge from the second
-edge after the assertion of ``core_rst_n`` until its release, and
-``cmd_ready`` stays 0 until the end of the sweep wait below. A command word
-accepted at the first edge is discarded. A result beat or flag pulse at the
-first edge is valid, and the four result beats of one readout beat can be
-cut short there. An assertion within the setup time of the reset
-synchronizer before an edge counts from the next edge. A partition ends its
+the FIFOs, and after release runs the 256-cycle clear sweep. ``cmd_ready`` is
+0 at every ``core_clk`` edge from the first edge after the assertion of
+``core_rst_n`` until the end of the sweep wait below, so no command word is
+accepted once the reset is asserted, and the host keeps the word that it
+offers. ``out_valid``, ``out_sof`` and ``safety_flag`` come from registers at
+the pins, which the core reset clears at the first edge after its assertion,
+so they are 0 at every edge from the second edge after the assertion until
+the release. A result beat or flag pulse at the first edge is valid, and the
+four result beats of one readout beat can be cut short there. An assertion
+within the setup time of the reset synchronizer before an edge may count
+from the next edge. A partition ends its
 sweep within 288 cycles of the release at its own reset port. ``cmd_ready``
 is first sampled 1 at the 294th ``core_clk`` edge after the release of
 ``core_rst_n`` (the 295th if the release falls into the synchronizer's

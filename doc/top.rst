@@ -284,8 +284,9 @@ straight through, so that scan controls the reset.
    * - ``u_core_sync``
      - ``core_clk``
      - ``core_rst_n``
-     - ``core_sync_n``: clears the port registers of ``cmd_ready``,
-       ``out_valid``, ``out_sof`` and ``safety_flag``
+     - ``core_sync_n``: gates ``cmd_ready`` at its pin, and clears the port
+       registers of ``cmd_ready``, ``out_valid``, ``out_sof`` and
+       ``safety_flag``
    * - ``u_write_sync``
      - ``rd_clk``
      - ``rd_rst_n`` and ``core_rst_n``
@@ -299,7 +300,9 @@ one under each partition, so all six see the same edge two cycles after the
 top's logic. The port registers of ``cmd_ready``, ``out_valid``, ``out_sof``
 and ``safety_flag`` take ``core_sync_n`` itself, because they stand at the
 north pins beside the synchronizer, while ``core_reset`` reaches thousands of
-flops across the die. The readout input register is closed at once, but
+flops across the die. ``core_sync_n`` also gates ``cmd_ready`` after its
+register, because the synchronizer's output falls with the assertion and the
+register only at the next edge. The readout input register is closed at once, but
 the storage is written only from that register, so a beat that meets the
 assertion is either stored whole or dropped, and no word is half written.
 
@@ -331,11 +334,13 @@ if the reset pulse ended before the request arrived.
 Sequences
 ~~~~~~~~~
 
-A core reset alone closes the readout input register at its assertion. The
-first ``core_clk`` edge after the assertion clears the port registers of
-``cmd_ready``, ``out_valid``, ``out_sof`` and ``safety_flag``, so the ports
-are 0 from the second edge on. A command word accepted at the first edge
-enters the buffer, which the core reset then clears. ``core_reset`` is 1 from
+A core reset alone closes the readout input register and takes
+``cmd_ready`` low at its assertion, so no command word is accepted from the
+first ``core_clk`` edge after the assertion. That edge clears the port
+registers of ``cmd_ready``, ``out_valid``, ``out_sof`` and ``safety_flag``, so
+the output ports are 0 from the second edge on. The buffer still loads a
+word offered at the first edge, and the core reset clears it one edge later,
+while the host keeps that word. ``core_reset`` is 1 from
 the first edge, which opens every root gate, so the top's registers take the
 reset at the second edge, and the partitions' reset ports fall at the
 third. After the release the sweep counter waits 289 cycles, the
@@ -392,9 +397,12 @@ Command words enter a two-word buffer on the ungated clock. Each entry has
 its own clock gate, opened by the accepted word, because ``cmd_valid``
 arrives too late for synthesis to gate the entries from an enable. The
 unused header fields are checked for zero in four groups on the way in.
-``cmd_ready`` leaves a register at its pin: it is 1 when the buffer will
-have room for one more word after the current cycle, and 0 from the first
-edge after the assertion of the core reset to the end of the sweep wait.
+``cmd_ready`` leaves a register at its pin, gated by ``core_sync_n``. The
+register is 1 when the buffer will have room for one more word after the
+current cycle, and 0 through the core reset and the sweep wait, and the gate
+holds the pin at 0 from the assertion of the core reset, so that it is 0 at
+every edge from the first edge after the assertion to the end of the sweep
+wait.
 ``cmd_valid`` only selects between the two precomputed buffer counts.
 
 On the gated command clock the oldest word is decoded into a head register,

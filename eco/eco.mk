@@ -1,18 +1,22 @@
 # sources
 # The released RTL, model and bench stay as they are, so that the release's
 # database can be rebuilt. Each change is a patch applied to a copy of them,
-# release 1.1's in build/eco/src and release 1.2's, after release 1.1's, in
-# build/eco_header/src, which the ECOs' design files name. Patches apply with
+# release 1.1's in build/eco/src, release 1.2's, after release 1.1's, in
+# build/eco_header/src, and release 1.3's, after both, in build/eco_ready/src, which the
+# ECOs' design files name. Patches apply with
 # no fuzz, so a patch that has drifted from the sources fails.
 ECO_PATCHES := eco/flag_mask.patch $(wildcard eco/flag_mask_tb.patch)
 HEADER_PATCHES := $(ECO_PATCHES) eco/header_partition.patch $(wildcard eco/header_partition_tb.patch)
+READY_PATCHES := $(HEADER_PATCHES) eco/ready_reset.patch $(wildcard eco/ready_reset_tb.patch)
 ECO_SOURCES := $(sort $(shell find rtl model tb tests/cases -type f ! -name '*.pyc'))
 
-.PHONY: eco-src eco-header-src eco-mask eco-header
+.PHONY: eco-src eco-header-src eco-ready-src eco-mask eco-header eco-ready
 
 eco-src: $(ECO_SRC)/patched.done
 
 eco-header-src: $(HEADER_SRC)/patched.done
+
+eco-ready-src: $(READY_SRC)/patched.done
 
 # $(1) folder of the copy, $(2) patches
 define eco_sources
@@ -35,12 +39,14 @@ $(addprefix $(1)/,$(ECO_SOURCES)): | $(1)/patched.done ;
 endef
 $(eval $(call eco_sources,$(ECO_SRC),$(ECO_PATCHES)))
 $(eval $(call eco_sources,$(HEADER_SRC),$(HEADER_PATCHES)))
+$(eval $(call eco_sources,$(READY_SRC),$(READY_PATCHES)))
 
 # synthesis of the patched tops
 # The explicit rules here take the place of the pattern rules of the Makefile,
 # whose stem would be eco/katherine_dtl.
 ECO_RTL = $(filter $(ECO_SRC)/rtl/%,$(call design_field,$(TOP)_eco,design["files"]))
 HEADER_RTL = $(filter $(HEADER_SRC)/rtl/%,$(call design_field,$(TOP)_eco_header,design["files"]))
+READY_RTL = $(filter $(READY_SRC)/rtl/%,$(call design_field,$(TOP)_eco_ready,design["files"]))
 
 # $(1) layout folder, $(2) folder of the sources, $(3) design file, $(4) name of the RTL list
 define eco_synthesis
@@ -61,6 +67,7 @@ $(1)/synth.v: $(1)/synth.sha
 endef
 $(eval $(call eco_synthesis,$(ECO_BUILD),$(ECO_SRC),$(ECO_DESIGN),ECO_RTL))
 $(eval $(call eco_synthesis,$(HEADER_BUILD),$(HEADER_SRC),$(HEADER_DESIGN),HEADER_RTL))
+$(eval $(call eco_synthesis,$(READY_BUILD),$(READY_SRC),$(READY_DESIGN),READY_RTL))
 
 # ECO layout
 # Each step reads the database of the step before, starting from the released top's final
@@ -217,3 +224,84 @@ $(HEADER_BUILD)/reports/header_paths.txt: $(HEADER_BUILD)/final.odb $(ECO_BUILD)
 	  $(PNR) flow/katherine_dtl/eco_header_paths.tcl > $(HEADER_BUILD)/header_paths_after.log 2>&1 \
 	  || { tail -n 30 $(HEADER_BUILD)/header_paths_after.log; exit 1; }
 	cat $@
+
+# release 1.3 layout
+# The cmd_ready ECO starts from release 1.2's final database, with release 1.2's synthesis as
+# the netlist that it changes, and the released synthesis's and release 1.1's before it. The
+# change is the output port's logic, so that no register changes, and the scan step runs only
+# where the netlist step brings new registers or clock gates.
+READY_START := $(HEADER_BUILD)/final.odb
+ready_env = $(call flow_env,$(TOP)) BUILD_DIR=$(READY_BUILD) NETLIST=$(READY_BUILD)/synth.v \
+  RELEASED_NETLIST=$(HEADER_BUILD)/synth.v RELEASED_PREFIX=eco_header_ \
+  EARLIER_NETLIST="$(call synth_netlist,$(TOP)) $(ECO_BUILD)/synth.v" EARLIER_PREFIXES=,eco_ \
+  ECO_START=$(READY_START) ECO_PREFIX=eco_ready_
+ready_run = $(ready_env) THREADS=$(THREADS) $(PNR) flow/katherine_dtl/eco_mask_$(1).tcl > $(READY_BUILD)/eco_$(1).log 2>&1 \
+  || { tail -n 30 $(READY_BUILD)/eco_$(1).log; exit 1; }
+
+$(READY_BUILD)/eco_netlist.sha: FORCE $(READY_BUILD)/synth.v $(HEADER_BUILD)/synth.v $(ECO_BUILD)/synth.v $(READY_START) \
+  $(flow_views_$(TOP))
+	$(call stamp,$(READY_BUILD)/synth.v $(HEADER_BUILD)/synth.v $(ECO_BUILD)/synth.v $(call synth_netlist,$(TOP)) \
+	  $(HEADER_BUILD)/final.sha $(ABSTRACT)/views.sha $(call sdc_func,$(TOP)) $(ECO_COMMON) \
+	  flow/katherine_dtl/eco_mask_netlist.tcl)
+
+$(READY_BUILD)/eco_netlist.odb: $(READY_BUILD)/eco_netlist.sha
+	$(call ready_run,netlist)
+
+# $(1) step, $(2) step before
+define ready_step
+$(READY_BUILD)/eco_$(1).sha: FORCE $(READY_BUILD)/eco_$(2).odb
+	$$(call stamp,$(READY_BUILD)/eco_$(2).sha $(ECO_COMMON) flow/katherine_dtl/eco_mask_$(1).tcl)
+
+$(READY_BUILD)/eco_$(1).odb: $(READY_BUILD)/eco_$(1).sha
+	$$(call ready_run,$(1))
+endef
+$(eval $(call ready_step,place,netlist))
+$(eval $(call ready_step,route,scan))
+$(eval $(call ready_step,hold,route))
+
+$(READY_BUILD)/eco_scan.sha: FORCE $(READY_BUILD)/eco_place.odb
+	$(call stamp,$(READY_BUILD)/eco_place.sha $(ECO_COMMON) flow/katherine_dtl/eco_mask_scan.tcl)
+
+$(READY_BUILD)/eco_scan.odb: $(READY_BUILD)/eco_scan.sha
+	@test -f $(READY_BUILD)/reports/eco_netlist.registers
+	@test -f $(READY_BUILD)/reports/eco_netlist.gates
+	if grep -q '^new ' $(READY_BUILD)/reports/eco_netlist.registers || test -s $(READY_BUILD)/reports/eco_netlist.gates; then \
+	  $(call ready_run,scan); \
+	else \
+	  echo "scan step skipped: no new register or clock gate" | tee $(READY_BUILD)/eco_scan.log; \
+	  cp $(READY_BUILD)/eco_place.odb $@; \
+	fi
+
+$(READY_BUILD)/final.sha: FORCE $(READY_BUILD)/eco_hold.odb
+	$(call stamp,$(READY_BUILD)/eco_hold.sha $(ECO_COMMON) flow/katherine_dtl/eco_mask_final.tcl flow/common/final.tcl)
+
+$(READY_BUILD)/final.odb: $(READY_BUILD)/final.sha
+	$(call ready_run,final)
+
+$(addprefix $(READY_BUILD)/,final.def final.v final.spef final.chains $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef)): \
+  $(READY_BUILD)/final.odb ;
+
+$(eval $(call views_level,$(TOP),$(READY_BUILD)))
+$(eval $(call views_shift_level,$(TOP),$(READY_BUILD)))
+
+$(READY_BUILD)/final.gds: $(READY_BUILD)/final.odb flow/stream.py $(gds_layouts_$(TOP))
+	DEF=$(READY_BUILD)/final.def GDS=$@ CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(gds_layouts_$(TOP))" \
+	  $(ready_env) BLACK_BOXES="$(SRAM_CELLS)" $(PYTHON) flow/stream.py > $(READY_BUILD)/gds.log 2>&1 \
+	  || { tail -n 30 $(READY_BUILD)/gds.log; rm -f $@; exit 1; }
+	tail -n 1 $(READY_BUILD)/gds.log
+
+eco-ready: $(READY_BUILD)/final.gds
+
+# picture of the north strip, the cells of releases 1.1 and 1.2 and those of release 1.3 in
+# colours of their own
+$(READY_BUILD)/eco_ready.png: $(READY_BUILD)/final.odb $(HEADER_BUILD)/final.odb flow/katherine_dtl/eco_header_picture.tcl
+	$(call eco_components,$(BUILD)/$(TOP)/final.def) > $(READY_BUILD)/released.names
+	$(call eco_components,$(HEADER_BUILD)/final.def) > $(READY_BUILD)/earlier.names
+	$(call eco_components,$(READY_BUILD)/final.def) > $(READY_BUILD)/eco.names
+	comm -13 $(READY_BUILD)/released.names $(READY_BUILD)/earlier.names > $(READY_BUILD)/added_earlier.names
+	comm -13 $(READY_BUILD)/earlier.names $(READY_BUILD)/eco.names > $(READY_BUILD)/added.names
+	QT_QPA_PLATFORM=offscreen $(ready_env) DEF=$(READY_BUILD)/final.def ADDED=$(READY_BUILD)/added.names \
+	  ADDED_EARLIER=$(READY_BUILD)/added_earlier.names IMAGE=$@ \
+	  $(OPENROAD) -gui flow/katherine_dtl/eco_header_picture.tcl > $(READY_BUILD)/picture.log 2>&1 \
+	  || { tail -n 30 $(READY_BUILD)/picture.log; exit 1; }
+	grep '^highlight' $(READY_BUILD)/picture.log

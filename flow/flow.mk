@@ -28,7 +28,7 @@ views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/views.done)
 # view of each corner.
 flow_views_$(PARTITION) :=
 flow_views_$(TOP) := $(ABSTRACT)/views.done
-flow_env = FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call synth_netlist,$(1)) SDC=$(call sdc_func,$(1)) \
+flow_env = FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) NETLIST=$(call synth_netlist,$(1)) SDC=$(call sdc_layout,$(1)) \
   $(if $(flow_views_$(1)),PARTITION_VIEWS=$(ABSTRACT) MACRO_LEFS="$(MACRO_LEFS) $(ABSTRACT)/$(PARTITION).lef" \
     LIBS_SS="$(LIBS_SS) $(ABSTRACT)/$(PARTITION)_SS.lib" LIBS_TT="$(LIBS_TT) $(ABSTRACT)/$(PARTITION)_TT.lib" \
     LIBS_FF="$(LIBS_FF) $(ABSTRACT)/$(PARTITION)_FF.lib")
@@ -39,7 +39,7 @@ flow_picture = QT_QPA_PLATFORM=offscreen $(call flow_env,$(1)) DEF=$(BUILD)/$(1)
 
 define flow_level
 $(BUILD)/$(1)/floorplan.sha: FORCE $(call synth_netlist,$(1)) $(flow_views_$(1)) | $(KIT_DONE)
-	$$(call stamp,$(call synth_netlist,$(1)) $(call sdc_func,$(1)) $(FLOW_COMMON) flow/$(1)/setup.tcl \
+	$$(call stamp,$(call synth_netlist,$(1)) $(call sdc_func,$(1)) $(call sdc_layout,$(1)) $(FLOW_COMMON) flow/$(1)/setup.tcl \
 	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(KIT)/inputs.sha $(if $(flow_views_$(1)),$(ABSTRACT)/views.sha),"$(PNR)")
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha

@@ -1,6 +1,6 @@
 # hand-off views
 # Each level's views for chip integration are gathered in build/handoff/<level> from
-# its final database, after the ECO and fill, and at the top from release 1.2's header rule
+# its final database, after the ECO and fill, and at the top from release 1.3's cmd_ready
 # ECO (TOP_LAYOUT in the Makefile). The abstract and the timing views come from the views stages,
 # functional and shift, and are copied as they are.
 HANDOFF := $(BUILD)/handoff

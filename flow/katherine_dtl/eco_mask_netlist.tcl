@@ -266,21 +266,35 @@ index_netlist released $cells_released $ports_released
 index_netlist patched $cells_patched $ports_patched
 
 # The database holds the logic of every netlist that it was built from: the released
-# synthesis under its own names, and, where the start is an earlier ECO's result, that ECO's
-# synthesis under the names that it gave its copies. EARLIER_NETLIST is then the released one.
+# synthesis under its own names, and, where the start is an earlier ECO's result, each ECO's
+# synthesis under the names that it gave its copies. EARLIER_NETLIST lists the netlists
+# before the one that RELEASED_NETLIST names, oldest first, and EARLIER_PREFIXES their
+# prefixes, the released synthesis's empty.
 set references {}
 if {[info exists ::env(EARLIER_NETLIST)]} {
-  lassign [read_netlist $::env(EARLIER_NETLIST)] cells_earlier ports_earlier
-  index_netlist earlier $cells_earlier $ports_earlier
-  lappend references earlier ""
+  set earlier_prefixes [lrepeat [llength $::env(EARLIER_NETLIST)] ""]
+  if {[info exists ::env(EARLIER_PREFIXES)]} {
+    set earlier_prefixes [lmap prefix [split $::env(EARLIER_PREFIXES) ,] {string trim $prefix}]
+  }
+  if {[llength $earlier_prefixes] != [llength $::env(EARLIER_NETLIST)]} {
+    error "EARLIER_NETLIST and EARLIER_PREFIXES differ in length"
+  }
+  set index 0
+  foreach file $::env(EARLIER_NETLIST) prefix $earlier_prefixes {
+    set tag [expr {$index ? "earlier$index" : "earlier"}]
+    lassign [read_netlist $file] cells_$tag ports_$tag
+    index_netlist $tag [set cells_$tag] [set ports_$tag]
+    lappend references $tag $prefix
+    incr index
+  }
 }
 lappend references released [expr {[info exists ::env(RELEASED_PREFIX)] ? $::env(RELEASED_PREFIX) : ""}]
 interp recursionlimit {} 20000
 
-# changed registers
+# changed registers and ports
 # A register is changed where its next state differs on the patterns, and new where the
-# released netlist lacks it. The partition inputs and output ports must come out equal, as the
-# patch changes neither.
+# released netlist lacks it. An output port is changed where its value differs. The partition
+# inputs must come out equal, as no patch changes them.
 set released_states [next_states released]
 set patched_states [next_states patched]
 set changed {}
@@ -296,9 +310,6 @@ dict for {base state} $released_states {
   if {![dict exists $patched_states $base]} {
     error "the patched netlist has no register $base"
   }
-}
-if {![llength $changed] && ![llength $new_registers]} {
-  error "no register's next state differs on $patterns random patterns, so there is nothing to copy"
 }
 foreach tag {released patched} {
   set outputs_$tag {}
@@ -318,10 +329,17 @@ foreach tag {released patched} {
     }
   }
 }
+set changed_ports {}
 dict for {name value} $outputs_patched {
   if {[dict get $outputs_released $name] != $value} {
-    error "the patch changes $name, which the ECO does not handle"
+    if {![dict exists $ports_patched $name]} {
+      error "the patch changes $name, which the ECO does not handle"
+    }
+    lappend changed_ports $name
   }
+}
+if {![llength $changed] && ![llength $new_registers] && ![llength $changed_ports]} {
+  error "no register's next state and no output port differs on $patterns random patterns, so there is nothing to copy"
 }
 set record [open $::env(BUILD_DIR)/reports/eco_netlist.registers w]
 foreach base $changed {
@@ -331,7 +349,12 @@ foreach base $new_registers {
   puts $record "new $base"
 }
 close $record
-puts "registers: [llength $changed] changed, [llength $new_registers] new"
+set record [open $::env(BUILD_DIR)/reports/eco_netlist.ports w]
+foreach port $changed_ports {
+  puts $record "changed $port"
+}
+close $record
+puts "registers: [llength $changed] changed, [llength $new_registers] new; output ports changed: [llength $changed_ports]"
 
 # released logic to take over
 # Every released net gets its key, buffered nets apart. A key maps to the database's net of
@@ -662,6 +685,46 @@ foreach base [concat $changed $new_registers] {
     }
   }
 }
+# changed output ports
+# The port keeps the chain of released buffers that only it reads. The input of the first
+# buffer of that chain, or the port itself where there is none, takes the copy of the
+# patched netlist's logic, so that released logic that reads the port's net keeps it.
+foreach port $changed_ports {
+  set bterm [$block findBTerm $port]
+  set net [copy_net $port]
+  set sink ""
+  set released_net [$bterm getNet]
+  while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [$released_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > ($sink eq "" ? 0 : 1) || $driver eq ""
+        || [family [[[$driver getInst] getMaster] getName]] ni {BUF HB1 HB2 HB3 HB4}} {
+      break
+    }
+    set sink [[$driver getInst] findITerm A]
+    set released_net [$sink getNet]
+  }
+  if {$sink eq ""} {
+    lappend rewired $released_net
+    $bterm disconnect
+    $bterm connect $net
+    mark_touched $released_net
+    mark_touched $net
+  } elseif {[$sink getNet] ne $net} {
+    lappend rewired [$sink getNet]
+    disconnect_pin $sink
+    connect_pin $sink $net
+  }
+  puts "output port $port: [expr {$sink eq "" ? "port" : "[[$sink getInst] getName]/A"}] now on [$net getName]"
+}
+
 puts "cells copied from the patched netlist: $copied, register pins rewired: [llength $rewired],\
   clocks kept with their enable: $clocks_kept"
 
