@@ -198,4 +198,14 @@ set_max_delay -ignore_clock_latency $crossing_bound -from $resets
 # an asynchronous input has no hold relation to either clock
 set_false_path -hold -from $resets
 
+# reset to cmd_ready
+# From release 1.3 the fall of core_rst_n also reaches cmd_ready, through the core
+# synchronizer's clear and the gate at the pin. That path is bounded by 570 ps, the pin's
+# output budget of 320 ps and 250 ps inside the block, so that an assertion 570 ps or more
+# before an edge is seen at that edge (Interface, Resets). Earlier releases have no such path.
+set ready_starts [get_fanin -to [get_ports cmd_ready] -startpoints_only]
+if {[lsearch -exact [lmap start $ready_starts {get_full_name $start}] core_rst_n] >= 0} {
+  set_max_delay -ignore_clock_latency 570.0 -from [get_ports core_rst_n] -to [get_ports cmd_ready]
+}
+
 unset constraint_mode

@@ -247,6 +247,11 @@ the other.
        reaches through those clears and the test-mode bypass
      - the assertion is asynchronous, and the release is timed inside each
        synchronizer
+   * - ``core_rst_n``
+     - ``cmd_ready`` (release 1.3), bounded by 570 ps with the pin's output
+       budget of 320 ps
+     - the assertion must reach the host within the core cycle in which it
+       falls, so that a word is not accepted after it (Interface, Resets)
    * - ``scan_in``, to ``scan_out`` (functional modes)
      - every register and port that they reach
      - ``scan_en`` is held low, so the paths are used only in shift, at 10 ns

@@ -7,7 +7,8 @@ against the requirements added four cases (S1 to S4), and the partition
 bench's fault run found one more (F1). The flag mask of release 1.1 had one
 more independent reading, which found five faults (E1 to E5). The header
 rule of release 1.2, which closes E1, had another, which found five more
-(G1 to G5). Each row gives the failing case, its severity, the fix that the
+(G1 to G5). Two faults of release 1.2 (J1 and J2) are mended in release
+1.3. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Run names
 refer to the top bench (``katherine_dtl_tb``) and the partition bench
 (``dtl_partition_tb``) as listed in the verification chapters. The E rows
@@ -84,8 +85,9 @@ ECO stage (Verification, Flag mask header, release 1.2).
      - An instance derate replaces the global one, so the SRAM lost its
        aging, and the fast corner's clock paths went unaged.
      - medium
-     - The SRAM takes 0.90 early and 1.15 late. At the fast corner the
-       launch clock's aging is setup uncertainty of 5% of the insertion.
+     - The SRAM takes its own derate with aging (J2 gives its values). At
+       the fast corner the launch clock's aging is setup uncertainty of 5%
+       of the insertion.
      - sign-off sdc check, early run at each level
    * - R9
      - The partition was sized before scan and the SRAM hold buffers, which
@@ -283,3 +285,27 @@ ECO stage (Verification, Flag mask header, release 1.2).
        excepts only release 1.2's changes. The goals come from release
        1.2's own synthesized change and are committed before its first run.
      - The frozen and goals checks of release 1.2's sign-off run.
+   * - J1
+     - ``cmd_ready`` came from a register alone, which the synchronized
+       reset clears only at the next edge. With ``cmd_ready`` 1 and a word
+       held on the port, a fall of ``core_rst_n`` between two edges left
+       ``cmd_ready`` 1 at the first edge after it, so the word was accepted
+       and then lost when the reset cleared the buffer.
+     - high
+     - The synchronizer's output, which falls with the assertion, gates
+       ``cmd_ready`` at its pin (Interface, Resets). The readout port
+       already decides each beat by the write side's synchronized reset at
+       the edge.
+     - Top bench case ``ready_reset`` (run with ``mask_resets``), which
+       fails on release 1.2's RTL (``make ready-reset-bad``), own check
+       reset_x, and the equivalence of release 1.3's ECO netlist with its
+       sources (``make equiv-ready``).
+   * - J2
+     - The SRAM's own cell derate replaces the global one and held only the
+       missing corners and aging (0.90 early, 1.15 late), so its 5% of
+       on-chip variation was missing from every check of the 72 macros.
+     - medium
+     - 0.85 early and 1.20 late (Constraints, Variation and aging), in both
+       levels' functional constraints and the views written from them.
+     - Sign-off's slack checks of the partition and release 1.3's top, and
+       the derate report of the hand-off (``make clock-report``).

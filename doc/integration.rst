@@ -590,7 +590,8 @@ loads of the die must be no worse, or its timing must replace them.
      -
    * - ``core_rst_n``, ``rd_rst_n``
      - ``core_clk``, ``rd_clk``
-     - 0, bounded by 714 ps to the synchronizers
+     - 0, bounded by 714 ps to the synchronizers, and ``core_rst_n`` by
+       570 ps to ``cmd_ready`` with its output delay (release 1.3)
      -
 
 ``test_mode`` is a constant in every mode. In the functional modes the scan

@@ -504,7 +504,12 @@ so they are 0 at every edge from the second edge after the assertion until
 the release. A result beat or flag pulse at the first edge is valid, and the
 four result beats of one readout beat can be cut short there. An assertion
 within the setup time of the reset synchronizer before an edge may count
-from the next edge. A partition ends its
+from the next edge. At the pins, ``cmd_ready`` falls within 250 ps of the
+fall of ``core_rst_n``, so an assertion 570 ps or more before an edge, which
+leaves ``cmd_ready`` its output budget of 320 ps, is seen at that edge. A
+later assertion may be seen from the next edge only, and a word accepted at
+the edge in between is lost with the buffer, so the host must offer it again
+after the reset. A partition ends its
 sweep within 288 cycles of the release at its own reset port. ``cmd_ready``
 is first sampled 1 at the 294th ``core_clk`` edge after the release of
 ``core_rst_n`` (the 295th if the release falls into the synchronizer's

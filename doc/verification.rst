@@ -575,6 +575,58 @@ that survive being release 1.1's. ``make mask-forward`` passes in about
 4 s, and ``make mask-forward-bad`` sees the case fail. CI runs the model
 test, ``mask-forward`` and both bad cases.
 
+Reset assertion, release 1.3
+----------------------------
+
+Release 1.3 gates ``cmd_ready`` with the core reset synchronizer's output,
+so that no word is accepted from the first edge after the assertion of
+``core_rst_n`` (Interface, Resets). Its sources are a copy of their own
+(``make eco-ready-src``), with ``eco/ready_reset.patch`` applied after
+release 1.2's patches and the bench's changes in ``eco/ready_reset_tb.patch``
+after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 46 20
+
+   * - Test
+     - Sources
+     - Stimulus and what it must show
+     - Review
+   * - ``ready_reset`` (run ``+test=mask_resets,ready_reset``)
+     - release 1.3
+     - Sixteen mask headers 0x5C00xxyy (yy from 0xF8 to 0xFF, xx its
+       complement, hiding only classes 0 to 2) run back to back with
+       ``cmd_ready`` at 1. ``core_rst_n`` falls at six phases of
+       ``core_clk``, one in each sixth of the period and at least 24 ps
+       from an edge, drawn from the seed, each followed by the minimum
+       reset, the release and the sweep wait. ``cmd_ready`` must be 0 at
+       every edge from the first after the assertion until it rises at edge
+       294 or 295 after the release, and the word offered at the first edge
+       must be the word taken then. Each reset gives exactly one framing
+       pulse, and a malformed header after it one command pulse.
+     - J1
+   * - ``make ready-reset-bad``
+     - release 1.2's RTL, release 1.3's bench
+     - ``ready_reset`` fails, with ``cmd_ready`` 1 at the first edge after
+       the assertion and the word accepted there
+       (``tests/cases/ready_reset_release_1_2.expect``).
+     - J1
+
+On release 1.3, ``mask_resets`` offers the payload word of the packet that
+a core reset cuts short at the edge before the assertion, because a word
+offered at the first edge after it is held by the host and would be taken at
+the edge planned for the first mask write after the reset. In
+``mask_core_reset`` the mask offered at the reset's first edge (A) is no
+longer accepted there. The host holds it and it is taken after the sweep
+wait, so the override by the reset is shown for a reset whose first edge is
+A + 1 or A + 2.
+
+The RTL has no delays, so the bench places the assertion between edges.
+At the pins, ``cmd_ready`` falls after the assertion by the delay of the
+path through the synchronizer's clear, which the constraints bound
+(Interface, Resets).
+
 Figures
 -------
 

@@ -305,3 +305,14 @@ $(READY_BUILD)/eco_ready.png: $(READY_BUILD)/final.odb $(HEADER_BUILD)/final.odb
 	  $(OPENROAD) -gui flow/katherine_dtl/eco_header_picture.tcl > $(READY_BUILD)/picture.log 2>&1 \
 	  || { tail -n 30 $(READY_BUILD)/picture.log; exit 1; }
 	grep '^highlight' $(READY_BUILD)/picture.log
+
+# the cmd_ready paths in release 1.2's top and in release 1.3's
+$(READY_BUILD)/reports/ready_paths.txt: $(READY_BUILD)/final.odb $(HEADER_BUILD)/final.odb flow/katherine_dtl/eco_ready_paths.tcl
+	rm -f $@
+	$(ready_env) DATABASE=$(HEADER_BUILD)/final.odb SPEF=$(HEADER_BUILD)/final.spef LABEL=before REPORT=$@ THREADS=$(THREADS) \
+	  $(PNR) flow/katherine_dtl/eco_ready_paths.tcl > $(READY_BUILD)/ready_paths_before.log 2>&1 \
+	  || { tail -n 30 $(READY_BUILD)/ready_paths_before.log; exit 1; }
+	$(ready_env) DATABASE=$(READY_BUILD)/final.odb SPEF=$(READY_BUILD)/final.spef LABEL=after REPORT=$@ THREADS=$(THREADS) \
+	  $(PNR) flow/katherine_dtl/eco_ready_paths.tcl > $(READY_BUILD)/ready_paths_after.log 2>&1 \
+	  || { tail -n 30 $(READY_BUILD)/ready_paths_after.log; exit 1; }
+	cat $@

@@ -185,3 +185,20 @@ checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 	  fi; \
 	  echo "$$base fails as expected"; \
 	done
+
+# SRAM paths
+# The worst slack of the paths from and to the partition's SRAMs at each corner, under the
+# derate with which the layout was made and under the functional constraints, one session a
+# corner. TT takes the slow role, as sign-off's hold check there does.
+sram_path_role_SS := slow
+sram_path_role_TT := slow
+sram_path_role_FF := fast
+$(BUILD)/$(PARTITION)/reports/sram_paths.txt: $(BUILD)/$(PARTITION)/final.odb flow/common/sram_paths.tcl \
+  $(call sdc_func,$(PARTITION)) $(call sdc_layout,$(PARTITION))
+	rm -f $@
+	$(foreach sdc,layout:$(call sdc_layout,$(PARTITION)) func:$(call sdc_func,$(PARTITION)),$(foreach corner,SS TT FF,\
+	  $(call flow_env,$(PARTITION)) SDC=$(lastword $(subst :, ,$(sdc))) LABEL=$(firstword $(subst :, ,$(sdc))) \
+	  CORNER=$(corner) SIGNOFF_ROLE=$(sram_path_role_$(corner)) LEVEL=$(PARTITION) REPORT=$@ THREADS=$(THREADS) \
+	  $(PNR) flow/common/sram_paths.tcl > $(BUILD)/$(PARTITION)/sram_paths_$(corner).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(PARTITION)/sram_paths_$(corner).log; rm -f $@; exit 1; };))
+	cat $@

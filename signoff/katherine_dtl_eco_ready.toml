@@ -14,6 +14,9 @@ gds = "build/eco_ready/katherine_dtl/final.gds"
 start = "build/eco_header/katherine_dtl/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
+# The delay cells in front of the cmd_ready port's output buffer served ready_q's hold alone
+# and are removed (build/eco_ready/katherine_dtl/reports/eco_netlist.removed).
+except = ["hold7670", "hold10384", "hold10714"]
 reason = "cmd_ready is gated by the core reset synchronizer's output from release 1.3, so the logic in front of the cmd_ready port changes"
 
 # ECO size
@@ -23,15 +26,14 @@ reason = "cmd_ready is gated by the core reset synchronizer's output from releas
 # synchronizer's second stage, with at most two cells in front of it, so at most 4 cells have
 # no match of the same logic in release 1.2's. The synchronizer's second stage stands 8 um
 # from ready_q and 11 um from the cmd_ready pin, so no new net needs a repair buffer for its
-# length. The port keeps its output buffer and the hold buffers in front of it, so a new
-# launch from the synchronizer meets the port's hold as ready_q does, and at most one delay
-# cell is added for each of the at most 4 new cells' paths. Release 1.1 placed 2.06 cells for
-# each synthesized one with its repair and hold buffers, so 4 cells give 9, and the bound is
-# 20. No register changes, and the port keeps its buffers, so the cells that drove only the
-# port before are at most the released inverter after ready_q and its two inputs' buffers,
-# and the bound is 4. Released cells are locked. Each cell added or removed changes its
-# output net and one shared net on average, so at most 2 x (20 + 4) nets are routed again,
-# and the bound is 50.
+# length. The port keeps its output buffer, and the delay cells in front of it, which served
+# ready_q's hold alone, are removed and put back by hold repair on ready_q's own branch, at
+# most one for each of the at most 4 new cells' paths and 3 for the released ones. Release
+# 1.1 placed 2.06 cells for each synthesized one with its repair and hold buffers, so 4 cells
+# give 9, and with the 3 delay cells 12, and the bound is 20. No register changes, so the
+# cells removed are the port's delay cells, 3 in release 1.2's layout, and the bound is 4.
+# Released cells are locked. Each cell added or removed changes its output net and one shared
+# net on average, so at most 2 x (20 + 4) nets are routed again, and the bound is 50.
 [[goal]]
 figure = "cells_added"
 max = 20

@@ -686,36 +686,33 @@ foreach base [concat $changed $new_registers] {
   }
 }
 # changed output ports
-# The port keeps the chain of released buffers that only it reads. The input of the first
-# buffer of that chain, or the port itself where there is none, takes the copy of the
-# patched netlist's logic, so that released logic that reads the port's net keeps it.
+# The port keeps its released output buffer, where only the port reads that buffer, and the
+# buffer takes the copy of the patched netlist's logic. Delay cells that hold repair put in
+# front of it are not kept: they served the released launch alone, they would delay every
+# new launch too, and the dead logic below removes them. The repair steps put back what the
+# released launch still needs, on its own branch where setup allows.
 foreach port $changed_ports {
   set bterm [$block findBTerm $port]
   set net [copy_net $port]
   set sink ""
-  set released_net [$bterm getNet]
-  while {1} {
-    set driver ""
-    set loads 0
-    foreach iterm [$released_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        incr loads
-      }
+  set port_net [$bterm getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
     }
-    if {$loads > ($sink eq "" ? 0 : 1) || $driver eq ""
-        || [family [[[$driver getInst] getMaster] getName]] ni {BUF HB1 HB2 HB3 HB4}} {
-      break
-    }
+  }
+  if {!$loads && $driver ne "" && [family [[[$driver getInst] getMaster] getName]] eq "BUF"} {
     set sink [[$driver getInst] findITerm A]
-    set released_net [$sink getNet]
   }
   if {$sink eq ""} {
-    lappend rewired $released_net
+    lappend rewired $port_net
     $bterm disconnect
     $bterm connect $net
-    mark_touched $released_net
+    mark_touched $port_net
     mark_touched $net
   } elseif {[$sink getNet] ne $net} {
     lappend rewired [$sink getNet]
