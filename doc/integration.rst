@@ -127,6 +127,38 @@ stated above, and the clean build of 65d1f10 gave it again.
      - 3,241.9 um²
      - release 1.2's top run
 
+Release 1.3
+-----------
+
+Release 1.3 mends two faults of release 1.2 and adds no feature.
+
+``cmd_ready`` is gated by the output of the core reset synchronizer, which
+falls with the assertion of ``core_rst_n``, so that no command word is
+accepted from the first ``core_clk`` edge after the assertion (Interface
+chapter, Resets). Release 1.2 could still accept a word at that edge and
+then lose it with the command buffer. The pin falls within 250 ps of the
+fall of ``core_rst_n`` at the pins. An assertion 570 ps or more before an
+edge is therefore seen at that edge, with the 320 ps output budget of
+``cmd_ready`` left to the die. After a later assertion the host may still
+see ``cmd_ready`` at 1 at that edge, and a word accepted there is lost, so
+the die's reset controller must assert ``core_rst_n`` at least 570 ps before
+an edge at which the host would offer a word, or the host must offer that
+word again after the reset. The Liberty views of the top carry the new arc
+from ``core_rst_n`` to ``cmd_ready``.
+
+The SRAM's cell derate now holds its 5% of on-chip variation, 0.85 early
+and 1.20 late (Constraints chapter, Variation and aging). The partition's
+layout is that of release 1.0.1 and meets the new derate as it stands: its
+paths from the SRAMs keep 350 ps of setup slack at SS and 128 ps of hold
+slack, 10.9 ps less than before, and its views are unchanged.
+
+The change to ``cmd_ready`` is a functional ECO on release 1.2's final
+database (``runs/katherine_dtl-eco-ready.rst``). It adds 4 cells (the gate
+at the pin, a slew buffer and two delay cells on ``ready_q``'s own branch)
+and removes 3 (the delay cells in front of the pin's output buffer, which
+served ``ready_q``'s hold alone). No released cell moved, and no register
+or clock gate was added.
+
 Placement
 ---------
 
@@ -645,7 +677,8 @@ These figures rest on models that the kit does not fully provide, and are
 estimates:
 
 * The SRAM ``fakeram_256x64`` has a typical timing view only, which every
-  corner reuses with its own derate of 0.90 early and 1.15 late. Paths
+  corner reuses with its own derate of 0.85 early and 1.20 late (release
+  1.3; 0.90 and 1.15 before, without on-chip variation). Paths
   through the SRAMs, their power and the drop that follows from it are
   estimates.
 * One set of RC rules serves every corner. The SPEF of SS, TT and FF is one

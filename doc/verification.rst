@@ -627,6 +627,17 @@ At the pins, ``cmd_ready`` falls after the assertion by the delay of the
 path through the synchronizer's clear, which the constraints bound
 (Interface, Resets).
 
+In the four-state simulator on the patched copy, ``ready_reset`` passes
+with seeds 1, 2 and 3, every other run of the bench passes, and on release
+1.2's RTL the case reports ``cmd_ready`` at 1 at the first edge of all six
+phases, each with the word accepted there and another word taken after the
+sweep (12 errors). ``signoff run signoff/katherine_dtl_eco_ready.toml
+--record`` on the working build of 2551f64, every check but drc and levels,
+passed every bench run in Verilator (16 items; the shared run
+``mask_resets,ready_reset`` ends at 12.3 us), with coverage of 100% of the
+lines and 99.7% of the branches and 27 of 30 and 20 of 20 mutants caught,
+the three that survive being those of release 1.2.
+
 Figures
 -------
 

@@ -84,22 +84,35 @@ and the top's ``rd_clk`` trunk:
 Derates
 -------
 
-Rows of the partition's table follow. The aging rows are derived, as the
-late cell factor above the mirror of its early factor (2 - early) and as
-uncertainty above that of the slow corner in the same mode. The setup checks
-carry 5% of aging in every mode and corner, on the clock through the derate
-at SS and TT and through 32.5 ps of setup uncertainty at FF, and the hold
-checks at FF carry none.
+The partition's table follows, from ``make clock-report`` on the working
+build of 2551f64, with the SRAM derate of release 1.3 (0.85 early, 1.20
+late). The aging rows are derived, as the late cell factor above the mirror
+of its early factor (2 - early) and as uncertainty above that of the slow
+corner in the same mode. The setup checks carry 5% of aging in every mode
+and corner, on the clock through the derate at SS and TT and through 32.5 ps
+of setup uncertainty at FF, and the hold checks at FF carry none. The SRAM's
+own derate holds its 5% of aging in every setup check as well.
 
 .. code-block:: text
 
    term                             scope                edge   path   check                                      func     func     func     idle     idle     idle    shift    shift    shift
                                                                                                                     SS       TT       FF       SS       TT       FF       SS       TT       FF
+   cell delay derate                all cells            early  data   hold data                                  0.95     0.95     0.95     0.95     0.95     0.95     0.95     0.95     0.95
+   cell delay derate                all cells            early  clock  setup capture clock, hold launch clock     0.95     0.95     0.95     0.95     0.95     0.95     0.95     0.95     0.95
+   cell delay derate                all cells            late   data   setup data                                 1.10     1.10     1.10     1.10     1.10     1.10     1.10     1.10     1.10
    cell delay derate                all cells            late   clock  setup launch clock, hold capture clock     1.10     1.10     1.05     1.10     1.10     1.05     1.10     1.10     1.05
-   cell delay derate                cell fakeram_256x64  late   data   setup data                                 1.15     1.15     1.15     1.15     1.15     1.15     1.15     1.15     1.15
-   cell delay derate                cell fakeram_256x64  late   clock  setup launch clock, hold capture clock     1.15     1.15     1.15     1.15     1.15     1.15     1.15     1.15     1.15
+   cell delay derate                cell fakeram_256x64  early  data   hold data                                  0.85     0.85     0.85     0.85     0.85     0.85     0.85     0.85     0.85
+   cell delay derate                cell fakeram_256x64  early  clock  setup capture clock, hold launch clock     0.85     0.85     0.85     0.85     0.85     0.85     0.85     0.85     0.85
+   cell delay derate                cell fakeram_256x64  late   data   setup data                                 1.20     1.20     1.20     1.20     1.20     1.20     1.20     1.20     1.20
+   cell delay derate                cell fakeram_256x64  late   clock  setup launch clock, hold capture clock     1.20     1.20     1.20     1.20     1.20     1.20     1.20     1.20     1.20
+   net delay derate                 all nets             early  data   hold data                                  0.95     0.95     0.95     0.95     0.95     0.95     0.95     0.95     0.95
+   net delay derate                 all nets             early  clock  setup capture clock, hold launch clock     0.95     0.95     0.95     0.95     0.95     0.95     0.95     0.95     0.95
    net delay derate                 all nets             late   data   setup data                                 1.05     1.05     1.05     1.05     1.05     1.05     1.05     1.05     1.05
+   net delay derate                 all nets             late   clock  setup launch clock, hold capture clock     1.05     1.05     1.05     1.05     1.05     1.05     1.05     1.05     1.05
+   aging in late cell derate        all cells            late   data   setup data                                 0.05     0.05     0.05     0.05     0.05     0.05     0.05     0.05     0.05
    aging in late cell derate        all cells            late   clock  setup launch clock, hold capture clock     0.05     0.05     0.00     0.05     0.05     0.00     0.05     0.05     0.00
+   aging in late cell derate        cell fakeram_256x64  late   data   setup data                                 0.05     0.05     0.05     0.05     0.05     0.05     0.05     0.05     0.05
+   aging in late cell derate        cell fakeram_256x64  late   clock  setup launch clock, hold capture clock     0.05     0.05     0.05     0.05     0.05     0.05     0.05     0.05     0.05
    setup uncertainty (ps)           core_clk                           setup                                      22.0     22.0     54.5     22.0     22.0     54.5    300.0    300.0    332.5
    hold uncertainty (ps)            core_clk                           hold                                        8.0      8.0      8.0      8.0      8.0      8.0      8.0      8.0      8.0
    aging in setup uncertainty (ps)  core_clk                           setup                                       0.0      0.0     32.5      0.0      0.0     32.5      0.0      0.0     32.5

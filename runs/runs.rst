@@ -321,6 +321,26 @@ the reasoning of each level.
      - 0
      - 3,241.9
      - release 1.2, clean build
+   * - after 29179ce
+     - katherine_dtl (cmd_ready ECO)
+     - ECO, TT hold and fill, first run keeping the port's delay cells
+     - -80.3
+     - -80.3
+     - not read
+     - 0
+     - not run
+     - not read
+     - cmd_ready ECO, the port's delay cells on the new path
+   * - 2551f64
+     - katherine_dtl (cmd_ready ECO)
+     - ECO, TT hold and fill
+     - +15.0
+     - 0
+     - +11.9 (+6.6 at TT)
+     - 0
+     - not run
+     - 3,805.1
+     - cmd_ready ECO, development runs
 
 Records
 -------
@@ -346,6 +366,9 @@ Records
 * ``katherine_dtl-eco-header.rst``: the header rule ECO of release 1.2 on
   release 1.1's database, its steps, the clock gate that its first run
   copied, its header paths and its sign-off runs.
+* ``katherine_dtl-eco-ready.rst``: the cmd_ready ECO of release 1.3 on
+  release 1.2's database, its steps, the delay cells that its first run
+  kept on the new path, its ``cmd_ready`` paths and its sign-off runs.
 * ``handoff-views.rst``: the hand-off views read back against the final
   layouts.
 * ``handoff-clock-report.rst``: the trunk-layer and derate report of the
