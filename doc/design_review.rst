@@ -297,9 +297,10 @@ ECO stage (Verification, Flag mask header, release 1.2).
        already decides each beat by the write side's synchronized reset at
        the edge.
      - Top bench case ``ready_reset`` (run with ``mask_resets``), which
-       fails on release 1.2's RTL (``make ready-reset-bad``), own check
-       reset_x, and the equivalence of release 1.3's ECO netlist with its
-       sources (``make equiv-ready``).
+       fails on release 1.2's RTL (``make ready-reset-bad``), the bound of
+       570 ps from ``core_rst_n`` to ``cmd_ready`` in sign-off's timing, and
+       the equivalence of release 1.3's ECO netlist with its sources
+       (``make equiv-ready``).
    * - J2
      - The SRAM's own cell derate replaces the global one and held only the
        missing corners and aging (0.90 early, 1.15 late), so its 5% of
