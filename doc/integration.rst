@@ -157,7 +157,39 @@ database (``runs/katherine_dtl-eco-ready.rst``). It adds 4 cells (the gate
 at the pin, a slew buffer and two delay cells on ``ready_q``'s own branch)
 and removes 3 (the delay cells in front of the pin's output buffer, which
 served ``ready_q``'s hold alone). No released cell moved, and no register
-or clock gate was added.
+or clock gate was added (final DEF checksum e479526464b2a3a7). The figures
+below are those that release 1.3 moves, from the clean build of 1faab17,
+which names release 1.3 (``runs/release-1.3.rst``). Every other figure of
+this chapter is that of an earlier release, as stated above, and the clean
+build of 1faab17 gave it again.
+
+.. list-table:: Figures that release 1.3 changes
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Run
+   * - top's setup slack, SS
+     - +23.7 ps
+     - +23.7 ps
+     - release 1.3's top run
+   * - top's hold slack, FF and TT
+     - +11.0 ps (FF), +5.3 ps (TT)
+     - +11.0 ps (FF), +5.3 ps (TT)
+     - release 1.3's top run
+   * - flat setup at SS, hold at FF
+     - +8.10 ps, +5.18 ps
+     - +7.67 ps, +5.52 ps
+     - own checks, flat_timing
+   * - ``core_rst_n`` to ``cmd_ready`` at SS
+     - no path
+     - 222.9 ps, 27.1 ps of slack under the bound of 570 ps
+     - ``runs/katherine_dtl-eco-ready.rst``
+   * - partition's paths from the SRAMs at SS, setup and hold slack
+     - 361.2 ps, 138.8 ps
+     - 350.3 ps, 127.9 ps
+     - ``make build/dtl_partition/reports/sram_paths.txt``
 
 Placement
 ---------

@@ -9,14 +9,14 @@ with the functional constraints less their driving cell. The partition's
 views are the ones that the top's flow integrates.
 
 The figures below come from the own check handoff of ``make signoff`` on the
-clean build of 65d1f10 (release 1.2): the partition's views from its final
+clean build of 1faab17 (release 1.3): the partition's views from its final
 layout (final DEF checksum a02f16b4c2a42d8f, the first 16 hex digits of its
-SHA-256), the top's from the header rule ECO's (51ee5f242f8f9f0b). The
-partition's figures equal those of releases 1.0 (40fee1c), 1.0.1 (a5c68c3)
-and 1.1 (69654cc). The top's differ from those of release 1.1's top
-(b7706486aa023568) by at most 0.01 ps, and from those of the released top
-(29cc1546e4e68476) by at most 0.18 ps, at the command inputs, whose cones
-the ECOs changed.
+SHA-256) under release 1.3's SRAM derate, the top's from the ``cmd_ready``
+ECO's (e479526464b2a3a7). The partition's views are the same files as in
+releases 1.0 to 1.2, since no arc of the view passes through an SRAM, and
+its figures equal theirs. The top's differ from those of release 1.2's top
+(51ee5f242f8f9f0b) by at most 0.01 ps, and the top's views carry a new arc
+from ``core_rst_n`` to ``cmd_ready``.
 
 Abstracts and constraints
 -------------------------
@@ -63,17 +63,17 @@ every input and the late and early arrival at every output.
      - 3.20
      - 10.28
    * - top, input slack, late and early
-     - 0.41, 0.32
-     - 0.47, 0.29
+     - 0.40, 0.31
+     - 0.48, 0.29
      - 0.38, 0.26
    * - top, output arrival, early
      - 1.22
      - 0.52
-     - 0.58
+     - 0.57
    * - top, output arrival, late
      - 4.46
      - 4.39
-     - 15.23
+     - 15.22
 
 Shift views
 -----------
@@ -97,11 +97,11 @@ layout with the standalone shift SDC:
      - 0.65, 3.27
      - 0.27, 10.28
    * - top, input slack, late and early
-     - 0.41, 0.32
+     - 0.40, 0.31
      - 0.38, 0.26
    * - top, output arrival, early and late
      - 1.22, 4.46
-     - 0.58, 15.23
+     - 0.57, 15.22
 
 Every figure lies within 1 ps or 1%, late output arrivals aside, which read
 later within the 4.5% allowance as in the functional views. In shift mode
@@ -132,8 +132,10 @@ adds to the clock tree and the nets (4.5% of the arrival), and holds every
 other figure to 1 ps or 1%. The top's resets (``core_rst_n``, ``rd_rst_n``)
 are bounded by a maximum delay that ignores clock latency, which a view
 cannot hold. The check prints them and leaves them to the standalone
-constraints: from the view their slack reads 146 to 370 ps better than in the
-layout, about the insertion delay of the registers that they reach.
+constraints: from the view their slack reads 121 to 376 ps better than in
+the layout, about the insertion delay of the registers that they reach. In
+the layout, ``core_rst_n``'s worst path is now the one to ``cmd_ready``,
+under its bound of 570 ps (27.1 ps of slack at SS).
 
 Bad inputs
 ----------

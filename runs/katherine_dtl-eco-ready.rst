@@ -154,9 +154,9 @@ and power checks with ``--record`` counted the six partitions with their
      - +23.7 ps
      - +23.7 ps
      - 0
-   * - hold slack
-     - +5.3 ps (TT)
-     - +5.3 ps (TT)
+   * - hold slack, FF and TT
+     - +11.0 ps (FF), +5.3 ps (TT)
+     - +11.0 ps (FF), +5.3 ps (TT)
      - 0
    * - cells added, removed, moved
      - 8, 1, 0
@@ -194,8 +194,30 @@ setup +7.67 ps at SS, hold +5.52 ps at FF; the top's views carry the new
 arc from ``core_rst_n`` to ``cmd_ready`` and agree with the layout within
 1 ps or 1%).
 
+The clean build of 1faab17, which names release 1.3 (``runs/release-1.3.rst``),
+rebuilt releases 1.0.1 to 1.2 and the same final DEF of this ECO, and its
+``make signoff SIGNOFF_FLAGS=--release`` ran the whole release run of this
+top (61 minutes): SIGNOFF PASS with 30 checks, the frozen table
+(9 of 9 items), the goals (6 of 6) and the record (44 of 44) included, and drc in
+3,660 s on 555 windows with no violation.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 208 s
+   PASS  bench        16 of 16 items passed, 444 s
+   PASS  mutants      2 of 2 items passed, 1688 s
+   PASS  drc          3 of 3 items passed, 3660 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       44 of 44 items passed, 0 s
+   SIGNOFF PASS katherine_dtl_eco_ready: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
 Not run or open
 ---------------
 
+* The DRC deck ran on the release run's draw of 555 of the 2,775 windows,
+  not on every window.
+* The lock check was not applicable in the clean build's checkout, which
+  stood outside the project's folder; the development runs in the project's
+  folder passed it on the same limits.
 * No gate-level simulation of the partitions in the top's workload, as in
   earlier releases.

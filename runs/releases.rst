@@ -33,3 +33,9 @@ verdicts and main figures.
      - a02f16b4c2a42d8f, 51ee5f242f8f9f0b (the header rule ECO of release
        1.1's top, b7706486aa023568)
      - ``runs/release-1.2.rst``
+   * - 1.3
+     - 1faab17
+     - a02f16b4c2a42d8f (under release 1.3's SRAM derate),
+       e479526464b2a3a7 (the ``cmd_ready`` ECO of release 1.2's top,
+       51ee5f242f8f9f0b)
+     - ``runs/release-1.3.rst``

@@ -330,17 +330,28 @@ the reasoning of each level.
      - 0
      - not run
      - not read
-     - cmd_ready ECO, the port's delay cells on the new path
+     - cmd_ready ECO, the port's delay cells on the new path (the flow's own
+       report, under the top's own port budgets)
    * - 2551f64
      - katherine_dtl (cmd_ready ECO)
      - ECO, TT hold and fill
-     - +15.0
+     - +23.7
      - 0
-     - +11.9 (+6.6 at TT)
+     - +11.0 (+5.3 at TT)
      - 0
      - not run
-     - 3,805.1
+     - 3,242.0
      - cmd_ready ECO, development runs
+   * - 1faab17
+     - katherine_dtl (cmd_ready ECO)
+     - clean build, ECO, TT hold and fill
+     - +23.7
+     - 0
+     - +11.0 (+5.3 at TT)
+     - 0
+     - 0
+     - 3,242.0
+     - release 1.3, clean build
 
 Records
 -------
@@ -366,6 +377,8 @@ Records
 * ``katherine_dtl-eco-header.rst``: the header rule ECO of release 1.2 on
   release 1.1's database, its steps, the clock gate that its first run
   copied, its header paths and its sign-off runs.
+* ``release-1.3.rst``: the clean build of release 1.3, its whole runs and
+  own checks.
 * ``katherine_dtl-eco-ready.rst``: the cmd_ready ECO of release 1.3 on
   release 1.2's database, its steps, the delay cells that its first run
   kept on the new path, its ``cmd_ready`` paths and its sign-off runs.
