@@ -17,15 +17,17 @@ LEVELS := $(PARTITION) $(TOP)
 all: place
 
 # releases
-# Sign-off, the own checks and the hand-off read release 1.3's top by default: the cmd_ready
-# ECO (eco/eco.mk) on release 1.2's final database, with the sources patched for all three
-# changes. Release 1.2's top is the header rule ECO on release 1.1's final database, and
-# release 1.1's the flag mask ECO on the released top's. The partition and the released top
-# are built as before, and each ECO starts from the layout before it. TOP_LAYOUT=header,
-# eco or released reads release 1.2's, release 1.1's or the released top and its sources.
-TOP_LAYOUT ?= ready
-ifneq ($(filter-out ready header eco released,$(TOP_LAYOUT))$(words $(TOP_LAYOUT)),1)
-$(error TOP_LAYOUT is ready, header, eco or released, not '$(TOP_LAYOUT)')
+# Sign-off, the own checks and the hand-off read release 1.4 by default: the partition after
+# its clock slew ECO (eco/clock_slew.mk) on its released final database, and release 1.3's
+# top with that partition's views and GDS. Release 1.3's top is the cmd_ready ECO (eco/eco.mk)
+# on release 1.2's final database, with the sources patched for all three changes. Release
+# 1.2's top is the header rule ECO on release 1.1's final database, and release 1.1's the flag
+# mask ECO on the released top's. The partition and the released top are built as before, and
+# each ECO starts from the layout before it. TOP_LAYOUT=ready, header, eco or released reads
+# release 1.3's, 1.2's, 1.1's or the released top and its sources, with the released partition.
+TOP_LAYOUT ?= slew
+ifneq ($(filter-out slew ready header eco released,$(TOP_LAYOUT))$(words $(TOP_LAYOUT)),1)
+$(error TOP_LAYOUT is slew, ready, header, eco or released, not '$(TOP_LAYOUT)')
 endif
 ECO_SRC := $(BUILD)/eco/src
 ECO_BUILD := $(BUILD)/eco/$(TOP)
@@ -36,25 +38,29 @@ HEADER_DESIGN := designs/$(TOP)_eco_header.json
 READY_SRC := $(BUILD)/eco_ready/src
 READY_BUILD := $(BUILD)/eco_ready/$(TOP)
 READY_DESIGN := designs/$(TOP)_eco_ready.json
+SLEW_PARTITION := $(BUILD)/eco_slew/$(PARTITION)
+SLEW_TOP := $(BUILD)/eco_slew/$(TOP)
 top_folder_released := $(BUILD)/$(TOP)
 top_folder_eco := $(ECO_BUILD)
 top_folder_header := $(HEADER_BUILD)
 top_folder_ready := $(READY_BUILD)
+top_folder_slew := $(SLEW_TOP)
 top_suffix_eco := _eco
 top_suffix_header := _eco_header
 top_suffix_ready := _eco_ready
+top_suffix_slew := _eco_slew
 top_sources_eco := $(ECO_SRC)
 top_sources_header := $(HEADER_SRC)
 top_sources_ready := $(READY_SRC)
+top_sources_slew := $(READY_SRC)
 top_sources := $(top_sources_$(TOP_LAYOUT))
 # each level's folder of the final layout, and the name of its sign-off configuration
-layout_$(PARTITION) := $(BUILD)/$(PARTITION)
+layout_$(PARTITION) := $(if $(filter slew,$(TOP_LAYOUT)),$(SLEW_PARTITION),$(BUILD)/$(PARTITION))
 layout_$(TOP) := $(top_folder_$(TOP_LAYOUT))
 layout = $(layout_$(1))
-signoff_name_$(PARTITION) := $(PARTITION)
+signoff_name_$(PARTITION) := $(PARTITION)$(if $(filter slew,$(TOP_LAYOUT)),_eco_slew)
 signoff_name_$(TOP) := $(TOP)$(top_suffix_$(TOP_LAYOUT))
-# the top's design file, RTL folder and bench folder as signed off, and the step that writes them
-TOP_DESIGN := designs/$(TOP)$(top_suffix_$(TOP_LAYOUT)).json
+# the top's RTL folder and bench folder as signed off, and the step that writes them
 TOP_RTL := $(if $(top_sources),$(top_sources)/rtl,rtl)
 TOP_TB := $(if $(top_sources),$(top_sources)/tb,tb)
 TOP_SOURCES := $(if $(top_sources),$(top_sources)/patched.done)
@@ -217,6 +223,7 @@ include checks/checks.mk
 include eco/eco.mk
 include eco/mask_forward.mk
 include eco/ready_reset.mk
+include eco/clock_slew.mk
 include tests/model/model.mk
 
 clean:

@@ -97,11 +97,12 @@ ci-equiv:
 	@$(call ci_step,equiv-final-bad,$(MAKE) --no-print-directory equiv-final-bad)
 	@$(call ci_step,equiv-empty-bad,$(MAKE) --no-print-directory equiv-empty-bad)
 
-# releases 1.1 to 1.3
+# releases 1.1 to 1.4
 # The lock, design and bench checks of the ECOs' configurations need only the patched sources
 # and the bump points, so they run beside the flow like the top's, one after the other. Each
 # ECO stage runs on the final database of the layout before it, and its netlist is proved
-# equal to its patched RTL (and the netlist before it must fail).
+# equal to its patched RTL (and the netlist before it must fail). Release 1.4's stage moves
+# the partition's clock buffers and changes no netlist.
 ci-function-eco:
 	@$(call ci_step,function-$(TOP)_eco,signoff run signoff/$(TOP)_eco.toml \
 	  --only lock$(comma)design$(comma)bench --out build/signoff/ci-$(TOP)_eco -j 3)
@@ -114,6 +115,7 @@ ci-eco:
 	@$(call ci_step,eco-mask,$(MAKE) --no-print-directory THREADS=8 eco-mask)
 	@$(call ci_step,eco-header,$(MAKE) --no-print-directory THREADS=8 eco-header)
 	@$(call ci_step,eco-ready,$(MAKE) --no-print-directory THREADS=8 eco-ready)
+	@$(call ci_step,eco-slew,$(MAKE) --no-print-directory THREADS=8 eco-slew)
 	@$(call ci_step,equiv-ready,$(MAKE) --no-print-directory equiv-ready)
 	@$(call ci_step,equiv-ready-bad,$(MAKE) --no-print-directory equiv-ready-bad)
 	@$(call ci_step,equiv-header,$(MAKE) --no-print-directory equiv-header)

@@ -12,9 +12,9 @@ check-utilization:
 	@$(call utilization_run,$(call layout,$(PARTITION))/final.def) > $(UTILIZATION_OUT)/final.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|Error|cells|taps|macros|fill|core) ' $(UTILIZATION_OUT)/final.log; exit $$status
 
-# the placed partition, before the clock tree, hold buffers and repair
+# the placed partition, before the clock tree, hold buffers and repair (every release has the same)
 check-utilization-bad:
 	@mkdir -p $(UTILIZATION_OUT)
-	! $(call utilization_run,$(call layout,$(PARTITION))/place.def) > $(UTILIZATION_OUT)/placed.log 2>&1
+	! $(call utilization_run,$(BUILD)/$(PARTITION)/place.def) > $(UTILIZATION_OUT)/placed.log 2>&1
 	grep -E '^(FAIL|Error)' $(UTILIZATION_OUT)/placed.log
 	grep -qF "$$(cat tests/cases/utilization_placed.expect)" $(UTILIZATION_OUT)/placed.log

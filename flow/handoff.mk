@@ -50,7 +50,7 @@ $(call handoff_shift_libs,$(1)): $(HANDOFF)/$(1)/%.lib: $(call layout,$(1))/view
 # tap cells and every supply connection, for LVS and power analysis.
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(call layout,$(1))/final.odb flow/handoff_netlist.tcl
 	mkdir -p $$(@D) $(HANDOFF_LOG)/$(1)
-	$(call flow_env,$(1)) BUILD_DIR=$(call layout,$(1)) LEVEL=$(1) OUT=$$(@D) THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_netlist.tcl \
+	$$(call flow_env,$(1)) BUILD_DIR=$(call layout,$(1)) LEVEL=$(1) OUT=$$(@D) THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_netlist.tcl \
 	  > $(HANDOFF_LOG)/$(1)/netlist.log 2>&1 || { tail -n 30 $(HANDOFF_LOG)/$(1)/netlist.log; exit 1; }
 
 $(HANDOFF)/$(1)/MANIFEST.sha256: $(call handoff_files,$(1)) $(call clock_report_file,$(1))
@@ -58,6 +58,9 @@ $(HANDOFF)/$(1)/MANIFEST.sha256: $(call handoff_files,$(1)) $(call clock_report_
 	cat $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The top's sessions read the views of the partition that it is handed off with.
+$(HANDOFF)/$(TOP)/%: private ABSTRACT = $(call layout,$(PARTITION))
 
 # standalone constraints
 # One timing session of each mode and corner reads the level's final layout, its
@@ -67,7 +70,7 @@ define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(call layout,$(1))/final.odb constraints/$(1)_$(2).sdc flow/handoff_sdc.tcl \
   $(flow_views_$(1))
 	mkdir -p $$(@D) $(HANDOFF_LOG)/$(1)
-	$(call flow_env,$(1)) BUILD_DIR=$(call layout,$(1)) LEVEL=$(1) MODE=$(2) CORNER=$(3) ROLE=$(handoff_role_$(3)) SDC=constraints/$(1)_$(2).sdc \
+	$$(call flow_env,$(1)) BUILD_DIR=$(call layout,$(1)) LEVEL=$(1) MODE=$(2) CORNER=$(3) ROLE=$(handoff_role_$(3)) SDC=constraints/$(1)_$(2).sdc \
 	  DEF=$(call layout,$(1))/final.def SPEF=$(call layout,$(1))/final.spef OUTPUT=$$@ THREADS=$(HANDOFF_THREADS) \
 	  $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LOG)/$(1)/sdc_$(2)_$(3).log 2>&1 \
 	  || { grep -E '^(Error|\[ERROR)' $(HANDOFF_LOG)/$(1)/sdc_$(2)_$(3).log | head -n 5; rm -f $$@; exit 1; }
