@@ -21,6 +21,12 @@ checksum a02f16b4c2a42d8f and the top's rebuilt layout with DEF checksum
 give them). Both levels took 83 s for 18 sessions, run one at a time on two
 threads and under 1 GB each.
 
+Release 1.4's ``make handoff`` (``runs/release-1.4.rst``) wrote the report
+for its partition (final DEF 07a20d6e6a46457b) and top: the partition's
+``core_clk`` trunk has 4,728.6 of 4,830.2 um on M5 and M6 (97.90%, target
+at least 95%), since the clock slew ECO routed two of its nets again, and
+the top's and every derate row are as below.
+
 Trunk layers
 ------------
 

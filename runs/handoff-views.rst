@@ -18,6 +18,17 @@ its figures equal theirs. The top's differ from those of release 1.2's top
 (51ee5f242f8f9f0b) by at most 0.01 ps, and the top's views carry a new arc
 from ``core_rst_n`` to ``cmd_ready``.
 
+Release 1.4: ``make handoff`` on the build of release 1.4
+(``runs/release-1.4.rst``) gathered and read back the views of release
+1.4's partition (final DEF 07a20d6e6a46457b, the clock slew ECO) and of its
+top (release 1.3's layout), exit 0: both abstracts with 0 pin mismatches
+and the 9 constraint files with 0 faults, as below. The partition's views agree with its layout within 1 ps or 1% at SS
+(largest differences 0.646 ps of early and 3.268 ps of late arrival at
+``part_flag[0]``, 0.413 ps of late slack at ``scan_in[3]``) and at FF but
+for 47 late output arrivals, read up to 10.281 ps later from the view at
+``part_flag[0]``, within the 4.5% allowed. The figures below are release
+1.3's.
+
 Abstracts and constraints
 -------------------------
 

@@ -39,3 +39,9 @@ verdicts and main figures.
        e479526464b2a3a7 (the ``cmd_ready`` ECO of release 1.2's top,
        51ee5f242f8f9f0b)
      - ``runs/release-1.3.rst``
+   * - 1.4
+     - 1489ca5, built in the project's folder from an empty ``build/``, not
+       in a checkout of its own
+     - 07a20d6e6a46457b, e479526464b2a3a7 (release 1.3's top, with the
+       clock slew ECO of the partition's a02f16b4c2a42d8f)
+     - ``runs/release-1.4.rst``

@@ -352,6 +352,16 @@ the reasoning of each level.
      - 0
      - 3,242.0
      - release 1.3, clean build
+   * - 4257cbd
+     - dtl_partition (clock slew ECO)
+     - ECO on the final database, one clock buffer moved, fill
+     - +15.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 14,109.4
+     - release 1.4
 
 Records
 -------
@@ -382,6 +392,8 @@ Records
 * ``katherine_dtl-eco-ready.rst``: the cmd_ready ECO of release 1.3 on
   release 1.2's database, its steps, the delay cells that its first run
   kept on the new path, its ``cmd_ready`` paths and its sign-off runs.
+* ``release-1.4.rst``: the clock slew ECO of release 1.4 on the released
+  partition's database, its steps and picture, and the runs of release 1.4.
 * ``handoff-views.rst``: the hand-off views read back against the final
   layouts.
 * ``handoff-clock-report.rst``: the trunk-layer and derate report of the

@@ -8,34 +8,10 @@ synth = "build/eco_ready/katherine_dtl/synth.v"
 def = "build/eco_slew/katherine_dtl/final.def"
 gds = "build/eco_slew/katherine_dtl/final.gds"
 
-# The top is release 1.3's final database as it is; only the partition inside it changes.
-[frozen]
-start = "build/eco_ready/katherine_dtl/final.def"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-reason = "release 1.4 changes the partition alone"
-
-# ECO size: nothing at the top changes.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
+# The top is release 1.3's final database as it is: make eco-slew copies its final DEF from
+# release 1.3's ECO, so there is no other start layout to compare it with (sign-off refuses a
+# start that is the final layout itself), and no [frozen] table or ECO goals. Only the partition inside it changes, under its own frozen
+# table and goals (signoff/dtl_partition_eco_slew.toml).
 
 [[mode]]
 name = "func"
