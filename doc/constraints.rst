@@ -110,6 +110,18 @@ every clock. The kit build also writes 75 ps into every Liberty view, so that
 repair in synthesis and layout works to the limit. The 45 ps clock limit
 stays in the constraints.
 
+Sign-off extracts each layout with OpenROAD, whose segments are coarser than
+the layout tool's: a long wire on one layer comes out as one resistor with
+the wire's coupling at its far end. On the released partition the leaf
+buffer at the end of a 125 um clock wire read 46.2 ps of input slew at SS
+in every mode on that extraction and 42.4 ps on the layout tool's. The
+clock-path limit is therefore checked on OpenROAD's extraction of each
+level's final DEF (``flow/common/extract.tcl``, with the kit's via
+resistance), by the own check ``clock_slew`` and by release 1.4's clock slew
+ECO (Verification, Clock slew, release 1.4). The sign-off command's
+electrical check reports the 75 ps limit at every pin and does not report
+the clock-path limit separately.
+
 Modes
 -----
 

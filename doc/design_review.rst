@@ -8,7 +8,7 @@ bench's fault run found one more (F1). The flag mask of release 1.1 had one
 more independent reading, which found five faults (E1 to E5). The header
 rule of release 1.2, which closes E1, had another, which found five more
 (G1 to G5). Two faults of release 1.2 (J1 and J2) are mended in release
-1.3. Each row gives the failing case, its severity, the fix that the
+1.3, and a clock slew miss of the partition (K1) in release 1.4. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Run names
 refer to the top bench (``katherine_dtl_tb``) and the partition bench
 (``dtl_partition_tb``) as listed in the verification chapters. The E rows
@@ -310,3 +310,18 @@ ECO stage (Verification, Flag mask header, release 1.2).
        levels' functional constraints and the views written from them.
      - Sign-off's slack checks of the partition and release 1.3's top, and
        the derate report of the hand-off (``make clock-report``).
+   * - K1
+     - The clock tree was checked on the layout tool's extraction, which
+       spreads a long wire over fine segments. On sign-off's OpenROAD
+       extraction the leaf buffer ``clkbuf_leaf_0__014676_`` of the
+       partition, at the end of a 125 um clock wire, read 46.18 ps at SS in
+       every mode, over the 45 ps clock-path limit, and the own check
+       ``clock_slew`` passed it at 42.4 ps.
+     - medium
+     - Release 1.4's clock slew ECO moves the buffer to the wire's midpoint
+       on the released partition's database (worst clock pin 42.2 ps), and
+       ``clock_slew`` reads OpenROAD's extraction (Verification, Clock slew,
+       release 1.4).
+     - ``clock_slew`` on release 1.4's levels, its bad case on the released
+       partition (``make check-clock_slew-bad``), and the frozen table and
+       goals of release 1.4's partition run.

@@ -446,7 +446,8 @@ enable is registered from its next value for that reason.
      - 161 to 172 ps after the port (late arrival)
    * - worst slew at a clock pin, every corner and mode
      - 45 ps
-     - 43.6 ps (top), 42.3 ps (partition)
+     - 43.6 ps (top), 42.2 ps (partition, release 1.4), on OpenROAD's
+       extraction
    * - trunk wire on M6 and M7 (top)
      - 95%
      - 97.35%

@@ -191,6 +191,50 @@ build of 1faab17 gave it again.
      - 350.3 ps, 127.9 ps
      - ``make build/dtl_partition/reports/sram_paths.txt``
 
+Release 1.4
+-----------
+
+Release 1.4 changes the partition's layout alone, and adds no feature. On
+sign-off's extraction the released partition had one clock pin over the
+45 ps clock slew limit at SS: the input of the leaf buffer
+``clkbuf_leaf_0__014676_``, which drives one register of the beat input at
+the end of a 125 um wire from its driver, read 46.2 ps in every mode. The
+clock slew ECO moves that buffer to the wire's midpoint and routes its two
+nets again; no cell is added, removed or resized, and the netlist, pins,
+abstract and every other cell's place are those of release 1.3
+(``runs/release-1.4.rst``). The partition's LEF abstract is unchanged,
+its timing views differ by at most 0.001 ps in the mean clock arrival, and
+the top's final database, DEF and netlist are release 1.3's, streamed again
+with the new partition's GDS.
+
+.. list-table:: Figures that release 1.4 changes
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Run
+   * - worst clock slew inside the partition, SS, on sign-off's extraction
+     - 46.2 ps
+     - 42.2 ps (``clkbuf_leaf_0__014105_/A``)
+     - own checks, clock_slew
+   * - partition's setup and hold slack, SS and FF
+     - +15.2 ps, +8.5 ps
+     - +15.2 ps, +8.5 ps
+     - release 1.4's partition run
+   * - top's setup slack at SS, hold at FF and TT
+     - +23.7 ps, +11.0 ps, +5.3 ps
+     - +23.7 ps, +11.0 ps, +5.3 ps
+     - release 1.4's top run
+   * - power at sustained readout (TT), static drop of the top
+     - 528.3 mW, 1.471%
+     - 528.3 mW, 1.471%
+     - release 1.4's top run
+   * - flat setup at SS, hold at FF
+     - +7.67 ps, +5.52 ps
+     - +8.11 ps, +5.12 ps (hold at the output ``out_data[177]``)
+     - own checks, flat_timing
+
 Placement
 ---------
 
@@ -467,8 +511,8 @@ both references are met (13.3 ps at SS and 7.1 ps at FF on the layout of
 ef2c08a, ``runs/katherine_dtl-route.rst``, ninth layout).
 
 The clock ports were timed with the same driver as every input
-(``BUFx2_ASAP7_75t_R``). The worst clock slew inside the instance is 43.6 ps
-at SS against the 45 ps limit (own checks, clock_slew), so the
+(``BUFx2_ASAP7_75t_R``). The worst clock slew inside the instance is 42.2 ps
+at SS against the 45 ps limit (release 1.4, own checks, clock_slew), so the
 clock edge at the pin should be no slower than that driver gives.
 
 The crossing between ``rd_clk`` and ``core_clk`` lies wholly inside the

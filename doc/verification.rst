@@ -638,6 +638,49 @@ passed every bench run in Verilator (16 items; the shared run
 lines and 99.7% of the branches and 27 of 30 and 20 of 20 mutants caught,
 the three that survive being those of release 1.2.
 
+Clock slew, release 1.4
+-----------------------
+
+The constraints limit every clock path to 45 ps of slew (Constraints,
+Transition limits). The own check ``clock_slew`` reads every pin that a
+clock reaches at each level, corner and mode, on OpenROAD's extraction of
+the level's final DEF (``flow/common/extract.tcl``), which is the extraction
+that sign-off makes; up to release 1.3 it read the layout tool's own
+parasitics, which put the worst pin of the partition at 42.3 ps. On
+OpenROAD's extraction the released partition's leaf buffer
+``clkbuf_leaf_0__014676_``, at the end of a 125 um clock wire from its
+driver, reads 46.2 ps at SS in every mode. Release 1.4's ECO moves that
+buffer to the wire's midpoint (``runs/release-1.4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Test
+     - Stimulus and what it must show
+     - Run
+   * - ``make check-clock_slew``
+     - Every clock pin of release 1.4's partition and top, at SS, TT and FF
+       in the modes func, idle and shift, at most 45 ps; a register pin
+       that no clock reaches fails unless the mode holds it constant.
+     - own checks
+   * - ``make check-clock_slew-bad``, weak leaf
+     - The partition with the buffer that drives the most clock sinks
+       swapped for ``BUFx2_ASAP7_75t_R``, timed on the parasitics of its
+       wiring, must fail at SS in func
+       (``tests/cases/clock_slew_weak_leaf.expect``).
+     - own checks
+   * - ``make check-clock_slew-bad``, released partition
+     - The released partition's final DEF must fail at SS in func at
+       ``clkbuf_leaf_0__014676_/A`` with 46.x ps
+       (``tests/cases/clock_slew_released_partition.expect``).
+     - own checks
+
+The ECO stage holds its own result to 43 ps on OpenROAD's extraction of the
+new wiring and stops otherwise. The sign-off command's electrical check
+reports the 75 ps limit at every pin and does not report the clock-path
+limit separately, so ``clock_slew`` is what checks it.
+
 Figures
 -------
 
